@@ -1,0 +1,36 @@
+{
+  "top": "spm",
+  "files": [
+    "rtl/spm_pkg.sv",
+    "rtl/spm_sram_256x64.sv",
+    "rtl/spm_sram_256x128.sv",
+    "rtl/spm_sram_256x32.sv",
+    "rtl/spm_clock_gate.sv",
+    "rtl/spm_sync.sv",
+    "rtl/spm_reset_sync.sv",
+    "rtl/spm.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "spm_tb",
+    "files": ["tb/spm_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/spm_model.py",
+  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/spm_func.sdc"]},
+  "goal": {"figure": "symbol_cycles_over_plan", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

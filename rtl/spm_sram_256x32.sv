@@ -1,0 +1,34 @@
+// Single-port 256x32 SRAM wrapper
+
+module spm_sram_256x32 (
+  input  logic        clk,
+  input  logic        chip_enable,
+  input  logic        write_enable,
+  input  logic [7:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  logic        chip_enable_fall;
+  logic        write_enable_fall;
+  logic [7:0]  address_fall;
+  logic [31:0] write_data_fall;
+
+  // Launch every macro input on the falling edge, so the macro's 50 ps hold has half a cycle of margin.
+  always_ff @(negedge clk) begin
+    chip_enable_fall <= chip_enable;
+    write_enable_fall <= write_enable;
+    address_fall <= address;
+    write_data_fall <= write_data;
+  end
+
+  fakeram7_256x32 macro (
+    .clk     (clk),
+    .ce_in   (chip_enable_fall),
+    .we_in   (write_enable_fall),
+    .addr_in (address_fall),
+    .wd_in   (write_data_fall),
+    .rd_out  (read_data)
+  );
+
+endmodule
