@@ -90,7 +90,8 @@ last 32 lines. Within a frame the capture also counts the frame line 0 to H-1.
   as written all the same, its missing words keep old contents, and the sticky
   bit ``LINE_SIZE`` is set. Beats past W in a line are dropped and also set
   ``LINE_SIZE``.
-- Lines past H in a frame are dropped and set ``FRAME_SIZE``. A frame that ends
+- Lines past H in a frame are dropped, take no ring line, and set
+  ``FRAME_SIZE``. A frame that ends
   with fewer than H lines sets ``FRAME_SIZE``.
 - Valid beats before the first frame start after reset or enable are dropped.
 - While ``CTRL.ENABLE`` is 0 every beat is dropped, and frame starts are not
@@ -130,8 +131,12 @@ Command lists
 The command list holds two halves of 128 entries. The host writes the list
 for the next frame while the block searches the current one.
 
+- After a core reset half 0 is the open half, and it is empty.
 - Commands fill the open half in order. A command with ``last`` = 1 closes it.
-  A half is assigned to the first frame that starts after it closed.
+  A half is assigned to the first frame that starts after it closed. A list
+  whose ``last`` is accepted at the same ``clk_core`` edge as the first beat
+  of a frame counts as closed before that frame start, and is assigned to that
+  frame.
 - After 128 commands without ``last`` the half closes at 128 and the sticky bit
   ``LIST_OVERFLOW`` is set. The block then accepts and discards every further
   command up to and including the next one with ``last`` = 1. Discarded
@@ -164,15 +169,17 @@ to. An entry at y needs frame lines y-4 to y+19, clipped to 0 and H-1.
   written.
 - If a new frame starts before that line is written, the entry gets
   ``WINDOW_LOST``.
-- If the capture starts writing ring line g0 + max(y-4, 0) + 32, which
-  overwrites the first line that the entry needs, before the entry's search has
+- If the capture starts writing ring line g0 + min(max(y-4, 0), H-1) + 32,
+  which overwrites the first line that the entry needs, before the entry's search has
   read its last window line, the entry gets ``WINDOW_LOST``. An entry whose
   window is gone when the sequencer reaches it gets ``WINDOW_LOST`` at once.
   Close to this boundary either outcome can occur, and the order between the
   capture's line start and the search's last read is free.
 - An entry whose y is smaller than the y of the entry before it in the same half
   sets the sticky bit ``LIST_UNSORTED``. It is searched all the same if its
-  window is still in the ring.
+  window is still in the ring. The entry's unsorted bit is decided when it is
+  written, and is reported in every result of the entry, ``WINDOW_LOST`` and
+  ``FRAME_MISSED`` included.
 
 Entries whose windows complete on the same line must all be searched within
 the 8 line times (2,048 cycles at W = 1,024) before the ring overwrites them.
@@ -211,16 +218,16 @@ Bits       Field         Meaning
 [63]       reserved      0
 =========  ============  ===================================================
 
-=======  =================  =====================================================
-Status   Name               Meaning
-=======  =================  =====================================================
-0        ``OK``             found within the position threshold
-1        ``POSITION_ERROR`` found, but an offset exceeds the position threshold
-2        ``MISSING``        minimum SAD above the missing threshold, or no offset
-                            of the search lies inside the frame
-3        ``WINDOW_LOST``    the window was overwritten or never completed
-4        ``FRAME_MISSED``   the list was still open at its frame start
-=======  =================  =====================================================
+=======  ===================  ===================================================
+Status   Name                 Meaning
+=======  ===================  ===================================================
+0        ``OK``               found within the position threshold
+1        ``POSITION_ERROR``   found, but an offset exceeds the position threshold
+2        ``MISSING``          minimum SAD above the missing threshold, or no
+                              offset of the search lies inside the frame
+3        ``WINDOW_LOST``      the window was overwritten or never completed
+4        ``FRAME_MISSED``     the list was still open at its frame start
+=======  ===================  ===================================================
 
 For ``WINDOW_LOST`` and ``FRAME_MISSED`` the offsets are 0 and sad is 0xFFFF.
 For ``MISSING`` with no offset inside the frame, the offsets are 0 and sad is
@@ -232,12 +239,12 @@ Measurement
 The template level of a pixel is the foreground luma where the template bit is
 1 and the background luma where it is 0. For each offset (dx, dy), both from -4
 to +4, the search places the template with its top left pixel at (x+dx, y+dy)
-and sums |Y - level| over the 256 pixels. The sum fits 16 bits.
+and sums abs(Y - level) over the 256 pixels. The sum fits 16 bits.
 
 - An offset is excluded when its placement leaves the W x H frame, that is
   when x+dx < 0, x+dx+15 > W-1, y+dy < 0 or y+dy+15 > H-1.
 - The minimum is the smallest SAD among the offsets that are not excluded.
-  Among equal SADs the offset with the smallest |dx| + |dy| wins, and among
+  Among equal SADs the offset with the smallest abs(dx) + abs(dy) wins, and among
   those the first in scan order (dy from -4 to +4, and within a dy, dx from -4
   to +4).
 - On each axis the fit uses the minimum S0 and its two neighbors on that axis,
@@ -245,12 +252,12 @@ and sums |Y - level| over the 256 pixels. The sum fits 16 bits.
   the minimum lies on the edge of the map (offset -4 or +4 on that axis), when
   a neighbor is excluded, or when D = S- - 2 S0 + S+ is 0. Otherwise, with
   N = S- - S+, the fraction in 1/16 pixel is sign(N) q with
-  q = min(8, floor((16 |N| + D) / (2 D))), which is 8 N / D rounded half away
+  q = min(8, floor((16 abs(N) + D) / (2 D))), which is 8 N / D rounded half away
   from zero.
 - offset_x = 16 dx + fraction_x, and offset_y alike. Both lie within -72 to +72.
 - The status is ``MISSING`` if no offset is valid or the minimum SAD exceeds
-  ``THRESHOLD.MISSING``. Otherwise it is ``POSITION_ERROR`` if |offset_x| or
-  |offset_y| exceeds ``THRESHOLD.POSITION``, and ``OK`` otherwise.
+  ``THRESHOLD.MISSING``. Otherwise it is ``POSITION_ERROR`` if abs(offset_x) or
+  abs(offset_y) exceeds ``THRESHOLD.POSITION``, and ``OK`` otherwise.
 
 The search and fit of an entry use the configuration (thresholds, size) that
 the core holds when the entry's search starts.
@@ -308,10 +315,12 @@ Offset   Name                 Kind  Reset  Fields
 0x400    ``LOG[0..255]``      RO    core   result log entry i at 0x400 + 4 i
 =======  ===================  ====  =====  ==================================================
 
-All counters wrap at 2^32.
+All counters wrap at 2^32. A read returns the value before an update in the
+same cycle.
 
 ``STATUS`` bits: [0] ``LIST_UNSORTED``, [1] ``LIST_OVERFLOW``, [2] ``LINE_SIZE``,
-[3] ``FRAME_SIZE``, [4] ``FRAME_MISSED``. Bits [8] ``CAPTURING`` (a frame start
+[3] ``FRAME_SIZE``, [4] ``FRAME_MISSED``. A sticky bit that is set in the cycle
+of a write of 1 that clears it stays 1. Bits [8] ``CAPTURING`` (a frame start
 has been seen since enable) and [9] ``SEARCHING`` are live and not cleared by a
 write.
 
@@ -327,7 +336,13 @@ domain. The pclk side then sends all three registers to the core in one
 transfer. It sends them again by itself after either reset ends and after any
 later write, so the core's copy equals the registers once
 ``SYNC.CONFIG_SYNCED`` reads 1. While a transfer is pending the core keeps its
-previous configuration.
+previous configuration. A core access issued after a write to ``CTRL``,
+``SIZE`` or ``THRESHOLD`` is served after that configuration has reached the
+core.
+
+A core access that is waiting for the core when ``rst_core_n`` is asserted ends
+with ``apb_pslverr`` = 1 and read data 0. A template write in it is done
+completely or not at all.
 
 Result log
 ~~~~~~~~~~

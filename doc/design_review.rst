@@ -1,0 +1,188 @@
+Irkut-SPM design review
+=======================
+
+The plan of Irkut-SPM was reviewed before any design work by working concrete
+cases through it. Each row below is one fault, shown by its failing case,
+with the fix now in the Irkut-SPM specification and the Irkut-SPM interface
+and the test or run that covers it. Rows R1 to R12 come from the first review.
+Rows R13 to R18 come from a second reading of the plan.
+
+The testbench runs are named workload, review, edges, lists, resets and
+directed. ``test_model`` is the reference model's own test file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``res_ready`` registered before use, a result offered while ready
+       is low in cycle 1 and high from cycle 2 is taken twice, and a ready
+       that falls again skips the next result.
+     - serious
+     - The result registers load when the ``res_ready`` pin is high or the
+       output is not valid, with about 420 ps left after the 550 ps budget.
+       ``cmd_ready`` stays registered with a two-entry skid buffer.
+     - review run (random ``res_ready`` and ``cmd_valid``, every result once
+       and in order). Setup slack of the ``res_ready`` path in the run record.
+   * - R2
+     - An entry at y = 600 ahead of one at y = 100 waits for line 619 while
+       line 96 is overwritten. A row of symbols on one line has only 8 line
+       times, about 15 symbols at 130 cycles.
+     - serious
+     - The list must be sorted by y. An entry above its predecessor sets
+       ``LIST_UNSORTED`` and is still searched if its window is in the ring.
+       A gone window gives ``WINDOW_LOST`` at once. The specification states
+       the band capacity for each COLUMNS (*Throughput*).
+     - lists run (unsorted list), directed run (a band past its capacity),
+       each command with one result.
+   * - R3
+     - In a 768-line frame a flag at y = 752 waits for line 771, which never
+       comes, and every entry behind it waits too.
+     - serious
+     - Active width and height in ``SIZE``. An entry waits for frame line
+       min(y+19, H-1). Offsets below the frame are excluded.
+     - edges run (symbols on all four edges and in the corners).
+   * - R4
+     - A correct symbol at x = 0 has its minimum at dx = 0, and the fit reads
+       S(-1) from a stale ring word. With S0 = 0, S+ = 2,000 and S- = 4,000 it
+       reports +3/16 pixel.
+     - serious
+     - An excluded neighbor counts like the edge of the map, and that axis's
+       fraction is 0.
+     - edges run (zero fraction on the clipped axis at all four edges).
+       ``test_model``: R4 numbers and the clipped symbol at x = 0.
+   * - R5
+     - At COLUMNS = 4 with x = 13, a lockstep read of all sixteen banks gets 3
+       free slots for 4 reads in a 6-cycle dy row while the capture writes.
+       A symbol takes about 93 cycles against 75.
+     - serious
+     - Each slice keeps its row across dy rows. Only the slice whose line
+       changes reloads, from its own bank. Banks arbitrate one by one.
+     - workload run at every COLUMNS from 1 to 4, ``FIGURE symbol_cycles``
+       within 216/COLUMNS + 30.
+   * - R6
+     - The kit's scan flops have no reset pin, so a control flop with an
+       asynchronous reset either leaves the chains or loses its reset.
+     - serious
+     - Only the two reset synchronizers stay off the chains. Every other
+       register resets synchronously. ``cmd_ready`` and ``res_valid`` are
+       gated by the synchronized reset.
+     - Chain report (every flop but the synchronizers). Four-state reset
+       simulation. resets run (both ports in the first cycles of reset).
+   * - R7
+     - With ``res_ready`` low from mid frame N past the start of frame N+1,
+       the halves swap and frame N+2's list overwrites entries 60 to 127 of
+       half A before they have results.
+     - serious
+     - A half reopens only when every entry has its result. A half still open
+       with commands at its frame start gives ``FRAME_MISSED`` for each of
+       them.
+     - review run (result backpressure across two frame starts). lists run
+       (late ``last``).
+   * - R8
+     - After software enables the block, a pulse on ``rst_core_n`` alone
+       returns the core's configuration to reset values while the registers
+       still read enabled. ``presetn`` alone gives the mirror case.
+     - serious
+     - After either reset the pclk side sends the whole configuration again.
+       Until then core accesses end with ``apb_pslverr``, and
+       ``SYNC.CONFIG_SYNCED`` shows when both copies agree.
+     - resets run (each reset alone in mid traffic, an access in the first
+       cycle after it, thresholds in use checked against the registers).
+   * - R9
+     - A 20 um channel leaves 16 x 168 um after the halos for 2,076 um2 of
+       slices, padding, hold buffers and endcaps, 77% at placement and up to
+       96% after growth.
+     - serious
+     - Channels and spine of about 30 um each. SRAM inputs launch on the
+       falling edge, so the channels hold no hold-buffer chains.
+     - Floorplan script's utilization of each channel at placement and the
+       congestion map at global route, in the run record.
+   * - R10
+     - Endcaps, 7,880 hold buffers at the 1,576 macro inputs and shift-mode
+       hold buffers push COLUMNS = 2 to 55,000 to 58,000 instances, and the
+       sizing rule then picks COLUMNS = 1.
+     - serious
+     - An instance excludes filler, tap and endcap cells. The falling-edge
+       launch removes the macro hold chains. The count is projected at each
+       COLUMNS and checked after the first full pass.
+     - Cell count at each COLUMNS after synthesis and placement, with the
+       value chosen, in the run record.
+   * - R11
+     - A hand-built trunk to about 100 clock gates leaves gated branches
+       unbalanced. The kit's notes measure 84 ps of skew with 72 gates.
+     - serious
+     - The tree builder builds the whole tree. A script then gives the trunk
+       nets double spacing on M5 and M6. About 60 coarse clock gates.
+     - Skew script over flops and SRAM clock pins at each corner. Rules
+       report on the trunk nets.
+   * - R12
+     - In an 84 um south band the template store must lie (R90). Its M4
+       stripes then run parallel to the M5 straps and get a few grid contacts
+       at most, and its pins face a horizontal edge.
+     - serious
+     - A south band of at least 88 um, the template store standing with its
+       pins toward the sequencer. A forced R90 would need its own grid.
+     - ``signoff`` grid and IR checks. Router pin access on the template
+       store in the run record.
+   * - R13
+     - A frame passes with no command list, so the open half is empty at its
+       start. The old rule skipped that half, the host's next list closed in
+       it as frame-missed, the other half was again empty at the next frame
+       start, and every later list was frame-missed.
+     - serious
+     - An open half that is still empty at a frame start stays open, and its
+       list goes to a later frame.
+     - lists run (a frame with no list, then normal lists).
+   * - R14
+     - Frames back to back without blanking. Entries near the bottom finish
+       their windows with line H-1, and the next frame start retired them at
+       once as window lost, although their lines were still in the ring.
+     - serious
+     - Ring lines count on across frames. A half goes on being searched past
+       the next frame start, and an entry is lost only when its window is
+       overwritten.
+     - edges run (bottom band with back-to-back frames).
+   * - R15
+     - The 10 um west strip keeps 8 um of row beside the banks after the halo.
+       Rows under 15 um get no tap, so the capture's cells sat in rows with
+       no well tap.
+     - serious
+     - The west strip is widened to about 19 um. Every row segment that holds
+       cells has a tap.
+     - Floorplan check in CI on the placed design (a tap in every row segment
+       with cells). ``signoff`` DRC.
+   * - R16
+     - An asynchronous reset assertion dropped ``cmd_ready`` and ``res_valid``
+       in mid cycle, inside the neighbors' sampling window, so a neighbor
+       could count a transfer that the block did not make.
+     - serious
+     - Reset assertion is synchronized as well as release. The minimum reset
+       length of 4 cycles includes the synchronizer.
+     - resets run (both ports sampled at every edge around assertion, resets
+       at the minimum length). Four-state reset simulation.
+   * - R17
+     - The 129th command without ``last`` was refused and then taken into the
+       other half as the start of a new list, which the host's ``last``
+       closed. That remainder used up the next frame, and every later list
+       went one frame late.
+     - serious
+     - The half closes at 128 with ``LIST_OVERFLOW``. Every further command up
+       to and including the next ``last`` is accepted and discarded with no
+       result.
+     - lists run (129 and 200 commands without ``last``, then a normal list
+       in its own frame).
+   * - R18
+     - With no tie rule, a correctly placed solid symbol on a larger solid
+       area has a SAD of 0 at every offset, and the first offset in scan
+       order reports it 4 pixels off in x and y.
+     - serious
+     - Among equal SADs the smallest abs(dx) + abs(dy) wins, then the first
+       in scan order.
+     - directed run (solid symbol on a solid area). ``test_model``: solid
+       template and scan-order ties.
