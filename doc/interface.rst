@@ -342,7 +342,16 @@ core.
 
 A core access that is waiting for the core when ``rst_core_n`` is asserted ends
 with ``apb_pslverr`` = 1 and read data 0. A template write in it is done
-completely or not at all.
+completely or not at all. The pclk side sees a core reset through a
+synchronizer, up to about 3 ``pclk`` cycles late. An access that starts in that
+time waits and then ends with ``apb_pslverr``. An access that the core served
+just before its reset can also end with ``apb_pslverr`` although it took effect
+(a template written, a sticky bit cleared): at that boundary the outcome is
+free. Requests other than the configuration take no effect while the core holds
+no configuration.
+
+A read of ``TEMPLATE_WRITE`` returns 0. Writes to ``ID``, ``SYNC``, the counters
+and ``LOG`` are ignored without ``apb_pslverr``.
 
 Result log
 ~~~~~~~~~~

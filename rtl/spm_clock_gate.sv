@@ -7,7 +7,7 @@ module spm_clock_gate (
   output logic gated_clk
 );
 
-  ICGx1_ASAP7_75t_R cell (
+  ICGx1_ASAP7_75t_L gate_cell (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (scan_enable),
