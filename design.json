@@ -8,29 +8,79 @@
     "rtl/spm_clock_gate.sv",
     "rtl/spm_sync.sv",
     "rtl/spm_reset_sync.sv",
+    "rtl/spm_cdc_handshake.sv",
+    "rtl/spm_apb.sv",
+    "rtl/spm_core_access.sv",
+    "rtl/spm_capture.sv",
+    "rtl/spm_cmd_in.sv",
+    "rtl/spm_template_store.sv",
+    "rtl/spm_sequencer.sv",
+    "rtl/spm_line_banks.sv",
+    "rtl/spm_sad_row.sv",
+    "rtl/spm_sad_sum.sv",
+    "rtl/spm_search_control.sv",
+    "rtl/spm_fit.sv",
+    "rtl/spm_result.sv",
     "rtl/spm.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "spm_tb",
-    "files": ["tb/spm_tb.sv"],
+    "files": [
+      "tb/spm_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"],
+    "plusargs": [
+      "+test=workload"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/spm_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/spm_func.sdc"]},
-  "goal": {"figure": "symbol_cycles_over_plan", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/spm_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "symbol_cycles_over_plan",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -47,6 +47,7 @@ module spm_apb (
   logic core_access;
 
   logic setup;
+  logic in_transfer;
   logic complete;
   logic write_complete;
 
@@ -111,7 +112,19 @@ module spm_apb (
                     || ((select_counter || select_log) && !apb_pwrite);
 
   // APB phases
-  assign setup = apb_psel && !apb_penable;
+  // A transfer starts at its setup phase, or at an access phase whose setup phase fell in reset.
+  assign setup = apb_psel && !in_transfer;
+
+  always_ff @(posedge pclk) begin
+    if (!apb_reset_n) begin
+      in_transfer <= 1'b0;
+    end else if (setup) begin
+      in_transfer <= 1'b1;
+    end else if (complete) begin
+      in_transfer <= 1'b0;
+    end
+  end
+
   assign complete = apb_psel && apb_penable && pready;
   assign write_complete = complete && apb_pwrite;
 
