@@ -24,3 +24,23 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# scan ports in functional mode, held static or unused
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+# every port in shift mode at 100 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.5]
+
+# drivers and loads at every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

@@ -1,0 +1,727 @@
+# Irkut-SPM manufacturability rules
+
+# Print a derived figure or a finding
+proc spm_rules_note {text} {
+  puts "rules: $text"
+}
+
+proc spm_rules_block {} {
+  set chip [[ord::get_db] getChip]
+  if {$chip eq "NULL" || [$chip getBlock] eq "NULL"} {
+    error "rules: no design is loaded"
+  }
+  return [$chip getBlock]
+}
+
+proc spm_rules_microns {dbu} {
+  return [format %.3f [ord::dbu_to_microns $dbu]]
+}
+
+proc spm_rules_layer {name} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+    error "rules: the technology LEF has no routing layer $name"
+  }
+  return $layer
+}
+
+# Placement site of the rows
+proc spm_rules_site {} {
+  set rows [[spm_rules_block] getRows]
+  if {![llength $rows]} {
+    error "rules: the database has no rows, so the site is unknown"
+  }
+  set site [[lindex $rows 0] getSite]
+  foreach row $rows {
+    if {[[$row getSite] getWidth] != [$site getWidth]} {
+      error "rules: rows of sites [$site getName] and [[$row getSite] getName] differ in width"
+    }
+  }
+  return $site
+}
+
+# Liberty view of a master, needed to tell flops, latches, gates and buffers apart
+proc spm_rules_liberty {master_name} {
+  set cell [sta::find_liberty_cell $master_name]
+  if {$cell eq "NULL"} {
+    error "rules: $master_name has no Liberty view in this session"
+  }
+  return $cell
+}
+
+proc spm_rules_signal_pins {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      lappend pins [$mterm getName]
+    }
+  }
+  return $pins
+}
+
+proc spm_rules_clock_pins {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK"} {
+      lappend pins [$mterm getName]
+    }
+  }
+  return $pins
+}
+
+# Kind of a standard cell: flop, latch, clock_gate, buffer, inverter or logic.
+# The LEF's USE CLOCK marks the clocked cells, and the Liberty arc from that pin says which kind.
+proc spm_rules_kind {master} {
+  set name [$master getName]
+  if {[info exists ::spm_rules_kinds($name)]} {
+    return $::spm_rules_kinds($name)
+  }
+  set clock_pins [spm_rules_clock_pins $master]
+  set kind logic
+  if {[llength $clock_pins]} {
+    set kind ""
+    foreach arcs [[spm_rules_liberty $name] timing_arc_sets] {
+      if {[[$arcs from] bus_name] ni $clock_pins} continue
+      switch -- [$arcs role] {
+        "Reg Clk to Q" { set kind flop }
+        "Latch En to Q" { set kind latch }
+        "combinational" { set kind clock_gate }
+      }
+    }
+    if {$kind eq ""} {
+      error "rules: $name has a clock pin but no clock arc in Liberty"
+    }
+  } elseif {[$master getType] eq "CORE"} {
+    set cell [sta::find_liberty_cell $name]
+    if {$cell ne "NULL" && [$cell is_buffer]} {
+      set kind buffer
+    } elseif {$cell ne "NULL" && [$cell is_inverter]} {
+      set kind inverter
+    }
+  }
+  set ::spm_rules_kinds($name) $kind
+  return $kind
+}
+
+# Masters with one site of padding on each side
+proc spm_rules_padding_masters {} {
+  set masters {}
+  set counts [dict create flop 0 clock_gate 0 wide 0]
+  set total 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] ne "CORE"} continue
+      incr total
+      set kind [spm_rules_kind $master]
+      set signal_pins [llength [spm_rules_signal_pins $master]]
+      if {$kind in {flop clock_gate}} {
+        dict incr counts $kind
+      } elseif {$signal_pins >= 4} {
+        dict incr counts wide
+      } else {
+        continue
+      }
+      lappend masters [$master getName]
+    }
+  }
+  spm_rules_note "padding: [llength $masters] of $total core masters\
+    ([dict get $counts flop] flops, [dict get $counts clock_gate] clock gates,\
+    [dict get $counts wide] others with four or more signal pins),\
+    from cell LEF PIN USE and Liberty clock arcs"
+  return $masters
+}
+
+proc spm_rules_apply_padding {} {
+  set site [spm_rules_site]
+  spm_rules_note "padding: one site [$site getName] of [spm_rules_microns [$site getWidth]] um\
+    on each side, site width from the cell LEF"
+  set_placement_padding -masters [spm_rules_padding_masters] -left 1 -right 1
+}
+
+# Reserved tracks
+
+# Every fourth preferred-direction track, counted from the die's origin, in database units
+proc spm_rules_reserved_dbu {layer_name} {
+  set layer [spm_rules_layer $layer_name]
+  set grid [[spm_rules_block] findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    error "rules: the database has no track grid on $layer_name"
+  }
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set tracks [$grid getGridY]
+  } else {
+    set tracks [$grid getGridX]
+  }
+  if {[llength $tracks] < 2} {
+    error "rules: the $layer_name track grid has fewer than two tracks"
+  }
+  set reserved {}
+  for {set index 0} {$index < [llength $tracks]} {incr index 4} {
+    lappend reserved [lindex $tracks $index]
+  }
+  return $reserved
+}
+
+# Reserved track centres in microns, for the power grid script
+proc spm_rules_reserved_coordinates {layer_name} {
+  set coordinates {}
+  foreach track [spm_rules_reserved_dbu $layer_name] {
+    lappend coordinates [spm_rules_microns $track]
+  }
+  return $coordinates
+}
+
+# Half width of the band that the block's metal must keep clear around a reserved track centre.
+# A top-level wire of minimum width on the track then keeps minimum spacing to the block.
+proc spm_rules_reserved_clearance_dbu {layer_name} {
+  set layer [spm_rules_layer $layer_name]
+  return [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+}
+
+proc spm_rules_reserved_clearance {layer_name} {
+  return [spm_rules_microns [spm_rules_reserved_clearance_dbu $layer_name]]
+}
+
+proc spm_rules_reserved_layers {} {
+  return {M6 M7}
+}
+
+proc spm_rules_describe_tracks {} {
+  set block [spm_rules_block]
+  set die [$block getDieArea]
+  foreach layer_name [spm_rules_reserved_layers] {
+    set layer [spm_rules_layer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set tracks [$grid getGridY]
+      set origin [$die yMin]
+    } else {
+      set tracks [$grid getGridX]
+      set origin [$die xMin]
+    }
+    set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    spm_rules_note "tracks: $layer_name [string tolower [$layer getDirection]],\
+      pitch [spm_rules_microns $pitch] um, first track [spm_rules_microns [expr {[lindex $tracks 0] - $origin}]] um\
+      from the die origin, [llength [spm_rules_reserved_dbu $layer_name]] of [llength $tracks] tracks reserved\
+      (indices 0, 4, 8 ...), clearance [spm_rules_reserved_clearance $layer_name] um each side\
+      (LEF width [spm_rules_microns [$layer getWidth]] / 2 + spacing [spm_rules_microns [$layer getSpacing]]),\
+      from the database track grid and the technology LEF"
+  }
+}
+
+# Keep the reserved tracks free with routing obstructions of minimum width along each track.
+# Both routers honour them, and the LEF's width-based spacing then keeps neighbouring wires a full space away.
+proc spm_rules_reserve_tracks {} {
+  set block [spm_rules_block]
+  spm_rules_describe_tracks
+  if {[odb::dbBoolProperty_find $block spm_reserved_tracks] ne "NULL"} {
+    spm_rules_note "tracks: obstructions already in the database"
+    return
+  }
+  set die [$block getDieArea]
+  foreach layer_name [spm_rules_reserved_layers] {
+    set layer [spm_rules_layer $layer_name]
+    set half [expr {[$layer getWidth] / 2}]
+    set count 0
+    foreach track [spm_rules_reserved_dbu $layer_name] {
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        odb::dbObstruction_create $block $layer [$die xMin] [expr {$track - $half}] [$die xMax] [expr {$track + $half}]
+      } else {
+        odb::dbObstruction_create $block $layer [expr {$track - $half}] [$die yMin] [expr {$track + $half}] [$die yMax]
+      }
+      incr count
+    }
+    spm_rules_note "tracks: $count obstructions on $layer_name"
+  }
+  odb::dbBoolProperty_create $block spm_reserved_tracks 1
+}
+
+# Remove the obstructions again, for an abstract that leaves the tracks to the top level
+proc spm_rules_release_tracks {} {
+  set block [spm_rules_block]
+  set reserved_layers [spm_rules_reserved_layers]
+  set count 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ni $reserved_layers} continue
+    if {[$obstruction getInstance] ne "NULL"} continue
+    odb::dbObstruction_destroy $obstruction
+    incr count
+  }
+  set property [odb::dbBoolProperty_find $block spm_reserved_tracks]
+  if {$property ne "NULL"} {
+    odb::dbProperty_destroy $property
+  }
+  spm_rules_note "tracks: $count obstructions removed"
+}
+
+# Clock trunk
+
+# Output of a clock buffer, inverter or clock gate entered at the given input; empty for a sink
+proc spm_rules_relay_output {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set kind [spm_rules_kind $master]
+  if {$kind eq "clock_gate" && [[$iterm getMTerm] getName] ni [spm_rules_clock_pins $master]} {
+    return ""
+  }
+  if {$kind ni {buffer inverter clock_gate}} {
+    return ""
+  }
+  foreach other [$inst getITerms] {
+    if {[$other getIoType] eq "OUTPUT" && [$other getNet] ne "NULL"} {
+      return $other
+    }
+  }
+  return ""
+}
+
+# Input ports whose nets reach a LEF clock pin through buffers and inverters
+proc spm_rules_clock_roots {} {
+  set roots {}
+  foreach bterm [[spm_rules_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    set pending [list [$bterm getNet]]
+    set found 0
+    while {[llength $pending] && !$found} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          set found 1
+          break
+        }
+        set kind [spm_rules_kind [[$iterm getInst] getMaster]]
+        if {$kind in {buffer inverter}} {
+          set output [spm_rules_relay_output $iterm]
+          if {$output ne ""} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    if {$found} {
+      lappend roots $bterm
+    }
+  }
+  return $roots
+}
+
+# Clock nets from each root to the clock gates and leaf buffers: every net of the clock network
+# whose loads are all clock buffers, inverters or clock gate clock pins. A net that drives any
+# register or macro pin is a leaf net, which is also how the global router tells them apart.
+proc spm_rules_trunk_nets {} {
+  set roots [spm_rules_clock_roots]
+  if {![llength $roots]} {
+    error "rules: no input port reaches a clock pin"
+  }
+  set trunk {}
+  set leaf 0
+  set pending {}
+  foreach root $roots {
+    lappend pending [$root getNet]
+  }
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    set relays 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set output [spm_rules_relay_output $iterm]
+      if {$output eq ""} {
+        incr sinks
+      } else {
+        incr relays
+        lappend pending [$output getNet]
+      }
+    }
+    if {$relays && !$sinks} {
+      lappend trunk $net
+    } else {
+      incr leaf
+    }
+  }
+  set names {}
+  foreach root $roots {
+    lappend names [$root getName]
+  }
+  spm_rules_note "trunk: [llength $trunk] trunk nets and $leaf leaf nets under the roots [join $names {, }]"
+  return $trunk
+}
+
+proc spm_rules_trunk_layers {} {
+  return {M5 M6}
+}
+
+# Spacing of the trunk rule on each routing layer, in the form that create_ndr takes
+proc spm_rules_trunk_spacing {} {
+  set spacing {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    if {[$layer getName] in [spm_rules_trunk_layers]} {
+      lappend spacing [$layer getName] *2
+    } else {
+      lappend spacing [$layer getName] *1
+    }
+  }
+  return $spacing
+}
+
+# Double spacing on M5 and M6 and the layer range M5 to M6 for every trunk net, after the clock tree
+proc spm_rules_apply_trunk_rule {} {
+  set block [spm_rules_block]
+  set rule_name spm_clock_trunk
+  if {[$block findNonDefaultRule $rule_name] eq "NULL"} {
+    create_ndr -name $rule_name -spacing [spm_rules_trunk_spacing] -width *1
+  }
+  foreach layer_name [spm_rules_trunk_layers] {
+    set layer [spm_rules_layer $layer_name]
+    spm_rules_note "trunk: $layer_name spacing [spm_rules_microns [expr {2 * [$layer getSpacing]}]] um,\
+      twice the technology LEF SPACING"
+  }
+  set trunk [spm_rules_trunk_nets]
+  foreach net $trunk {
+    $net setSigType CLOCK
+    assign_ndr -ndr $rule_name -net [$net getName]
+  }
+  set_routing_layers -clock [join [spm_rules_trunk_layers] -]
+  spm_rules_note "trunk: rule $rule_name and layers [join [spm_rules_trunk_layers] { to }] on [llength $trunk] nets"
+}
+
+# Report
+
+# Routing-layer boxes of a wire, a special wire or a via, as {layer xlo ylo xhi yhi}
+proc spm_rules_via_boxes {via x y} {
+  set boxes {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+    lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+      [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+  }
+  return $boxes
+}
+
+proc spm_rules_wire_boxes {net} {
+  set boxes {}
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lappend boxes {*}[spm_rules_via_boxes $via $x $y]
+        } else {
+          lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  foreach special [$net getSWires] {
+    foreach box [$special getWires] {
+      if {[$box isVia]} {
+        lassign [$box getViaXY] x y
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lappend boxes {*}[spm_rules_via_boxes $via $x $y]
+      } else {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc spm_rules_pin_boxes {bterm} {
+  set boxes {}
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc spm_rules_box_text {box} {
+  lassign $box layer xlo ylo xhi yhi
+  return "$layer ([spm_rules_microns $xlo] [spm_rules_microns $ylo]) ([spm_rules_microns $xhi] [spm_rules_microns $yhi])"
+}
+
+# Padding on every listed cell: the site beside it on each side holds nothing but filler
+proc spm_rules_check_padding {} {
+  set block [spm_rules_block]
+  set site [spm_rules_site]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set origin [[lindex [$block getRows] 0] getOrigin]
+  set row_base [lindex $origin 1]
+  set padded {}
+  foreach name [spm_rules_padding_masters] {
+    dict set padded $name 1
+  }
+
+  # Sort the cells of each row by their left edge
+  set rows [dict create]
+  set violations 0
+  set checked 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
+    if {![$inst isPlaced]} {
+      if {[dict exists $padded [$master getName]]} {
+        incr violations
+        if {$violations <= 20} {
+          spm_rules_note "padding: [$inst getName] is not placed"
+        }
+      }
+      continue
+    }
+    set box [$inst getBBox]
+    set first [expr {int(floor(double([$box yMin] - $row_base) / $row_height))}]
+    set last [expr {int(ceil(double([$box yMax] - $row_base) / $row_height)) - 1}]
+    for {set row $first} {$row <= $last} {incr row} {
+      dict lappend rows $row [list [$box xMin] [$box xMax] $inst]
+    }
+  }
+
+  # Compare each padded cell with its neighbours
+  dict for {row cells} $rows {
+    set cells [lsort -integer -index 0 $cells]
+    set count [llength $cells]
+    for {set index 0} {$index < $count} {incr index} {
+      lassign [lindex $cells $index] left right inst
+      if {![dict exists $padded [[$inst getMaster] getName]]} continue
+      incr checked
+      foreach neighbour [list [expr {$index - 1}] [expr {$index + 1}]] {
+        if {$neighbour < 0 || $neighbour >= $count} continue
+        lassign [lindex $cells $neighbour] other_left other_right other
+        if {$neighbour < $index} {
+          set gap [expr {$left - $other_right}]
+        } else {
+          set gap [expr {$other_left - $right}]
+        }
+        if {$gap < $site_width} {
+          incr violations
+          if {$violations <= 20} {
+            spm_rules_note "padding: [$inst getName] ([[$inst getMaster] getName]) and [$other getName]\
+              ([[$other getMaster] getName]) are [spm_rules_microns $gap] um apart"
+          }
+        }
+      }
+    }
+  }
+  return [list $checked $violations]
+}
+
+# Index of the reserved track whose band the interval [low, high] overlaps, or -1
+proc spm_rules_reserved_hit {tracks clearance low high} {
+  set index [lsearch -integer -sorted -bisect $tracks $high]
+  foreach candidate [list $index [expr {$index + 1}]] {
+    if {$candidate < 0 || $candidate >= [llength $tracks]} continue
+    set centre [lindex $tracks $candidate]
+    if {$low < $centre + $clearance && $high > $centre - $clearance} {
+      return $candidate
+    }
+  }
+  return -1
+}
+
+# No metal of the block on a reserved track: wires, vias, special wires and pins
+proc spm_rules_check_tracks {} {
+  set block [spm_rules_block]
+  set reserved [dict create]
+  foreach layer_name [spm_rules_reserved_layers] {
+    set layer [spm_rules_layer $layer_name]
+    dict set reserved $layer_name [list [string equal [$layer getDirection] HORIZONTAL] \
+      [spm_rules_reserved_dbu $layer_name] [spm_rules_reserved_clearance_dbu $layer_name]]
+  }
+  set violations 0
+  set checked 0
+  set owners {}
+  foreach net [$block getNets] {
+    lappend owners net $net
+  }
+  foreach bterm [$block getBTerms] {
+    lappend owners pin $bterm
+  }
+  foreach {kind owner} $owners {
+    if {$kind eq "net"} {
+      set name [$owner getName]
+      set boxes [spm_rules_wire_boxes $owner]
+    } else {
+      set name "pin [$owner getName]"
+      set boxes [spm_rules_pin_boxes $owner]
+    }
+    foreach box $boxes {
+      lassign $box layer_name xlo ylo xhi yhi
+      if {![dict exists $reserved $layer_name]} continue
+      incr checked
+      lassign [dict get $reserved $layer_name] horizontal tracks clearance
+      if {$horizontal} {
+        set hit [spm_rules_reserved_hit $tracks $clearance $ylo $yhi]
+      } else {
+        set hit [spm_rules_reserved_hit $tracks $clearance $xlo $xhi]
+      }
+      if {$hit < 0} continue
+      incr violations
+      if {$violations <= 20} {
+        spm_rules_note "tracks: $name has [spm_rules_box_text $box] on reserved track\
+          [expr {4 * $hit}] at [spm_rules_microns [lindex $tracks $hit]] um"
+      }
+    }
+  }
+
+  # Macro geometry on the reserved layers
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    foreach obstruction [$master getObstructions] {
+      set layer [$obstruction getTechLayer]
+      if {$layer ne "NULL" && [$layer getName] in [spm_rules_reserved_layers]} {
+        spm_rules_note "tracks: macro [$inst getName] has geometry on [$layer getName], not checked track by track"
+        incr violations
+        break
+      }
+    }
+  }
+  return [list $checked $violations]
+}
+
+# Global-routing cell that holds a coordinate
+proc spm_rules_gcell {grid coordinate} {
+  return [lsearch -integer -sorted -bisect $grid $coordinate]
+}
+
+# Trunk wires on M5 and M6 only, apart from pin access, and each trunk net under the double-spacing rule.
+# Pin access is metal below M5 in the global-routing cells that hold one of the net's pins, or in a cell
+# beside them: the global router gives every layer in a pin's cell, and the detailed router was seen to
+# step one cell off its guide there.
+proc spm_rules_check_trunk {} {
+  set block [spm_rules_block]
+  set allowed [spm_rules_trunk_layers]
+  set lowest [[spm_rules_layer [lindex $allowed 0]] getRoutingLevel]
+  set cells [$block getGCellGrid]
+  if {$cells ne "NULL"} {
+    set grid_x [$cells getGridX]
+    set grid_y [$cells getGridY]
+    spm_rules_note "trunk: pin access in the routing cells of the pins and beside them,\
+      cell [spm_rules_microns [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]] um, from the database's global-routing grid"
+  }
+  set violations 0
+  set checked 0
+  set length_trunk 0
+  set length_access 0
+  foreach net [spm_rules_trunk_nets] {
+    incr checked
+
+    # Check the spacing rule
+    set rule [$net getNonDefaultRule]
+    foreach layer_name $allowed {
+      set layer [spm_rules_layer $layer_name]
+      set spacing 0
+      if {$rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"} {
+        set spacing [[$rule getLayerRule $layer] getSpacing]
+      }
+      if {$spacing < 2 * [$layer getSpacing]} {
+        incr violations
+        spm_rules_note "trunk: [$net getName] has spacing [spm_rules_microns $spacing] um on $layer_name"
+      }
+    }
+
+    set boxes [spm_rules_wire_boxes $net]
+    if {![llength $boxes]} continue
+    if {$cells eq "NULL"} {
+      incr violations
+      spm_rules_note "trunk: [$net getName] is routed but the database has no global-routing grid to judge pin access"
+      continue
+    }
+
+    # Mark the routing cells around each pin
+    set access {}
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getBBox]
+    }
+    foreach box $pins {
+      set x_last [expr {[spm_rules_gcell $grid_x [expr {[$box xMax] - 1}]] + 1}]
+      set y_last [expr {[spm_rules_gcell $grid_y [expr {[$box yMax] - 1}]] + 1}]
+      for {set i [expr {[spm_rules_gcell $grid_x [$box xMin]] - 1}]} {$i <= $x_last} {incr i} {
+        for {set j [expr {[spm_rules_gcell $grid_y [$box yMin]] - 1}]} {$j <= $y_last} {incr j} {
+          dict set access $i,$j 1
+        }
+      }
+    }
+
+    # Check every wire off the trunk layers
+    foreach box $boxes {
+      lassign $box layer_name xlo ylo xhi yhi
+      set length [expr {max($xhi - $xlo, $yhi - $ylo)}]
+      if {$layer_name in $allowed} {
+        incr length_trunk $length
+        continue
+      }
+      set inside [expr {[[spm_rules_layer $layer_name] getRoutingLevel] < $lowest}]
+      for {set i [spm_rules_gcell $grid_x $xlo]} {$inside && $i <= [spm_rules_gcell $grid_x [expr {$xhi - 1}]]} {incr i} {
+        for {set j [spm_rules_gcell $grid_y $ylo]} {$j <= [spm_rules_gcell $grid_y [expr {$yhi - 1}]]} {incr j} {
+          if {![dict exists $access $i,$j]} {
+            set inside 0
+            break
+          }
+        }
+      }
+      if {$inside} {
+        incr length_access $length
+        continue
+      }
+      incr violations
+      if {$violations <= 20} {
+        spm_rules_note "trunk: [$net getName] has [spm_rules_box_text $box] outside pin access"
+      }
+    }
+  }
+  spm_rules_note "trunk: [spm_rules_microns $length_trunk] um of shapes on [join $allowed { and }],\
+    [spm_rules_microns $length_access] um in pin access"
+  return [list $checked $violations]
+}
+
+proc spm_rules_report {} {
+  set site [spm_rules_site]
+  spm_rules_note "site [$site getName] width [spm_rules_microns [$site getWidth]] um\
+    height [spm_rules_microns [$site getHeight]] um, from the cell LEF"
+  spm_rules_describe_tracks
+
+  set failed 0
+  foreach {item check} {padding spm_rules_check_padding tracks spm_rules_check_tracks trunk spm_rules_check_trunk} {
+    lassign [$check] checked violations
+    if {$violations} {
+      set verdict FAIL
+      incr failed
+    } else {
+      set verdict pass
+    }
+    spm_rules_note [format "%-8s %-4s %d checked, %d violations" $item $verdict $checked $violations]
+  }
+  if {$failed} {
+    error "rules: $failed of 3 rules violated"
+  }
+  spm_rules_note "all rules met"
+}
