@@ -15,6 +15,15 @@ package spm_pkg;
   parameter int WORD_PIXELS = 8;
   parameter int ROW_WORDS = 4;
 
+  // SAD array pipeline, derived from COLUMNS
+  parameter int PARTIAL_WIDTH = 8 + $clog2(COLUMNS);
+  parameter int SLICE_ADD_STAGES = (COLUMNS > 2) ? 2 : 1;
+  parameter int SLICE_LATENCY = 2 + SLICE_ADD_STAGES;
+  parameter int SAD_WIDTH = 16;
+
+  // measurements a search may have in flight, the result path's buffer
+  parameter int MEASURE_DEPTH = 2;
+
   // command word fields
   parameter int CMD_X_LSB = 0;
   parameter int CMD_Y_LSB = 10;
