@@ -2,8 +2,9 @@
 
 package spm_pkg;
 
-  // columns per cycle in the SAD array, 1 to 4
-  parameter int COLUMNS = 2;
+  // Columns per cycle in the SAD array, 1 to 4. The first synthesis counted 44,359 cells at 1 and
+  // 58,189 at 2, and 1 comes nearest the 50,000 instances of the plan once scan, tree and repair are added.
+  parameter int COLUMNS = 1;
 
   // window geometry
   parameter int TEMPLATE_SIZE = 16;
