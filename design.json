@@ -51,13 +51,26 @@
   "bench": {
     "top": "spm_tb",
     "files": [
+      "tb/spm_tb_pkg.sv",
       "tb/spm_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/spm_directed.case"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2",
+      "+test=lists",
+      "+test=edges",
+      "+test=resets_alone",
+      "+test=resets_random +seed=1",
+      "+test=resets_random +seed=2",
+      "+test=reset_sweep",
+      "+test=registers",
+      "+test=directed"
     ],
     "timescale": "1ns/1ps"
   },

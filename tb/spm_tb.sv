@@ -1,0 +1,2368 @@
+// Irkut-SPM top-level testbench
+
+module spm_tb;
+  import spm_tb_pkg::*;
+
+  // run settings
+  localparam int COLUMNS = spm_pkg::COLUMNS;
+  localparam real PCLK_PERIOD_NS = 10.0;
+  localparam int GUARD = 32;
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  // register offsets
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CTRL = 12'h004;
+  localparam logic [11:0] ADDRESS_SIZE = 12'h008;
+  localparam logic [11:0] ADDRESS_THRESHOLD = 12'h00C;
+  localparam logic [11:0] ADDRESS_SYNC = 12'h010;
+  localparam logic [11:0] ADDRESS_TEMPLATE_DATA = 12'h020;
+  localparam logic [11:0] ADDRESS_TEMPLATE_WRITE = 12'h030;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h040;
+  localparam logic [11:0] ADDRESS_RESULT_COUNT = 12'h044;
+  localparam logic [11:0] ADDRESS_ERROR_COUNT = 12'h048;
+  localparam logic [11:0] ADDRESS_MISSING_COUNT = 12'h04C;
+  localparam logic [11:0] ADDRESS_LOST_COUNT = 12'h050;
+  localparam logic [11:0] ADDRESS_FRAME_COUNT = 12'h054;
+  localparam logic [11:0] ADDRESS_LOG = 12'h400;
+  localparam logic [31:0] ID_VALUE = 32'h5350_4D01;
+
+  // status bits
+  localparam int STATUS_LIST_UNSORTED = 0;
+  localparam int STATUS_LIST_OVERFLOW = 1;
+  localparam int STATUS_LINE_SIZE = 2;
+  localparam int STATUS_FRAME_SIZE = 3;
+  localparam int STATUS_FRAME_MISSED = 4;
+  localparam int STATUS_CAPTURING = 8;
+  localparam int STATUS_SEARCHING = 9;
+
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 1.0;
+  real watchdog_us = 400.0;
+  bit verbose = 0;
+
+  // ports
+  logic clk_core = 0;
+  logic rst_core_n = 0;
+  logic [95:0] pix_data = '0;
+  logic pix_valid = 0;
+  logic pix_line_start = 0;
+  logic pix_frame_start = 0;
+  logic [63:0] cmd_data = '0;
+  logic cmd_valid = 0;
+  logic cmd_ready;
+  logic [63:0] res_data;
+  logic res_valid;
+  logic res_ready = 0;
+  logic pclk = 0;
+  logic presetn = 0;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic [8:0] scan_out;
+
+  spm dut (
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .pix_data        (pix_data),
+    .pix_valid       (pix_valid),
+    .pix_line_start  (pix_line_start),
+    .pix_frame_start (pix_frame_start),
+    .cmd_data        (cmd_data),
+    .cmd_valid       (cmd_valid),
+    .cmd_ready       (cmd_ready),
+    .res_data        (res_data),
+    .res_valid       (res_valid),
+    .res_ready       (res_ready),
+    .pclk            (pclk),
+    .presetn         (presetn),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .scan_en         (1'b0),
+    .scan_mode       (1'b0),
+    .scan_in         (9'd0),
+    .scan_out        (scan_out)
+  );
+
+  // Edge k of clk_core has number k. A monitor at the edge reads core_cycle + 1, and a driver
+  // at the falling edge before it reads the same value, so both name the edge that samples.
+  longint core_cycle = 0;
+  realtime last_core_edge_time = 0;
+
+  // reporting
+  int errors = 0;
+  int results_checked = 0;
+  int results_measured = 0;
+  int results_lost = 0;
+
+  // configuration the core may hold
+  logic [31:0] register_ctrl;
+  logic [31:0] register_size;
+  logic [31:0] register_threshold;
+  logic [31:0] register_template_data [4];
+
+  typedef struct {
+    config_t settings;
+    longint from_edge;
+    longint sure_edge;
+  } epoch_t;
+
+  epoch_t epochs[$];
+
+  // frames and lines as the capture sees them
+  typedef struct {
+    int width;
+    int height;
+    int hblank;
+    int vblank;
+    int short_line;
+    int short_pixels;
+    int long_line;
+    int long_pixels;
+    int base_level;
+    int noise;
+    int spread;
+    int solid_x;
+    int solid_y;
+    int solid_width;
+    int solid_height;
+    int solid_level;
+    bit from_case;
+  } frame_plan_t;
+
+  typedef struct {
+    longint start_edge;
+    longint end_edge;
+    longint uncertain_edge;
+    longint base_ring;
+    int width;
+    int height;
+    int slot;
+    int lines_captured;
+    bit stopped;
+  } frame_t;
+
+  frame_t frames[$];
+  frame_plan_t frame_queue[$];
+  longint line_start_edge[longint];
+  longint line_end_edge[longint];
+  longint ring_count = 0;
+  longint short_ring = -1;
+  bit capture_on = 0;
+  bit core_hold = 0;
+  bit apb_hold = 0;
+  int frame_hold = 0;
+  bit frame_start_pending = 0;
+  bit pixel_busy = 0;
+  longint last_frame_start_edge = -1000;
+  int frames_driven = 0;
+  int frames_seen_since_reset = 0;
+  int seen_frames_total = 0;
+
+  // frame of the directed case
+  logic [23:0] case_rgb [MAX_HEIGHT][MAX_WIDTH];
+  logic [23:0] frame_rgb [MAX_HEIGHT][MAX_WIDTH + 64];
+
+  // command lists as the block must keep them
+  typedef struct {
+    logic [63:0] word;
+    int gap;
+    bit eager;
+    bit drawn;
+    int draw_dx16;
+    int draw_dy16;
+    int draw_foreground;
+    int draw_background;
+    int band;
+  } command_item_t;
+
+  typedef struct {
+    int half;
+    int frame;
+    bit missed;
+    bit closed;
+    int count;
+    int last_y;
+  } list_t;
+
+  typedef struct {
+    command_t command;
+    command_item_t item;
+    int list_number;
+    int index;
+    bit unsorted;
+    int half;
+    longint accept_edge;
+  } entry_t;
+
+  list_t lists[$];
+  entry_t expected[$];
+  int open_list = -1;
+  int open_half = 0;
+  bit discarding = 0;
+  int commands_accepted = 0;
+  int commands_discarded = 0;
+
+  // expected registers of the core since its reset
+  int count_results = 0;
+  int count_errors = 0;
+  int count_missing = 0;
+  int count_lost = 0;
+  logic [4:0] sticky = '0;
+  logic [4:0] sticky_unknown = '0;
+  logic [31:0] log_expected [int];
+  bit capturing_expected = 0;
+
+  // templates that a reset may have left old or new
+  logic [15:0] template_old_rows [256][16];
+  bit template_uncertain [256];
+
+  // command driver
+  command_item_t command_queue[$];
+  command_item_t command_current;
+  bit command_in_flight = 0;
+  int command_idle = 0;
+  longint last_command_edge = -1000;
+
+  // result port
+  int ready_percent = 100;
+  bit ready_hold_low = 0;
+
+  bit offering = 0;
+  longint offer_edge = 0;
+  logic [63:0] offered_word;
+  bit measure_cycles = 0;
+  longint band_intervals_total = 0;
+  int band_intervals = 0;
+  int last_band = -1;
+  longint last_result_edge = 0;
+
+  // monitors at each core edge
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  bit core_reset_seen = 0;
+
+  // APB master
+  bit apb_busy = 0;
+  bit apb_abort = 0;
+
+  // One process drives the bus, so the access sequence is built once
+  int apb_issued = 0;
+  int apb_completed = 0;
+  bit apb_request_write;
+  logic [11:0] apb_request_address;
+  logic [31:0] apb_request_data;
+  logic [31:0] apb_reply_data;
+  bit apb_reply_error;
+  int apb_reply_waits;
+  bit apb_reply_abandoned;
+
+  // symbol lists
+  int next_tag = 1;
+
+  // checks named by the edge cases
+  bit solid_check = 0;
+  bit bottom_check = 0;
+
+  // model words of the directed case
+  logic [63:0] directed_results[$];
+  bit directed_active = 0;
+
+  // reset requests from the tests
+  int core_reset_posted = 0;
+  int core_reset_served = 0;
+  bit core_reset_level;
+  real core_reset_length;
+  int apb_reset_posted = 0;
+  int apb_reset_served = 0;
+  bit apb_reset_level;
+  real apb_reset_length;
+
+  // Procedures of the bench, kept as class methods so that each is compiled once. They
+  // drive no port: a write from a class method does not wake the design's logic in this
+  // simulator, so the pins belong to the module processes after the class.
+  class bench;
+
+    static function automatic longint next_edge();
+      return core_cycle + 1;
+    endfunction
+
+    static function automatic void fail(input string message);
+      errors++;
+      $display("ERROR at %0.1f ns: %s", $realtime, message);
+      if (errors >= 12) begin
+        $display("stopping after %0d errors", errors);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endfunction
+
+    static function automatic void note(input string message);
+      $display("[%0.1f ns] %s", $realtime, message);
+    endfunction
+
+    static function automatic int random_range(input int low, input int high);
+      if (high <= low) return low;
+      return low + int'($urandom % (high - low + 1));
+    endfunction
+
+    static function automatic int clamp_level(input int value);
+      return value < 0 ? 0 : (value > 255 ? 255 : value);
+    endfunction
+
+    static function automatic config_t register_config();
+      config_t settings;
+      settings.width = int'(register_size[10:0]);
+      settings.height = int'(register_size[26:16]);
+      settings.position = int'(register_threshold[7:0]);
+      settings.missing = int'(register_threshold[31:16]);
+      settings.enable = register_ctrl[0];
+      return settings;
+    endfunction
+
+    static function automatic void reset_register_model();
+      register_ctrl = 32'h0;
+      register_size = {5'd0, 11'(RESET_HEIGHT), 5'd0, 11'(RESET_WIDTH)};
+      register_threshold = {16'(RESET_MISSING), 8'h0, 8'(RESET_POSITION)};
+      for (int i = 0; i < 4; i++) register_template_data[i] = '0;
+    endfunction
+
+    static function automatic void push_epoch();
+      epoch_t epoch;
+      epoch.settings = register_config();
+      epoch.from_edge = next_edge();
+      epoch.sure_edge = NEVER;
+      epochs.push_back(epoch);
+    endfunction
+
+    static function automatic void confirm_epochs();
+      for (int i = 0; i < epochs.size(); i++)
+        if (epochs[i].sure_edge == NEVER) epochs[i].sure_edge = next_edge();
+    endfunction
+
+    static function automatic config_t current_config();
+      return epochs[epochs.size() - 1].settings;
+    endfunction
+
+    static function automatic frame_plan_t plain_frame(input int width, input int height, input int hblank,
+                                               input int vblank);
+      frame_plan_t plan;
+      plan.width = width;
+      plan.height = height;
+      plan.hblank = hblank;
+      plan.vblank = vblank;
+      plan.short_line = -1;
+      plan.short_pixels = 0;
+      plan.long_line = -1;
+      plan.long_pixels = 0;
+      plan.base_level = random_range(30, 70);
+      plan.noise = 4;
+      plan.spread = 24;
+      plan.solid_x = 0;
+      plan.solid_y = 0;
+      plan.solid_width = 0;
+      plan.solid_height = 0;
+      plan.solid_level = 0;
+      plan.from_case = 0;
+      return plan;
+    endfunction
+
+    static function automatic void add_sticky(input int bit_number);
+      sticky[bit_number] = 1'b1;
+    endfunction
+
+    static function automatic void accept_command(input command_item_t item, input longint edge_number);
+      command_t command = decode_command(item.word);
+      entry_t entry;
+      list_t list;
+
+      commands_accepted++;
+      if (discarding) begin
+        commands_discarded++;
+        if (command.last) discarding = 0;
+        return;
+      end
+
+      if (open_list < 0) begin
+        list.half = open_half;
+        list.frame = -1;
+        list.missed = 0;
+        list.closed = 0;
+        list.count = 0;
+        list.last_y = 0;
+        lists.push_back(list);
+        open_list = lists.size() - 1;
+      end
+
+      entry.command = command;
+      entry.item = item;
+      entry.list_number = open_list;
+      entry.index = lists[open_list].count;
+      entry.half = lists[open_list].half;
+      entry.unsorted = lists[open_list].count > 0 && command.y < lists[open_list].last_y;
+      entry.accept_edge = edge_number;
+      if (entry.unsorted) add_sticky(STATUS_LIST_UNSORTED);
+      lists[open_list].count++;
+      lists[open_list].last_y = command.y;
+      expected.push_back(entry);
+
+      // close the half
+      if (command.last || lists[open_list].count == LIST_ENTRIES) begin
+        if (!command.last) begin
+          discarding = 1;
+          add_sticky(STATUS_LIST_OVERFLOW);
+        end
+        lists[open_list].closed = 1;
+        open_half = 1 - open_half;
+        open_list = -1;
+      end
+    endfunction
+
+    static function automatic void reset_list_model();
+      expected.delete();
+      lists.delete();
+      open_list = -1;
+      open_half = 0;
+      discarding = 0;
+    endfunction
+
+    static function automatic int template_level(input logic [15:0] rows [16], input int r, input int c,
+                                          input int foreground, input int background);
+      if (r < 0 || r > 15 || c < 0 || c > 15) return background;
+      return rows[r][c] ? foreground : background;
+    endfunction
+
+    // Paint a template at a position given in 1/16 pixel, bilinear between pixels
+    static function automatic void paint_symbol(input int slot, input int left16, input int top16,
+                                         input int template_number, input int foreground,
+                                         input int background, input int width, input int height);
+      logic [15:0] rows [16];
+      int first_line = (top16 >>> 4) - 1;
+      int first_column = (left16 >>> 4) - 1;
+      for (int r = 0; r < 16; r++) rows[r] = template_rows[template_number][r];
+      for (int i = first_line; i <= first_line + 18; i++) begin
+        for (int j = first_column; j <= first_column + 18; j++) begin
+          int v16 = 16 * i - top16;
+          int u16 = 16 * j - left16;
+          int r0 = v16 >>> 4;
+          int c0 = u16 >>> 4;
+          int fv = v16 - 16 * r0;
+          int fu = u16 - 16 * c0;
+          int value;
+          if (i < 0 || j < 0 || i >= height || j >= width) continue;
+          if (r0 < -1 || r0 > 15 || c0 < -1 || c0 > 15) continue;
+          value = (16 - fu) * (16 - fv) * template_level(rows, r0, c0, foreground, background)
+                + fu * (16 - fv) * template_level(rows, r0, c0 + 1, foreground, background)
+                + (16 - fu) * fv * template_level(rows, r0 + 1, c0, foreground, background)
+                + fu * fv * template_level(rows, r0 + 1, c0 + 1, foreground, background);
+          frame_luma[slot][i][j] = 8'(clamp_level(((value + 128) >> 8) + random_range(-2, 2)));
+        end
+      end
+    endfunction
+
+    static function automatic logic [23:0] colour_for(input int level, input int spread);
+      int red = clamp_level(level + random_range(-spread, spread));
+      int blue = clamp_level(level + random_range(-spread, spread));
+      int green = clamp_level((256 * level - 77 * red - 29 * blue + 75) / 150);
+      return {8'(red), 8'(green), 8'(blue)};
+    endfunction
+
+    static function automatic void generate_image(input frame_plan_t plan, input int slot,
+                                           input int frame_number);
+      int pixels = plan.width;
+      int lines = plan.height > MAX_HEIGHT ? MAX_HEIGHT : plan.height;
+      if (plan.long_line >= 0 && plan.long_pixels > pixels) pixels = plan.long_pixels;
+      if (pixels > MAX_WIDTH) pixels = MAX_WIDTH;
+
+      // directed case
+      if (plan.from_case) begin
+        for (int i = 0; i < lines; i++)
+          for (int j = 0; j < pixels; j++) begin
+            frame_rgb[i][j] = case_rgb[i][j];
+            frame_luma[slot][i][j] = 8'(luma(case_rgb[i][j]));
+          end
+        return;
+      end
+
+      // background
+      for (int i = 0; i < lines; i++)
+        for (int j = 0; j < pixels; j++)
+          frame_luma[slot][i][j] = 8'(clamp_level(plan.base_level +
+                                                  random_range(-plan.noise, plan.noise)));
+
+      // symbols of the lists that this frame serves
+      if (frame_number >= 0) begin
+        for (int k = 0; k < expected.size(); k++) begin
+          entry_t entry = expected[k];
+          if (lists[entry.list_number].frame == frame_number && entry.item.drawn)
+            paint_symbol(slot, 16 * entry.command.x + entry.item.draw_dx16,
+                         16 * entry.command.y + entry.item.draw_dy16,
+                         entry.command.template_number, entry.item.draw_foreground,
+                         entry.item.draw_background, pixels, lines);
+        end
+      end
+
+      // pixels from levels
+      for (int i = 0; i < lines; i++)
+        for (int j = 0; j < pixels; j++) begin
+          frame_rgb[i][j] = colour_for(int'(frame_luma[slot][i][j]), plan.spread);
+          frame_luma[slot][i][j] = 8'(luma(frame_rgb[i][j]));
+        end
+
+      // solid area in exact grey
+      for (int i = plan.solid_y; i < plan.solid_y + plan.solid_height && i < lines; i++)
+        for (int j = plan.solid_x; j < plan.solid_x + plan.solid_width && j < pixels; j++) begin
+          frame_rgb[i][j] = {3{8'(plan.solid_level)}};
+          frame_luma[slot][i][j] = 8'(plan.solid_level);
+        end
+    endfunction
+
+    static function automatic void close_short_line(input longint edge_number);
+      if (short_ring >= 0) begin
+        line_end_edge[short_ring] = edge_number;
+        short_ring = -1;
+      end
+    endfunction
+
+    static function automatic int frame_started(input frame_plan_t plan, input longint edge_number);
+      int number = frames.size();
+      frame_t frame;
+
+      // end of the previous frame
+      close_short_line(edge_number);
+      if (number > 0 && frames[number - 1].end_edge == NEVER) begin
+        frames[number - 1].end_edge = edge_number;
+        if (!frames[number - 1].stopped && frames[number - 1].uncertain_edge == NEVER &&
+            frames[number - 1].lines_captured < frames[number - 1].height)
+          add_sticky(STATUS_FRAME_SIZE);
+      end
+
+      frame.start_edge = edge_number;
+      frame.end_edge = NEVER;
+      frame.uncertain_edge = NEVER;
+      frame.base_ring = ring_count;
+      frame.width = current_config().width;
+      frame.height = current_config().height;
+      frame.slot = number % FRAME_SLOTS;
+      frame.lines_captured = 0;
+      frame.stopped = 0;
+      frames.push_back(frame);
+      frames_seen_since_reset++;
+      seen_frames_total++;
+      capturing_expected = 1;
+
+      // lists that this frame serves
+      for (int i = 0; i < lists.size(); i++)
+        if (lists[i].closed && !lists[i].missed && lists[i].frame < 0) lists[i].frame = number;
+      if (open_list >= 0 && lists[open_list].count > 0) begin
+        lists[open_list].missed = 1;
+        add_sticky(STATUS_FRAME_MISSED);
+      end
+
+      generate_image(plan, frame.slot, number);
+      return number;
+    endfunction
+
+    static task automatic wait_frames_driven(input int timeout_cycles);
+      longint limit = next_edge() + timeout_cycles;
+      while ((frame_queue.size() > 0 || pixel_busy) && next_edge() < limit) @(negedge clk_core);
+      if (frame_queue.size() > 0 || pixel_busy) fail("frames not driven in time (frame start held)");
+    endtask
+
+    static task automatic wait_frame_started(input int number, input int timeout_cycles);
+      longint limit = next_edge() + timeout_cycles;
+      while (frames.size() <= number && next_edge() < limit) @(negedge clk_core);
+      if (frames.size() <= number) fail($sformatf("frame %0d did not start in time", number));
+    endtask
+
+    static function automatic command_item_t make_item(input int x, input int y, input int template_number,
+                                               input int foreground, input int background,
+                                               input int kind, input bit last, input int tag);
+      command_item_t item;
+      command_t command;
+      command.x = x;
+      command.y = y;
+      command.template_number = template_number;
+      command.foreground = foreground;
+      command.background = background;
+      command.kind = kind;
+      command.last = last;
+      command.tag = tag;
+      item.word = command_word(command);
+      item.gap = 0;
+      item.eager = 0;
+      item.drawn = 1;
+      item.draw_dx16 = 0;
+      item.draw_dy16 = 0;
+      item.draw_foreground = foreground;
+      item.draw_background = background;
+      item.band = -1;
+      return item;
+    endfunction
+
+    static function automatic int lists_unassigned();
+      int count = 0;
+      for (int i = 0; i < lists.size(); i++)
+        if (lists[i].closed && !lists[i].missed && lists[i].frame < 0) count++;
+      return count;
+    endfunction
+
+    static task automatic wait_commands_sent(input int timeout_cycles);
+      longint limit = next_edge() + timeout_cycles;
+      while ((command_queue.size() > 0 || command_in_flight) && next_edge() < limit)
+        @(negedge clk_core);
+      if (command_queue.size() > 0 || command_in_flight)
+        fail($sformatf("%0d commands not accepted in time (cmd_ready %b)",
+                       command_queue.size() + command_in_flight, cmd_ready));
+    endtask
+
+    static function automatic bit settings_candidate(input int index, input longint from_edge,
+                                              input longint to_edge);
+      if (epochs[index].from_edge > to_edge) return 0;
+      if (index + 1 < epochs.size() && epochs[index + 1].sure_edge < from_edge) return 0;
+      return 1;
+    endfunction
+
+    // Compare a result with every outcome that the interface allows for its entry
+    static function automatic void check_result(input logic [63:0] word, input longint offered,
+                                         input longint taken);
+      entry_t entry;
+      list_t list;
+      frame_t frame;
+      int need_line;
+      longint complete = NEVER;
+      longint overwrite_ring;
+      bit never;
+      bit lost_allowed;
+      bit matched = 0;
+      logic [63:0] first_expected = '0;
+      bit have_expected = 0;
+      logic [63:0] lost_word;
+
+      if (expected.size() == 0) begin
+        fail($sformatf("result with no command outstanding: %s", describe(word)));
+        return;
+      end
+      entry = expected.pop_front();
+      list = lists[entry.list_number];
+      if (verbose) note($sformatf("result %s, drawn at %0d/16, %0d/16", describe(word), entry.item.draw_dx16,
+                                  entry.item.draw_dy16));
+      lost_word = result_word(entry.command, unmeasured(WINDOW_LOST), entry.unsorted, entry.index,
+                              entry.half);
+      results_checked++;
+
+      if (list.missed) begin
+        logic [63:0] missed_word = result_word(entry.command, unmeasured(FRAME_MISSED),
+                                               entry.unsorted, entry.index, entry.half);
+        if (word !== missed_word)
+          fail($sformatf("frame-missed entry: expected %s, got %s", describe(missed_word),
+                         describe(word)));
+        else count_result(word);
+        return;
+      end
+      if (list.frame < 0) begin
+        fail($sformatf("result before the entry's list had a frame: expected none yet for tag %0d, got %s",
+                       entry.command.tag, describe(word)));
+        return;
+      end
+
+      // window of the entry in its frame
+      frame = frames[list.frame];
+      need_line = entry.command.y + 19 < frame.height - 1 ? entry.command.y + 19 : frame.height - 1;
+      if (need_line < frame.lines_captured && line_end_edge.exists(frame.base_ring + need_line))
+        complete = line_end_edge[frame.base_ring + need_line];
+      never = frame.end_edge != NEVER && (complete == NEVER || complete >= frame.end_edge);
+      if (!never && complete == NEVER) begin
+        fail($sformatf("result before the window of tag %0d (frame %0d line %0d) was captured: %s",
+                       entry.command.tag, list.frame, need_line, describe(word)));
+        return;
+      end
+      overwrite_ring = frame.base_ring + (entry.command.y > 4 ? entry.command.y - 4 : 0) + RING_LINES;
+      lost_allowed = never ||
+                     (line_start_edge.exists(overwrite_ring) && line_start_edge[overwrite_ring] < offered) ||
+                     (frame.uncertain_edge != NEVER && complete >= frame.uncertain_edge);
+
+      if (never) begin
+        if (word !== lost_word)
+          fail($sformatf("window never completed before the next frame: expected %s, got %s",
+                         describe(lost_word), describe(word)));
+        else count_result(word);
+        return;
+      end
+
+      // measurements under each configuration and template the core may have used
+      for (int e = 0; e < epochs.size() && !matched; e++) begin
+        if (!settings_candidate(e, complete, offered)) continue;
+        for (int variant = 0; variant < 2 && !matched; variant++) begin
+          logic [15:0] rows [16];
+          logic [63:0] candidate;
+          if (variant == 1 && !template_uncertain[entry.command.template_number]) continue;
+          for (int r = 0; r < 16; r++)
+            rows[r] = variant == 0 ? template_rows[entry.command.template_number][r]
+                                   : template_old_rows[entry.command.template_number][r];
+          candidate = result_word(entry.command, measure(frame.slot, entry.command, rows,
+                                                         epochs[e].settings),
+                                  entry.unsorted, entry.index, entry.half);
+          if (!have_expected) begin
+            first_expected = candidate;
+            have_expected = 1;
+          end
+          if (word === candidate) matched = 1;
+        end
+      end
+      if (frames.size() - 1 - list.frame >= FRAME_SLOTS - 1 && !matched && word !== lost_word)
+        fail($sformatf("bench frame store too short for tag %0d", entry.command.tag));
+      if (matched) begin
+        results_measured++;
+        count_result(word);
+      end else if (lost_allowed && word === lost_word) begin
+        results_lost++;
+        count_result(word);
+      end else begin
+        fail($sformatf("result mismatch for tag %0d (frame %0d, x %0d, y %0d, template %0d)%s: expected %s, got %s",
+                       entry.command.tag, list.frame, entry.command.x, entry.command.y,
+                       entry.command.template_number, lost_allowed ? " (window lost also allowed)" : "",
+                       describe(first_expected), describe(word)));
+      end
+
+      // throughput inside a band of ready windows
+      if (measure_cycles && entry.item.band >= 0) begin
+        if (entry.item.band == last_band) begin
+          band_intervals_total += taken - last_result_edge;
+          band_intervals++;
+        end
+        last_band = entry.item.band;
+        last_result_edge = taken;
+      end
+    endfunction
+
+    static function automatic void count_result(input logic [63:0] word);
+      log_expected[count_results % 256] = log_word(word);
+      count_results++;
+      case (int'(word[50:48]))
+        POSITION_ERROR: count_errors++;
+        MISSING: count_missing++;
+        WINDOW_LOST, FRAME_MISSED: count_lost++;
+        default: ;
+      endcase
+    endfunction
+
+    static function automatic void core_reset_took_effect(input longint edge_number);
+      if (expected.size() > 0) note($sformatf("core reset drops %0d pending entries", expected.size()));
+      reset_list_model();
+      if (frames.size() > 0 && frames[frames.size() - 1].end_edge == NEVER) begin
+        frames[frames.size() - 1].end_edge = edge_number;
+        frames[frames.size() - 1].stopped = 1;
+      end
+      short_ring = -1;
+      capture_on = 0;
+      core_hold = 1;
+      core_reset_seen = 1;
+      count_results = 0;
+      count_errors = 0;
+      count_missing = 0;
+      count_lost = 0;
+      sticky = '0;
+      sticky_unknown = '0;
+      frames_seen_since_reset = 0;
+      capturing_expected = 0;
+      offering = 0;
+      last_band = -1;
+    endfunction
+
+    static task automatic apb_access(input bit write, input logic [11:0] address,
+                              input logic [31:0] write_data, output logic [31:0] read_data,
+                              output bit error, output int waits, output bit abandoned);
+      while (apb_busy) @(negedge pclk);
+      apb_busy = 1;
+      apb_request_write = write;
+      apb_request_address = address;
+      apb_request_data = write_data;
+      apb_issued++;
+      while (apb_completed != apb_issued) @(posedge pclk);
+      read_data = apb_reply_data;
+      error = apb_reply_error;
+      waits = apb_reply_waits;
+      abandoned = apb_reply_abandoned;
+      apb_busy = 0;
+    endtask
+
+    static function automatic bit is_core_address(input logic [11:0] address);
+      return address == ADDRESS_TEMPLATE_WRITE || (address >= ADDRESS_STATUS && address <= ADDRESS_FRAME_COUNT) ||
+             address >= ADDRESS_LOG;
+    endfunction
+
+    // Read or write that must complete without pslverr
+    static task automatic apb_write(input logic [11:0] address, input logic [31:0] value);
+      logic [31:0] read_data;
+      bit error;
+      int waits;
+      bit abandoned;
+      apb_access(1, address, value, read_data, error, waits, abandoned);
+      if (abandoned) fail($sformatf("APB write of %03h abandoned", address));
+      else if (error) fail($sformatf("APB write of %03h ended with pslverr", address));
+      else if (!is_core_address(address) && waits != 0)
+        fail($sformatf("local APB write of %03h took %0d wait states", address, waits));
+      record_write(address, value);
+    endtask
+
+    static task automatic apb_read(input logic [11:0] address, output logic [31:0] value);
+      bit error;
+      int waits;
+      bit abandoned;
+      apb_access(0, address, '0, value, error, waits, abandoned);
+      if (abandoned) fail($sformatf("APB read of %03h abandoned", address));
+      else if (error) fail($sformatf("APB read of %03h ended with pslverr", address));
+      else if (!is_core_address(address) && waits != 0)
+        fail($sformatf("local APB read of %03h took %0d wait states", address, waits));
+    endtask
+
+    static function automatic void record_write(input logic [11:0] address, input logic [31:0] value);
+      case (address)
+        ADDRESS_CTRL: begin
+          register_ctrl = {31'd0, value[0]};
+          if (!value[0]) capturing_expected = 0;
+          push_epoch();
+        end
+        ADDRESS_SIZE: begin
+          // The open frame may be judged against either height when it ends
+          if (register_size[26:16] != value[26:16]) sticky_unknown[STATUS_FRAME_SIZE] = 1;
+          register_size = {5'd0, value[26:16], 5'd0, value[10:0]};
+          push_epoch();
+        end
+        ADDRESS_THRESHOLD: begin
+          register_threshold = {value[31:16], 8'd0, value[7:0]};
+          push_epoch();
+        end
+        ADDRESS_TEMPLATE_DATA, ADDRESS_TEMPLATE_DATA + 4, ADDRESS_TEMPLATE_DATA + 8,
+        ADDRESS_TEMPLATE_DATA + 12:
+          register_template_data[(address - ADDRESS_TEMPLATE_DATA) / 4] = value;
+        ADDRESS_STATUS: sticky = sticky & ~value[4:0];
+        default: ;
+      endcase
+    endfunction
+
+    static task automatic expect_register(input logic [11:0] address, input logic [31:0] value,
+                                   input logic [31:0] mask, input string name);
+      logic [31:0] read_data;
+      apb_read(address, read_data);
+      if ((read_data & mask) !== (value & mask))
+        fail($sformatf("%0s reads %08h, expected %08h (mask %08h)", name, read_data, value, mask));
+    endtask
+
+    // Wait until the core holds the registers
+    static task automatic wait_config_synced();
+      logic [31:0] value = '0;
+      for (int poll = 0; poll < 200 && value[1:0] != 2'b11; poll++) apb_read(ADDRESS_SYNC, value);
+      if (value[1:0] != 2'b11) fail($sformatf("SYNC stays %08h, configuration never synced", value));
+      confirm_epochs();
+      capture_on = register_ctrl[0] && rst_core_n;
+    endtask
+
+    static task automatic configure(input int width, input int height, input int position, input int missing);
+      apb_write(ADDRESS_SIZE, {5'd0, 11'(height), 5'd0, 11'(width)});
+      apb_write(ADDRESS_THRESHOLD, {16'(missing), 8'd0, 8'(position)});
+      apb_write(ADDRESS_CTRL, 32'h1);
+      wait_config_synced();
+    endtask
+
+    static task automatic write_template_half(input int number, input int half, input logic [15:0] rows [16],
+                                       output bit error, output bit abandoned);
+      logic [127:0] value;
+      logic [31:0] read_data;
+      int waits;
+      for (int r = 0; r < 8; r++) value[16 * r +: 16] = rows[8 * half + r];
+      for (int i = 0; i < 4; i++) apb_write(ADDRESS_TEMPLATE_DATA + 12'(4 * i), value[32 * i +: 32]);
+      apb_access(1, ADDRESS_TEMPLATE_WRITE, {23'd0, 1'(half), 8'(number)}, read_data, error, waits,
+                 abandoned);
+    endtask
+
+    static task automatic write_template(input int number, input logic [15:0] rows [16]);
+      bit error;
+      bit abandoned;
+      for (int half = 0; half < 2; half++) begin
+        write_template_half(number, half, rows, error, abandoned);
+        if (error || abandoned) fail($sformatf("template %0d half %0d write failed", number, half));
+      end
+      for (int r = 0; r < 16; r++) template_rows[number][r] = rows[r];
+      template_uncertain[number] = 0;
+    endtask
+
+    // A symbol shape of a few strokes, since random bits would be all edges
+    static task automatic write_random_template(input int number);
+      logic [15:0] rows [16];
+      for (int r = 0; r < 16; r++) rows[r] = '0;
+      for (int stroke = 0; stroke < 4; stroke++) begin
+        int left = random_range(0, 12);
+        int top = random_range(0, 12);
+        int width = random_range(2, 16 - left);
+        int height = random_range(2, 16 - top);
+        if (stroke % 2 == 0) width = random_range(2, 4);
+        else height = random_range(2, 4);
+        if (left + width > 16) width = 16 - left;
+        if (top + height > 16) height = 16 - top;
+        for (int r = top; r < top + height; r++)
+          for (int c = left; c < left + width; c++) rows[r][c] = 1'b1;
+      end
+      write_template(number, rows);
+    endtask
+
+    static task automatic wait_results(input int timeout_cycles);
+      longint limit = next_edge() + timeout_cycles;
+      while ((expected.size() > 0 || command_queue.size() > 0 || command_in_flight) &&
+             next_edge() < limit)
+        @(negedge clk_core);
+      if (expected.size() > 0)
+        fail($sformatf("%0d results missing, the first for tag %0d", expected.size(),
+                       expected[0].command.tag));
+      if (command_queue.size() > 0 || command_in_flight)
+        fail($sformatf("%0d commands never accepted", command_queue.size() + command_in_flight));
+      repeat (20) @(negedge clk_core);
+      if (res_valid === 1'b1) fail($sformatf("extra result %s", describe(res_data)));
+    endtask
+
+    // Counters, sticky bits and the newest log entries, with no result in flight
+    static task automatic check_core_registers(input int log_entries);
+      logic [31:0] value;
+      expect_register(ADDRESS_RESULT_COUNT, count_results, '1, "RESULT_COUNT");
+      expect_register(ADDRESS_ERROR_COUNT, count_errors, '1, "ERROR_COUNT");
+      expect_register(ADDRESS_MISSING_COUNT, count_missing, '1, "MISSING_COUNT");
+      expect_register(ADDRESS_LOST_COUNT, count_lost, '1, "LOST_COUNT");
+      expect_register(ADDRESS_FRAME_COUNT, frames_seen_since_reset, '1, "FRAME_COUNT");
+      apb_read(ADDRESS_STATUS, value);
+      if ((value[4:0] & ~sticky_unknown) !== (sticky & ~sticky_unknown) ||
+          value[STATUS_CAPTURING] !== capturing_expected || value[STATUS_SEARCHING] !== 1'b0)
+        fail($sformatf("STATUS reads %03h, expected sticky %05b (unknown %05b), capturing %0d, not searching",
+                       value[9:0], sticky, sticky_unknown, capturing_expected));
+      for (int k = 0; k < log_entries && k < count_results && k < 256; k++) begin
+        int entry = (count_results - 1 - k) % 256;
+        expect_register(ADDRESS_LOG + 12'(4 * entry), log_expected[entry], '1,
+                        $sformatf("LOG[%0d]", entry));
+      end
+      note($sformatf("registers checked: %0d results, %0d errors, %0d missing, %0d lost, %0d frames",
+                     count_results, count_errors, count_missing, count_lost, frames_seen_since_reset));
+    endtask
+
+    static task automatic clear_status();
+      apb_write(ADDRESS_STATUS, 32'h1F);
+      sticky_unknown = '0;
+    endtask
+
+    // Reset pins are driven by their own processes; a request names the level or pulse
+    static task automatic pulse_core_reset(input real length_ns);
+      request_reset(0, 0, length_ns);
+    endtask
+
+    static task automatic pulse_apb_reset(input real length_ns);
+      request_reset(1, 0, length_ns);
+    endtask
+
+    static task automatic set_reset(input bit apb_domain, input bit level);
+      request_reset(apb_domain, level, -1.0);
+    endtask
+
+    static task automatic request_reset(input bit apb_domain, input bit level, input real length_ns);
+      if (apb_domain) begin
+        apb_reset_level = level;
+        apb_reset_length = length_ns;
+        apb_reset_posted++;
+        while (apb_reset_served != apb_reset_posted) @(posedge clk_core);
+      end else begin
+        core_reset_level = level;
+        core_reset_length = length_ns;
+        core_reset_posted++;
+        while (core_reset_served != core_reset_posted) @(posedge clk_core);
+      end
+    endtask
+
+    static function automatic void apb_reset_effect();
+      capturing_expected = 0;
+      reset_register_model();
+      push_epoch();
+      if (frames.size() > 0 && frames[frames.size() - 1].end_edge == NEVER &&
+          frames[frames.size() - 1].uncertain_edge == NEVER)
+        frames[frames.size() - 1].uncertain_edge = next_edge();
+      sticky_unknown[STATUS_LINE_SIZE] = 1;
+      sticky_unknown[STATUS_FRAME_SIZE] = 1;
+      capture_on = 0;
+      apb_hold = 1;
+    endfunction
+
+    // Both domains out of reset and the configuration resent
+    static task automatic recover(input bit rewrite, input int width, input int height,
+                           input int position, input int missing);
+      logic [31:0] value = '0;
+      while (!(rst_core_n && presetn)) @(posedge pclk);
+      repeat (3) @(posedge pclk);
+      for (int poll = 0; poll < 200 && !value[1]; poll++) apb_read(ADDRESS_SYNC, value);
+      if (!value[1]) fail("SYNC.CORE_READY never rose after reset");
+      if (rewrite) begin
+        apb_write(ADDRESS_SIZE, {5'd0, 11'(height), 5'd0, 11'(width)});
+        apb_write(ADDRESS_THRESHOLD, {16'(missing), 8'd0, 8'(position)});
+        apb_write(ADDRESS_CTRL, 32'h1);
+      end
+      wait_config_synced();
+      core_hold = 0;
+      apb_hold = 0;
+    endtask
+
+    static task automatic power_up();
+      for (int t = 0; t < 256; t++) template_uncertain[t] = 0;
+      reset_register_model();
+      push_epoch();
+      epochs[0].sure_edge = 0;
+      repeat (6) @(posedge pclk);
+      #(random_range(1, 9) * 1.0 + 0.37);
+      if ($urandom % 2) begin
+        set_reset(1, 1);
+        #(random_range(1, 30) * 1.0);
+        set_reset(0, 1);
+      end else begin
+        set_reset(0, 1);
+        #(random_range(1, 30) * 1.0);
+        set_reset(1, 1);
+      end
+      recover(0, 0, 0, 0, 0);
+    endtask
+
+    // A drawn symbol near (x, y) with a random measured offset
+    // Most symbols sit within a fraction of a pixel, some a whole pixel or more away
+    static function automatic command_item_t random_symbol(input int x, input int y, input int templates,
+                                                   input int pixels, input int missing_percent);
+      int foreground = random_range(140, 210);
+      int background = random_range(15, 60);
+      command_item_t item = make_item(x, y, random_range(0, templates - 1), foreground, background,
+                                      random_range(0, 3), 0, next_tag);
+      next_tag = (next_tag + 1) & 16'hFFFF;
+      item.draw_dx16 = 16 * (random_range(0, 3) == 0 ? random_range(-pixels, pixels) : 0) +
+                       random_range(-5, 5);
+      item.draw_dy16 = 16 * (random_range(0, 3) == 0 ? random_range(-pixels, pixels) : 0) +
+                       random_range(-5, 5);
+      item.drawn = random_range(0, 99) >= missing_percent;
+      return item;
+    endfunction
+
+    static function automatic void push_list(input command_item_t items[$]);
+      if (items.size() == 0) return;
+      for (int i = 0; i < items.size(); i++) command_queue.push_back(items[i]);
+    endfunction
+
+    static function automatic void set_last(ref command_item_t items[$]);
+      command_t command = decode_command(items[items.size() - 1].word);
+      command.last = 1;
+      items[items.size() - 1].word = command_word(command);
+    endfunction
+
+    // Sorted list of random symbols inside a W x H frame
+    static function automatic void random_list(ref command_item_t items[$], input int count, input int width,
+                                        input int height, input int templates, input bit interior,
+                                        input int gap_max, input bit eager);
+      int ys[$];
+      int margin = interior ? 4 : 0;
+      items.delete();
+      for (int i = 0; i < count; i++) ys.push_back(random_range(margin, height - 16 - margin - (interior ? 1 : 0)));
+      ys.sort();
+      for (int i = 0; i < count; i++) begin
+        command_item_t item = random_symbol(random_range(margin, width - 16 - margin), ys[i], templates,
+                                            random_range(0, 3), 10);
+        item.gap = random_range(0, gap_max);
+        item.eager = eager;
+        items.push_back(item);
+      end
+      set_last(items);
+    endfunction
+
+    // Sustained workload at the full pixel rate
+    static task automatic test_workload();
+      int symbol_plan = 216 / COLUMNS + 30;
+      int per_band = (2048 * 3 / 4) / symbol_plan;
+      int bands = 128 / per_band;
+      int width = 1024;
+      int height = 128;
+      command_item_t items[$];
+      int symbol_cycles;
+
+      if (bands > 14) bands = 14;
+      note($sformatf("workload: COLUMNS %0d, %0d bands of %0d symbols, W %0d, H %0d", COLUMNS, bands,
+                     per_band, width, height));
+      configure(width, height, RESET_POSITION, RESET_MISSING);
+      for (int t = 0; t < 16; t++) write_random_template(t);
+      ready_percent = 100;
+      measure_cycles = 1;
+
+      for (int list_number = 0; list_number < 3; list_number++) begin
+        items.delete();
+        for (int b = 0; b < bands; b++) begin
+          for (int k = 0; k < per_band; k++) begin
+            // Bands lie 8 lines apart, so odd bands move half a step to keep symbols apart
+            int step = (width - 40) / per_band;
+            command_item_t item = random_symbol(4 + k * step + (b % 2) * (step / 2) + random_range(0, 3),
+                                                4 + 8 * b, 16, 2, 8);
+            item.band = 100 * list_number + b;
+            items.push_back(item);
+          end
+        end
+        set_last(items);
+        push_list(items);
+        if (list_number == 0) begin
+          wait_commands_sent(5000);
+          for (int f = 0; f < 3; f++) frame_queue.push_back(plain_frame(width, height, 0, 0));
+        end
+        wait_frame_started(list_number, 200000);
+      end
+      wait_frames_driven(200000);
+      wait_results(50000);
+      check_core_registers(4);
+
+      if (band_intervals == 0) begin
+        fail("no result followed another of its band, symbol_cycles not measured");
+        symbol_cycles = 0;
+      end else symbol_cycles = int'((band_intervals_total + band_intervals / 2) / band_intervals);
+      note($sformatf("%0d intervals inside bands, %0d cycles in all", band_intervals,
+                     band_intervals_total));
+      if (results_lost > 0)
+        fail($sformatf("%0d windows lost inside the band capacity", results_lost));
+      $display("FIGURE symbol_cycles %0d", symbol_cycles);
+      $display("FIGURE columns %0d", COLUMNS);
+    endtask
+
+    // Random traffic with random handshakes; the first list is written during frame 0
+    static task automatic test_traffic();
+      int width = 8 * random_range(8, 24);
+      int height = random_range(48, 80);
+      int frames_total = 8;
+      command_item_t items[$];
+
+      note($sformatf("traffic: W %0d, H %0d", width, height));
+      configure(width, height, random_range(4, 24), random_range(16'h0800, 16'h3000));
+      for (int t = 0; t < 8; t++) write_random_template(t);
+      for (int f = 0; f < frames_total; f++)
+        frame_queue.push_back(plain_frame(width, height, random_range(24, 48), random_range(0, 60)));
+      ready_percent = 60;
+
+      // one list each frame, written once the previous list has its frame
+      wait_frame_started(0, 20000);
+      for (int list_number = 0; list_number < frames_total - 2; list_number++) begin
+        random_list(items, random_range(1, 10), width, height, 8, 0, random_range(0, 12), 1);
+        push_list(items);
+        wait_commands_sent(100000);
+        if (list_number == 0 && (lists.size() < 1 || lists[0].frame >= 0))
+          fail("the first list had a frame before it closed");
+        while (lists_unassigned() > 0 && (frame_queue.size() > 0 || pixel_busy)) begin
+          @(negedge clk_core);
+          if (random_range(0, 499) == 0) ready_percent = random_range(10, 100);
+        end
+      end
+      if (lists.size() > 0 && lists[0].frame != 1)
+        fail($sformatf("the list written during frame 0 went to frame %0d", lists[0].frame));
+      for (int i = 1; i < lists.size(); i++)
+        if (!lists[i].missed && lists[i].frame != lists[i - 1].frame + 1)
+          note($sformatf("list %0d went to frame %0d after frame %0d", i, lists[i].frame,
+                         lists[i - 1].frame));
+      wait_frames_driven(200000);
+      ready_percent = 100;
+      wait_results(20000);
+      check_core_registers(6);
+    endtask
+
+    // Unsorted lists, a band past capacity, long backpressure, a late last and overflow
+    static task automatic test_lists();
+      int width = 256;
+      int height = 96;
+      command_item_t items[$];
+      command_item_t item;
+      int lost_before;
+
+      configure(width, height, RESET_POSITION, RESET_MISSING);
+      for (int t = 0; t < 8; t++) write_random_template(t);
+
+      // unsorted entries, one still in the ring and one already gone
+      note("lists: unsorted entries");
+      items.delete();
+      items.push_back(random_symbol(40, 40, 8, 1, 0));
+      items.push_back(random_symbol(100, 36, 8, 1, 0));
+      items.push_back(random_symbol(160, 70, 8, 1, 0));
+      items.push_back(random_symbol(20, 6, 8, 1, 0));
+      set_last(items);
+      push_list(items);
+      wait_commands_sent(2000);
+      frame_queue.push_back(plain_frame(width, height, 16, 20));
+      wait_frames_driven(100000);
+      wait_results(20000);
+      check_core_registers(4);
+      clear_status();
+
+      // a band of symbols on one line, past the capacity
+      note("lists: band past capacity");
+      items.delete();
+      for (int k = 0; k < 20; k++) items.push_back(random_symbol(4 + 12 * k, 30, 8, 1, 0));
+      set_last(items);
+      push_list(items);
+      wait_commands_sent(2000);
+      lost_before = results_lost;
+      frame_queue.push_back(plain_frame(width, height, 0, 20));
+      frame_queue.push_back(plain_frame(width, height, 0, 0));
+      wait_frames_driven(100000);
+      wait_results(20000);
+      note($sformatf("band of 20: %0d windows lost", results_lost - lost_before));
+      if (results_lost == lost_before) fail("a band of 20 symbols lost no window");
+      check_core_registers(4);
+
+      // result backpressure across two frame starts
+      note("lists: backpressure across two frame starts");
+      random_list(items, 24, width, height, 8, 0, 0, 0);
+      push_list(items);
+      wait_commands_sent(5000);
+      frame_queue.push_back(plain_frame(width, height, 8, 10));
+      wait_frame_started(frames.size(), 20000);
+      random_list(items, 12, width, height, 8, 0, 0, 0);
+      push_list(items);
+      wait_commands_sent(20000);
+      repeat (30 * 72) @(negedge clk_core);
+      ready_hold_low = 1;
+      for (int f = 0; f < 3; f++) frame_queue.push_back(plain_frame(width, height, 8, 10));
+      wait_frame_started(frames.size() + 1, 100000);
+      repeat (200) @(negedge clk_core);
+      if (cmd_ready !== 1'b0) fail("cmd_ready high while the open half still waits for results");
+      repeat (2000) @(negedge clk_core);
+      ready_hold_low = 0;
+      wait_frames_driven(100000);
+      wait_results(40000);
+      check_core_registers(4);
+
+      // a late last, then the next list
+      note("lists: late last");
+      random_list(items, 6, width, height, 8, 0, 0, 0);
+      for (int i = 0; i < 3; i++) command_queue.push_back(items[i]);
+      wait_commands_sent(5000);
+      frame_queue.push_back(plain_frame(width, height, 8, 10));
+      wait_frame_started(frames.size(), 20000);
+      repeat (100) @(negedge clk_core);
+      for (int i = 3; i < 6; i++) command_queue.push_back(items[i]);
+      wait_commands_sent(5000);
+      random_list(items, 5, width, height, 8, 0, 0, 0);
+      push_list(items);
+      wait_commands_sent(20000);
+      frame_queue.push_back(plain_frame(width, height, 8, 10));
+      frame_queue.push_back(plain_frame(width, height, 8, 10));
+      wait_frames_driven(100000);
+      wait_results(20000);
+      check_core_registers(4);
+      clear_status();
+
+      // 130 commands, last on the 130th, then a list for the next frame
+      note("lists: 130 commands with last on the 130th");
+      overflow_list(130, 1);
+      random_list(items, 4, width, height, 8, 0, 0, 0);
+      push_list(items);
+      frame_queue.push_back(plain_frame(width, height, 4, 10));
+      wait_frame_started(frames.size(), 20000);
+      frame_queue.push_back(plain_frame(width, height, 4, 10));
+      frame_queue.push_back(plain_frame(width, height, 4, 10));
+      wait_frames_driven(100000);
+      wait_results(40000);
+      if (commands_discarded != 2) fail($sformatf("%0d commands discarded, expected 2", commands_discarded));
+      check_core_registers(6);
+      clear_status();
+
+      // 129 commands with last on the 129th
+      note("lists: 129 commands with last on the 129th");
+      overflow_list(129, 1);
+      wait_commands_sent(5000);
+      frame_queue.push_back(plain_frame(width, height, 4, 10));
+      frame_queue.push_back(plain_frame(width, height, 4, 10));
+      wait_frames_driven(100000);
+      wait_results(40000);
+      if (commands_discarded != 3) fail($sformatf("%0d commands discarded, expected 3", commands_discarded));
+      check_core_registers(2);
+    endtask
+
+    // A list of count commands, mostly with every offset outside the frame
+    static task automatic overflow_list(input int count, input bit last_at_end);
+      command_item_t item;
+      for (int k = 0; k < count; k++) begin
+        int y = k * 60 / 128;
+        if (k % 16 == 5) item = random_symbol(8 + 13 * (k / 16), y, 8, 1, 0);
+        else begin
+          item = make_item(600, y, k % 8, 200, 30, k % 4, 0, next_tag);
+          next_tag++;
+          item.drawn = 0;
+        end
+        if (last_at_end && k == count - 1) begin
+          command_t command = decode_command(item.word);
+          command.last = 1;
+          item.word = command_word(command);
+        end
+        command_queue.push_back(item);
+      end
+    endtask
+
+    // Symbols on the frame edges, a solid template, and a window kept across a frame start
+    static task automatic test_edges();
+      int width = 128;
+      int height = 64;
+      command_item_t items[$];
+      command_item_t item;
+      frame_plan_t plan;
+      logic [15:0] solid [16];
+      int first_edge;
+
+      configure(width, height, RESET_POSITION, RESET_MISSING);
+      for (int t = 0; t < 8; t++) write_random_template(t);
+      for (int r = 0; r < 16; r++) solid[r] = 16'hFFFF;
+      write_template(255, solid);
+
+      // corners and edges, drawn in place
+      note("edges: symbols on every edge and corner");
+      items.delete();
+      items.push_back(make_item(0, 0, 1, 200, 30, 0, 0, 1001));
+      items.push_back(make_item(56, 0, 2, 210, 20, 1, 0, 1002));
+      items.push_back(make_item(width - 16, 0, 3, 190, 40, 2, 0, 1003));
+      items.push_back(make_item(0, 24, 4, 220, 25, 3, 0, 1004));
+      items.push_back(make_item(width - 16, 24, 5, 200, 35, 0, 0, 1005));
+      items.push_back(make_item(0, height - 16, 6, 205, 30, 1, 0, 1006));
+      items.push_back(make_item(60, height - 16, 7, 215, 30, 2, 0, 1007));
+      items.push_back(make_item(width - 16, height - 16, 1, 200, 30, 3, 0, 1008));
+      items.push_back(make_item(width - 8, height - 16, 2, 200, 30, 0, 1, 1009));
+      items[8].drawn = 0;
+      push_list(items);
+      wait_commands_sent(2000);
+      plan = plain_frame(width, height, 40, 20);
+      plan.noise = 2;
+      frame_queue.push_back(plan);
+      first_edge = results_checked;
+      wait_frames_driven(100000);
+      wait_results(20000);
+      check_core_registers(9);
+
+      // solid template over a solid area larger than the window
+      note("edges: solid template over a solid area");
+      items.delete();
+      items.push_back(make_item(40, 24, 255, 120, 30, 0, 1, 1101));
+      items[0].drawn = 0;
+      push_list(items);
+      wait_commands_sent(2000);
+      plan = plain_frame(width, height, 40, 20);
+      plan.solid_x = 30;
+      plan.solid_y = 14;
+      plan.solid_width = 40;
+      plan.solid_height = 40;
+      plan.solid_level = 120;
+      frame_queue.push_back(plan);
+      solid_check = 1;
+      wait_frames_driven(100000);
+      wait_results(20000);
+      solid_check = 0;
+
+      // bottom of a 768-line frame with no vertical blanking
+      note("edges: window at the bottom of a 768-line frame across the next frame start");
+      configure(128, 768, RESET_POSITION, RESET_MISSING);
+      items.delete();
+      items.push_back(make_item(60, 750, 4, 200, 30, 1, 0, 1202));
+      items.push_back(make_item(24, 760, 6, 200, 30, 3, 1, 1204));
+      items[0].draw_dx16 = 5;
+      items[0].draw_dy16 = -3;
+      items[1].drawn = 0;
+      push_list(items);
+      wait_commands_sent(2000);
+      bottom_check = 1;
+      frame_queue.push_back(plain_frame(128, 768, 0, 0));
+      frame_queue.push_back(plain_frame(128, 40, 0, 0));
+      wait_frames_driven(100000);
+      wait_results(20000);
+      bottom_check = 0;
+      check_core_registers(4);
+    endtask
+
+    // Each reset alone in mid-traffic, with an access in the first cycle after it
+    static task automatic test_resets_alone();
+      int width = 128;
+      int height = 64;
+      command_item_t items[$];
+      logic [31:0] read_data;
+      bit error;
+      bit abandoned;
+      int waits;
+      int position = 20;
+      int missing = 16'h0C00;
+
+      configure(width, height, position, missing);
+      for (int t = 0; t < 8; t++) write_random_template(t);
+      for (int f = 0; f < 3; f++) frame_queue.push_back(plain_frame(width, height, 24, 30));
+      ready_percent = 70;
+
+      // traffic, then the core reset in mid-frame
+      note("resets: rst_core_n alone in mid-traffic");
+      contrast_list(items, width, height);
+      push_list(items);
+      wait_commands_sent(20000);
+      wait_frame_started(frames.size() > 0 ? frames.size() : 0, 20000);
+      repeat (random_range(800, 2000)) @(negedge clk_core);
+      contrast_list(items, width, height);
+      items[0].eager = 1;
+      for (int i = 0; i < items.size(); i++) items[i].gap = 3;
+      #(random_range(1, 9) * 0.1 * period_ns);
+      // the first command waits on cmd_ready through the reset
+      fork
+        pulse_core_reset(4.0 * period_ns);
+        begin
+          while (core_low_edges < 2) @(posedge clk_core);
+          push_list(items);
+        end
+      join
+      // APB access that needs the core, in the first pclk cycle after the core leaves reset
+      @(posedge clk_core);
+      @(posedge clk_core);
+      apb_access(0, ADDRESS_RESULT_COUNT, '0, read_data, error, waits, abandoned);
+      note($sformatf("first access after the core reset: pslverr %0d, data %08h, %0d waits", error,
+                     read_data, waits));
+      if (error && read_data !== '0) fail("pslverr access returned data");
+      if (!error && read_data !== 32'd0) fail($sformatf("RESULT_COUNT %0d after core reset", read_data));
+      recover(0, 0, 0, 0, 0);
+      expect_register(ADDRESS_THRESHOLD, {16'(missing), 8'd0, 8'(position)}, '1, "THRESHOLD");
+      wait_frames_driven(200000);
+      wait_results(40000);
+      check_core_registers(4);
+
+      // the pclk reset alone; the core must take the reset values
+      note("resets: presetn alone in mid-traffic");
+      for (int f = 0; f < 3; f++) frame_queue.push_back(plain_frame(width, height, 24, 30));
+      contrast_list(items, width, height);
+      push_list(items);
+      wait_commands_sent(20000);
+      wait_frame_started(frames.size(), 20000);
+      repeat (random_range(800, 2000)) @(negedge clk_core);
+      #(random_range(1, 9) * 0.7);
+      pulse_apb_reset(4.0 * PCLK_PERIOD_NS);
+      @(posedge pclk);
+      @(posedge pclk);
+      apb_access(0, ADDRESS_THRESHOLD, '0, read_data, error, waits, abandoned);
+      if (error || abandoned || waits != 0 || read_data !== {16'(RESET_MISSING), 8'd0, 8'(RESET_POSITION)})
+        fail($sformatf("first access after presetn: THRESHOLD %08h, pslverr %0d, %0d waits", read_data,
+                       error, waits));
+      apb_access(0, ADDRESS_STATUS, '0, read_data, error, waits, abandoned);
+      note($sformatf("first core access after presetn: pslverr %0d, %0d waits", error, waits));
+      if (error && read_data !== '0) fail("pslverr access returned data");
+      // enable again with the reset thresholds
+      recover(1, width, height, RESET_POSITION, RESET_MISSING);
+      contrast_list(items, width, height);
+      push_list(items);
+      wait_frames_driven(200000);
+      wait_results(40000);
+      for (int i = 0; i < epochs.size() - 1; i++) epochs[i].sure_edge = 0;
+      check_core_registers(4);
+      contrast_list(items, width, height);
+      push_list(items);
+      wait_commands_sent(20000);
+      frame_queue.push_back(plain_frame(width, height, 24, 30));
+      frame_queue.push_back(plain_frame(width, height, 24, 30));
+      wait_frames_driven(200000);
+      wait_results(40000);
+    endtask
+
+    // Interior symbols whose statuses tell the thresholds apart
+    static function automatic void contrast_list(ref command_item_t items[$], input int width,
+                                          input int height);
+      random_list(items, 8, width, height, 8, 1, 4, 0);
+      for (int i = 0; i < items.size(); i++) begin
+        case (i % 4)
+          0: items[i].draw_dx16 = 12;
+          1: items[i].draw_foreground = clamp_level(items[i].draw_foreground - 45);
+          2: items[i].draw_dy16 = -14;
+          default: ;
+        endcase
+      end
+    endfunction
+
+    // Resets at their minimum length, alone and together, at random times in random traffic
+    static task automatic test_resets_random();
+      int width = 8 * random_range(10, 20);
+      int height = random_range(56, 72);
+      int trials = 10;
+      command_item_t items[$];
+
+      configure(width, height, RESET_POSITION, RESET_MISSING);
+      for (int t = 0; t < 8; t++) write_random_template(t);
+      ready_percent = 60;
+
+      for (int trial = 0; trial < trials; trial++) begin
+        int kind = random_range(0, 2);
+        bit stop = 0;
+        for (int f = 0; f < 2; f++)
+          frame_queue.push_back(plain_frame(width, height, random_range(16, 32), random_range(0, 40)));
+        random_list(items, random_range(2, 8), width, height, 8, 1, random_range(0, 8), 1);
+        push_list(items);
+        repeat (random_range(200, 6000)) @(negedge clk_core);
+        note($sformatf("reset trial %0d: %0s", trial, kind == 0 ? "rst_core_n alone" :
+                       (kind == 1 ? "presetn alone" : "both")));
+        fork
+          begin
+            apb_background(stop);
+          end
+          begin
+            #(random_range(0, 99) * 0.0137);
+            case (kind)
+              0: pulse_core_reset(4.0 * period_ns);
+              1: pulse_apb_reset(4.0 * PCLK_PERIOD_NS);
+              default: begin
+                fork
+                  begin
+                    #(random_range(0, 60) * 1.0);
+                    pulse_core_reset(4.0 * period_ns);
+                  end
+                  begin
+                    #(random_range(0, 60) * 1.0);
+                    pulse_apb_reset(4.0 * PCLK_PERIOD_NS);
+                  end
+                join
+              end
+            endcase
+            stop = 1;
+          end
+        join
+        recover(kind != 0, width, height, RESET_POSITION, RESET_MISSING);
+        wait_frames_driven(100000);
+        ready_percent = 100;
+        wait_results(40000);
+        check_core_registers(2);
+        clear_status();
+        ready_percent = random_range(30, 100);
+      end
+    endtask
+
+    // Register reads in the background until told to stop
+    static task automatic apb_background(ref bit stop);
+      logic [31:0] read_data;
+      bit error;
+      int waits;
+      bit abandoned;
+      while (!stop) begin
+        logic [11:0] address;
+        case (random_range(0, 3))
+          0: address = ADDRESS_ID;
+          1: address = ADDRESS_RESULT_COUNT;
+          2: address = ADDRESS_FRAME_COUNT;
+          default: address = ADDRESS_SYNC;
+        endcase
+        apb_access(0, address, '0, read_data, error, waits, abandoned);
+        if (!abandoned && address == ADDRESS_ID && (error || read_data !== ID_VALUE))
+          fail($sformatf("ID reads %08h", read_data));
+        if (!abandoned && error && read_data !== '0) fail("pslverr access returned data");
+      end
+    endtask
+
+    // A reset of each domain in each cycle of a transfer between the clocks
+    static task automatic test_reset_sweep();
+      int width = 128;
+      int height = 64;
+      command_item_t items[$];
+      logic [31:0] log_value;
+      logic [31:0] read_data;
+      bit error;
+      bit abandoned;
+      int waits;
+      longint start_edge;
+      int read_cycles;
+      int write_cycles;
+      int first_template = 16;
+      int template_number;
+      logic [15:0] rows [16];
+      int core_trials;
+      int apb_trials;
+
+      configure(width, height, RESET_POSITION, RESET_MISSING);
+      for (int t = 0; t < 8; t++) write_random_template(t);
+
+      // results in the log to read back
+      random_list(items, 4, width, height, 8, 1, 0, 0);
+      push_list(items);
+      wait_commands_sent(5000);
+      frame_queue.push_back(plain_frame(width, height, 16, 10));
+      wait_frames_driven(50000);
+      wait_results(20000);
+      log_value = log_expected[0];
+
+      // length of an undisturbed crossing
+      start_edge = next_edge();
+      apb_read(ADDRESS_LOG, read_data);
+      read_cycles = int'(next_edge() - start_edge);
+      for (int r = 0; r < 16; r++) rows[r] = 16'($urandom);
+      write_template(first_template, rows);
+      start_edge = next_edge();
+      apb_write(ADDRESS_TEMPLATE_WRITE, {24'd0, 8'(first_template)});
+      write_cycles = int'(next_edge() - start_edge);
+      note($sformatf("sweep: a log read takes %0d core cycles, a template half write %0d",
+                     read_cycles, write_cycles));
+      core_trials = read_cycles + 4;
+
+      // core reset across a log read
+      for (int k = 0; k < core_trials; k++) begin
+        fork
+          apb_access(0, ADDRESS_LOG, '0, read_data, error, waits, abandoned);
+          begin
+            repeat (k) @(posedge clk_core);
+            #(0.3 * period_ns);
+            pulse_core_reset(4.0 * period_ns);
+          end
+        join
+        if (abandoned) fail("log read abandoned by a core reset");
+        else if (error ? read_data !== '0 : read_data !== log_value)
+          fail($sformatf("core reset %0d cycles into a log read: pslverr %0d, data %08h, expected %08h",
+                         k, error, read_data, log_value));
+        recover(0, 0, 0, 0, 0);
+        expect_register(ADDRESS_LOG, log_value, '1, "LOG[0] after the reset");
+      end
+      note($sformatf("sweep: %0d core resets across a log read", core_trials));
+
+      // core reset across a template write; the template must end old or new
+      template_number = first_template + 1;
+      for (int k = 0; k < write_cycles + 4 && template_number < 200; k += 1) begin
+        logic [15:0] old_rows [16];
+        logic [15:0] new_rows [16];
+        for (int r = 0; r < 16; r++) begin
+          old_rows[r] = 16'($urandom);
+          new_rows[r] = 16'($urandom);
+        end
+        write_template(template_number, old_rows);
+        for (int i = 0; i < 4; i++) begin
+          logic [127:0] value;
+          for (int r = 0; r < 8; r++) value[16 * r +: 16] = new_rows[r];
+          apb_write(ADDRESS_TEMPLATE_DATA + 12'(4 * i), value[32 * i +: 32]);
+        end
+        fork
+          apb_access(1, ADDRESS_TEMPLATE_WRITE, {24'd0, 8'(template_number)}, read_data, error, waits,
+                     abandoned);
+          begin
+            repeat (k) @(posedge clk_core);
+            #(0.3 * period_ns);
+            pulse_core_reset(4.0 * period_ns);
+          end
+        join
+        for (int r = 0; r < 16; r++) begin
+          template_old_rows[template_number][r] = old_rows[r];
+          template_rows[template_number][r] = r < 8 ? new_rows[r] : old_rows[r];
+        end
+        template_uncertain[template_number] = error || abandoned;
+        if (abandoned) fail("template write abandoned by a core reset");
+        recover(0, 0, 0, 0, 0);
+        template_number++;
+      end
+      note($sformatf("sweep: %0d core resets across a template write", template_number - first_template - 1));
+
+      // pclk reset across a log read and a template write
+      apb_trials = read_cycles / 10 + 3;
+      for (int k = 0; k < apb_trials; k++) begin
+        fork
+          apb_access(0, ADDRESS_LOG, '0, read_data, error, waits, abandoned);
+          begin
+            repeat (k) @(posedge pclk);
+            #(1.1);
+            pulse_apb_reset(4.0 * PCLK_PERIOD_NS);
+          end
+        join
+        if (!abandoned && (error ? read_data !== '0 : read_data !== log_value))
+          fail($sformatf("presetn %0d cycles into a log read: pslverr %0d, data %08h", k, error, read_data));
+        @(posedge pclk);
+        @(posedge pclk);
+        expect_register(ADDRESS_ID, ID_VALUE, '1, "ID in the first cycle after presetn");
+        recover(1, width, height, RESET_POSITION, RESET_MISSING);
+        expect_register(ADDRESS_LOG, log_value, '1, "LOG[0] after presetn");
+      end
+      for (int k = 0; k < write_cycles / 10 + 3 && template_number < 250; k++) begin
+        logic [15:0] old_rows [16];
+        logic [15:0] new_rows [16];
+        for (int r = 0; r < 16; r++) begin
+          old_rows[r] = 16'($urandom);
+          new_rows[r] = 16'($urandom);
+        end
+        write_template(template_number, old_rows);
+        for (int i = 0; i < 4; i++) begin
+          logic [127:0] value;
+          for (int r = 0; r < 8; r++) value[16 * r +: 16] = new_rows[8 + r];
+          apb_write(ADDRESS_TEMPLATE_DATA + 12'(4 * i), value[32 * i +: 32]);
+        end
+        fork
+          apb_access(1, ADDRESS_TEMPLATE_WRITE, {23'd0, 1'b1, 8'(template_number)}, read_data, error,
+                     waits, abandoned);
+          begin
+            repeat (k) @(posedge pclk);
+            #(1.1);
+            pulse_apb_reset(4.0 * PCLK_PERIOD_NS);
+          end
+        join
+        for (int r = 0; r < 16; r++) begin
+          template_old_rows[template_number][r] = old_rows[r];
+          template_rows[template_number][r] = r >= 8 ? new_rows[r] : old_rows[r];
+        end
+        template_uncertain[template_number] = error || abandoned;
+        recover(1, width, height, RESET_POSITION, RESET_MISSING);
+        template_number++;
+      end
+      note($sformatf("sweep: %0d pclk resets in all", apb_trials + template_number - first_template - 1 -
+                     (write_cycles + 4)));
+
+      // search with every swept template, each drawn with its new rows
+      configure(width, 120, RESET_POSITION, RESET_MISSING);
+      for (int t = first_template + 1; t < template_number; t += 24) begin
+        items.delete();
+        for (int i = 0; i < 24 && t + i < template_number; i++) begin
+          command_item_t item = make_item(4 + 28 * (i % 4), 4 + 4 * i, t + i, 200, 30, 0, 0, 2000 + t + i);
+          items.push_back(item);
+        end
+        set_last(items);
+        push_list(items);
+        wait_commands_sent(20000);
+        frame_queue.push_back(plain_frame(width, 120, 40, 10));
+        wait_frames_driven(100000);
+        wait_results(40000);
+      end
+      note($sformatf("sweep: %0d templates searched, %0d of them left old or new by a reset",
+                     template_number - first_template - 1, uncertain_templates()));
+    endtask
+
+    static function automatic int uncertain_templates();
+      int count = 0;
+      for (int t = 0; t < 256; t++) count += template_uncertain[t];
+      return count;
+    endfunction
+
+    // Register map, size errors, enable and core accesses in reset
+    static task automatic test_registers();
+      logic [31:0] read_data;
+      bit error;
+      bit abandoned;
+      int waits;
+      command_item_t items[$];
+      frame_plan_t plan;
+      logic [15:0] rows [16];
+      logic [11:0] unlisted [4] = '{12'h014, 12'h0FC, 12'h100, 12'h3FC};
+      int width = 64;
+      int height = 32;
+
+      // reset values
+      note("registers: reset values");
+      expect_register(ADDRESS_ID, ID_VALUE, '1, "ID");
+      expect_register(ADDRESS_CTRL, 32'h0, 32'h1, "CTRL");
+      expect_register(ADDRESS_SIZE, register_size, 32'h07FF_07FF, "SIZE");
+      expect_register(ADDRESS_THRESHOLD, register_threshold, 32'hFFFF_00FF, "THRESHOLD");
+      expect_register(ADDRESS_SYNC, 32'h3, 32'h3, "SYNC");
+      for (int i = 0; i < 4; i++)
+        expect_register(ADDRESS_TEMPLATE_DATA + 12'(4 * i), 32'h0, '1, "TEMPLATE_DATA");
+      expect_register(ADDRESS_TEMPLATE_WRITE, 32'h0, '1, "TEMPLATE_WRITE");
+      check_core_registers(0);
+      for (int i = 0; i < 4; i++) begin
+        apb_access(1, unlisted[i], 32'hFFFF_FFFF, read_data, error, waits, abandoned);
+        if (error) fail($sformatf("write to unlisted %03h set pslverr", unlisted[i]));
+        expect_register(unlisted[i], 32'h0, '1, "unlisted address");
+      end
+
+      // read back what was written
+      note("registers: read and write");
+      for (int i = 0; i < 6; i++) begin
+        logic [31:0] value = $urandom;
+        logic [11:0] address = i % 3 == 0 ? ADDRESS_THRESHOLD : (i % 3 == 1 ? ADDRESS_SIZE : ADDRESS_CTRL);
+        apb_write(address, value);
+        expect_register(address, i % 3 == 0 ? register_threshold : (i % 3 == 1 ? register_size : register_ctrl),
+                        i % 3 == 0 ? 32'hFFFF_00FF : (i % 3 == 1 ? 32'h07FF_07FF : 32'h1), "read back");
+        wait_config_synced();
+      end
+      for (int i = 0; i < 4; i++) begin
+        logic [31:0] value = $urandom;
+        apb_write(ADDRESS_TEMPLATE_DATA + 12'(4 * i), value);
+        expect_register(ADDRESS_TEMPLATE_DATA + 12'(4 * i), value, '1, "TEMPLATE_DATA");
+      end
+      configure(width, height, RESET_POSITION, RESET_MISSING);
+      for (int t = 0; t < 8; t++) write_random_template(t);
+
+      // core accesses while the core is in reset
+      note("registers: core accesses during a core reset");
+      set_reset(0, 0);
+      repeat (4) @(posedge clk_core);
+      repeat (2) @(posedge pclk);
+      for (int i = 0; i < 4; i++) begin
+        apb_access(0, i == 0 ? ADDRESS_STATUS : ADDRESS_LOG + 12'(4 * i), '0, read_data, error, waits,
+                   abandoned);
+        if (!error || read_data !== '0 || waits > 2)
+          fail($sformatf("core read during core reset: pslverr %0d, data %08h, %0d waits", error,
+                         read_data, waits));
+      end
+      for (int r = 0; r < 16; r++) rows[r] = ~template_rows[7][r];
+      write_template_half(7, 0, rows, error, abandoned);
+      if (!error) fail("template write during core reset completed");
+      expect_register(ADDRESS_CTRL, 32'h1, 32'h1, "CTRL during core reset");
+      apb_read(ADDRESS_SYNC, read_data);
+      if (read_data[1] !== 1'b0) fail("SYNC.CORE_READY high during core reset");
+      set_reset(0, 1);
+      recover(0, 0, 0, 0, 0);
+
+      // frames of the wrong size
+      note("registers: line and frame size errors");
+      items.delete();
+      items.push_back(make_item(20, 4, 7, 200, 30, 0, 1, 3001));
+      push_list(items);
+      wait_commands_sent(2000);
+      plan = plain_frame(width, height, 8, 10);
+      plan.short_line = 28;
+      plan.short_pixels = 40;
+      frame_queue.push_back(plan);
+      wait_frames_driven(50000);
+      wait_results(20000);
+      check_core_registers(1);
+      clear_status();
+      plan = plain_frame(width, height, 8, 10);
+      plan.long_line = 30;
+      plan.long_pixels = 80;
+      frame_queue.push_back(plan);
+      frame_queue.push_back(plain_frame(width, height + 4, 8, 10));
+      frame_queue.push_back(plain_frame(width, height - 6, 8, 10));
+      frame_queue.push_back(plain_frame(width, height, 8, 10));
+      wait_frames_driven(50000);
+      check_core_registers(0);
+      clear_status();
+      check_core_registers(0);
+
+      // frames while disabled are not seen
+      note("registers: enable");
+      apb_write(ADDRESS_CTRL, 32'h0);
+      wait_config_synced();
+      items.delete();
+      items.push_back(make_item(30, 8, 3, 200, 30, 0, 1, 3002));
+      push_list(items);
+      wait_commands_sent(2000);
+      frame_queue.push_back(plain_frame(width, height, 8, 10));
+      wait_frames_driven(50000);
+      check_core_registers(0);
+      apb_write(ADDRESS_CTRL, 32'h1);
+      wait_config_synced();
+      frame_queue.push_back(plain_frame(width, height, 8, 10));
+      wait_frames_driven(50000);
+      wait_results(20000);
+      check_core_registers(2);
+
+      // fill the log ring past its end with frame-missed lists, which need no search
+      note("registers: result log");
+      for (int list_number = 0; list_number < 3; list_number++) begin
+        items.delete();
+        for (int k = 0; k < 100; k++) begin
+          command_item_t item = make_item(20, k * 16 / 100, k % 8, 200, 30, k % 4, k == 99,
+                                          4000 + 100 * list_number + k);
+          item.drawn = 0;
+          items.push_back(item);
+        end
+        for (int k = 0; k < 99; k++) command_queue.push_back(items[k]);
+        wait_commands_sent(20000);
+        frame_queue.push_back(plain_frame(width, height, 8, 10));
+        wait_frames_driven(50000);
+        command_queue.push_back(items[99]);
+        wait_results(20000);
+      end
+      check_core_registers(8);
+    endtask
+
+    // Result words from the reference model
+    static task automatic test_directed();
+      string path = "tests/cases/spm_directed.case";
+      int file;
+      string line;
+      string keyword;
+      int width = 0;
+      int height = 0;
+      int position = RESET_POSITION;
+      int missing = RESET_MISSING;
+      logic [63:0] model_results[$];
+      command_item_t items[$];
+      int frames_in_case = 0;
+      int checked = 0;
+
+      void'($value$plusargs("case=%s", path));
+      file = $fopen(path, "r");
+      if (file == 0) begin
+        fail($sformatf("cannot open case file %0s", path));
+        return;
+      end
+      note($sformatf("directed: reading %0s", path));
+      while (!$feof(file)) begin
+        void'($fgets(line, file));
+        keyword = "";
+        if (line.len() > 0 && line.substr(0, 0) != "#") void'($sscanf(line, "%s", keyword));
+        if (keyword == "") begin
+        end else if (keyword == "size") begin
+          if ($sscanf(line, "size %d %d", width, height) != 2) fail($sformatf("bad line: %0s", line));
+        end else if (keyword == "threshold") begin
+          if ($sscanf(line, "threshold %d %d", position, missing) != 2) fail($sformatf("bad line: %0s", line));
+        end else if (keyword == "template") begin
+          int number;
+          logic [15:0] rows [16];
+          if ($sscanf(line, "template %d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", number,
+                      rows[0], rows[1], rows[2], rows[3], rows[4], rows[5], rows[6], rows[7], rows[8],
+                      rows[9], rows[10], rows[11], rows[12], rows[13], rows[14], rows[15]) != 17)
+            fail($sformatf("bad line: %0s", line));
+          if (width == 0) fail("template before size in the case file");
+          if (epochs.size() < 2) configure(width, height, position, missing);
+          write_template(number, rows);
+        end else if (keyword == "pixels") begin
+          int row;
+          if ($sscanf(line, "pixels %d", row) != 1 || row >= MAX_HEIGHT) fail($sformatf("bad line: %0s", line));
+          parse_pixels(line, row, width);
+        end else if (keyword == "command") begin
+          logic [63:0] word;
+          command_item_t item;
+          if ($sscanf(line, "command %h", word) != 1) fail($sformatf("bad line: %0s", line));
+          item = make_item(0, 0, 0, 0, 0, 0, 0, 0);
+          item.word = word;
+          item.drawn = 0;
+          items.push_back(item);
+        end else if (keyword == "result") begin
+          logic [63:0] word;
+          if ($sscanf(line, "result %h", word) != 1) fail($sformatf("bad line: %0s", line));
+          model_results.push_back(word);
+        end else if (keyword == "frame") begin
+          frames_in_case++;
+        end else fail($sformatf("unknown line in the case file: %0s", line));
+      end
+      $fclose(file);
+      if (width == 0 || items.size() == 0 || model_results.size() == 0 || frames_in_case != 1) begin
+        fail("case file incomplete");
+        return;
+      end
+      note($sformatf("directed: W %0d, H %0d, %0d commands, %0d results", width, height, items.size(),
+                     model_results.size()));
+
+      push_list(items);
+      wait_commands_sent(5000);
+      begin
+        frame_plan_t plan = plain_frame(width, height, 100, 10);
+        plan.from_case = 1;
+        frame_queue.push_back(plan);
+      end
+      directed_results = model_results;
+      directed_active = 1;
+      wait_frames_driven(100000);
+      wait_results(40000);
+      directed_active = 0;
+      if (directed_results.size() != 0)
+        fail($sformatf("%0d model results never seen", directed_results.size()));
+      check_core_registers(4);
+    endtask
+
+    static function automatic void parse_pixels(input string line, input int row, input int width);
+      int position = 0;
+      int column = 0;
+      int length = line.len();
+      // skip the keyword and the row number
+      for (int field = 0; field < 2; field++) begin
+        while (position < length && line[position] == " ") position++;
+        while (position < length && line[position] != " ") position++;
+      end
+      while (column < width && position < length) begin
+        logic [23:0] value = '0;
+        bit any = 0;
+        while (position < length && (line[position] == " " || line[position] == "\t")) position++;
+        while (position < length && line[position] != " " && line[position] != "\n" &&
+               line[position] != "\t") begin
+          byte character = line[position];
+          int digit;
+          if (character >= "0" && character <= "9") digit = character - "0";
+          else if (character >= "a" && character <= "f") digit = character - "a" + 10;
+          else if (character >= "A" && character <= "F") digit = character - "A" + 10;
+          else digit = -1;
+          if (digit < 0) break;
+          value = {value[19:0], 4'(digit)};
+          any = 1;
+          position++;
+        end
+        if (!any) break;
+        case_rgb[row][column] = value;
+        column++;
+      end
+      if (column != width) fail($sformatf("pixel line %0d has %0d values, expected %0d", row, column, width));
+    endfunction
+
+  endclass
+
+  // Pin drivers
+
+  function automatic void idle_pixels();
+    pix_valid = 0;
+    pix_data = {$urandom, $urandom, $urandom};
+    pix_line_start = 1'($urandom);
+    pix_frame_start = 1'($urandom);
+  endfunction
+
+  task automatic drive_frame(input frame_plan_t plan);
+    int frame_number = -1;
+    bit seen;
+
+    repeat (plan.vblank) begin
+      @(negedge clk_core);
+      idle_pixels();
+    end
+
+    // keep command transfers away from the frame start
+    frame_start_pending = 1;
+    while (frame_hold > 0 || core_hold || apb_hold || cmd_valid ||
+           bench::next_edge() - last_command_edge <= GUARD) begin
+      @(negedge clk_core);
+      idle_pixels();
+    end
+    @(negedge clk_core);
+
+    seen = capture_on;
+    if (seen) frame_number = bench::frame_started(plan, bench::next_edge());
+    else bench::generate_image(plan, FRAME_SLOTS - 1, -1);
+    last_frame_start_edge = bench::next_edge();
+    frame_start_pending = 0;
+
+    for (int line = 0; line < plan.height; line++) begin
+      int pixels = plan.width;
+      int beats;
+      longint ring = -1;
+      if (line == plan.short_line) pixels = plan.short_pixels;
+      if (line == plan.long_line) pixels = plan.long_pixels;
+      beats = pixels / 4;
+
+      for (int beat = 0; beat < beats; beat++) begin
+        if (!(line == 0 && beat == 0)) @(negedge clk_core);
+        pix_valid = 1;
+        pix_line_start = beat == 0;
+        pix_frame_start = line == 0 && beat == 0;
+        for (int i = 0; i < 4; i++)
+          pix_data[24 * i +: 24] = frame_rgb[line < MAX_HEIGHT ? line : MAX_HEIGHT - 1][4 * beat + i];
+
+        // line records
+        if (beat == 0) begin
+          bench::close_short_line(bench::next_edge());
+          if (seen && frame_number == frames.size() - 1 && !frames[frame_number].stopped &&
+              line < frames[frame_number].height) begin
+            ring = ring_count;
+            ring_count++;
+            frames[frame_number].lines_captured++;
+            line_start_edge[ring] = bench::next_edge();
+            if (pixels != frames[frame_number].width &&
+                frames[frame_number].uncertain_edge == NEVER) bench::add_sticky(STATUS_LINE_SIZE);
+            if (pixels < frames[frame_number].width) short_ring = ring;
+          end else if (seen && frame_number == frames.size() - 1 &&
+                       !frames[frame_number].stopped && frames[frame_number].uncertain_edge == NEVER)
+            bench::add_sticky(STATUS_FRAME_SIZE);
+        end
+        if (ring >= 0 && pixels >= frames[frame_number].width &&
+            beat == frames[frame_number].width / 4 - 1)
+          line_end_edge[ring] = bench::next_edge();
+      end
+
+      repeat (plan.hblank) begin
+        @(negedge clk_core);
+        idle_pixels();
+      end
+    end
+  endtask
+
+  task automatic pixel_driver();
+    forever begin
+      if (frame_queue.size() == 0) begin
+        @(negedge clk_core);
+        idle_pixels();
+      end else begin
+        frame_plan_t plan = frame_queue.pop_front();
+        pixel_busy = 1;
+        drive_frame(plan);
+        @(negedge clk_core);
+        idle_pixels();
+        pixel_busy = 0;
+        frames_driven++;
+      end
+    end
+  endtask
+
+  task automatic command_driver();
+    forever begin
+      @(negedge clk_core);
+      if (!command_in_flight) begin
+        command_idle++;
+        if (command_queue.size() > 0 && command_idle > command_queue[0].gap &&
+            !frame_start_pending && bench::next_edge() - last_frame_start_edge > GUARD &&
+            (command_queue[0].eager || cmd_ready === 1'b1)) begin
+          command_current = command_queue.pop_front();
+          command_in_flight = 1;
+          cmd_valid = 1;
+          cmd_data = command_current.word;
+        end else begin
+          cmd_valid = 0;
+          cmd_data = {$urandom, $urandom};
+        end
+      end
+    end
+  endtask
+
+  task automatic apb_server();
+    bit abandoned;
+    bit done;
+    int waits;
+    forever begin
+      wait (apb_issued != apb_completed);
+      abandoned = 0;
+      done = 0;
+      waits = 0;
+      apb_reply_data = '0;
+      apb_reply_error = 0;
+      @(negedge pclk);
+      apb_abort = 0;
+      if (!presetn) abandoned = 1;
+
+      // setup and access phases
+      if (!abandoned) begin
+        apb_psel = 1;
+        apb_penable = 0;
+        apb_pwrite = apb_request_write;
+        apb_paddr = apb_request_address;
+        apb_pwdata = apb_request_data;
+        @(negedge pclk);
+        if (apb_abort) abandoned = 1;
+        else apb_penable = 1;
+      end
+      while (!abandoned && !done) begin
+        @(posedge pclk);
+        if (apb_abort || !presetn) begin
+          abandoned = 1;
+        end else if (apb_pready === 1'b1) begin
+          apb_reply_data = apb_prdata;
+          apb_reply_error = apb_pslverr;
+          if ($isunknown(apb_pslverr) || (!apb_request_write && $isunknown(apb_prdata)))
+            bench::fail($sformatf("APB access to %03h completed with unknown data or pslverr",
+                           apb_request_address));
+          done = 1;
+        end else begin
+          waits++;
+          if (waits > 300) begin
+            bench::fail($sformatf("APB access to %03h never completed", apb_request_address));
+            abandoned = 1;
+          end
+        end
+      end
+      @(negedge pclk);
+      apb_psel = 0;
+      apb_penable = 0;
+      apb_pwdata = {$urandom};
+      apb_reply_waits = waits;
+      apb_reply_abandoned = abandoned;
+      apb_completed++;
+    end
+  endtask
+
+  task automatic core_reset_driver();
+    forever begin
+      @(negedge clk_core);
+      if (core_reset_served != core_reset_posted) begin
+        if (core_reset_length < 0.0) rst_core_n = core_reset_level;
+        else begin
+          rst_core_n = 0;
+          #(core_reset_length);
+          rst_core_n = 1;
+        end
+        core_reset_served++;
+      end
+    end
+  endtask
+
+  task automatic apb_reset_driver();
+    forever begin
+      @(negedge clk_core);
+      if (apb_reset_served != apb_reset_posted) begin
+        if (apb_reset_length < 0.0 && apb_reset_level) presetn = 1;
+        else begin
+          presetn = 0;
+          apb_abort = 1;
+          apb_psel = 0;
+          apb_penable = 0;
+          bench::apb_reset_effect();
+          if (apb_reset_length >= 0.0) begin
+            #(apb_reset_length);
+            presetn = 1;
+          end
+        end
+        apb_reset_served++;
+      end
+    end
+  endtask
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    #0.2;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #3.3;
+    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+  end
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+    last_core_edge_time = $realtime;
+  end
+
+  always @(negedge clk_core) begin
+    res_ready = !ready_hold_low && (ready_percent >= 100 || bench::random_range(0, 99) < ready_percent);
+  end
+
+  always @(posedge clk_core) begin
+    longint edge_number;
+    edge_number = core_cycle + 1;
+
+    // command transfer
+    if (core_reset_seen && cmd_valid === 1'b1 && cmd_ready === 1'b1) begin
+      if (!command_in_flight) bench::fail("cmd_ready accepted a beat the bench did not offer");
+      else bench::accept_command(command_current, edge_number);
+      command_in_flight = 0;
+      command_idle = 0;
+      last_command_edge = edge_number;
+    end
+
+    // result offer and transfer, judged once reset has acted
+    if (!core_reset_seen) begin
+      offering = 0;
+    end else if (res_valid === 1'b1) begin
+      if (offering && res_data !== offered_word && core_low_edges < 2)
+        bench::fail($sformatf("res_data changed while waiting for res_ready: %s to %s",
+                       describe(offered_word), describe(res_data)));
+      if (!offering) begin
+        offering = 1;
+        offer_edge = edge_number;
+        offered_word = res_data;
+      end
+      if (res_ready) begin
+        bench::check_result(res_data, offer_edge, edge_number);
+        offering = 0;
+      end
+    end else begin
+      if (offering && core_low_edges < 2 && res_valid === 1'b0)
+        bench::fail($sformatf("res_valid fell without a transfer: %s", describe(offered_word)));
+      offering = 0;
+    end
+    if (edge_number > 20 && core_low_edges < 2 && rst_core_n &&
+        ($isunknown(res_valid) || $isunknown(cmd_ready)))
+      bench::fail("cmd_ready or res_valid unknown out of reset");
+
+    // core reset, sampled as the synchronizer samples it
+    if (!rst_core_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      if (core_low_edges == 2) bench::core_reset_took_effect(edge_number);
+    end else begin
+      core_high_edges++;
+      if (core_high_edges >= 2) core_low_edges = 0;
+    end
+  end
+
+  // ports quiet in reset
+  always @(negedge clk_core) begin
+    if (core_low_edges >= 2 && (cmd_ready !== 1'b0 || res_valid !== 1'b0))
+      bench::fail($sformatf("cmd_ready %b res_valid %b during core reset", cmd_ready, res_valid));
+  end
+
+  // ports change only at clock edges
+  always @(cmd_ready or res_valid) begin
+    if ($realtime > 20.0 && $realtime != last_core_edge_time)
+      bench::fail($sformatf("cmd_ready or res_valid changed between clock edges (%b %b)", cmd_ready,
+                     res_valid));
+  end
+
+  // Extra checks that name the edge cases
+  always @(posedge clk_core) begin
+    if (res_valid === 1'b1 && res_ready === 1'b1) begin
+      int tag;
+      int status;
+      tag = int'(res_data[15:0]);
+      status = int'(res_data[50:48]);
+      if (tag >= 1001 && tag <= 1008) begin
+        if (status != OK) bench::fail($sformatf("edge symbol %0d not OK: %s", tag, describe(res_data)));
+        if ((tag == 1001 || tag == 1004 || tag == 1006 || tag == 1003 || tag == 1005 || tag == 1008) &&
+            res_data[19:16] != 4'd0)
+          bench::fail($sformatf("edge symbol %0d has an x fraction on a clipped axis", tag));
+        if ((tag == 1001 || tag == 1002 || tag == 1003 || tag == 1006 || tag == 1007 || tag == 1008) &&
+            res_data[27:24] != 4'd0)
+          bench::fail($sformatf("edge symbol %0d has a y fraction on a clipped axis", tag));
+      end
+      if (tag == 1009 && (status != MISSING || res_data[47:32] != 16'hFFFF))
+        bench::fail($sformatf("symbol with no offset in the frame: %s", describe(res_data)));
+      if (solid_check && tag == 1101 &&
+          (status != OK || res_data[31:16] != 16'd0))
+        bench::fail($sformatf("solid template not OK at offset (0,0): %s", describe(res_data)));
+      if (bottom_check && tag >= 1201 && tag <= 1203 && status == WINDOW_LOST)
+        bench::fail($sformatf("bottom symbol lost its window at the frame start: %s", describe(res_data)));
+    end
+  end
+
+  // Each result of the directed case against the model's word
+  always @(posedge clk_core) begin
+    if (directed_active && res_valid === 1'b1 && res_ready === 1'b1) begin
+      if (directed_results.size() == 0) bench::fail($sformatf("result past the model's list: %s", describe(res_data)));
+      else begin
+        logic [63:0] model_word;
+        model_word = directed_results.pop_front();
+        if (res_data !== model_word)
+          bench::fail($sformatf("directed result: model %s, block %s", describe(model_word), describe(res_data)));
+      end
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    bench::note($sformatf("test %0s, seed %0d, clk_core %0.3f ns, COLUMNS %0d", test_name, seed, period_ns,
+                   COLUMNS));
+    fork
+      pixel_driver();
+      command_driver();
+      apb_server();
+      core_reset_driver();
+      apb_reset_driver();
+    join_none
+
+    bench::power_up();
+    case (test_name)
+      "workload": bench::test_workload();
+      "traffic": bench::test_traffic();
+      "lists": bench::test_lists();
+      "edges": bench::test_edges();
+      "resets_alone": bench::test_resets_alone();
+      "resets_random": bench::test_resets_random();
+      "reset_sweep": bench::test_reset_sweep();
+      "registers": bench::test_registers();
+      "directed": bench::test_directed();
+      default: bench::fail($sformatf("unknown test %0s", test_name));
+    endcase
+
+    bench::note($sformatf("%0d results checked, %0d measured, %0d window lost, %0d commands accepted",
+                   results_checked, results_measured, results_lost, commands_accepted));
+    if (results_checked == 0 && test_name != "registers") bench::fail("no result checked");
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    bench::fail($sformatf("watchdog: test %0s still running after %0.0f us", test_name, watchdog_us));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

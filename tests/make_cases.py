@@ -1,0 +1,153 @@
+#!/usr/bin/env python3
+"""Directed case generator for the top-level testbench"""
+
+import argparse
+import pathlib
+import random
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import spm_model as model  # noqa: E402
+
+WIDTH = 96
+HEIGHT = 56
+POSITION = 10
+MISSING = 0x1800
+SOLID = 255
+
+
+def stroke_template(rng):
+    """Return 16 rows holding a few bars, a shape with few edges like a symbol's."""
+    rows = [0] * 16
+    for stroke in range(4):
+        left = rng.randint(0, 12)
+        top = rng.randint(0, 12)
+        if stroke % 2 == 0:
+            width, height = rng.randint(2, 4), rng.randint(2, 16 - top)
+        else:
+            width, height = rng.randint(2, 16 - left), rng.randint(2, 4)
+        for r in range(top, min(16, top + height)):
+            for c in range(left, min(16, left + width)):
+                rows[r] |= 1 << c
+    return rows
+
+
+def level_at(rows, r, c, foreground, background):
+    if 0 <= r < 16 and 0 <= c < 16 and model.template_bit(rows, r, c):
+        return foreground
+    return background
+
+
+def paint(levels, rows, left16, top16, foreground, background):
+    """Paint a template at a position in 1/16 pixel, bilinear between pixels."""
+    for i in range(top16 // 16 - 1, top16 // 16 + 18):
+        for j in range(left16 // 16 - 1, left16 // 16 + 18):
+            if not (0 <= i < HEIGHT and 0 <= j < WIDTH):
+                continue
+            r0, fv = divmod(16 * i - top16, 16)
+            c0, fu = divmod(16 * j - left16, 16)
+            if r0 < -1 or r0 > 15 or c0 < -1 or c0 > 15:
+                continue
+            value = ((16 - fu) * (16 - fv) * level_at(rows, r0, c0, foreground, background)
+                     + fu * (16 - fv) * level_at(rows, r0, c0 + 1, foreground, background)
+                     + (16 - fu) * fv * level_at(rows, r0 + 1, c0, foreground, background)
+                     + fu * fv * level_at(rows, r0 + 1, c0 + 1, foreground, background))
+            levels[i][j] = (value + 128) >> 8
+
+
+def colour(rng, level, spread=20):
+    """Return an RGB pixel whose luma is close to the level."""
+    red = min(255, max(0, level + rng.randint(-spread, spread)))
+    blue = min(255, max(0, level + rng.randint(-spread, spread)))
+    green = min(255, max(0, (256 * level - 77 * red - 29 * blue + 75) // 150))
+    return red, green, blue
+
+
+def build_case(seed):
+    rng = random.Random(seed)
+    templates = {number: stroke_template(rng) for number in (3, 17, 90, 200)}
+    templates[SOLID] = [0xFFFF] * 16
+
+    # symbols: (x, y, template, fg, bg, drawn offset in 1/16 pixel or None, kind)
+    symbols = [
+        (0, 0, 3, 190, 30, (0, 0), 0),          # corner, both axes clipped
+        (24, 6, 17, 180, 40, (5, -3), 1),       # fractions on both axes
+        (48, 16, 90, 200, 25, (20, 2), 2),      # position error in x
+        (72, 14, 200, 170, 35, (-4, 6), 3),     # above its predecessor, still in the ring
+        (30, 18, 3, 185, 30, None, 0),          # not drawn, missing
+        (90, 22, 17, 180, 40, None, 1),         # no offset inside the frame
+        (20, 32, SOLID, 120, 30, "solid", 2),   # solid template over a solid area
+        (56, 40, 90, 200, 25, (-7, 0), 3),      # bottom edge, y clipped
+    ]
+
+    levels = [[rng.randint(20, 60) for _ in range(WIDTH)] for _ in range(HEIGHT)]
+    for x, y, number, foreground, background, drawn, _ in symbols:
+        if drawn == "solid":
+            for i in range(y - 6, y + 22):
+                for j in range(max(0, x - 4), x + 24):
+                    levels[i][j] = foreground
+        elif drawn is not None:
+            paint(levels, templates[number], 16 * x + drawn[0], 16 * y + drawn[1], foreground, background)
+
+    # exact grey in the solid area, coloured pixels elsewhere
+    frame = []
+    for i in range(HEIGHT):
+        line = []
+        for j in range(WIDTH):
+            solid = any(drawn == "solid" and y - 6 <= i < y + 22 and max(0, x - 4) <= j < x + 24
+                        for x, y, _, _, _, drawn, _ in symbols)
+            line.append((levels[i][j],) * 3 if solid else colour(rng, levels[i][j]))
+        frame.append(line)
+
+    commands = []
+    for k, (x, y, number, foreground, background, _, kind) in enumerate(symbols):
+        commands.append(model.Command(x=x, y=y, template=number, foreground=foreground,
+                                      background=background, kind=kind,
+                                      last=int(k == len(symbols) - 1), tag=0x5000 + k))
+    words = [model.command_word(command) for command in commands]
+    results = model.run_case([frame], templates, words,
+                             thresholds=model.Thresholds(POSITION, MISSING),
+                             width=WIDTH, height=HEIGHT)
+    return templates, frame, words, results
+
+
+def write_case(path, seed):
+    templates, frame, words, results = build_case(seed)
+    lines = [
+        "# Irkut-SPM directed case for the top-level testbench",
+        f"# Generated by tests/make_cases.py --seed {seed} from the reference model; do not edit.",
+        f"size {WIDTH} {HEIGHT}",
+        f"threshold {POSITION} {MISSING}",
+    ]
+    for number, rows in sorted(templates.items()):
+        lines.append(f"template {number} " + " ".join(f"{row:04x}" for row in rows))
+    lines.append("frame")
+    for i, line in enumerate(frame):
+        lines.append(f"pixels {i} " + " ".join(f"{model.pixel_bits(*pixel):06x}" for pixel in line))
+    lines += [f"command {word:016x}" for word in words]
+    lines += [f"result {word:016x}" for word in results]
+    path.write_text("\n".join(lines) + "\n")
+
+    for word in results:
+        fields = model.decode_result(word)
+        print(f"  tag {fields['tag']:04x}: status {fields['status']}, offset "
+              f"({fields['offset_x']}, {fields['offset_y']}), sad {fields['sad']}")
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases" / "spm_directed.case"))
+    args = parser.parse_args()
+    path = pathlib.Path(args.out)
+    print(f"writing {path.relative_to(ROOT) if path.is_relative_to(ROOT) else path}")
+    results = write_case(path, args.seed)
+    statuses = {model.decode_result(word)["status"] for word in results}
+    print(f"{len(results)} results, statuses {sorted(statuses)}")
+
+
+if __name__ == "__main__":
+    main()
