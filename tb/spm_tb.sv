@@ -8,6 +8,8 @@ module spm_tb;
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam int GUARD = 32;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam int GRID_FOREGROUND = 170;
+  localparam int GRID_BACKGROUND = 40;
 
   // register offsets
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -138,6 +140,11 @@ module spm_tb;
     int solid_width;
     int solid_height;
     int solid_level;
+    int pattern_x;
+    int pattern_y;
+    int pattern_width;
+    int pattern_height;
+    int pattern_line_period;
     bit from_case;
   } frame_plan_t;
 
@@ -374,6 +381,11 @@ module spm_tb;
       plan.solid_width = 0;
       plan.solid_height = 0;
       plan.solid_level = 0;
+      plan.pattern_x = 0;
+      plan.pattern_y = 0;
+      plan.pattern_width = 0;
+      plan.pattern_height = 0;
+      plan.pattern_line_period = 7;
       plan.from_case = 0;
       return plan;
     endfunction
@@ -525,6 +537,16 @@ module spm_tb;
         for (int j = plan.solid_x; j < plan.solid_x + plan.solid_width && j < pixels; j++) begin
           frame_rgb[i][j] = {3{8'(plan.solid_level)}};
           frame_luma[slot][i][j] = 8'(plan.solid_level);
+        end
+
+      // grid of grey lines, every 5th column and every few lines
+      for (int i = plan.pattern_y; i < plan.pattern_y + plan.pattern_height && i < lines; i++)
+        for (int j = plan.pattern_x; j < plan.pattern_x + plan.pattern_width && j < pixels; j++) begin
+          int level = ((j - plan.pattern_x) % 5 == 0 ||
+                       (i - plan.pattern_y) % plan.pattern_line_period == 0) ?
+                      GRID_FOREGROUND : GRID_BACKGROUND;
+          frame_rgb[i][j] = {3{8'(level)}};
+          frame_luma[slot][i][j] = 8'(level);
         end
     endfunction
 
@@ -1181,7 +1203,6 @@ module spm_tb;
       int width = 256;
       int height = 96;
       command_item_t items[$];
-      command_item_t item;
       int lost_before;
 
       configure(width, height, RESET_POSITION, RESET_MISSING);
@@ -1313,10 +1334,9 @@ module spm_tb;
       int width = 128;
       int height = 64;
       command_item_t items[$];
-      command_item_t item;
       frame_plan_t plan;
       logic [15:0] solid [16];
-      int first_edge;
+      logic [15:0] grid [16];
 
       configure(width, height, RESET_POSITION, RESET_MISSING);
       for (int t = 0; t < 8; t++) write_random_template(t);
@@ -1341,7 +1361,6 @@ module spm_tb;
       plan = plain_frame(width, height, 40, 20);
       plan.noise = 2;
       frame_queue.push_back(plan);
-      first_edge = results_checked;
       wait_frames_driven(100000);
       wait_results(20000);
       check_core_registers(9);
@@ -1364,6 +1383,49 @@ module spm_tb;
       wait_frames_driven(100000);
       wait_results(20000);
       solid_check = 0;
+
+      // A grid template over the same grid matches at two dx and two dy, all with SAD 0,
+      // so the tie rule must pick the nearest placement away from the centre
+      note("edges: equal minima away from the centre");
+      for (int r = 0; r < 16; r++)
+        for (int c = 0; c < 16; c++) grid[r][c] = c % 5 == 0 || r % 7 == 0;
+      write_template(254, grid);
+      items.delete();
+      items.push_back(make_item(16, 14, 254, GRID_FOREGROUND, GRID_BACKGROUND, 1, 0, 1102));
+      items.push_back(make_item(59, 26, 254, GRID_FOREGROUND, GRID_BACKGROUND, 2, 1, 1103));
+      items[0].drawn = 0;
+      items[1].drawn = 0;
+      push_list(items);
+      wait_commands_sent(2000);
+      plan = plain_frame(width, height, 40, 20);
+      plan.pattern_x = 8;
+      plan.pattern_y = 10;
+      plan.pattern_width = 90;
+      plan.pattern_height = 40;
+      frame_queue.push_back(plan);
+      wait_frames_driven(100000);
+      wait_results(20000);
+
+      // the same with lines every 3rd line: three dy and two dx tie
+      for (int r = 0; r < 16; r++)
+        for (int c = 0; c < 16; c++) grid[r][c] = c % 5 == 0 || r % 3 == 0;
+      write_template(253, grid);
+      items.delete();
+      items.push_back(make_item(18, 16, 253, GRID_FOREGROUND, GRID_BACKGROUND, 3, 0, 1104));
+      items.push_back(make_item(60, 24, 253, GRID_FOREGROUND, GRID_BACKGROUND, 0, 1, 1105));
+      items[0].drawn = 0;
+      items[1].drawn = 0;
+      push_list(items);
+      wait_commands_sent(2000);
+      plan = plain_frame(width, height, 40, 20);
+      plan.pattern_x = 8;
+      plan.pattern_y = 6;
+      plan.pattern_width = 90;
+      plan.pattern_height = 42;
+      plan.pattern_line_period = 3;
+      frame_queue.push_back(plan);
+      wait_frames_driven(100000);
+      wait_results(20000);
 
       // bottom of a 768-line frame with no vertical blanking
       note("edges: window at the bottom of a 768-line frame across the next frame start");
@@ -1454,13 +1516,15 @@ module spm_tb;
       apb_access(0, ADDRESS_STATUS, '0, read_data, error, waits, abandoned);
       note($sformatf("first core access after presetn: pslverr %0d, %0d waits", error, waits));
       if (error && read_data !== '0) fail("pslverr access returned data");
+      for (int i = 0; i < 4; i++)
+        expect_register(ADDRESS_TEMPLATE_DATA + 12'(4 * i), register_template_data[i], '1,
+                        "TEMPLATE_DATA after presetn");
       // enable again with the reset thresholds
       recover(1, width, height, RESET_POSITION, RESET_MISSING);
       contrast_list(items, width, height);
       push_list(items);
       wait_frames_driven(200000);
       wait_results(40000);
-      for (int i = 0; i < epochs.size() - 1; i++) epochs[i].sure_edge = 0;
       check_core_registers(4);
       contrast_list(items, width, height);
       push_list(items);
@@ -1532,6 +1596,9 @@ module spm_tb;
           end
         join
         recover(kind != 0, width, height, RESET_POSITION, RESET_MISSING);
+
+        // A frame start after the reset retires entries whose window the reset cut off
+        frame_queue.push_back(plain_frame(width, height, random_range(16, 32), random_range(0, 40)));
         wait_frames_driven(100000);
         ready_percent = 100;
         wait_results(40000);
@@ -1731,6 +1798,13 @@ module spm_tb;
                      template_number - first_template - 1, uncertain_templates()));
     endtask
 
+    // Whole-pixel offset of a result, the fraction aside
+    static function automatic bit near_offset(input logic [63:0] word, input int dx, input int dy);
+      int offset_x = int'($signed(word[23:16]));
+      int offset_y = int'($signed(word[31:24]));
+      return absolute(offset_x - 16 * dx) <= 8 && absolute(offset_y - 16 * dy) <= 8;
+    endfunction
+
     static function automatic int uncertain_templates();
       int count = 0;
       for (int t = 0; t < 256; t++) count += template_uncertain[t];
@@ -1883,7 +1957,6 @@ module spm_tb;
       logic [63:0] model_results[$];
       command_item_t items[$];
       int frames_in_case = 0;
-      int checked = 0;
 
       void'($value$plusargs("case=%s", path));
       file = $fopen(path, "r");
@@ -2110,13 +2183,13 @@ module spm_tb;
     bit done;
     int waits;
     forever begin
-      wait (apb_issued != apb_completed);
+      @(negedge pclk);
+      while (apb_issued == apb_completed) @(negedge pclk);
       abandoned = 0;
       done = 0;
       waits = 0;
       apb_reply_data = '0;
       apb_reply_error = 0;
-      @(negedge pclk);
       apb_abort = 0;
       if (!presetn) abandoned = 1;
 
@@ -2140,7 +2213,7 @@ module spm_tb;
           apb_reply_error = apb_pslverr;
           if ($isunknown(apb_pslverr) || (!apb_request_write && $isunknown(apb_prdata)))
             bench::fail($sformatf("APB access to %03h completed with unknown data or pslverr",
-                           apb_request_address));
+                                  apb_request_address));
           done = 1;
         end else begin
           waits++;
@@ -2297,6 +2370,14 @@ module spm_tb;
       end
       if (tag == 1009 && (status != MISSING || res_data[47:32] != 16'hFFFF))
         bench::fail($sformatf("symbol with no offset in the frame: %s", describe(res_data)));
+      if (tag == 1102 && !bench::near_offset(res_data, 2, 3))
+        bench::fail($sformatf("grid tie not resolved to (2, 3): %s", describe(res_data)));
+      if (tag == 1103 && !bench::near_offset(res_data, -1, -2))
+        bench::fail($sformatf("grid tie not resolved to (-1, -2): %s", describe(res_data)));
+      if (tag == 1104 && !bench::near_offset(res_data, 0, -1))
+        bench::fail($sformatf("grid tie not resolved to (0, -1): %s", describe(res_data)));
+      if (tag == 1105 && !bench::near_offset(res_data, -2, 0))
+        bench::fail($sformatf("grid tie not resolved to (-2, 0): %s", describe(res_data)));
       if (solid_check && tag == 1101 &&
           (status != OK || res_data[31:16] != 16'd0))
         bench::fail($sformatf("solid template not OK at offset (0,0): %s", describe(res_data)));
