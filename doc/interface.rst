@@ -91,11 +91,14 @@ last 32 lines. Within a frame the capture also counts the frame line 0 to H-1.
   bit ``LINE_SIZE`` is set. Beats past W in a line are dropped and also set
   ``LINE_SIZE``.
 - Lines past H in a frame are dropped, take no ring line, and set
-  ``FRAME_SIZE``. A frame that ends
-  with fewer than H lines sets ``FRAME_SIZE``.
+  ``FRAME_SIZE``. A frame that ends with fewer than H lines sets
+  ``FRAME_SIZE``. A frame is judged by the width and height that the core
+  holds when the frame starts.
 - Valid beats before the first frame start after reset or enable are dropped.
 - While ``CTRL.ENABLE`` is 0 every beat is dropped, and frame starts are not
-  seen. After enable the capture starts at the next frame start.
+  seen. After enable the capture starts at the next frame start. Writing 1 to
+  ``CTRL.ENABLE`` while it is already 1 changes nothing. Clearing it clears
+  ``STATUS.CAPTURING``.
 
 Command port
 ------------
@@ -287,9 +290,10 @@ word-aligned. A register marked *local* completes without wait states. A
 register marked *core* is served by the core over a request and acknowledge
 crossing, and ``apb_pready`` stays low until the acknowledge returns (typically
 8 to 12 ``pclk`` cycles). A *core* access while the core is in reset or its
-configuration has not yet been sent again ends at once with ``apb_pslverr`` = 1
-and read data 0, and writes nothing. An address that is not listed reads 0,
-ignores writes and does not set ``apb_pslverr``.
+configuration has not yet been sent again ends after one wait state with
+``apb_pslverr`` = 1 and read data 0, and writes nothing. An address that is not
+listed reads 0, ignores writes and does not set ``apb_pslverr``. Bits outside a
+register's fields read 0.
 
 =======  ===================  ====  =====  ==================================================
 Offset   Name                 Kind  Reset  Fields
