@@ -98,6 +98,7 @@ module spm_sequencer
   logic [1:0]  half_assigning;
   logic [1:0]  half_missing;
   logic [1:0]  half_clearing;
+  logic [1:0]  half_expired;
 
   // A list that closes in the cycle of a frame start counts as closed before it.
   for (genvar h = 0; h < 2; h++) begin : half
@@ -129,6 +130,23 @@ module spm_sequencer
 
     assign half_count[h] = count;
     assign half_first_line[h] = first;
+
+    // The ring-line compare wraps after 2^15 lines, so a half stalled that long would read its windows as
+    // present again. Mark the half expired once the capture is 2,079 lines past its first line, which
+    // overwrites the window of any entry at any height, and keep the mark until the half is freed.
+    logic [15:0] lines_since_first;
+
+    assign lines_since_first = capture_line - first;
+
+    always_ff @(posedge clk_core) begin
+      if (!core_reset_n) begin
+        half_expired[h] <= 1'b0;
+      end else if (half_clearing[h] | half_assigning[h]) begin
+        half_expired[h] <= 1'b0;
+      end else if (half_assigned[h] & (lines_since_first >= 16'd2079) & (lines_since_first < 16'h8000)) begin
+        half_expired[h] <= 1'b1;
+      end
+    end
 
     always_ff @(posedge clk_core) begin
       if (!core_reset_n) begin
@@ -385,7 +403,7 @@ module spm_sequencer
   logic        immediate;
 
   assign line_written = (capture_lines_written - written_target) < 16'h8000;
-  assign window_gone = (capture_line - overwrite_line) < 16'h8000;
+  assign window_gone = ((capture_line - overwrite_line) < 16'h8000) | half_expired[entry_half];
   assign frame_over = half_frame_ended[entry_half];
   assign lose_now = line_written ? window_gone : frame_over;
   assign immediate = entry_ready & slot_idle & !desc_valid & (entry_missed | lose_now);
