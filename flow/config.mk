@@ -1,0 +1,73 @@
+# Irkut-SPM flow settings
+
+# The groups follow the flow's order: a stage is redone when a setting in its
+# own group or an earlier one changes (see flow.mk).
+
+SPM_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SPM_FLOW := $(SPM_ROOT)/flow
+
+# design
+export DESIGN_NAME = spm
+export DESIGN_NICKNAME = spm
+export PLATFORM = asap7
+
+export SPM_RTL ?= $(SPM_ROOT)/rtl/spm_pkg.sv $(filter-out %/spm_pkg.sv,$(sort $(wildcard $(SPM_ROOT)/rtl/*.sv)))
+export VERILOG_FILES = $(SPM_RTL)
+
+# The flow's SDC_FILE is gone after floorplan, so the clock tree hook reads this one.
+export SPM_SDC ?= $(SPM_ROOT)/constraints/spm_func.sdc
+export SDC_FILE = $(SPM_SDC)
+
+# macros
+SPM_MACROS = fakeram_256x64 fakeram_256x128 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach macro,$(SPM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SPM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# corners
+# Slow for synthesis, slow and fast from the floorplan on.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+
+# floorplan
+export SPM_UTILIZATION = 0.52
+export SPM_ASPECT = 1.5
+export SPM_CORE_MARGIN = 2.16
+export SPM_WEST_STRIP = 19
+export SPM_SOUTH_BAND = 88
+export SPM_MIN_ROW = 15
+export SPM_WEST_PINS = $(SPM_FLOW)/west_pins.txt
+export PRE_FLOORPLAN_TCL = $(SPM_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(SPM_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(SPM_FLOW)/taps.tcl
+export PDN_TCL = $(SPM_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(SPM_FLOW)/floorplan_end.tcl
+
+# placement
+# The global placer takes one padding for every cell. A site a side for all of
+# them covers the cells that the rules pad, about half, so the detailed placer
+# finds room for their padding.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_TCL = $(SPM_FLOW)/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(SPM_FLOW)/place_checks.tcl
+export PRE_DETAIL_PLACE_TCL = $(SPM_FLOW)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(SPM_FLOW)/place_end.tcl
+
+# clock tree
+# Port budgets follow the built tree, so the SDC is read again there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(SPM_FLOW)/place.tcl
+export POST_CTS_TCL = $(SPM_FLOW)/clock_tree.tcl
+export HOLD_SLACK_MARGIN = 20
