@@ -5,7 +5,7 @@ BUILD ?= build/spm
 SIGNOFF_CONFIG := signoff/spm.toml
 VENV := build/venv
 
-.PHONY: all test test-bench test-model test-columns ci early check-floorplan signoff clean-signoff
+.PHONY: all test test-bench test-model test-columns test-checks ci-flow early check-floorplan
 
 all: place
 
@@ -28,4 +28,21 @@ test-bench:
 test-columns:
 	tests/columns_sweep.sh
 
--include flow/flow.mk
+test-checks:
+	tests/own_checks.sh
+
+# Flow through global placement with its checks, as CI runs it
+ci-flow: global_place early check-floorplan
+
+early: global_place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global_place.odb --out build/signoff/early
+
+# Floorplan targets on the placed design, and on a copy with three faults
+check-floorplan: global_place
+	DATABASE=$(BUILD)/global_place.odb openroad -exit -no_init -threads 4 checks/floorplan_targets.tcl
+	DATABASE=$(BUILD)/global_place.odb OUTPUT=$(BUILD)/floorplan_faults.odb openroad -exit -no_init -threads 4 tests/cases/floorplan_faults.tcl
+	! DATABASE=$(BUILD)/floorplan_faults.odb openroad -exit -no_init -threads 4 checks/floorplan_targets.tcl > $(BUILD)/floorplan_faults.log 2>&1
+	grep -q MISS $(BUILD)/floorplan_faults.log
+	@echo "floorplan targets: faulty copy fails as it should"
+
+include flow/flow.mk

@@ -23,9 +23,10 @@ step() {
   fi
 }
 
-step signoff signoff run signoff/spm.toml --only lock,design,bench --out build/signoff/test
+step signoff signoff run signoff/spm.toml --only lock,design,bench,coverage,mutants --out build/signoff/test -j 8
 step model "$PYTHON" -m pytest -q tests/test_model.py
 step columns tests/columns_sweep.sh
+step checks tests/own_checks.sh
 
 echo "tests: $passed passed, $failed failed"
 for name in "${failures[@]}"; do
