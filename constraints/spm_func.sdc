@@ -125,9 +125,13 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_core_n]
 # The pin has no clock, so there is no edge to hold against.
 set_false_path -hold -from [get_ports rst_core_n]
+# A zero input delay gives check_setup a clocked start. The bound above still governs the path.
+set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
 
 # APB reset
 # presetn is asynchronous and reaches only the first stage of its own spm_reset_sync, bounded likewise.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports presetn]
 # No clock, no hold check.
 set_false_path -hold -from [get_ports presetn]
+# Clocked start for check_setup, as for rst_core_n.
+set_input_delay {*}$apb_outside 0 [get_ports presetn]

@@ -4,9 +4,9 @@ include = "signoff/spm.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/spm/results/asap7/spm/base/1_synth.v"
-odb = "build/spm/results/asap7/spm/base/6_final.odb"
-gds = "build/spm/results/asap7/spm/base/6_final.gds"
+synth = "build/spm/synth.v"
+odb = "build/spm/final.odb"
+gds = "build/spm/final.gds"
 
 [[mode]]
 name = "func"
