@@ -64,15 +64,19 @@ module spm_capture
   end
 
   // size limits
+  // A frame keeps the size that the core holds at its start, so a SIZE write during a frame applies
+  // from the next one and the ended frame is still judged by its own size.
   logic [8:0]  width_beats;
   logic [8:0]  width_beats_last;
   logic [10:0] height_last;
-
-  assign width_beats = config_width[10:2];
+  logic        new_frame;
 
   always_ff @(posedge clk_core) begin
-    width_beats_last <= config_width[10:2] - 9'd1;
-    height_last <= config_height - 11'd1;
+    if (new_frame) begin
+      width_beats <= config_width[10:2];
+      width_beats_last <= config_width[10:2] - 9'd1;
+      height_last <= config_height - 11'd1;
+    end
   end
 
   // luma stage 1: weighted channels
@@ -161,7 +165,6 @@ module spm_capture
   logic [8:0]  beat_count;
   logic [10:0] frame_line;
   logic        beat_enabled;
-  logic        new_frame;
   logic        new_line;
   logic        next_beat;
   logic        line_full;
