@@ -70,7 +70,8 @@
       "+test=resets_random +seed=2",
       "+test=reset_sweep",
       "+test=registers",
-      "+test=directed"
+      "+test=directed",
+      "+test=ring_wrap"
     ],
     "timescale": "1ns/1ps"
   },

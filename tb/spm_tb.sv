@@ -146,6 +146,7 @@ module spm_tb;
     int pattern_height;
     int pattern_line_period;
     bit from_case;
+    bit filler;
   } frame_plan_t;
 
   typedef struct {
@@ -156,12 +157,14 @@ module spm_tb;
     int width;
     int height;
     int slot;
+    int image;
     int lines_captured;
     bit stopped;
   } frame_t;
 
   frame_t frames[$];
   frame_plan_t frame_queue[$];
+  int images_kept = 0;
   longint line_start_edge[longint];
   longint line_end_edge[longint];
   longint ring_count = 0;
@@ -281,6 +284,8 @@ module spm_tb;
   // checks named by the edge cases
   bit solid_check = 0;
   bit bottom_check = 0;
+  bit stall_check = 0;
+  bit stall_lost_seen = 0;
 
   // model words of the directed case
   logic [63:0] directed_results[$];
@@ -387,6 +392,7 @@ module spm_tb;
       plan.pattern_height = 0;
       plan.pattern_line_period = 7;
       plan.from_case = 0;
+      plan.filler = 0;
       return plan;
     endfunction
 
@@ -576,7 +582,15 @@ module spm_tb;
       frame.base_ring = ring_count;
       frame.width = current_config().width;
       frame.height = current_config().height;
-      frame.slot = number % FRAME_SLOTS;
+      // A filler frame only moves the ring on, so its image goes to the scratch slot
+      if (plan.filler) begin
+        frame.slot = SCRATCH_SLOT;
+        frame.image = -1;
+      end else begin
+        frame.slot = images_kept % FRAME_SLOTS;
+        frame.image = images_kept;
+        images_kept++;
+      end
       frame.lines_captured = 0;
       frame.stopped = 0;
       frames.push_back(frame);
@@ -586,7 +600,10 @@ module spm_tb;
 
       // lists that this frame serves
       for (int i = 0; i < lists.size(); i++)
-        if (lists[i].closed && !lists[i].missed && lists[i].frame < 0) lists[i].frame = number;
+        if (lists[i].closed && !lists[i].missed && lists[i].frame < 0) begin
+          lists[i].frame = number;
+          if (plan.filler) fail($sformatf("list %0d went to filler frame %0d", i, number));
+        end
       if (open_list >= 0 && lists[open_list].count > 0) begin
         lists[open_list].missed = 1;
         add_sticky(STATUS_FRAME_MISSED);
@@ -743,7 +760,7 @@ module spm_tb;
           if (word === candidate) matched = 1;
         end
       end
-      if (frames.size() - 1 - list.frame >= FRAME_SLOTS - 1 && !matched && word !== lost_word)
+      if (images_kept - 1 - frame.image >= FRAME_SLOTS - 1 && !matched && word !== lost_word)
         fail($sformatf("bench frame store too short for tag %0d", entry.command.tag));
       if (matched) begin
         results_measured++;
@@ -1112,20 +1129,30 @@ module spm_tb;
       int bands = 128 / per_band;
       int width = 1024;
       int height = 128;
+      int capacity = 2 * width / symbol_plan;
+      int capacity_step = 8 * ((width - 40) / (8 * capacity));
       command_item_t items[$];
       int symbol_cycles;
 
       if (bands > 14) bands = 14;
       note($sformatf("workload: COLUMNS %0d, %0d bands of %0d symbols, W %0d, H %0d", COLUMNS, bands,
                      per_band, width, height));
+      note($sformatf("workload: then 7 bands at the stated capacity of %0d, every window four words wide",
+                     capacity));
       configure(width, height, RESET_POSITION, RESET_MISSING);
       for (int t = 0; t < 16; t++) write_random_template(t);
       ready_percent = 100;
       measure_cycles = 1;
 
-      for (int list_number = 0; list_number < 3; list_number++) begin
+      for (int list_number = 0; list_number < 4; list_number++) begin
         items.delete();
-        for (int b = 0; b < bands; b++) begin
+        // The capacity list stays out of the figure. (x-4) mod 8 = 7 makes every window four words wide.
+        if (list_number == 3) begin
+          for (int b = 0; b < 7; b++)
+            for (int k = 0; k < capacity; k++)
+              items.push_back(random_symbol(11 + k * capacity_step, 4 + 16 * b, 16, 2, 8));
+        end
+        for (int b = 0; b < bands && list_number < 3; b++) begin
           for (int k = 0; k < per_band; k++) begin
             // Bands lie 8 lines apart, so odd bands move half a step to keep symbols apart
             int step = (width - 40) / per_band;
@@ -1139,7 +1166,7 @@ module spm_tb;
         push_list(items);
         if (list_number == 0) begin
           wait_commands_sent(5000);
-          for (int f = 0; f < 3; f++) frame_queue.push_back(plain_frame(width, height, 0, 0));
+          for (int f = 0; f < 4; f++) frame_queue.push_back(plain_frame(width, height, 0, 0));
         end
         wait_frame_started(list_number, 200000);
       end
@@ -1155,6 +1182,8 @@ module spm_tb;
                      band_intervals_total));
       if (results_lost > 0)
         fail($sformatf("%0d windows lost inside the band capacity", results_lost));
+      if (symbol_cycles > symbol_plan)
+        fail($sformatf("symbol_cycles %0d over the limit of %0d", symbol_cycles, symbol_plan));
       $display("FIGURE symbol_cycles %0d", symbol_cycles);
       $display("FIGURE columns %0d", COLUMNS);
     endtask
@@ -1906,6 +1935,21 @@ module spm_tb;
       clear_status();
       check_core_registers(0);
 
+      // Each frame is judged by the size that the core holds when the frame starts, so frames that
+      // match their own size set no size bit when the size changes between them
+      note("registers: size change between frames");
+      configure(width + 16, height + 8, RESET_POSITION, RESET_MISSING);
+      frame_queue.push_back(plain_frame(width + 16, height + 8, 8, 10));
+      wait_frames_driven(50000);
+      configure(width, height, RESET_POSITION, RESET_MISSING);
+      frame_queue.push_back(plain_frame(width, height, 8, 10));
+      wait_frames_driven(50000);
+      apb_read(ADDRESS_STATUS, read_data);
+      if (read_data[STATUS_LINE_SIZE] || read_data[STATUS_FRAME_SIZE])
+        fail($sformatf("STATUS reads %03h after whole frames of %0dx%0d and %0dx%0d, each at its own size",
+                       read_data[9:0], width + 16, height + 8, width, height));
+      clear_status();
+
       // frames while disabled are not seen
       note("registers: enable");
       apb_write(ADDRESS_CTRL, 32'h0);
@@ -2029,6 +2073,93 @@ module spm_tb;
       check_core_registers(4);
     endtask
 
+    // Filler frames of 16 lines of 16 pixels until the ring line count reaches target. Against a larger
+    // configured size each line ends short and each frame ends early, but every line takes a ring line.
+    static task automatic drive_filler(input longint target);
+      frame_plan_t plan = plain_frame(16, 16, 0, 0);
+      longint next_note;
+      plan.filler = 1;
+      if ((target - ring_count) % 16 != 0 || target < ring_count)
+        fail($sformatf("filler from ring line %0d cannot end at %0d", ring_count, target));
+      for (longint line = ring_count; line < target; line += 16) frame_queue.push_back(plan);
+      next_note = ring_count + 16384;
+      while (frame_queue.size() > 0 || pixel_busy) begin
+        @(negedge clk_core);
+        if (ring_count >= next_note) begin
+          note($sformatf("ring: ring line %0d of %0d", ring_count, target));
+          next_note += 16384;
+        end
+      end
+      if (ring_count != target) fail($sformatf("filler ended at ring line %0d, not %0d", ring_count, target));
+    endtask
+
+    // Ring lines past 2^12, a band held past 2^15 lines, and a search after the count passes 2^16
+    static task automatic test_ring_wrap();
+      localparam int WIDTH = 64;
+      localparam int HEIGHT = 48;
+      localparam int HELD = 16;
+      localparam int HELD_Y = 8;
+      command_item_t items[$];
+      longint first_line;
+      int lost_before;
+
+      configure(WIDTH, HEIGHT, RESET_POSITION, RESET_MISSING);
+      for (int t = 0; t < 8; t++) write_random_template(t);
+
+      // frame from ring line 4,112, with bit 12 set
+      note("ring: filler frames up to ring line 4112");
+      drive_filler(4112);
+      note($sformatf("ring: symbols in a frame from ring line %0d", ring_count));
+      random_list(items, 10, WIDTH, HEIGHT, 8, 0, 0, 0);
+      push_list(items);
+      wait_commands_sent(5000);
+      frame_queue.push_back(plain_frame(WIDTH, HEIGHT, 200, 0));
+      wait_frames_driven(50000);
+      wait_results(20000);
+      check_core_registers(4);
+
+      // band of 16 at one y, results held
+      first_line = ring_count;
+      note($sformatf("ring: band of %0d held by res_ready from ring line %0d", HELD, first_line));
+      items.delete();
+      for (int k = 0; k < HELD; k++) begin
+        command_item_t item = make_item(0, HELD_Y, k % 8, 190, 40, k % 4, k == HELD - 1, 1301 + k);
+        item.drawn = k == 0;
+        item.draw_dx16 = 20;
+        item.draw_dy16 = 5;
+        items.push_back(item);
+      end
+      push_list(items);
+      wait_commands_sent(5000);
+      ready_hold_low = 1;
+      stall_check = 1;
+      stall_lost_seen = 0;
+      lost_before = results_lost;
+      frame_queue.push_back(plain_frame(WIDTH, HEIGHT, 200, 0));
+      wait_frames_driven(50000);
+
+      // Release 65,531 lines past the overwrite line g0 + y + 28, where a ring line count of 16 bits
+      // would read the window as present and its last line as written
+      drive_filler(first_line + HEIGHT + 16 * ((HELD_Y + 28 + 65531 + 1 - HEIGHT) / 16));
+      note($sformatf("ring: results released at ring line %0d", ring_count));
+      ready_hold_low = 0;
+      wait_results(20000);
+      stall_check = 0;
+      note($sformatf("ring: %0d of the held band lost", results_lost - lost_before));
+      if (results_lost == lost_before) fail("the held band lost no window");
+      check_core_registers(4);
+
+      // frame past 2^16 lines
+      note($sformatf("ring: symbols in a frame from ring line %0d", ring_count));
+      random_list(items, 10, WIDTH, HEIGHT, 8, 0, 0, 0);
+      push_list(items);
+      wait_commands_sent(5000);
+      frame_queue.push_back(plain_frame(WIDTH, HEIGHT, 200, 0));
+      wait_frames_driven(50000);
+      wait_results(20000);
+      check_core_registers(4);
+    endtask
+
     static function automatic void parse_pixels(input string line, input int row, input int width);
       int position = 0;
       int column = 0;
@@ -2093,7 +2224,7 @@ module spm_tb;
 
     seen = capture_on;
     if (seen) frame_number = bench::frame_started(plan, bench::next_edge());
-    else bench::generate_image(plan, FRAME_SLOTS - 1, -1);
+    else bench::generate_image(plan, SCRATCH_SLOT, -1);
     last_frame_start_edge = bench::next_edge();
     frame_start_pending = 0;
 
@@ -2383,6 +2514,12 @@ module spm_tb;
         bench::fail($sformatf("solid template not OK at offset (0,0): %s", describe(res_data)));
       if (bottom_check && tag >= 1201 && tag <= 1203 && status == WINDOW_LOST)
         bench::fail($sformatf("bottom symbol lost its window at the frame start: %s", describe(res_data)));
+      // Entries of one y share their overwrite line, so each one after a lost entry is reached too late
+      if (stall_check && tag >= 1301 && tag <= 1316) begin
+        if (status == WINDOW_LOST) stall_lost_seen = 1;
+        else if (stall_lost_seen)
+          bench::fail($sformatf("held entry searched after its band lost a window: %s", describe(res_data)));
+      end
     end
   end
 
@@ -2402,6 +2539,7 @@ module spm_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    if (test_name == "ring_wrap") watchdog_us = 1500.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
@@ -2426,6 +2564,7 @@ module spm_tb;
       "reset_sweep": bench::test_reset_sweep();
       "registers": bench::test_registers();
       "directed": bench::test_directed();
+      "ring_wrap": bench::test_ring_wrap();
       default: bench::fail($sformatf("unknown test %0s", test_name));
     endcase
 

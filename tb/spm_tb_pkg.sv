@@ -10,6 +10,8 @@ package spm_tb_pkg;
   localparam int MAX_WIDTH = 1024;
   localparam int MAX_HEIGHT = 768;
   localparam int FRAME_SLOTS = 8;
+  // Frames that no list uses, drawn past the kept images
+  localparam int SCRATCH_SLOT = FRAME_SLOTS;
 
   // result status codes
   localparam int OK = 0;
@@ -55,7 +57,7 @@ package spm_tb_pkg;
   } command_t;
 
   // luma of the frames that the bench has driven, by slot
-  logic [7:0] frame_luma [FRAME_SLOTS][MAX_HEIGHT][MAX_WIDTH];
+  logic [7:0] frame_luma [FRAME_SLOTS + 1][MAX_HEIGHT][MAX_WIDTH];
 
   // templates as the bench wrote them, row r bit c is column c
   logic [15:0] template_rows [256][16];
