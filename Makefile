@@ -31,16 +31,16 @@ test-columns:
 test-checks:
 	tests/own_checks.sh
 
-# Flow through global placement with its checks, as CI runs it
-ci-flow: global_place early check-floorplan
+# Flow through placement with its checks, as CI runs it
+ci-flow: place early check-floorplan
 
-early: global_place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global_place.odb --out build/signoff/early
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.odb --out build/signoff/early
 
 # Floorplan targets on the placed design, and on a copy with three faults
-check-floorplan: global_place
-	DATABASE=$(BUILD)/global_place.odb openroad -exit -no_init -threads 4 checks/floorplan_targets.tcl
-	DATABASE=$(BUILD)/global_place.odb OUTPUT=$(BUILD)/floorplan_faults.odb openroad -exit -no_init -threads 4 tests/cases/floorplan_faults.tcl
+check-floorplan: place
+	DATABASE=$(BUILD)/place.odb openroad -exit -no_init -threads 4 checks/floorplan_targets.tcl
+	DATABASE=$(BUILD)/place.odb OUTPUT=$(BUILD)/floorplan_faults.odb openroad -exit -no_init -threads 4 tests/cases/floorplan_faults.tcl
 	! DATABASE=$(BUILD)/floorplan_faults.odb openroad -exit -no_init -threads 4 checks/floorplan_targets.tcl > $(BUILD)/floorplan_faults.log 2>&1
 	grep -q MISS $(BUILD)/floorplan_faults.log
 	@echo "floorplan targets: faulty copy fails as it should"
