@@ -5,7 +5,7 @@ BUILD ?= build/spm
 SIGNOFF_CONFIG := signoff/spm.toml
 VENV := build/venv
 
-.PHONY: all test test-bench test-model test-columns test-checks ci-flow early check-floorplan
+.PHONY: all test test-bench test-model test-columns test-checks ci-flow early check-floorplan picture
 
 all: place
 
@@ -44,5 +44,10 @@ check-floorplan: place
 	! DATABASE=$(BUILD)/floorplan_faults.odb openroad -exit -no_init -threads 4 checks/floorplan_targets.tcl > $(BUILD)/floorplan_faults.log 2>&1
 	grep -q MISS $(BUILD)/floorplan_faults.log
 	@echo "floorplan targets: faulty copy fails as it should"
+
+# Layout picture of the placed design for the records
+picture: place
+	BOXES=$(BUILD)/place.boxes DATABASE=$(BUILD)/place.odb openroad -exit -no_init scripts/layout_boxes.tcl
+	BOXES=$(BUILD)/place.boxes PICTURE=runs/spm_placed.png klayout -zz -r scripts/layout_picture.py
 
 include flow/flow.mk

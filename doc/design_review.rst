@@ -7,8 +7,9 @@ with the fix now in the Irkut-SPM specification and the Irkut-SPM interface
 and the test or run that covers it. Rows R1 to R12 come from the first review.
 Rows R13 to R18 come from a second reading of the plan.
 
-The testbench runs are named workload, review, edges, lists, resets and
-directed. ``test_model`` is the reference model's own test file.
+The testbench runs are named as in the testbench's own guide (workload,
+traffic, lists, edges, resets_alone, resets_random, reset_sweep, registers,
+directed and ring_wrap). ``test_model`` is the reference model's own test file.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,7 @@ directed. ``test_model`` is the reference model's own test file.
      - The result registers load when the ``res_ready`` pin is high or the
        output is not valid, with about 420 ps left after the 550 ps budget.
        ``cmd_ready`` stays registered with a two-entry skid buffer.
-     - review run (random ``res_ready`` and ``cmd_valid``, every result once
+     - traffic runs (random ``res_ready`` and ``cmd_valid``, every result once
        and in order). Setup slack of the ``res_ready`` path in the run record.
    * - R2
      - An entry at y = 600 ahead of one at y = 100 waits for line 619 while
@@ -38,7 +39,7 @@ directed. ``test_model`` is the reference model's own test file.
        ``LIST_UNSORTED`` and is still searched if its window is in the ring.
        A gone window gives ``WINDOW_LOST`` at once. The specification states
        the band capacity for each COLUMNS (*Throughput*).
-     - lists run (unsorted list), directed run (a band past its capacity),
+     - lists run (unsorted list, a band of 20 past its capacity),
        each command with one result.
    * - R3
      - In a 768-line frame a flag at y = 752 waits for line 771, which never
@@ -63,8 +64,8 @@ directed. ``test_model`` is the reference model's own test file.
      - serious
      - Each slice keeps its row across dy rows. Only the slice whose line
        changes reloads, from its own bank. Banks arbitrate one by one.
-     - workload run at every COLUMNS from 1 to 4, ``FIGURE symbol_cycles``
-       within 216/COLUMNS + 30.
+     - workload run, and the COLUMNS sweep test at every COLUMNS from 1 to 4,
+       ``FIGURE symbol_cycles`` within 216/COLUMNS + 30.
    * - R6
      - The kit's scan flops have no reset pin, so a control flop with an
        asynchronous reset either leaves the chains or loses its reset.
@@ -73,7 +74,7 @@ directed. ``test_model`` is the reference model's own test file.
        register resets synchronously. ``cmd_ready`` and ``res_valid`` are
        gated by the synchronized reset.
      - Chain report (every flop but the synchronizers). Four-state reset
-       simulation. resets run (both ports in the first cycles of reset).
+       simulation. resets_alone run (both ports in the first cycles of reset).
    * - R7
      - With ``res_ready`` low from mid frame N past the start of frame N+1,
        the halves swap and frame N+2's list overwrites entries 60 to 127 of
@@ -82,8 +83,8 @@ directed. ``test_model`` is the reference model's own test file.
      - A half reopens only when every entry has its result. A half still open
        with commands at its frame start gives ``FRAME_MISSED`` for each of
        them.
-     - review run (result backpressure across two frame starts). lists run
-       (late ``last``).
+     - lists run (result backpressure across two frame starts, a late
+       ``last``).
    * - R8
      - After software enables the block, a pulse on ``rst_core_n`` alone
        returns the core's configuration to reset values while the registers
@@ -92,7 +93,7 @@ directed. ``test_model`` is the reference model's own test file.
      - After either reset the pclk side sends the whole configuration again.
        Until then core accesses end with ``apb_pslverr``, and
        ``SYNC.CONFIG_SYNCED`` shows when both copies agree.
-     - resets run (each reset alone in mid traffic, an access in the first
+     - resets_alone run (each reset alone in mid traffic, an access in the first
        cycle after it, thresholds in use checked against the registers).
    * - R9
      - A 20 um channel leaves 16 x 168 um after the halos for 2,076 um2 of
@@ -138,7 +139,8 @@ directed. ``test_model`` is the reference model's own test file.
      - serious
      - An open half that is still empty at a frame start stays open, and its
        list goes to a later frame.
-     - lists run (a frame with no list, then normal lists).
+     - traffic runs (the first list written during frame 0 and searched in
+       frame 1, then one list a frame).
    * - R14
      - Frames back to back without blanking. Entries near the bottom finish
        their windows with line H-1, and the next frame start retired them at
@@ -147,7 +149,7 @@ directed. ``test_model`` is the reference model's own test file.
      - Ring lines count on across frames. A half goes on being searched past
        the next frame start, and an entry is lost only when its window is
        overwritten.
-     - edges run (bottom band with back-to-back frames).
+     - edges run (y = 750 in a 768-line frame, the next frame at once).
    * - R15
      - The 10 um west strip keeps 8 um of row beside the banks after the halo.
        Rows under 15 um get no tap, so the capture's cells sat in rows with
@@ -164,8 +166,8 @@ directed. ``test_model`` is the reference model's own test file.
      - serious
      - Reset assertion is synchronized as well as release. The minimum reset
        length of 4 cycles includes the synchronizer.
-     - resets run (both ports sampled at every edge around assertion, resets
-       at the minimum length). Four-state reset simulation.
+     - resets_alone and resets_random runs (both ports sampled at every edge
+       around assertion in every run, resets at the minimum length). Four-state reset simulation.
    * - R17
      - The 129th command without ``last`` was refused and then taken into the
        other half as the start of a new list, which the host's ``last``
@@ -175,8 +177,8 @@ directed. ``test_model`` is the reference model's own test file.
      - The half closes at 128 with ``LIST_OVERFLOW``. Every further command up
        to and including the next ``last`` is accepted and discarded with no
        result.
-     - lists run (129 and 200 commands without ``last``, then a normal list
-       in its own frame).
+     - lists run (130 commands with ``last`` on the 130th, 129 with ``last``
+       on the 129th, then a normal list in its own frame).
    * - R18
      - With no tie rule, a correctly placed solid symbol on a larger solid
        area has a SAD of 0 at every offset, and the first offset in scan
@@ -184,5 +186,23 @@ directed. ``test_model`` is the reference model's own test file.
      - serious
      - Among equal SADs the smallest abs(dx) + abs(dy) wins, then the first
        in scan order.
-     - directed run (solid symbol on a solid area). ``test_model``: solid
-       template and scan-order ties.
+     - edges run (solid symbol on a solid area, grid-pattern ties away from
+       the centre). ``test_model``: solid template and scan-order ties.
+   * - R19
+     - The ring-line compare is modulo 2^16 and reads ahead or behind within
+       2^15 lines. A half whose results are held back by ``res_ready`` for
+       more than 32,768 lines reads its overwritten windows as present again,
+       and its entries are searched on stale lines.
+     - serious
+     - A half is marked expired once the capture is 2,079 lines past its first
+       line (past any entry's window at any height), and every entry of an
+       expired half is ``WINDOW_LOST``.
+     - ring_wrap run (results held for 65,520 lines, then every held entry
+       lost).
+   * - R20
+     - The capture judged a frame's lines against the live ``SIZE``. A
+       ``SIZE`` write between two whole frames set ``LINE_SIZE`` and
+       ``FRAME_SIZE`` for frames that had the right size.
+     - minor
+     - Each frame keeps the size that the core holds at its start.
+     - registers run (two whole frames of different sizes, no size error).
