@@ -1,0 +1,57 @@
+First placements
+================
+
+The first full-size run of the flow placed the design at COLUMNS = 2 (62,725
+synthesized cells). Global placement, with ideal clocks at the slow corner, reported::
+
+    global place report_tns
+    tns max -6621.96
+    global place report_wns
+    wns max -74.94
+
+The worst paths ran through the single-cycle accumulators and the trees of
+``spm_sad_sum``. The cell count, not the logic depth, was then the larger
+fault: it lay far above the 50,000 instances that the plan sets, and the sizing
+record (*Sizing of the SAD array*) set COLUMNS to 1. The narrower array halves
+the trees' partial-sum width and the slices' column logic.
+
+The run at commit ``c444e60`` is the one that CI repeats. It ran ``make ci-flow``
+and then ``make place`` at 4 threads on a clean checkout. Detailed placement
+reported::
+
+    detailed place report_worst_slack
+    worst slack max 9.76
+    setup violation count 0
+    hold violation count 0
+    max slew violation count 11501
+
+=====================================  ================  ==================
+Figure                                 COLUMNS = 2 run   ``c444e60``
+=====================================  ================  ==================
+Synthesized cells                      62,725            44,070
+Placed instances (no taps, end caps)   not counted       42,778
+Worst setup slack, slow (ps)           -74.94 (global)   +9.76 (detailed)
+Setup TNS, slow (ps)                   -6,622 (global)   0
+Hold violations                        not read          0
+Utilization at the floorplan           not read          51.13%
+Height to width                        not read          1.5009
+SLVT share of cells                    not read          7.14%
+=====================================  ================  ==================
+
+Every one of the 11,501 slew violations sits on the ``scan_en`` net (11,493 SE
+pins and the port). The functional SDC holds ``scan_en`` at 0 by case
+analysis, so repair leaves the constant net unbuffered. The net needs a
+buffer tree before the shift mode can pass, and the flow must see the scan
+controls free for that. This is open.
+
+The floorplan targets passed on this database except two items. Chains are not
+stitched yet, and global placement leaves cells inside the macro halos, which
+detailed placement clears. CI therefore judges the targets on the detailed
+placement. Flat synthesis also merged the sixteen banks' falling-edge input
+registers into one set (475 falling-edge flops of about 1,576), which the
+plan does not intend. Both are open.
+
+The picture ``spm_placed.png`` shows this placement. The slices (red) sit in
+the two channels beside their banks, the trees and accumulators (green) and
+the search control (blue) in the spine, and the capture (orange) in the west
+strip.
