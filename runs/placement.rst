@@ -25,6 +25,21 @@ reported::
     hold violation count 0
     max slew violation count 11501
 
+The worst clk_core path at ``c444e60`` is a half-cycle path into the result
+log's falling-edge address register, read again from the placed database with
+the placed SDC and placement parasitics::
+
+    Startpoint: result.desc_read$_SDFF_PN0_
+    Endpoint: result.result_log.address_fall[0]$_DFF_N_
+     25   62.6  184.6 ^ place4935/Y (BUFx5_ASAP7_75t_L)
+     13   46.3  348.8 ^ _40288_/Y (INVx2_ASAP7_75t_R)
+               423.4   data arrival time
+               433.2   data required time
+                 9.8   slack (MET)
+
+It has eight levels behind a register with a fanout of 25, within the 400 ps
+that the plan gives the logic ahead of an SRAM's falling-edge register.
+
 =====================================  ================  ==================
 Figure                                 COLUMNS = 2 run   ``c444e60``
 =====================================  ================  ==================
