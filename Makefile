@@ -5,7 +5,7 @@ BUILD ?= build/spm
 SIGNOFF_CONFIG := signoff/spm.toml
 VENV := build/venv
 
-.PHONY: all test test-bench test-model test-columns test-checks ci-flow early check-floorplan picture
+.PHONY: all test test-bench test-model test-columns test-checks ci-flow early check-floorplan picture scan-shift four-state
 
 all: place
 
@@ -44,6 +44,20 @@ check-floorplan: place
 	! DATABASE=$(BUILD)/floorplan_faults.odb openroad -exit -no_init -threads 4 checks/floorplan_targets.tcl > $(BUILD)/floorplan_faults.log 2>&1
 	grep -q MISS $(BUILD)/floorplan_faults.log
 	@echo "floorplan targets: faulty copy fails as it should"
+
+# Scan shift through every chain of the final database, and a broken copy
+scan-shift:
+	tests/scan_shift.sh $(BUILD)/final.odb $(BUILD)/scan_chains.tsv
+	! tests/scan_shift.sh --fault $(BUILD)/final.odb $(BUILD)/scan_chains.tsv > build/sims/scan_shift_fault.log 2>&1
+	grep -q "flops out of place" build/sims/scan_shift_fault.log
+	@echo "scan shift: faulty copy fails as it should"
+
+# Four-state reset simulation of the synthesized netlist, and a broken copy
+four-state: synth
+	tests/four_state.sh $(BUILD)/synth.v
+	! tests/four_state.sh --fault $(BUILD)/synth.v > build/sims/four_state_fault.log 2>&1
+	grep -q "res_valid unknown" build/sims/four_state_fault.log
+	@echo "four-state: faulty copy fails as it should"
 
 # Layout picture of the placed design for the records
 picture: place
