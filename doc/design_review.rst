@@ -206,3 +206,16 @@ directed and ring_wrap). ``test_model`` is the reference model's own test file.
      - minor
      - Each frame keeps the size that the core holds at its start.
      - registers run (two whole frames of different sizes, no size error).
+   * - R21
+     - Both resets from power-up at their minimum lengths. The core leaves
+       reset about 30 ns before the pclk side has taken its own, and samples
+       the pclk half's request flop, which has never been reset. In
+       simulation the crossing stays unknown. In silicon one random request
+       can be served.
+     - minor
+     - Not fixed in the logic. The interface requires ``rst_core_n`` to end
+       after ``presetn`` has been low for 4 ``pclk`` cycles at power-up. A
+       fix in the crossing (the core half serving only after it has seen the
+       request low once) is open.
+     - Four-state reset simulation, which follows the stated order.
+

@@ -35,6 +35,14 @@ side's reset returns its own half to idle, so no longer pulse is needed to
 clear a transfer between the clocks. The two resets may come in any order and
 overlap in any way.
 
+At power-up, release ``rst_core_n`` only after ``presetn`` has been low for 4
+``pclk`` cycles. The request flop of the crossing's pclk half holds a random
+value until the pclk domain has taken its reset, and a core that leaves reset
+first can serve that value as one request (a configuration or a template
+write). The pclk side sends the configuration again after its own reset, so
+the configuration recovers, but a template can be written with random rows.
+After power-up the two resets may come in any order.
+
 A reset of ``rst_core_n`` alone has this effect:
 
 - ``cmd_ready`` and ``res_valid`` fall at the second ``clk_core`` edge after
