@@ -49,9 +49,10 @@ proc setting {name} {
   error "floorplan: no setting $name in the flow or the platform"
 }
 
-# Read the database and the sequential Liberty
+# Read the database and the Liberty
 check_load_database $::env(DATABASE)
-check_load_liberty SS {SEQ}
+# Liberty tells buffers and inverters on the chains from logic
+check_load_liberty SS
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 proc um {dbu} {

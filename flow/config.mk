@@ -37,6 +37,8 @@ export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_AREA = 0
+# Keep each macro's input registers and each slice's position register apart
+export SYNTH_CANONICALIZE_TCL = $(SPM_FLOW)/synth_keep.tcl
 
 # floorplan
 export SPM_UTILIZATION = 0.52
@@ -60,6 +62,8 @@ export POST_PDN_TCL = $(SPM_FLOW)/floorplan_end.tcl
 # finds room for their padding.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export PLACE_DENSITY = 0.62
+# The improver after legalization left one cell without its padding at 8 threads (DPL-0033), so it is off.
+export ENABLE_DPO = 0
 export PRE_GLOBAL_PLACE_TCL = $(SPM_FLOW)/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(SPM_FLOW)/place_checks.tcl
 export PRE_DETAIL_PLACE_TCL = $(SPM_FLOW)/place.tcl
@@ -68,6 +72,18 @@ export POST_DETAIL_PLACE_TCL = $(SPM_FLOW)/place_end.tcl
 # clock tree
 # Port budgets follow the built tree, so the SDC is read again there.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(SPM_FLOW)/place.tcl
+export PRE_CTS_TCL = $(SPM_FLOW)/clock_tree_start.tcl
 export POST_CTS_TCL = $(SPM_FLOW)/clock_tree.tcl
 export HOLD_SLACK_MARGIN = 20
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(SPM_FLOW)/route_start.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SPM_FLOW)/route_checks.tcl
+
+# detailed route
+# Fillers only: decap cells placed after routing can break M1 spacing to wires.
+export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+export POST_FILLCELL_TCL = $(SPM_FLOW)/route_end.tcl
+
+# final
+export PRE_FINAL_REPORT_TCL = $(SPM_FLOW)/final_start.tcl

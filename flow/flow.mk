@@ -1,4 +1,4 @@
-# Physical flow: synthesis to placement
+# Physical flow
 
 SPM_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
@@ -31,61 +31,111 @@ SPM_TOOLS = openroad -version; yosys -V; echo $(FLOW_HOME) $(NUM_CORES)
 
 # config.mk lists its settings in flow order, one group a stage, so a stage's
 # key covers the groups up to its own and a later setting redoes no earlier stage.
+SPM_ROUTE_STAMPS = $(STAMPS)/cts-* $(STAMPS)/global_route-* $(STAMPS)/route-* $(STAMPS)/final-*
+SPM_LATER_STAMPS = $(STAMPS)/floorplan-* $(STAMPS)/global_place-* $(STAMPS)/place-* $(SPM_ROUTE_STAMPS)
+
 spm_settings = sed -n '1,/^\# $(1)$$/p' flow/config.mk
 
-SYNTH_KEY := $(call spm_key,$(SPM_RTL_FILES) $(SPM_SDC_FILE),$(SPM_TOOLS); echo $(SPM_DONT_USE_SYNTH); $(call spm_settings,floorplan))
+SYNTH_KEY := $(call spm_key,$(SPM_RTL_FILES) $(SPM_SDC_FILE) flow/synth_keep.tcl,$(SPM_TOOLS); echo $(SPM_DONT_USE_SYNTH); $(call spm_settings,floorplan))
 SDC_CHECK_KEY := $(call spm_key,flow/check_sdc.tcl flow/checks.tcl,echo $(SYNTH_KEY))
 FLOORPLAN_KEY := $(call spm_key,flow/floorplan.tcl flow/scan_swap.tcl flow/hierarchy.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pins.tcl flow/floorplan_end.tcl flow/checks.tcl flow/west_pins.txt flow/rules.tcl,echo $(SYNTH_KEY) $(SPM_DONT_USE); $(call spm_settings,placement))
-PLACE_KEY := $(call spm_key,flow/place.tcl flow/place_checks.tcl flow/place_end.tcl flow/checks.tcl flow/rules.tcl,echo $(FLOORPLAN_KEY); $(call spm_settings,clock tree))
+PLACE_KEY := $(call spm_key,flow/place.tcl flow/place_checks.tcl flow/place_end.tcl flow/scan_chains.tcl flow/hierarchy.tcl flow/checks.tcl flow/rules.tcl,echo $(FLOORPLAN_KEY); $(call spm_settings,clock tree))
+CTS_KEY := $(call spm_key,flow/clock_tree_start.tcl flow/clock_tree.tcl,echo $(PLACE_KEY); $(call spm_settings,global route))
+GLOBAL_ROUTE_KEY := $(call spm_key,flow/route_start.tcl flow/route_checks.tcl,echo $(CTS_KEY); $(call spm_settings,detailed route))
+ROUTE_KEY := $(call spm_key,flow/route_end.tcl,echo $(GLOBAL_ROUTE_KEY); $(call spm_settings,final))
+FINAL_KEY := $(call spm_key,flow/final_start.tcl flow/config.mk,echo $(ROUTE_KEY))
 
 SYNTH_STAMP = $(STAMPS)/synth-$(SYNTH_KEY)
 SDC_CHECK_STAMP = $(STAMPS)/sdc_check-$(SDC_CHECK_KEY)
 FLOORPLAN_STAMP = $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 GLOBAL_PLACE_STAMP = $(STAMPS)/global_place-$(PLACE_KEY)
 PLACE_STAMP = $(STAMPS)/place-$(PLACE_KEY)
+CTS_STAMP = $(STAMPS)/cts-$(CTS_KEY)
+GLOBAL_ROUTE_STAMP = $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
+ROUTE_STAMP = $(STAMPS)/route-$(ROUTE_KEY)
+FINAL_STAMP = $(STAMPS)/final-$(FINAL_KEY)
 
-.PHONY: synth floorplan global_place place flow_keys
+.PHONY: synth floorplan global_place place cts global_route route final flow_keys
 
 synth: $(SDC_CHECK_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 global_place: $(GLOBAL_PLACE_STAMP)
 place: $(PLACE_STAMP)
+cts: $(CTS_STAMP)
+global_route: $(GLOBAL_ROUTE_STAMP)
+route: $(ROUTE_STAMP)
+final: $(FINAL_STAMP)
 
 flow_keys:
-	@echo "synth $(SYNTH_KEY) floorplan $(FLOORPLAN_KEY) place $(PLACE_KEY)"
+	@echo "synth $(SYNTH_KEY) floorplan $(FLOORPLAN_KEY) place $(PLACE_KEY) cts $(CTS_KEY)"
+	@echo "global_route $(GLOBAL_ROUTE_KEY) route $(ROUTE_KEY) final $(FINAL_KEY)"
 
 # Synthesis at the slow corner
 $(SYNTH_STAMP):
 	@mkdir -p $(STAMPS)
-	rm -f $(STAMPS)/synth-* $(STAMPS)/sdc_check-* $(STAMPS)/floorplan-* $(STAMPS)/global_place-* $(STAMPS)/place-*
+	rm -f $(STAMPS)/*
 	$(ORFS) DONT_USE_CELLS="$(SPM_DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys do-1_synth
 	ln -sf results/asap7/spm/base/1_2_yosys.v $(BUILD_DIR)/synth.v
 	touch $@
 
 # Constraints against the synthesized netlist, and the cell count
 $(SDC_CHECK_STAMP): $(SYNTH_STAMP)
-	rm -f $(STAMPS)/sdc_check-* $(STAMPS)/floorplan-* $(STAMPS)/global_place-* $(STAMPS)/place-*
+	rm -f $(STAMPS)/sdc_check-* $(SPM_LATER_STAMPS)
 	$(ORFS) DONT_USE_CELLS="$(SPM_DONT_USE_SYNTH)" run RUN_SCRIPT=$(SPM_ROOT)/flow/check_sdc.tcl RUN_LOG_NAME_STEM=1_3_check_sdc
 	touch $@
 
 # Scan swap, outline, macros, taps, power grid and pins
 $(FLOORPLAN_STAMP): $(SDC_CHECK_STAMP)
-	rm -f $(STAMPS)/floorplan-* $(STAMPS)/global_place-* $(STAMPS)/place-*
+	rm -f $(STAMPS)/floorplan-* $(STAMPS)/global_place-* $(STAMPS)/place-* $(SPM_ROUTE_STAMPS)
 	$(ORFS) DONT_USE_CELLS="$(SPM_DONT_USE)" do-floorplan
 	ln -sf results/asap7/spm/base/2_floorplan.odb $(BUILD_DIR)/floorplan.odb
 	touch $@
 
 # Global placement, the stage that CI runs to
 $(GLOBAL_PLACE_STAMP): $(FLOORPLAN_STAMP)
-	rm -f $(STAMPS)/global_place-* $(STAMPS)/place-*
+	rm -f $(STAMPS)/global_place-* $(STAMPS)/place-* $(SPM_ROUTE_STAMPS)
 	$(ORFS) DONT_USE_CELLS="$(SPM_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	ln -sf results/asap7/spm/base/3_3_place_gp.odb $(BUILD_DIR)/global_place.odb
+	ln -sf results/asap7/spm/base/scan_chains.tsv $(BUILD_DIR)/scan_chains.tsv
 	touch $@
 
 # Repair and detailed placement
 $(PLACE_STAMP): $(GLOBAL_PLACE_STAMP)
-	rm -f $(STAMPS)/place-*
+	rm -f $(STAMPS)/place-* $(SPM_ROUTE_STAMPS)
 	$(ORFS) DONT_USE_CELLS="$(SPM_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	ln -sf results/asap7/spm/base/3_place.odb $(BUILD_DIR)/place.odb
 	ln -sf results/asap7/spm/base/3_place.def $(BUILD_DIR)/place.def
+	touch $@
+
+# Clock tree, and timing repair with the tree built
+$(CTS_STAMP): $(PLACE_STAMP)
+	rm -f $(SPM_ROUTE_STAMPS)
+	$(ORFS) DONT_USE_CELLS="$(SPM_DONT_USE)" do-4_1_cts do-4_cts
+	ln -sf results/asap7/spm/base/4_cts.odb $(BUILD_DIR)/cts.odb
+	touch $@
+
+# Global route with repair, and the congestion map
+$(GLOBAL_ROUTE_STAMP): $(CTS_STAMP)
+	rm -f $(STAMPS)/global_route-* $(STAMPS)/route-* $(STAMPS)/final-*
+	$(ORFS) DONT_USE_CELLS="$(SPM_DONT_USE)" do-5_1_grt
+	ln -sf results/asap7/spm/base/5_1_grt.odb $(BUILD_DIR)/global_route.odb
+	touch $@
+
+# Detailed route and fillers
+$(ROUTE_STAMP): $(GLOBAL_ROUTE_STAMP)
+	rm -f $(STAMPS)/route-* $(STAMPS)/final-*
+	$(ORFS) DONT_USE_CELLS="$(SPM_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	ln -sf results/asap7/spm/base/5_route.odb $(BUILD_DIR)/route.odb
+	touch $@
+
+# Final database, DEF, netlist and GDS
+# The final report writes the database and the DEF before it extracts parasitics.
+$(FINAL_STAMP): $(ROUTE_STAMP)
+	rm -f $(STAMPS)/final-*
+	$(ORFS) DONT_USE_CELLS="$(SPM_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) DONT_USE_CELLS="$(SPM_DONT_USE)" do-gds
+	ln -sf results/asap7/spm/base/6_final.odb $(BUILD_DIR)/final.odb
+	ln -sf results/asap7/spm/base/6_final.def $(BUILD_DIR)/final.def
+	ln -sf results/asap7/spm/base/6_final.v $(BUILD_DIR)/final.v
+	ln -sf results/asap7/spm/base/6_final.gds $(BUILD_DIR)/final.gds
 	touch $@

@@ -1,8 +1,12 @@
-# Global placement checks
+# Scan chains and global placement checks
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir checks.tcl]
 source [file join $flow_dir rules.tcl]
+source [file join $flow_dir scan_chains.tcl]
+
+# Stitch the chains by location
+spm_scan_stitch
 
 # Connect the supplies of the port buffers
 global_connect

@@ -16,6 +16,13 @@ sdc = ["constraints/spm_func.sdc"]
 name = "shift"
 sdc = ["constraints/spm_shift.sdc"]
 
+# scan chains, stitched by the flow after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow connects each scan flop's SI pin to the chain after global placement and moves scan_out off its tie cell; scan_en = 0 selects every flop's D pin"
+
 [[macro]]
 name = "fakeram_256x64"
 
