@@ -38,3 +38,13 @@ slow corner unless a row says otherwise.
      - not routed
      - 6,652 (synthesis)
      - *First placements*
+   * - Kept registers and stitched chains, clean checkout
+     - fe63c62 flow files
+     - detailed placement, 9 chains
+     - +15.81
+     - 0
+     - -0.12 (fast, ideal clocks)
+     - not routed
+     - not routed
+     - 7,252 (synthesis)
+     - *First placements*

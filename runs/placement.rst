@@ -66,7 +66,22 @@ placement. Flat synthesis also merged the sixteen banks' falling-edge input
 registers into one set (475 falling-edge flops of about 1,576), which the
 plan does not intend. Both are open.
 
-The picture ``spm_placed.png`` shows this placement. The slices (red) sit in
-the two channels beside their banks, the trees and accumulators (green) and
-the search control (blue) in the spine, and the capture (orange) in the west
-strip.
+A third run used the flow files of commit ``fe63c62``. Synthesis now keeps
+each SRAM's falling-edge input registers and each slice's position register
+apart (1,571 falling-edge flops where there were 475), and nine chains are
+stitched after global placement. The legalization improver left one cell
+without its padding at 8 threads::
+
+    [WARNING DPL-0011] Padding check failed (1).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The improver is now off. The rerun gave 47,814 synthesized cells, 46,296
+placed instances, worst setup slack +15.81 ps with TNS 0, utilization 51.73%
+at the floorplan, 5.99% SLVT, and every floorplan target met, the nine chains
+included. Before any hold repair the fast corner shows 24 hold misses of at
+most 0.12 ps, the worst at pixel-port flops. The 13,087 slew violations are
+again all on the ``scan_en`` net.
+
+The picture ``spm_placed.png`` shows this last placement. The slices sit in
+the two channels beside their banks, the trees, accumulators and search
+control in the spine, and the capture in the west strip.

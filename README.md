@@ -11,23 +11,25 @@ the slow corner (0.63 V, 100 C) with 20 SRAM macros.
 
 ![Placed layout](runs/spm_placed.png)
 
-**Status: not signed off.** The design is placed. Clock tree, routing, GDS and
-the full sign-off run are not done yet. The figures below come from commit
-`c444e60` and the run named beside each.
+**Status: not signed off.** The design is placed with its scan chains
+stitched. Clock tree, routing, GDS and the full sign-off run are not done yet.
+The layout figures below come from a clean run of the flow files of commit
+`fe63c62` (CI's `make ci-flow` at 8 threads), and the test figures from
+`make test` on the same RTL and testbench.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 1.0 ns at SS | worst setup slack +9.76 ps, TNS 0, at detailed placement with ideal clocks | `make place` |
+| Clock `clk_core` | 1.0 ns at SS | worst setup slack +15.81 ps, TNS 0, at detailed placement with ideal clocks; fast hold -0.12 ps (24 endpoints, the worst at pixel-port flops) before hold repair | `make ci-flow` |
 | Symbol cycles | 216/COLUMNS + 30 at most | 216 at COLUMNS = 1 | bench `workload` |
-| Instances | about 50,000 | 42,778 placed (44,070 synthesized), no tree or routing yet | `make place` |
-| Utilization | 52% | 51.13% at the floorplan | `checks/floorplan_targets.tcl` |
-| Outline | 3:2 height to width | 1.5009 | `checks/floorplan_targets.tcl` |
-| SLVT share | at most 35% of cells | 7.14% at placement | `checks/slvt_share.tcl` |
-| Testbench | every run passes | 11 of 11 runs pass | `signoff --only bench` |
-| Coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff --only mutants` |
+| Instances | about 50,000 | 46,296 placed (47,814 synthesized), no tree or routing yet | `make ci-flow` |
+| Utilization | 52% | 51.73% at the floorplan | `checks/floorplan_targets.tcl` |
+| Outline | 3:2 height to width | 1.5000 (core 173.9 x 260.8 um) | `checks/floorplan_targets.tcl` |
+| SLVT share | at most 35% of cells | 5.99% at placement | `checks/slvt_share.tcl` |
+| Testbench | every run passes | 12 of 12 runs pass | `signoff --only bench` |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | `signoff --only coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants` |
 | Skew | 80 ps per domain | not measured, no clock tree yet | |
 | Static IR drop | 3% per rail | not measured by sign-off yet | |
 | Manufacturability rules | clean rules report | not run on a routed database yet | |
@@ -36,21 +38,32 @@ the full sign-off run are not done yet. The figures below come from commit
 
 Closed: the specification and interface (`doc/`), the reference model
 (`model/`), the RTL of every unit, the self-checking testbench with its
-eleven runs, the constraints of both modes, and the flow through detailed
+twelve runs, the constraints of both modes, and the flow through detailed
 placement with the manufacturability rules in force (padding, reserved M6 and
 M7 tracks).
 
 Open:
 
-- Scan chains are not stitched. The scan flops are swapped in and their SE pins
-  are on `scan_en`, but SI is tied.
+- Nine scan chains are stitched after global placement (eight of 1,575 or
+  1,576 flops on `clk_core`, one of 361 on `pclk`). The scan shift
+  simulation (`make scan-shift`) has passed only on a placed database, since
+  no final database exists.
 - The clock tree, routing, fill and GDS stages are not built, so the full
   sign-off run, skew, IR drop, DRC, LVS and the rules report on the routed
   database have not run.
-- Flat synthesis merges equal registers, so the falling-edge input registers
-  of the sixteen line banks share one set of write-data flops instead of one
-  beside each macro, and the sixteen slices share one position register.
-- OPEN_27 of 30, 19 of 20
+- The clock tree and routing hooks are written and under trial. No clock tree
+  run has met the 80 ps skew yet.
+- The `scan_en` net is unbuffered at placement (13,087 slew violations, all
+  on its SE pins), because the functional SDC holds it constant. The flow
+  needs the scan controls free before the shift mode can pass.
+- At power-up `rst_core_n` must end after `presetn` has been low for 4 `pclk`
+  cycles, because the crossing's pclk-side request flop is unknown until then
+  (review row R21, open).
+- Two mutants survive (the `window_gone` wrap constant and a `job_valid`
+  clear in the sequencer). By a reading of the design neither changes an
+  output, which no tool has proved.
+- The four-state and scan shift simulations run from make, outside CI, and
+  there is no `make signoff` target yet.
 
 ## Using the repository
 
@@ -62,8 +75,10 @@ Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout and Python 3 with
 | Command | What it does |
 |---|---|
 | `make test` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the reference model's tests, the COLUMNS sweep and the own checks' failing cases |
-| `make place` | Synthesis, floorplan and placement into `build/spm` |
-| `make ci-flow` | The flow through global placement with its checks, `signoff --early` and the floorplan targets, as CI runs it |
+| `make place` | Synthesis, floorplan, placement and scan stitching into `build/spm` |
+| `make four-state` | The four-state reset simulation of the synthesized netlist in Icarus, and its broken copy |
+| `make scan-shift` | The scan shift through every chain of `build/spm/final.odb`, and its broken copy |
+| `make ci-flow` | The flow through detailed placement with its checks, `signoff --early` and the floorplan targets, as CI runs it |
 
 `make test` ends with a line `tests: N passed, M failed`. `.ci/run` runs
 `make test` and `make ci-flow`.
