@@ -5,7 +5,7 @@ BUILD ?= build/spm
 SIGNOFF_CONFIG := signoff/spm.toml
 VENV := build/venv
 
-.PHONY: all test test-bench test-model test-columns test-checks ci-flow early check-floorplan picture scan-shift four-state
+.PHONY: all test test-bench test-model test-columns test-checks ci-flow early check-floorplan picture scan-shift four-state signoff signoff-checks routed-picture
 
 all: place
 
@@ -63,5 +63,23 @@ four-state: synth
 picture: place
 	BOXES=$(BUILD)/place.boxes DATABASE=$(BUILD)/place.odb openroad -exit -no_init scripts/layout_boxes.tcl
 	BOXES=$(BUILD)/place.boxes PICTURE=runs/spm_placed.png klayout -zz -r scripts/layout_picture.py
+
+# Sign-off: the flow to GDS with its ECO, the sign-off command in both modes and the own checks
+# Both parts always run, and the target fails when either does. SIGNOFF OPEN (exit 0) lists its misses in signoff/pending.
+signoff: eco
+	mkdir -p build/signoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/spm 2>&1 | tee build/signoff/spm.log || status=1; \
+	grep -q "^SIGNOFF PASS" build/signoff/spm.log || status=1; \
+	tests/signoff_checks.sh $(BUILD) || status=1; \
+	exit $$status
+
+# Own checks on the final database alone
+signoff-checks: eco
+	tests/signoff_checks.sh $(BUILD)
+
+# Routed layout picture for the records
+routed-picture: eco
+	cp $(BUILD)/reports/asap7/spm/eco/final_all.png runs/spm_routed.png
 
 include flow/flow.mk

@@ -2,13 +2,74 @@
 
 # The tree builder balances the branches behind clock gates only coarsely: after
 # it, the flops behind some gates were clocked 100 ps before others of clk_core.
-# This step lifts every early leaf group. A group is the set of register clock
-# pins on one net, and its buffers go in front of the cell that drives that net,
-# a leaf buffer or a clock gate, so the whole group moves together.
+# This step lifts every early group of registers by buffers in front of the cell
+# that drives the group, so the whole group moves together. Groups behind a
+# clock gate are lifted at the gate first, then what is still early at its leaf
+# buffer or gate.
 
-# Clock input of the cell that drives a register clock pin's net
-proc spm_balance_input { pin } {
-  set net [get_nets -of_objects $pin]
+# Shorten leaf nets that stretch too far
+# The tree builder left a few leaf nets about 90 um long, whose flops saw more
+# clock slew at the typical corner than the specification allows. A leaf buffer
+# moves to the centre of its loads, which puts the long wire on its input; a
+# clock gate keeps its place and gets a buffer at the centre instead.
+proc spm_balance_short_leaves { limit cell } {
+  # The SRAM clock pins were moved in the database; estimate again, or insert_buffer stops (EST-0104).
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $limit]
+  set moved 0
+  set buffered 0
+  foreach net [$block getNets] {
+    set driver ""
+    set loads {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] == "OUTPUT" } {
+        set driver $iterm
+      } elseif { [$iterm getIoType] == "INPUT" } {
+        lappend loads $iterm
+        if { [[$iterm getMTerm] getSigType] == "CLOCK" && [spm_rules_kind [[$iterm getInst] getMaster]] == "flop" } {
+          incr registers
+        }
+      }
+    }
+    if { $driver == "" || $registers == 0 } {
+      continue
+    }
+    set box [$driver getBBox]
+    set xs [list [$box xMin]]
+    set ys [list [$box yMin]]
+    set load_x 0
+    set load_y 0
+    foreach iterm $loads {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+      incr load_x [$box xMin]
+      incr load_y [$box yMin]
+    }
+    set length [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    if { $length <= $limit } {
+      continue
+    }
+    set x [expr { $load_x / [llength $loads] }]
+    set y [expr { $load_y / [llength $loads] }]
+    set inst [$driver getInst]
+    if { [spm_rules_kind [$inst getMaster]] == "buffer" } {
+      $inst setLocation $x $y
+      incr moved
+    } else {
+      set pins [lmap iterm $loads { get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }]
+      insert_buffer -buffer_cell $cell -load_pins $pins -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clock_split -net_name clock_split
+      incr buffered
+    }
+  }
+  return [list $moved $buffered]
+}
+
+# Clock input of the cell that drives a net
+proc spm_balance_driver_input { net } {
   foreach driver [get_pins -of_objects $net -filter "direction == output"] {
     set inst [get_cells -of_objects $driver]
     set kind [spm_rules_kind [[sta::sta_to_db_inst $inst] getMaster]]
@@ -22,6 +83,23 @@ proc spm_balance_input { pin } {
   return ""
 }
 
+# Clock input of the leaf buffer or gate that drives a register clock pin, or
+# with gate set, of the nearest clock gate on its way to the root
+proc spm_balance_input { pin gate } {
+  set input [spm_balance_driver_input [get_nets -of_objects $pin]]
+  if { !$gate } {
+    return $input
+  }
+  while { $input != "" } {
+    set kind [spm_rules_kind [[sta::sta_to_db_inst [get_cells -of_objects $input]] getMaster]]
+    if { $kind == "clock_gate" } {
+      return $input
+    }
+    set input [spm_balance_driver_input [get_nets -of_objects $input]]
+  }
+  return ""
+}
+
 # Latency of the active edge at a register clock pin, at the slow corner
 proc spm_balance_latency { pin period } {
   set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
@@ -31,18 +109,15 @@ proc spm_balance_latency { pin period } {
   return [get_property $pin arrival_max_rise]
 }
 
-# Leaf groups of a clock: {input {earliest latest count}}, keyed by the driver's clock input
-proc spm_balance_groups { clock } {
+# Groups of a clock: {input {earliest latest count}}, keyed by the driver's clock input
+proc spm_balance_groups { clock gate } {
   set period [get_property [get_clocks $clock] period]
   set groups [dict create]
   set inputs [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {
-    set input [spm_balance_input $pin]
-    if { $input == "" } {
-      continue
-    }
+    set input [spm_balance_input $pin $gate]
     set latency [spm_balance_latency $pin $period]
-    set name [get_full_name $input]
+    set name [expr { $input == "" ? "" : [get_full_name $input] }]
     dict set inputs $name $input
     if { [dict exists $groups $name] } {
       lassign [dict get $groups $name] earliest latest count
@@ -54,34 +129,43 @@ proc spm_balance_groups { clock } {
   return [list $groups $inputs]
 }
 
-# Lift each early group to within a window below the latest group
+# Lift each early group to within a window below the latest register.
+# The window is fixed by the latest register before any lift, and no group is
+# lifted past that latest register, so a group that spans the window stays.
 proc spm_balance_clock { clock window buffer_cell } {
   set step 15.0
   set inserted 0
-  for { set pass 1 } { $pass <= 6 } { incr pass } {
-    estimate_parasitics -placement
-    lassign [spm_balance_groups $clock] groups inputs
-    set earliest [tcl::mathfunc::min {*}[lmap entry [dict values $groups] { lindex $entry 0 }]]
-    set latest [tcl::mathfunc::max {*}[lmap entry [dict values $groups] { lindex $entry 1 }]]
-    set floor [expr { $latest - $window }]
-    utl::info FLW 994 [format "%s pass %d: %d leaf groups, latency %.1f to %.1f ps, %d buffers so far" \
-      $clock $pass [dict size $groups] $earliest $latest $inserted]
-    set lifted 0
-    dict for {name entry} $groups {
-      set group_earliest [lindex $entry 0]
-      if { $group_earliest >= $floor } {
-        continue
+  set ceiling ""
+  foreach { gate passes } { 1 2 0 4 } {
+    for { set pass 1 } { $pass <= $passes } { incr pass } {
+      estimate_parasitics -placement
+      lassign [spm_balance_groups $clock $gate] groups inputs
+      set earliest [tcl::mathfunc::min {*}[lmap entry [dict values $groups] { lindex $entry 0 }]]
+      set latest [tcl::mathfunc::max {*}[lmap entry [dict values $groups] { lindex $entry 1 }]]
+      if { $ceiling == "" } {
+        set ceiling $latest
       }
-      set count [expr { max(1, int(($floor - $group_earliest) / $step)) }]
-      for { set index 0 } { $index < $count } { incr index } {
-        insert_buffer -buffer_cell $buffer_cell -load_pins [dict get $inputs $name] \
-          -buffer_name clock_balance -net_name clock_balance
-        incr inserted
+      set floor [expr { $ceiling - $window }]
+      utl::info FLW 994 [format "%s %s pass %d: %d groups, latency %.1f to %.1f ps, %d buffers so far" \
+        $clock [expr { $gate ? "gate" : "leaf" }] $pass [dict size $groups] $earliest $latest $inserted]
+      set lifted 0
+      dict for {name entry} $groups {
+        lassign $entry group_earliest group_latest
+        set lift [expr { min($floor - $group_earliest, $ceiling - $group_latest) }]
+        if { $name == "" || $lift < $step / 2 } {
+          continue
+        }
+        set count [expr { max(1, int($lift / $step)) }]
+        for { set index 0 } { $index < $count } { incr index } {
+          insert_buffer -buffer_cell $buffer_cell -load_pins [dict get $inputs $name] \
+            -buffer_name clock_balance -net_name clock_balance
+          incr inserted
+        }
+        incr lifted
       }
-      incr lifted
-    }
-    if { $lifted == 0 } {
-      break
+      if { $lifted == 0 } {
+        break
+      }
     }
   }
   return $inserted

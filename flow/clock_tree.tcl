@@ -56,8 +56,29 @@ proc spm_hang_sram_clocks { } {
 }
 spm_hang_sram_clocks
 
-# Port budgets count from the built tree, so read the SDC again.
+# Propagated clocks for the balancing
 set ::clock_tree_built 1
+read_sdc $::env(SPM_SDC)
+
+source [file join $flow_dir clock_balance.tcl]
+spm_rules_apply_padding
+
+# Shorten leaf nets longer than 50 um
+lassign [spm_balance_short_leaves 50 BUFx4_ASAP7_75t_L] moved buffered
+utl::info FLW 996 "Long leaf nets: $moved leaf buffers moved to their loads, $buffered gate outputs buffered."
+detailed_placement
+
+# Lift the early groups of each clock to within 60 ps of its latest register
+foreach clock {clk_core pclk} {
+  set inserted [spm_balance_clock $clock 60 BUFx2_ASAP7_75t_L]
+  utl::info FLW 995 "$clock: $inserted balancing buffers"
+}
+detailed_placement
+
+# Put flops that share a leaf clock net next to each other on their chain
+spm_scan_reorder
+
+# Port budgets count from the built tree, so read the SDC again.
 read_sdc $::env(SPM_SDC)
 
 # Free the scan enable for repair
@@ -65,8 +86,12 @@ read_sdc $::env(SPM_SDC)
 # tree, and fixes their hold. Sign-off holds scan_en by case analysis in each mode.
 unset_case_analysis [get_ports scan_en]
 
+# Check hold from the reset pins
+# In shift the tester drives the resets as synchronous inputs, and their path
+# to each synchronizer's first stage is held to the same zero input delay.
+unset_path_exceptions -hold -from [get_ports {rst_core_n presetn}]
+
 # Repair setup and hold at both corners
-spm_rules_apply_padding
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

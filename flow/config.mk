@@ -74,7 +74,7 @@ export POST_DETAIL_PLACE_TCL = $(SPM_FLOW)/place_end.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SPM_FLOW)/clock_tree_start.tcl
 export POST_CTS_TCL = $(SPM_FLOW)/clock_tree.tcl
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(SPM_FLOW)/route_start.tcl

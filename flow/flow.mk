@@ -3,7 +3,9 @@
 SPM_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/spm
-NUM_CORES ?= 8
+NUM_CORES ?= 6
+# The detailed router's threads, set apart because only that stage and the later ones depend on them
+ROUTE_CORES ?= 12
 
 BUILD_DIR = $(abspath $(BUILD))
 STAMPS = $(BUILD_DIR)/stamps
@@ -31,7 +33,7 @@ SPM_TOOLS = openroad -version; yosys -V; echo $(FLOW_HOME) $(NUM_CORES)
 
 # config.mk lists its settings in flow order, one group a stage, so a stage's
 # key covers the groups up to its own and a later setting redoes no earlier stage.
-SPM_ROUTE_STAMPS = $(STAMPS)/cts-* $(STAMPS)/global_route-* $(STAMPS)/route-* $(STAMPS)/final-*
+SPM_ROUTE_STAMPS = $(STAMPS)/cts-* $(STAMPS)/global_route-* $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/eco-*
 SPM_LATER_STAMPS = $(STAMPS)/floorplan-* $(STAMPS)/global_place-* $(STAMPS)/place-* $(SPM_ROUTE_STAMPS)
 
 spm_settings = sed -n '1,/^\# $(1)$$/p' flow/config.mk
@@ -40,10 +42,11 @@ SYNTH_KEY := $(call spm_key,$(SPM_RTL_FILES) $(SPM_SDC_FILE) flow/synth_keep.tcl
 SDC_CHECK_KEY := $(call spm_key,flow/check_sdc.tcl flow/checks.tcl,echo $(SYNTH_KEY))
 FLOORPLAN_KEY := $(call spm_key,flow/floorplan.tcl flow/scan_swap.tcl flow/hierarchy.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pins.tcl flow/floorplan_end.tcl flow/checks.tcl flow/west_pins.txt flow/rules.tcl,echo $(SYNTH_KEY) $(SPM_DONT_USE); $(call spm_settings,placement))
 PLACE_KEY := $(call spm_key,flow/place.tcl flow/place_checks.tcl flow/place_end.tcl flow/scan_chains.tcl flow/hierarchy.tcl flow/checks.tcl flow/rules.tcl,echo $(FLOORPLAN_KEY); $(call spm_settings,clock tree))
-CTS_KEY := $(call spm_key,flow/clock_tree_start.tcl flow/clock_tree.tcl,echo $(PLACE_KEY); $(call spm_settings,global route))
-GLOBAL_ROUTE_KEY := $(call spm_key,flow/route_start.tcl flow/route_checks.tcl,echo $(CTS_KEY); $(call spm_settings,detailed route))
-ROUTE_KEY := $(call spm_key,flow/route_end.tcl,echo $(GLOBAL_ROUTE_KEY); $(call spm_settings,final))
+CTS_KEY := $(call spm_key,flow/clock_tree_start.tcl flow/clock_tree.tcl flow/clock_balance.tcl,echo $(PLACE_KEY); $(call spm_settings,global route))
+GLOBAL_ROUTE_KEY := $(call spm_key,flow/route_start.tcl flow/route_checks.tcl flow/congestion_map.tcl,echo $(CTS_KEY); $(call spm_settings,detailed route))
+ROUTE_KEY := $(call spm_key,flow/route_end.tcl,echo $(GLOBAL_ROUTE_KEY) $(ROUTE_CORES); $(call spm_settings,final))
 FINAL_KEY := $(call spm_key,flow/final_start.tcl flow/config.mk,echo $(ROUTE_KEY))
+ECO_KEY := $(call spm_key,flow/eco.tcl,echo $(FINAL_KEY))
 
 SYNTH_STAMP = $(STAMPS)/synth-$(SYNTH_KEY)
 SDC_CHECK_STAMP = $(STAMPS)/sdc_check-$(SDC_CHECK_KEY)
@@ -54,8 +57,9 @@ CTS_STAMP = $(STAMPS)/cts-$(CTS_KEY)
 GLOBAL_ROUTE_STAMP = $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
 ROUTE_STAMP = $(STAMPS)/route-$(ROUTE_KEY)
 FINAL_STAMP = $(STAMPS)/final-$(FINAL_KEY)
+ECO_STAMP = $(STAMPS)/eco-$(ECO_KEY)
 
-.PHONY: synth floorplan global_place place cts global_route route final flow_keys
+.PHONY: synth floorplan global_place place cts global_route route final eco flow_keys
 
 synth: $(SDC_CHECK_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -65,10 +69,11 @@ cts: $(CTS_STAMP)
 global_route: $(GLOBAL_ROUTE_STAMP)
 route: $(ROUTE_STAMP)
 final: $(FINAL_STAMP)
+eco: $(ECO_STAMP)
 
 flow_keys:
 	@echo "synth $(SYNTH_KEY) floorplan $(FLOORPLAN_KEY) place $(PLACE_KEY) cts $(CTS_KEY)"
-	@echo "global_route $(GLOBAL_ROUTE_KEY) route $(ROUTE_KEY) final $(FINAL_KEY)"
+	@echo "global_route $(GLOBAL_ROUTE_KEY) route $(ROUTE_KEY) final $(FINAL_KEY) eco $(ECO_KEY)"
 
 # Synthesis at the slow corner
 $(SYNTH_STAMP):
@@ -116,26 +121,46 @@ $(CTS_STAMP): $(PLACE_STAMP)
 
 # Global route with repair, and the congestion map
 $(GLOBAL_ROUTE_STAMP): $(CTS_STAMP)
-	rm -f $(STAMPS)/global_route-* $(STAMPS)/route-* $(STAMPS)/final-*
+	rm -f $(STAMPS)/global_route-* $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/eco-*
 	$(ORFS) DONT_USE_CELLS="$(SPM_DONT_USE)" do-5_1_grt
 	ln -sf results/asap7/spm/base/5_1_grt.odb $(BUILD_DIR)/global_route.odb
 	touch $@
 
 # Detailed route and fillers
 $(ROUTE_STAMP): $(GLOBAL_ROUTE_STAMP)
-	rm -f $(STAMPS)/route-* $(STAMPS)/final-*
-	$(ORFS) DONT_USE_CELLS="$(SPM_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/eco-*
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(SPM_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	ln -sf results/asap7/spm/base/5_route.odb $(BUILD_DIR)/route.odb
 	touch $@
 
 # Final database, DEF, netlist and GDS
 # The final report writes the database and the DEF before it extracts parasitics.
 $(FINAL_STAMP): $(ROUTE_STAMP)
-	rm -f $(STAMPS)/final-*
+	rm -f $(STAMPS)/final-* $(STAMPS)/eco-*
 	$(ORFS) DONT_USE_CELLS="$(SPM_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) DONT_USE_CELLS="$(SPM_DONT_USE)" do-gds
 	ln -sf results/asap7/spm/base/6_final.odb $(BUILD_DIR)/final.odb
 	ln -sf results/asap7/spm/base/6_final.def $(BUILD_DIR)/final.def
 	ln -sf results/asap7/spm/base/6_final.v $(BUILD_DIR)/final.v
 	ln -sf results/asap7/spm/base/6_final.gds $(BUILD_DIR)/final.gds
+	touch $@
+
+# ECO on the routed database, then its final database, DEF, netlist and GDS
+ECO_BASE = $(BUILD_DIR)/results/asap7/spm/base
+ECO_RESULTS = $(BUILD_DIR)/results/asap7/spm/eco
+$(ECO_STAMP): $(FINAL_STAMP)
+	rm -f $(STAMPS)/eco-*
+	rm -rf $(ECO_RESULTS) $(BUILD_DIR)/logs/asap7/spm/eco $(BUILD_DIR)/reports/asap7/spm/eco $(BUILD_DIR)/objects/asap7/spm/eco
+	mkdir -p $(ECO_RESULTS) $(BUILD_DIR)/logs/asap7/spm/eco
+	set -o pipefail; ECO_INPUT=$(ECO_BASE)/6_1_fill.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+		openroad -exit -no_init -threads $(NUM_CORES) $(SPM_ROOT)/flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/asap7/spm/eco/6_0_eco.log
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_BASE)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(SPM_DONT_USE)" do-6_report
+	$(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(SPM_DONT_USE)" do-gds
+	ln -sf results/asap7/spm/eco/6_final.odb $(BUILD_DIR)/eco.odb
+	ln -sf results/asap7/spm/eco/6_final.def $(BUILD_DIR)/eco.def
+	ln -sf results/asap7/spm/eco/6_final.v $(BUILD_DIR)/eco.v
+	ln -sf results/asap7/spm/eco/6_final.gds $(BUILD_DIR)/eco.gds
+	ln -sf results/asap7/spm/eco/6_final.spef $(BUILD_DIR)/eco.spef
 	touch $@

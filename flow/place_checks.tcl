@@ -5,8 +5,9 @@ source [file join $flow_dir checks.tcl]
 source [file join $flow_dir rules.tcl]
 source [file join $flow_dir scan_chains.tcl]
 
-# Stitch the chains by location
+# Stitch the chains by location, and buffer the scan enable
 spm_scan_stitch
+spm_scan_enable_tree
 
 # Connect the supplies of the port buffers
 global_connect

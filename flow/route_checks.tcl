@@ -19,3 +19,8 @@ foreach corner [sta::scenes] {
     [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
     [sta::worst_slack -min -corner $corner]]
 }
+
+# Congestion map for the run records
+if { [catch { gui::show "source [file join $flow_dir congestion_map.tcl]" false } message] } {
+  utl::warn FLW 998 "No congestion map: $message"
+}

@@ -59,8 +59,9 @@ proc spm_scan_clock_root { net } {
   return ""
 }
 
-# Scan loads of a net, through buffers and inverters: {flop inst inversions} or {port name inversions}
-proc spm_scan_loads { net { inversions 0 } { depth 6 } } {
+# Scan loads of a net, through buffers and inverters: {flop inst inversions} or {port name inversions}.
+# Hold repair put seven buffers on one shift step, so the trace goes 16 cells deep.
+proc spm_scan_loads { net { inversions 0 } { depth 16 } } {
   set found {}
   foreach iterm [$net getITerms] {
     if { [$iterm getIoType] != "INPUT" } {
@@ -473,4 +474,156 @@ proc spm_scan_stitch { } {
     spm_scan_connect $index $flops
   }
   spm_scan_check $::env(RESULTS_DIR)/scan_chains.tsv
+}
+
+# Nearest-neighbour order of units {x y members}, from a start point
+proc spm_scan_nearest { units x y } {
+  set ordered {}
+  while { [llength $units] > 0 } {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach unit $units {
+      set distance [expr { abs([lindex $unit 0] - $x) + abs([lindex $unit 1] - $y) }]
+      if { $best_distance == "" || $distance < $best_distance } {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set unit [lindex $units $best]
+    set units [lreplace $units $best $best]
+    lappend ordered $unit
+    lassign $unit x y
+  }
+  return $ordered
+}
+
+# Order one segment of a chain leaf group by leaf group, nearest first
+proc spm_scan_by_leaf { units x y } {
+  set groups [dict create]
+  foreach unit $units {
+    set first [lindex $unit 2 0]
+    dict lappend groups [[[$first findITerm CLK] getNet] getName] $unit
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach unit $members {
+      set sum_x [expr { $sum_x + [lindex $unit 0] }]
+      set sum_y [expr { $sum_y + [lindex $unit 1] }]
+    }
+    lappend centres [list [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }] $net]
+  }
+  set ordered {}
+  foreach centre [spm_scan_nearest $centres $x $y] {
+    set members [spm_scan_nearest [dict get $groups [lindex $centre 2]] $x $y]
+    lappend ordered {*}$members
+    lassign [lindex $members end] x y
+  }
+  return $ordered
+}
+
+# Reorder each chain after the clock tree, keeping its flops, its ports and its falling-edge
+# flops first. Flops that share a leaf clock net follow each other, so most shift steps see
+# no skew and need no hold buffer.
+proc spm_scan_reorder { } {
+  set block [ord::get_db_block]
+  lassign [spm_scan_trace] chains faults
+  if { [llength $faults] > 0 } {
+    utl::error FLW 986 "Scan chains are broken before reordering: [lindex $faults 0]"
+  }
+  foreach chain $chains {
+    lassign $chain index clock steps
+    set falling {}
+    set rising {}
+    set previous ""
+    foreach entry $steps {
+      set inst [$block findInst [lindex $entry 0]]
+      # A synchronizer's second stage stays behind its first stage.
+      if { $previous != "" && [spm_scan_first_stage $previous] } {
+        set unit [lindex $rising end]
+        lset rising end [list {*}[lrange $unit 0 1] [list {*}[lindex $unit 2] $inst]]
+      } else {
+        set unit [list {*}[spm_scan_center $inst] [list $inst]]
+        if { [lindex $entry 1] == "fall" } {
+          lappend falling $unit
+        } else {
+          lappend rising $unit
+        }
+      }
+      set previous $inst
+    }
+    set port_box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+    set x [$port_box xMin]
+    set y [$port_box yMin]
+    set units [spm_scan_by_leaf $falling $x $y]
+    if { [llength $units] > 0 } {
+      lassign [lindex $units end] x y
+    }
+    lappend units {*}[spm_scan_by_leaf $rising $x $y]
+    set flops {}
+    foreach unit $units {
+      lappend flops {*}[lindex $unit 2]
+    }
+    spm_scan_connect $index $flops
+  }
+}
+
+# Scan enable tree
+# scan_en reaches every scan flop and clock gate, about 13,000 pins. Both sign-off
+# modes hold it constant, so repair never buffers it. A tree of buffers in
+# clusters of at most 24 loads, built by location, keeps slew and capacitance in
+# range; repair_design took over 20 minutes on the bare net after global routing.
+# The tree is built in the database, since insert_buffer stopped on the
+# estimator's state after the chains were stitched (EST-0104).
+proc spm_scan_enable_tree { } {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set net [[$block findBTerm scan_en] getNet]
+  set cells { BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L }
+  set cluster 24
+  set level 0
+  set total 0
+  while { 1 } {
+    set units {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] != "INPUT" } {
+        continue
+      }
+      set box [$iterm getBBox]
+      lappend units [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] 1 $iterm]
+    }
+    set loads [llength $units]
+    if { $loads <= 1 } {
+      break
+    }
+    set groups [spm_scan_bisect $units [expr { ($loads + $cluster - 1) / $cluster }]]
+    set master [$db findMaster [lindex $cells [expr { min($level, [llength $cells] - 1) }]]]
+    incr level
+    set index 0
+    foreach group $groups {
+      set x [expr { [tcl::mathop::+ 0 {*}[lmap unit $group { lindex $unit 0 }]] / [llength $group] }]
+      set y [expr { [tcl::mathop::+ 0 {*}[lmap unit $group { lindex $unit 1 }]] / [llength $group] }]
+      set buffer [odb::dbInst_create $block $master "scan_enable_buffer_${level}_$index"]
+      set output [odb::dbNet_create $block "scan_enable_${level}_$index"]
+      foreach unit $group {
+        set iterm [lindex $unit 3]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr index
+    }
+    utl::info FLW 987 "scan_en level $level: [llength $groups] [$master getName] for $loads loads"
+    incr total [llength $groups]
+    if { [llength $groups] == 1 } {
+      break
+    }
+  }
+  utl::info FLW 988 "scan_en tree: $total buffers"
 }

@@ -5,8 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/spm/synth.v"
-odb = "build/spm/final.odb"
-gds = "build/spm/final.gds"
+odb = "build/spm/eco.odb"
+gds = "build/spm/eco.gds"
 
 [[mode]]
 name = "func"
@@ -22,6 +22,49 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow connects each scan flop's SI pin to the chain after global placement and moves scan_out off its tie cell; scan_en = 0 selects every flop's D pin"
+
+# ports that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["res_data[54]", "res_data[63]"]
+reason = "reserved bits of the result word, always 0 by the interface's result format"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte-address bits of the 32-bit APB port; accesses are word-aligned, so the registers decode apb_paddr[11:2]"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_access.config_valid", "register_crossing.acknowledge", "register_crossing.request"]
+reason = "configuration valid level and the four-phase request and acknowledge of the register crossing, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["core_reset.first_stage_n"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through the reset synchronizer; scan_mode bypasses it in test"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["apb_reset.first_stage_n"]
+modes = ["func"]
+reason = "APB reset pin, asserted asynchronously and released through the reset synchronizer; scan_mode bypasses it in test"
+
+[[crossing]]
+scheme = "qualified"
+from = ["register_crossing.held_data"]
+to = ["register_crossing.destination_data"]
+reason = "request data held on the pclk side from launch until the acknowledge returns, captured on clk_core only by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_access.response_data"]
+to = ["apb.apb_prdata"]
+reason = "response held on the clk_core side while its acknowledge is up, sampled on pclk only with the synchronized acknowledge (request_done)"
 
 [[macro]]
 name = "fakeram_256x64"
