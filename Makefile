@@ -5,7 +5,7 @@ BUILD ?= build/spm
 SIGNOFF_CONFIG := signoff/spm.toml
 VENV := build/venv
 
-.PHONY: all test test-bench test-model test-columns test-checks ci-flow early check-floorplan picture scan-shift four-state signoff signoff-checks routed-picture
+.PHONY: all test test-bench test-model test-columns test-checks ci-flow early check-floorplan picture scan-shift four-state signoff signoff-checks routed-picture views
 
 all: place
 
@@ -77,6 +77,10 @@ signoff: eco
 # Own checks on the final database alone
 signoff-checks: eco
 	tests/signoff_checks.sh $(BUILD)
+
+# Hand-off views: abstract, netlist, constraints, and Liberty and parasitics at each corner
+views: eco
+	DATABASE=$(BUILD)/eco.odb NETLIST=$(BUILD)/eco.v VIEWS=$(BUILD)/views openroad -exit -no_init -threads 4 flow/views.tcl
 
 # Routed layout picture for the records
 routed-picture: eco

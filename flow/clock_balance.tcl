@@ -61,7 +61,7 @@ proc spm_balance_short_leaves { limit cell } {
     } else {
       set pins [lmap iterm $loads { get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }]
       insert_buffer -buffer_cell $cell -load_pins $pins -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name clock_split -net_name clock_split
+        -buffer_name clock_split_buffer -net_name clock_split_net
       incr buffered
     }
   }
@@ -158,7 +158,7 @@ proc spm_balance_clock { clock window buffer_cell } {
         set count [expr { max(1, int($lift / $step)) }]
         for { set index 0 } { $index < $count } { incr index } {
           insert_buffer -buffer_cell $buffer_cell -load_pins [dict get $inputs $name] \
-            -buffer_name clock_balance -net_name clock_balance
+            -buffer_name clock_balance_buffer -net_name clock_balance_net
           incr inserted
         }
         incr lifted

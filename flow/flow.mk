@@ -113,10 +113,17 @@ $(PLACE_STAMP): $(GLOBAL_PLACE_STAMP)
 	touch $@
 
 # Clock tree, and timing repair with the tree built
+# The netlist must still equal the synthesized one before the long routing stages.
+# It is checked with the ECO's net names, which the Verilog writer needs (see eco.tcl).
 $(CTS_STAMP): $(PLACE_STAMP)
 	rm -f $(SPM_ROUTE_STAMPS)
 	$(ORFS) DONT_USE_CELLS="$(SPM_DONT_USE)" do-4_1_cts do-4_cts
 	ln -sf results/asap7/spm/base/4_cts.odb $(BUILD_DIR)/cts.odb
+	ECO_INPUT=$(BUILD_DIR)/cts.odb ECO_OUTPUT=$(BUILD_DIR)/cts_named.odb \
+		openroad -exit -no_init -threads $(NUM_CORES) $(SPM_ROOT)/flow/eco.tcl
+	set -o pipefail; signoff run $(SPM_ROOT)/signoff/spm.toml -D build=$(BUILD) -D stage=cts_named --only equiv \
+		--out $(BUILD_DIR)/equiv_cts 2>&1 | tee $(BUILD_DIR)/logs/asap7/spm/base/4_2_equiv.log
+	grep -q "^PASS  equiv" $(BUILD_DIR)/logs/asap7/spm/base/4_2_equiv.log
 	touch $@
 
 # Global route with repair, and the congestion map

@@ -28,6 +28,22 @@ proc spm_scan_driver { net } {
   return ""
 }
 
+# Loads of a net: input pins and output ports
+proc spm_scan_load_count { net } {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] == "INPUT" } {
+      incr count
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] == "OUTPUT" } {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Clock port behind a clock pin, through buffers, inverters and clock gates
 proc spm_scan_clock_root { net } {
   for { set depth 0 } { $depth < 64 && $net != "NULL" } { incr depth } {
@@ -281,10 +297,12 @@ proc spm_scan_connect { index flops } {
     }
   }
 
-  # Find the tie cell behind scan_out, through its port buffer
+  # Find the tie cell or flop behind scan_out, through buffers that feed nothing else
+  # Repair can leave the port's net, or a net behind its buffer, driving
+  # functional loads too. Such a net keeps its driver, so the walk stops there.
   set tie_net [$output_port getNet]
   set sink $output_port
-  while { $tie_net != "NULL" } {
+  while { $tie_net != "NULL" && [spm_scan_load_count $tie_net] == 1 } {
     set driver [spm_scan_driver $tie_net]
     if { $driver == "" || [spm_scan_kind [$driver getInst]] != "buffer" } {
       break
@@ -295,6 +313,25 @@ proc spm_scan_connect { index flops } {
       }
     }
     set tie_net [$sink getNet]
+  }
+
+  # Give the port a buffer of its own where its net feeds logic
+  if { $sink == $output_port && $tie_net != "NULL" && [spm_scan_load_count $tie_net] > 1 } {
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
+    set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+    $output_port disconnect
+    $output_port connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm A] connect $net
+    set core [$block getCoreArea]
+    set box [$output_port getBBox]
+    set x [expr { max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin])) }]
+    set y [expr { max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin])) }]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 982 "scan_out\[$index\] gets its own buffer, since its net also feeds logic."
+    return
   }
 
   # Move that load onto the chain and drop the tie cell if nothing else uses it

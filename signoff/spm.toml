@@ -3,10 +3,15 @@
 include = "signoff/spm.limits.toml"
 design = "design.json"
 
+# The flow's build folder and stage; the flow checks its clock tree database with -D stage=cts
+[vars]
+build = "build/spm"
+stage = "eco"
+
 [files]
-synth = "build/spm/synth.v"
-odb = "build/spm/eco.odb"
-gds = "build/spm/eco.gds"
+synth = "$build/synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/eco.gds"
 
 [[mode]]
 name = "func"
