@@ -37,7 +37,7 @@ their net names in the same change, since the netlist written from the run
 had a cell and a wire both named ``clock_balance4603``, which Yosys refused.
 
 The run from global placement with this fix (flow files of commit
-``COMMIT``) still failed equivalence on its clock tree database,
+``802d57c``) still failed equivalence on its clock tree database,
 at the same 29 points, although the functional cones in the database were now
 the same as at placement. The old net kept the name ``scan_out[7]`` after the
 port moved to the new buffer's net, and the Verilog writer then wrote the
