@@ -223,6 +223,13 @@ holds at the floorplan. For example::
 
     DATABASE=tests/cases/rules_violations.def openroad -no_init -exit checks/rules_report.tcl
 
+``make signoff`` runs every one of them on the ECO's database through
+``tests/signoff_checks.sh``, together with the clock skew on the skew case's
+copy of it, the scan shift simulation and the four-state simulation with their
+broken copies. Neither mode's SDC limits clock-path slew, so no slew
+measurement of the clock tree is among them; the script fails if an SDC ever
+sets one.
+
 The two ``.tcl`` cases write a faulty copy of a database that you name by
 ``DATABASE`` to ``OUTPUT``. ``checks/clock_skew.tcl`` reads ``SPEF`` if you
 give it, and otherwise extracts the parasitics with the platform's OpenRCX

@@ -72,6 +72,10 @@ export POST_DETAIL_PLACE_TCL = $(SPM_FLOW)/place_end.tcl
 # clock tree
 # Port budgets follow the built tree, so the SDC is read again there.
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree builder's dummy loads have no output, so the trunk rule took the nets
+# above them for leaf nets and routed them off M5 and M6 (see runs/clock_dummy_loads.rst).
+# The balancing after the tree evens the loads instead.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 export PRE_CTS_TCL = $(SPM_FLOW)/clock_tree_start.tcl
 export POST_CTS_TCL = $(SPM_FLOW)/clock_tree.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -3,6 +3,9 @@
 include = "signoff/spm.limits.toml"
 design = "design.json"
 
+# Gate-level runs and proofs of about 50,000 cells need longer than the default time-outs
+patience = 3
+
 # The flow's build folder and stage; the flow checks its clock tree database with -D stage=cts
 [vars]
 build = "build/spm"
