@@ -84,6 +84,7 @@ views: eco
 
 # Routed layout picture for the records
 routed-picture: eco
-	cp $(BUILD)/reports/asap7/spm/eco/final_all.png runs/spm_routed.png
+	QT_QPA_PLATFORM=offscreen DATABASE=$(BUILD)/eco.odb PICTURE=runs/spm_routed.png PICTURE_WIDTH=500 \
+		openroad -exit -no_init scripts/routed_picture.tcl
 
 include flow/flow.mk
