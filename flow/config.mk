@@ -85,6 +85,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(SPM_FLOW)/route_start.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SPM_FLOW)/route_checks.tcl
 
 # detailed route
+# Twelve markers stay from the first iterations on, each a bank's read_data[0]
+# pin against the obstruction of the bank that abuts it (see runs/bank_abutment.rst).
+# Later iterations only repeat them, at several minutes each.
+export DETAILED_ROUTE_END_ITERATION = 6
 # Fillers only: decap cells placed after routing can break M1 spacing to wires.
 export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 export POST_FILLCELL_TCL = $(SPM_FLOW)/route_end.tcl
