@@ -2,9 +2,9 @@ Router markers between abutted banks
 ====================================
 
 The detailed router of the first routed run (the flow files just before
-commit 1f2c4ee) went from 17,996
-violations after its first iteration to 13 after its fifth, and then stayed at
-13. Twelve of the thirteen were the same fault at twelve places::
+commit 1f2c4ee) went from 17,996 violations after its first iteration to 13
+after its fifth, and then stayed at 13. Twelve of the thirteen were the same
+fault at twelve places::
 
     violation type: Metal Spacing
         srcs: inst:line_banks.gen_bank\[11\].sram.macro net:line_banks.gen_bank\[10\].sram.read_data\[0\]
