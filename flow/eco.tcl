@@ -76,10 +76,10 @@ proc spm_eco_groups { clock } {
 
 # Lift each early group to the window below the clock's latest register
 # The buffers go between the group's driver and its net, so only the leaf net
-# is routed again. A buffer's delay is taken as 20 ps, above its delay at the
-# slow corner on a short net, so no group is lifted past the latest register.
+# is routed again. A buffer is taken as 15 ps, about its delay at the slow
+# corner on a short net, and no group is lifted past the latest register.
 set window 70.0
-set step 20.0
+set step 15.0
 set lifts {}
 foreach clock {clk_core pclk} {
   set groups [spm_eco_groups $clock]
@@ -90,7 +90,7 @@ foreach clock {clk_core pclk} {
   dict for {name entry} $groups {
     lassign $entry driver group_earliest group_latest
     set lift [expr { min($floor - $group_earliest, $latest - $group_latest) }]
-    set buffers [expr { int($lift / $step) }]
+    set buffers [expr { min(int(round($lift / $step)), int(($latest - $group_latest) / $step)) }]
     if { $buffers > 0 } {
       lappend lifts [list $driver $buffers]
       incr count $buffers
