@@ -158,6 +158,7 @@ foreach net $middles {
 }
 
 # Route the leaf nets again from their new drivers
+# Six iterations, as in the flow: the markers between abutted banks never clear.
 foreach net $touched {
   set wire [$net getWire]
   if { $wire != "NULL" } {
@@ -165,7 +166,7 @@ foreach net $touched {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -droute_end_iter 6 -verbose 1
 utl::info FLW 963 "Skew repair: $index buffers on [llength $touched] leaf nets"
 
 # Fill and supplies
