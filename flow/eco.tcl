@@ -36,8 +36,9 @@ foreach net [$block getNets] {
 }
 utl::info FLW 961 "Nets renamed apart from ports: $renamed"
 
-# The skew repair needs the routed wires' parasitics at the slow corner
-if { [info exists ::env(ECO_SKEW)] && !$::env(ECO_SKEW) } {
+# Skew repair, when ECO_SKEW is 1
+# It needs the routed wires' parasitics at the slow corner.
+if { ![info exists ::env(ECO_SKEW)] || !$::env(ECO_SKEW) } {
   write_db $::env(ECO_OUTPUT)
   exit
 }

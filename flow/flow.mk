@@ -6,6 +6,8 @@ BUILD ?= build/spm
 NUM_CORES ?= 6
 # The detailed router's threads, set apart because only that stage and the later ones depend on them
 ROUTE_CORES ?= 12
+# The ECO's skew repair, off unless asked for
+ECO_SKEW ?= 0
 
 BUILD_DIR = $(abspath $(BUILD))
 STAMPS = $(BUILD_DIR)/stamps
@@ -46,7 +48,7 @@ CTS_KEY := $(call spm_key,flow/clock_tree_start.tcl flow/clock_tree.tcl flow/clo
 GLOBAL_ROUTE_KEY := $(call spm_key,flow/route_start.tcl flow/route_checks.tcl flow/congestion_map.tcl,echo $(CTS_KEY); $(call spm_settings,detailed route))
 ROUTE_KEY := $(call spm_key,flow/route_end.tcl,echo $(GLOBAL_ROUTE_KEY) $(ROUTE_CORES); $(call spm_settings,final))
 FINAL_KEY := $(call spm_key,flow/final_start.tcl flow/config.mk,echo $(ROUTE_KEY))
-ECO_KEY := $(call spm_key,flow/eco.tcl flow/clock_balance.tcl flow/rules.tcl checks/load.tcl constraints/spm_func.sdc,echo $(FINAL_KEY))
+ECO_KEY := $(call spm_key,flow/eco.tcl flow/clock_balance.tcl flow/rules.tcl checks/load.tcl constraints/spm_func.sdc,echo $(FINAL_KEY) $(ECO_SKEW))
 
 SYNTH_STAMP = $(STAMPS)/synth-$(SYNTH_KEY)
 SDC_CHECK_STAMP = $(STAMPS)/sdc_check-$(SDC_CHECK_KEY)
@@ -119,7 +121,7 @@ $(CTS_STAMP): $(PLACE_STAMP)
 	rm -f $(SPM_ROUTE_STAMPS)
 	$(ORFS) DONT_USE_CELLS="$(SPM_DONT_USE)" do-4_1_cts do-4_cts
 	ln -sf results/asap7/spm/base/4_cts.odb $(BUILD_DIR)/cts.odb
-	ECO_SKEW=0 ECO_INPUT=$(BUILD_DIR)/cts.odb ECO_OUTPUT=$(BUILD_DIR)/cts_named.odb \
+	ECO_INPUT=$(BUILD_DIR)/cts.odb ECO_OUTPUT=$(BUILD_DIR)/cts_named.odb \
 		openroad -exit -no_init -threads $(NUM_CORES) $(SPM_ROOT)/flow/eco.tcl
 	set -o pipefail; signoff run $(SPM_ROOT)/signoff/spm.toml -D build=$(BUILD) -D stage=cts_named --only equiv \
 		--out $(BUILD_DIR)/equiv_cts 2>&1 | tee $(BUILD_DIR)/logs/asap7/spm/base/4_2_equiv.log
@@ -160,7 +162,7 @@ $(ECO_STAMP): $(FINAL_STAMP)
 	rm -rf $(ECO_RESULTS) $(BUILD_DIR)/logs/asap7/spm/eco $(BUILD_DIR)/reports/asap7/spm/eco $(BUILD_DIR)/objects/asap7/spm/eco
 	mkdir -p $(ECO_RESULTS) $(BUILD_DIR)/logs/asap7/spm/eco
 	mkdir -p $(BUILD_DIR)/reports/asap7/spm/eco
-	set -o pipefail; ECO_INPUT=$(ECO_BASE)/6_1_fill.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(BUILD_DIR)/reports/asap7/spm/eco \
+	set -o pipefail; ECO_SKEW=$(ECO_SKEW) ECO_INPUT=$(ECO_BASE)/6_1_fill.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(BUILD_DIR)/reports/asap7/spm/eco \
 		openroad -exit -no_init -threads $(NUM_CORES) $(SPM_ROOT)/flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/asap7/spm/eco/6_0_eco.log
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_BASE)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
