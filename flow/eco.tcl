@@ -36,18 +36,63 @@ foreach net [$block getNets] {
 }
 utl::info FLW 961 "Nets renamed apart from ports: $renamed"
 
-# Skew repair, when ECO_SKEW is 1
-# It needs the routed wires' parasitics at the slow corner.
-if { ![info exists ::env(ECO_SKEW)] || !$::env(ECO_SKEW) } {
+# Repairs, when asked for
+# ECO_REPAIR=1 buffers ports and fixes hold at the fast corner; ECO_SKEW=1 lifts
+# early clock groups at the slow corner. Each needs one corner's Liberty and
+# the routed wires' parasitics, so a run does one of them.
+set repair [expr { [info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) }]
+set skew [expr { [info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW) }]
+if { !$repair && !$skew } {
   write_db $::env(ECO_OUTPUT)
   exit
 }
-check_load_liberty SS
+if { $repair && $skew } {
+  utl::error FLW 965 "Set one of ECO_REPAIR and ECO_SKEW for a run."
+}
+check_load_liberty [expr { $repair ? "FF" : "SS" }]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $check_platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc [file join $root constraints spm_func.sdc]
-unset_timing_derate
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+
+# Edits as {kind iterm count}: a buffer chain after an output, or one buffer before an input pin or port
+set edits {}
+
+# Ports that meet logic without a buffer
+if { $repair } {
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if { $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$port getIoType] != "INPUT" } {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if { [spm_rules_kind [[$iterm getInst] getMaster]] != "buffer" } {
+        set bare 1
+      }
+    }
+    if { $bare } {
+      lappend edits [list port $port 1]
+    }
+  }
+  utl::info FLW 966 "Input ports without a buffer: [llength $edits]"
+}
+
+# Hold misses at the fast corner, with the SDC's derates and uncertainty
+if { $repair } {
+  set margin 3.0
+  set count 0
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [sta::sta_to_db_pin [get_property $path endpoint]]
+    if { $pin == "NULL" } {
+      continue
+    }
+    lappend edits [list input $pin 1]
+    incr count
+  }
+  utl::info FLW 967 "Endpoints within $margin ps of a hold miss at the fast corner: $count"
+}
 
 # Register clock pins of a clock, grouped by the output that drives their net
 proc spm_eco_groups { clock } {
@@ -79,29 +124,32 @@ proc spm_eco_groups { clock } {
 # The buffers go between the group's driver and its net, so only the leaf net
 # is routed again. A buffer is taken as 15 ps, about its delay at the slow
 # corner on a short net, and no group is lifted past the latest register.
-set window 70.0
-set step 15.0
-set lifts {}
-foreach clock {clk_core pclk} {
-  set groups [spm_eco_groups $clock]
-  set latest [tcl::mathfunc::max {*}[lmap entry [dict values $groups] { lindex $entry 2 }]]
-  set earliest [tcl::mathfunc::min {*}[lmap entry [dict values $groups] { lindex $entry 1 }]]
-  set floor [expr { $latest - $window }]
-  set count 0
-  dict for {name entry} $groups {
-    lassign $entry driver group_earliest group_latest
-    set lift [expr { min($floor - $group_earliest, $latest - $group_latest) }]
-    set buffers [expr { min(int(round($lift / $step)), int(($latest - $group_latest) / $step)) }]
-    if { $buffers > 0 } {
-      lappend lifts [list $driver $buffers]
-      incr count $buffers
+if { $skew } {
+  unset_timing_derate
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set window 70.0
+  set step 15.0
+  foreach clock {clk_core pclk} {
+    set groups [spm_eco_groups $clock]
+    set latest [tcl::mathfunc::max {*}[lmap entry [dict values $groups] { lindex $entry 2 }]]
+    set earliest [tcl::mathfunc::min {*}[lmap entry [dict values $groups] { lindex $entry 1 }]]
+    set floor [expr { $latest - $window }]
+    set count 0
+    dict for {name entry} $groups {
+      lassign $entry driver group_earliest group_latest
+      set lift [expr { min($floor - $group_earliest, $latest - $group_latest) }]
+      set buffers [expr { min(int(round($lift / $step)), int(($latest - $group_latest) / $step)) }]
+      if { $buffers > 0 } {
+        lappend edits [list output $driver $buffers]
+        incr count $buffers
+      }
     }
+    utl::info FLW 962 [format "%s: latency %.1f to %.1f ps at the slow corner, %d buffers to lift the early groups" \
+      $clock $earliest $latest $count]
   }
-  utl::info FLW 962 [format "%s: latency %.1f to %.1f ps at the slow corner, %d buffers to lift the early groups" \
-    $clock $earliest $latest $count]
 }
 
-if { [llength $lifts] == 0 } {
+if { [llength $edits] == 0 } {
   write_db $::env(ECO_OUTPUT)
   exit
 }
@@ -120,28 +168,67 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock [join [spm_rules_trunk_layers] -]
 global_route -start_incremental
 
-# Insert the lifting buffers after each early group's driver
-set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+# Place a new buffer between a net and one pin or port, or after an output
+proc spm_eco_buffer { master name x y } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master "eco_buffer_$name"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 set index 0
 set touched {}
-set middles {}
-foreach lift $lifts {
-  lassign $lift output buffers
-  set net [$output getNet]
-  lappend touched $net
-  lassign [[$output getInst] getLocation] x y
-  for { set k 0 } { $k < $buffers } { incr k } {
-    set buffer [odb::dbInst_create $block $master "clock_skew_buffer_$index"]
-    set middle [odb::dbNet_create $block "clock_skew_net_$index"]
-    $middle setSigType CLOCK
-    lappend middles $middle
-    $output disconnect
-    $output connect $middle
-    [$buffer findITerm A] connect $middle
+set clock_nets {}
+set core [$block getCoreArea]
+foreach edit $edits {
+  lassign $edit kind object count
+  if { $kind == "output" } {
+    # Buffers after the driver, in front of its whole net
+    set output $object
+    set net [$output getNet]
+    lappend touched $net
+    lassign [[$output getInst] getLocation] x y
+    for { set k 0 } { $k < $count } { incr k } {
+      set buffer [spm_eco_buffer $buffer_master $index $x $y]
+      set middle [odb::dbNet_create $block "eco_net_$index"]
+      $middle setSigType [$net getSigType]
+      lappend clock_nets $middle
+      $output disconnect
+      $output connect $middle
+      [$buffer findITerm A] connect $middle
+      [$buffer findITerm Y] connect $net
+      set output [$buffer findITerm Y]
+      incr index
+    }
+  } elseif { $kind == "input" } {
+    # One buffer in front of an input pin
+    set pin $object
+    set net [$pin getNet]
+    lappend touched $net
+    lassign [[$pin getInst] getLocation] x y
+    set buffer [spm_eco_buffer $buffer_master $index $x $y]
+    set fed [odb::dbNet_create $block "eco_net_$index"]
+    $pin disconnect
+    $pin connect $fed
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $fed
+    incr index
+  } else {
+    # One buffer between an input port and all its loads
+    set port $object
+    set net [$port getNet]
+    lappend touched $net
+    set box [$port getBBox]
+    set x [expr { max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$box xMin])) }]
+    set y [expr { max([$core yMin], min([$core yMax] - [$buffer_master getHeight], [$box yMin])) }]
+    set buffer [spm_eco_buffer $buffer_master $index $x $y]
+    set port_net [odb::dbNet_create $block "eco_port_net_$index"]
+    $port disconnect
+    $port connect $port_net
+    [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set output [$buffer findITerm Y]
+    lappend touched $port_net
     incr index
   }
 }
@@ -153,12 +240,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The nets between driver and buffers relay the clock, so they take the trunk rule
-foreach net $middles {
-  assign_ndr -ndr spm_clock_trunk -net [$net getName]
+# Clock nets between a driver and its lifting buffers relay the clock, so they take the trunk rule
+foreach net $clock_nets {
+  if { [$net getSigType] == "CLOCK" } {
+    assign_ndr -ndr spm_clock_trunk -net [$net getName]
+  }
 }
 
-# Route the leaf nets again from their new drivers
+# Route the touched nets again
 # Six iterations, as in the flow: the markers between abutted banks never clear.
 foreach net $touched {
   set wire [$net getWire]
@@ -168,7 +257,7 @@ foreach net $touched {
 }
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -droute_end_iter 6 -verbose 1
-utl::info FLW 963 "Skew repair: $index buffers on [llength $touched] leaf nets"
+utl::info FLW 963 "ECO: $index buffers, [llength $touched] nets routed again"
 
 # Fill and supplies
 filler_placement [concat {*}[lmap vt {L R SL} { list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt }]]

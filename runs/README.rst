@@ -48,3 +48,53 @@ slow corner unless a row says otherwise.
      - not routed
      - 7,252 (synthesis)
      - *First placements*
+   * - Clock tree trials, earlier netlist
+     - flow files before 1f2c4ee
+     - clock tree
+     - +1.0
+     - 0
+     - +12.8 slow, +9.6 fast
+     - not routed
+     - not routed
+     - not read
+     - *Clock tree: gated groups out of balance*
+   * - First routed run
+     - flow files before 1f2c4ee
+     - detailed route, stopped in iteration 6
+     - +0.2 (global route)
+     - 0
+     - +16.4 slow, +9.8 fast (global route)
+     - 0
+     - 13 router markers
+     - 24,530 with macros (global route)
+     - *Scan enable left unbuffered until global routing*, *Router markers between abutted banks*, *Chain reorder moved functional loads with scan_out*
+   * - Reconnect fixed
+     - 802d57c
+     - detailed route, stopped in iteration 0
+     - 0.0 (global route)
+     - 0
+     - +11.6 slow, -24.0 fast (global route)
+     - 0
+     - not reached
+     - 24,715 with macros (global route)
+     - *Clock trunks lost to the tree builder's dummy loads*
+   * - No dummy loads
+     - aba6409
+     - detailed route, stopped in iteration 3
+     - +3.0 (global route)
+     - 0
+     - +14.0 slow, +10.0 fast (global route)
+     - 0
+     - not reached
+     - 24,410 with macros (global route)
+     - *Router markers between abutted banks*
+   * - First full sign-off run
+     - b43a0b2 flow, RTL of 19c12d1
+     - GDS, ECO (net names), full sign-off in both modes
+     - +28.5 (sign-off)
+     - 0
+     - -2.0 fast (6 endpoints), +8.2 slow
+     - 0
+     - 12 router markers; 0 DRC beyond stock
+     - 9,061 cells, 51,855 instances
+     - *First full sign-off run*

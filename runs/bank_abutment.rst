@@ -31,11 +31,17 @@ abutting banks, so that no pin lies within spacing of another macro's
 obstruction. It changes the macro placement, so it needs a run from the
 floorplan on, and it is not in this pass.
 
-===========================================  =====================  =====================
-Detailed routing                             First routed run       Run at aba6409
-===========================================  =====================  =====================
-Violations after iterations 0 to 5           17,996, 2,835, 1,934,  17,351, 2,806, 1,847,
-                                             101, 13, 13            then stopped
-Markers between abutted banks                12 from iteration 4    not reached
-Iteration limit                              64 (default)           64, then 6
-===========================================  =====================  =====================
+===========================================  =====================  =====================  =====================
+Detailed routing                             First routed run       Run at aba6409         Run at b43a0b2
+===========================================  =====================  =====================  =====================
+Violations after iterations 0 to 6           17,996, 2,835, 1,934,  17,351, 2,806, 1,847,  17,351, 2,806, 1,847,
+                                             101, 13, 13, then      then stopped           84, 52, 52, 12
+                                             stopped
+Markers between abutted banks at the end     12                     not reached            12 (all that remain)
+Iteration limit                              64 (default)           64                     6
+Detailed routing time                        over 2 hours, stopped  stopped                78 minutes at 12 threads
+===========================================  =====================  =====================  =====================
+
+In the run at b43a0b2 the stubborn-tile iteration cleared 39 M6 spacing
+markers and one on M3, and left exactly the twelve M4 markers between abutted
+banks.

@@ -50,9 +50,7 @@ check_fails() {
   fi
 }
 
-openroad_run() {
-  openroad -exit -no_init -threads 4 "$@"
-}
+openroad_run=(openroad -exit -no_init -threads 4)
 
 # Inputs
 for file in "$database" "$build/floorplan.odb" "$build/place.odb" "$build/synth.v" "$build/eco.v" "$build/scan_chains.tsv"; do
@@ -63,20 +61,20 @@ for file in "$database" "$build/floorplan.odb" "$build/place.odb" "$build/synth.
 done
 
 # Utilization and outline
-check utilization env FLOORPLAN_DATABASE="$build/floorplan.odb" DATABASE="$database" openroad_run checks/utilization.tcl
+check utilization env FLOORPLAN_DATABASE="$build/floorplan.odb" DATABASE="$database" "${openroad_run[@]}" checks/utilization.tcl
 # The floorplan targets hold before repair grows the cells, so they read the placed database, as in CI
-check floorplan_targets env DATABASE="$build/place.odb" openroad_run checks/floorplan_targets.tcl
+check floorplan_targets env DATABASE="$build/place.odb" "${openroad_run[@]}" checks/floorplan_targets.tcl
 
 # Skew at every corner, and a copy with one flop behind six buffers
-check clock_skew env DATABASE="$database" openroad_run checks/clock_skew.tcl
-env DATABASE="$database" OUTPUT="$log_dir/skew_fault.odb" openroad_run tests/cases/skew_delay_chain.tcl > "$log_dir/skew_fault_build.log" 2>&1
-check_fails clock_skew_fault "MISS" env DATABASE="$log_dir/skew_fault.odb" CORNER=SS openroad_run checks/clock_skew.tcl
+check clock_skew env DATABASE="$database" "${openroad_run[@]}" checks/clock_skew.tcl
+env DATABASE="$database" OUTPUT="$log_dir/skew_fault.odb" "${openroad_run[@]}" tests/cases/skew_delay_chain.tcl > "$log_dir/skew_fault_build.log" 2>&1
+check_fails clock_skew_fault "MISS" env DATABASE="$log_dir/skew_fault.odb" CORNER=SS "${openroad_run[@]}" checks/clock_skew.tcl
 
 # SLVT share and instance count
-check slvt_share env DATABASE="$database" openroad_run checks/slvt_share.tcl
+check slvt_share env DATABASE="$database" "${openroad_run[@]}" checks/slvt_share.tcl
 
 # Manufacturability rules on the routed wires
-check rules_report env DATABASE="$database" openroad_run checks/rules_report.tcl
+check rules_report env DATABASE="$database" "${openroad_run[@]}" checks/rules_report.tcl
 
 # Clock-path slew, where the SDC limits it
 # Neither mode's SDC sets set_max_transition -clock_path, so there is nothing to measure.
