@@ -52,6 +52,8 @@ if { $repair && $skew } {
 check_load_liberty [expr { $repair ? "FF" : "SS" }]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $check_platform/rcx_patterns.rules
+write_spef $::env(ECO_REPORTS)/eco_start.spef
+read_spef $::env(ECO_REPORTS)/eco_start.spef
 set ::clock_tree_built 1
 read_sdc [file join $root constraints spm_func.sdc]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
@@ -64,6 +66,10 @@ if { $repair } {
   foreach port [$block getBTerms] {
     set net [$port getNet]
     if { $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$port getIoType] != "INPUT" } {
+      continue
+    }
+    # The scan controls are held constant in each mode, so they never switch.
+    if { [$port getName] in {scan_en scan_mode} } {
       continue
     }
     set bare 0
