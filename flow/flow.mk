@@ -6,9 +6,6 @@ BUILD ?= build/spm
 NUM_CORES ?= 6
 # The detailed router's threads, set apart because only that stage and the later ones depend on them
 ROUTE_CORES ?= 12
-# The ECO's repairs, off unless asked for: port buffers and hold, or clock skew
-ECO_REPAIR ?= 0
-ECO_SKEW ?= 0
 
 BUILD_DIR = $(abspath $(BUILD))
 STAMPS = $(BUILD_DIR)/stamps
@@ -49,7 +46,7 @@ CTS_KEY := $(call spm_key,flow/clock_tree_start.tcl flow/clock_tree.tcl flow/clo
 GLOBAL_ROUTE_KEY := $(call spm_key,flow/route_start.tcl flow/route_checks.tcl flow/congestion_map.tcl,echo $(CTS_KEY); $(call spm_settings,detailed route))
 ROUTE_KEY := $(call spm_key,flow/route_end.tcl,echo $(GLOBAL_ROUTE_KEY) $(ROUTE_CORES); $(call spm_settings,final))
 FINAL_KEY := $(call spm_key,flow/final_start.tcl flow/config.mk,echo $(ROUTE_KEY))
-ECO_KEY := $(call spm_key,flow/eco.tcl flow/clock_balance.tcl flow/rules.tcl checks/load.tcl constraints/spm_func.sdc,echo $(FINAL_KEY) $(ECO_REPAIR) $(ECO_SKEW))
+ECO_KEY := $(call spm_key,flow/eco.tcl,echo $(FINAL_KEY))
 
 SYNTH_STAMP = $(STAMPS)/synth-$(SYNTH_KEY)
 SDC_CHECK_STAMP = $(STAMPS)/sdc_check-$(SDC_CHECK_KEY)
@@ -162,8 +159,7 @@ $(ECO_STAMP): $(FINAL_STAMP)
 	rm -f $(STAMPS)/eco-*
 	rm -rf $(ECO_RESULTS) $(BUILD_DIR)/logs/asap7/spm/eco $(BUILD_DIR)/reports/asap7/spm/eco $(BUILD_DIR)/objects/asap7/spm/eco
 	mkdir -p $(ECO_RESULTS) $(BUILD_DIR)/logs/asap7/spm/eco
-	mkdir -p $(BUILD_DIR)/reports/asap7/spm/eco
-	set -o pipefail; ECO_REPAIR=$(ECO_REPAIR) ECO_SKEW=$(ECO_SKEW) ECO_INPUT=$(ECO_BASE)/6_1_fill.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(BUILD_DIR)/reports/asap7/spm/eco \
+	set -o pipefail; ECO_INPUT=$(ECO_BASE)/6_1_fill.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
 		openroad -exit -no_init -threads $(NUM_CORES) $(SPM_ROOT)/flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/asap7/spm/eco/6_0_eco.log
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_BASE)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc

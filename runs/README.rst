@@ -98,3 +98,13 @@ slow corner unless a row says otherwise.
      - 12 router markers; 0 DRC beyond stock
      - 9,061 cells, 51,855 instances
      - *First full sign-off run*
+   * - ECO repair, first attempt
+     - 2f43d41
+     - ECO, stopped in detailed routing
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 727,656 at 30% of the first iteration
+     - 28 buffers placed
+     - *ECO repair on the routed database, first attempt*

@@ -57,12 +57,13 @@ Open, each in `signoff/pending`:
   obstruction of the bank that abuts it. The floorplan needs a gap of one M4
   pitch between abutting banks (`runs/bank_abutment.rst`).
 - Hold at FF misses by 2.0 ps on six endpoints, and five scan inputs have no
-  port buffer. The ECO stage has a repair for both (`make eco ECO_REPAIR=1`),
-  which has not been run on this database yet.
+  port buffer. A repair of both by ECO on the routed database was tried and
+  stopped, because its detailed routing took every net as unrouted
+  (`runs/eco_repair_attempt.rst`).
 - The skew of `clk_core` at SS is 90.9 ps against 80, and the head of chain 6
   (a falling-edge SRAM input register on `scan_in[6]`) is 57.4 ps from the
-  port registers' mean at SS. The ECO stage has a skew repair
-  (`make eco ECO_SKEW=1`), also not yet run on this database.
+  port registers' mean at SS. A skew repair by ECO waits on a working ECO
+  routing step.
 - The rules report finds 1,051 pieces of M4 on clock trunk nets outside pin
   access.
 
