@@ -11,13 +11,15 @@ the slow corner (0.63 V, 100 C) with 20 SRAM macros.
 
 ![Routed layout](runs/spm_routed.png)
 
-**Status: not signed off.** The design is routed, its GDS is written, and the full sign-off run
-has been made once in both modes: `SIGNOFF FAIL` with 24 checks passed and
-four failed (routing, slack, clocks, electrical), each miss listed with its
-figure and cause in `signoff/pending`. Two of the project's own sign-off
-checks also miss (clock skew at SS and the clock trunk rule). The figures
-below come from that run, on the flow files of commit `b43a0b2` and the RTL of
-commit `19c12d1` (record `runs/signoff_first_pass.rst`).
+**Status: not signed off.** The design is routed, its GDS is written, and
+the full sign-off run has been made once in both modes: `SIGNOFF FAIL` with
+24 checks passed and four failed (routing, slack, clocks, electrical), each
+miss listed with its figure and cause in `signoff/pending`. Two of the
+project's own sign-off checks also miss (clock skew at SS and the clock trunk
+rule). The figures below come from that run, on the flow files of commit
+`b43a0b2` and the RTL of commit `19c12d1` (record
+`runs/signoff_first_pass.rst`). Every stage's inputs are unchanged since, so
+`make eco` at the head of main rebuilds the same database.
 
 ## Targets and results
 
