@@ -26,11 +26,23 @@ The run was stopped after 14 minutes, and the first pass's ECO database was
 put back. The repair code was taken out of ``flow/eco.tcl`` again, which now
 only renames nets.
 
-The session had no global routing of its own before
-``-start_incremental``, so it built a full new one, and the detailed router
-took every net with a guide as a net to route. A repair needs either the
-global routing state of the stage that routed the design, or guides for the
-touched nets alone. That is the next attempt.
+A second trial, outside the flow, put one port buffer on ``scan_in[1]`` and
+left global routing out until after the edit. The database already holds the
+global router's guides for all 53,453 nets; the back-to-back incremental
+global route added none for the new net, and the detailed router kept the
+existing wires. Its first iteration stood at 37 markers (the twelve between
+abutted banks among them) at 90% of the die after 22 minutes, and had not
+ended when the trial's 25-minute limit stopped it::
+
+    GUIDES after net 11 port_net 0
+    NETS WITH GUIDES 53453
+        Completing 30% with 12 violations.
+        Completing 80% with 37 violations.
+        elapsed time = 00:22:36, memory = 26018.11 (MB).
+
+So an ECO here must make guides for its new nets itself, and each of its
+detailed routing iterations passes over the whole die at about the cost of a
+late iteration of the full route. Both are for the next attempt.
 
 =========================================  ======================  ======================
 ECO repair                                 Planned                 Reached
