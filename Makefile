@@ -5,7 +5,7 @@ BUILD ?= build/spm
 SIGNOFF_CONFIG := signoff/spm.toml
 VENV := build/venv
 
-.PHONY: all test test-bench test-model test-columns test-checks ci-flow early check-floorplan picture scan-shift four-state signoff signoff-checks routed-picture views
+.PHONY: all test test-bench test-model test-columns test-checks ci-flow early check-floorplan picture scan-shift four-state formal formal-mutants signoff signoff-checks routed-picture views
 
 all: place
 
@@ -58,6 +58,29 @@ four-state: synth
 	! tests/four_state.sh --fault $(BUILD)/synth.v > build/sims/four_state_fault.log 2>&1
 	grep -q "res_valid unknown" build/sims/four_state_fault.log
 	@echo "four-state: faulty copy fails as it should"
+
+# Formal check of the register crossing
+# The ungated task plants the fault of the crossing before its fix and is expected to fail.
+formal:
+	mkdir -p build/formal
+	cd formal && for task in prove bmc cover ungated; do \
+		sby -f -d ../build/formal/$$task spm_cdc_handshake.sby $$task || exit 1; \
+	done
+
+# Equivalence proofs of the surviving mutants
+# The window_kept and job_hold tasks plant a change that is not equivalent and are expected to fail.
+MUTANT_BUILD ?= build/formal/mutants
+MUTANT_MITERS := window_gone window_kept job_clear job_hold
+MUTANT_TASKS := window_gone window_gone_reach window_kept job_clear job_clear_reach job_hold
+
+formal-mutants:
+	mkdir -p $(MUTANT_BUILD)
+	for mutant in $(MUTANT_MITERS); do \
+		yosys -q -l $(MUTANT_BUILD)/$$mutant.log -y formal/mutant_miter.py -- $$mutant $(MUTANT_BUILD)/$$mutant || exit 1; \
+	done
+	for task in $(MUTANT_TASKS); do \
+		MUTANT_BUILD=$(MUTANT_BUILD) sby -f -d $(MUTANT_BUILD)/proof_$$task formal/mutant_equivalence.sby $$task || exit 1; \
+	done
 
 # Layout picture of the placed design for the records
 picture: place

@@ -60,18 +60,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=traffic +seed=1",
-      "+test=traffic +seed=2",
-      "+test=lists",
-      "+test=edges",
-      "+test=resets_alone",
-      "+test=resets_random +seed=1",
-      "+test=resets_random +seed=2",
-      "+test=reset_sweep",
-      "+test=registers",
-      "+test=directed",
-      "+test=ring_wrap"
+      "+test=workload +power_up=apb_first +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=traffic +seed=1 +power_up=core_first +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=traffic +seed=2 +power_up=same_cycle +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=lists +power_up=overlap +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=edges +power_up=core_first +verilator+rand+reset+2 +verilator+seed+22",
+      "+test=resets_alone +power_up=overlap +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=resets_random +seed=1 +power_up=same_cycle +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets_random +seed=2 +power_up=core_first +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=reset_sweep +power_up=apb_first +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=registers +power_up=core_first +verilator+rand+reset+2 +verilator+seed+27",
+      "+test=directed +power_up=same_cycle +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=ring_wrap +power_up=overlap +verilator+rand+reset+2 +verilator+seed+12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -5,7 +5,8 @@ The plan of Irkut-SPM was reviewed before any design work by working concrete
 cases through it. Each row below is one fault, shown by its failing case,
 with the fix now in the Irkut-SPM specification and the Irkut-SPM interface
 and the test or run that covers it. Rows R1 to R12 come from the first review.
-Rows R13 to R18 come from a second reading of the plan.
+Rows R13 to R18 come from a second reading of the plan. Later rows come from
+runs and proofs on the design.
 
 The testbench runs are named as in the testbench's own guide (workload,
 traffic, lists, edges, resets_alone, resets_random, reset_sweep, registers,
@@ -211,11 +212,32 @@ directed and ring_wrap). ``test_model`` is the reference model's own test file.
        reset about 30 ns before the pclk side has taken its own, and samples
        the pclk half's request flop, which has never been reset. In
        simulation the crossing stays unknown. In silicon one random request
-       can be served.
+       can be served. Serving only after one low request deadlocks after a
+       core reset during a pending request, and still serves a random request
+       launched in the two pclk edges before ``presetn`` takes effect.
      - minor
-     - Not fixed in the logic. The interface requires ``rst_core_n`` to end
-       after ``presetn`` has been low for 4 ``pclk`` cycles at power-up. A
-       fix in the crossing (the core half serving only after it has seen the
-       request low once) is open.
-     - Four-state reset simulation, which follows the stated order.
+     - The core half of the crossing watches the ``presetn`` pin through a
+       synchronizer in clk_core and serves no request while it sees the pin
+       low. It sees the pin high two clk_core edges after it rises, while the
+       pclk side's synchronizer keeps the request flop cleared for two pclk
+       edges more, so every request served was launched after the pclk side's
+       reset. No reset order is required, and the interface lists every case.
+     - Formal check of the crossing from a random start state, proved for all
+       depths with pclk no faster than half of clk_core. It fails at step 14
+       with the gate tied off, as the crossing stood before. Every bench run
+       starts from a random state with one of four power-up orders.
+       resets_alone (50 resets during pending transfers), resets_random and
+       reset_sweep runs. Four-state reset simulation in both release orders.
+   * - R22
+     - The result port holds back the last result of half A while the list
+       of half B finishes. Half A is closed and assigned but not yet retired,
+       so the sequencer reads it again from its first entry, and one command
+       gets two results (``RESULT_COUNT`` and ``LOST_COUNT`` one too high).
+       A formal equivalence proof of a surviving mutant found the case.
+     - serious
+     - A half whose last entry has been fetched is not read again until it
+       retires (``half_fetched`` in the sequencer).
+     - lists run, last section (results held back across the other half's
+       list). Mutant proof of the ``window_gone`` constant, which now holds
+       without an assumption.
 

@@ -32,16 +32,14 @@ Reset           Domain    Minimum length
 The minimum covers the two synchronizer stages, the clearing edge, and one
 cycle of margin. Every handshake between the domains is level-based, and each
 side's reset returns its own half to idle, so no longer pulse is needed to
-clear a transfer between the clocks. The two resets may come in any order and
-overlap in any way.
+clear a transfer between the clocks.
 
-At power-up, release ``rst_core_n`` only after ``presetn`` has been low for 4
-``pclk`` cycles. The request flop of the crossing's pclk half holds a random
-value until the pclk domain has taken its reset, and a core that leaves reset
-first can serve that value as one request (a configuration or a template
-write). The pclk side sends the configuration again after its own reset, so
-the configuration recovers, but a template can be written with random rows.
-After power-up the two resets may come in any order.
+The two resets may start and end in any order and overlap in any way, at
+power-up as well as later, and either may come alone. At power-up each pin must
+be low from the first edge of its clock for at least its minimum length. No
+order between the two pins is required. A core that leaves reset before the
+pclk domain has taken its own serves no request from the random start state of
+the pclk side (see *Register crossing after a reset*).
 
 A reset of ``rst_core_n`` alone has this effect:
 
@@ -67,6 +65,56 @@ A reset of ``presetn`` alone has this effect:
   Searches in progress continue.
 - Template staging registers are cleared. A template word whose transfer was in
   progress is either written completely or not at all.
+
+Register crossing after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration, template writes and core register accesses cross from pclk
+to clk_core as one request and acknowledge handshake. The request flop of the
+pclk half holds a random value until the pclk side has taken its reset, so the
+core half watches the ``presetn`` pin itself through a synchronizer in
+clk_core and serves no request while it sees the pin low. The pclk side's own
+synchronizer holds that side in reset for two ``pclk`` edges after the pin
+rises, while the core sees the pin high two ``clk_core`` edges after it rises,
+so the request flop is cleared before the core half serves again. Apart from
+that, each half returns to idle with its own reset and the core half serves any
+request that it sees high.
+
+The table gives each case.
+
+======================================  ================================================
+Case                                    Outcome
+======================================  ================================================
+Power-up, ``rst_core_n`` ends first     The core sees ``presetn`` low and serves
+                                        nothing until the pin has risen, by which time
+                                        the pclk side has cleared its request flop. The
+                                        first request served is the configuration that
+                                        the pclk side sends after its reset.
+Power-up, ``presetn`` ends first        The core leaves reset with the request flop
+                                        already cleared, and takes the configuration
+                                        when it comes.
+``rst_core_n`` alone, request pending   The core serves the pending request again after
+                                        its reset. Where it had served the request
+                                        before the reset, the second service acts on
+                                        the state that the reset cleared, with the same
+                                        data. A template write is therefore complete.
+``rst_core_n`` alone, crossing idle     The next request, which is the configuration
+                                        sent again, is served.
+``presetn`` alone, request pending      The request falls. A core that serves it finishes
+                                        without acknowledging, so a template write is
+                                        done completely. A core that has not yet taken
+                                        it can still take it once within three
+                                        ``clk_core`` cycles, with its own data, which
+                                        holds until the next launch two ``pclk`` cycles
+                                        later at the earliest.
+Both resets, overlapping                Each half starts from its reset state.
+======================================  ================================================
+
+Each half resets only its own flops, and the request synchronizer into clk_core
+shifts while the core is in reset, so the minimum lengths above still hold.
+After each transfer the pclk half ignores the acknowledge for two ``pclk``
+cycles, and that covers the request synchronizer only while ``clk_core`` has at
+least two edges in each ``pclk`` cycle. At the stated periods it has ten.
 
 Pixel tap
 ---------

@@ -106,6 +106,7 @@ module spm
     .scan_enable          (scan_en),
     .source_clk           (pclk),
     .source_reset_n       (apb_reset_n),
+    .source_reset_pin_n   (presetn),
     .source_start         (apb_request_start),
     .source_data          (apb_request_data),
     .source_ready         (apb_request_ready),

@@ -9,6 +9,7 @@ module spm_cdc_handshake #(
   // source side
   input  logic                      source_clk,
   input  logic                      source_reset_n,
+  input  logic                      source_reset_pin_n,
   input  logic                      source_start,
   input  logic [REQUEST_WIDTH-1:0]  source_data,
   output logic                      source_ready,
@@ -34,6 +35,7 @@ module spm_cdc_handshake #(
   logic [REQUEST_WIDTH-1:0] held_data;
   logic busy;
   logic withdrawn;
+  logic source_released;
   logic capture;
   logic capture_clk;
 
@@ -89,7 +91,18 @@ module spm_cdc_handshake #(
     .data_out (request_synced)
   );
 
-  assign capture = request_synced && !busy && !acknowledge;
+  // Source reset pin
+  // The source's request flop holds a random value until the source has taken its reset,
+  // so no request is served while the pin is low. The pin is seen high two destination
+  // edges after it rises, and the source's own synchronizer holds the request flop
+  // cleared for two source edges after that, so a request served from then on was launched.
+  spm_sync source_pin_sync (
+    .clk      (destination_clk),
+    .data_in  (source_reset_pin_n),
+    .data_out (source_released)
+  );
+
+  assign capture = request_synced && source_released && !busy && !acknowledge;
 
   // A request that falls while it is served was withdrawn by a source reset. It is finished,
   // so a template write is never cut short, but not acknowledged.

@@ -99,6 +99,7 @@ module spm_sequencer
   logic [1:0]  half_missing;
   logic [1:0]  half_clearing;
   logic [1:0]  half_expired;
+  logic [1:0]  half_fetched;
 
   // A list that closes in the cycle of a frame start counts as closed before it.
   for (genvar h = 0; h < 2; h++) begin : half
@@ -203,7 +204,7 @@ module spm_sequencer
   logic       entry_missed;
   logic       fetch_clock;
 
-  assign half_ready = half_closed[read_half] & (half_assigned[read_half] | half_missed[read_half]);
+  assign half_ready = half_closed[read_half] & (half_assigned[read_half] | half_missed[read_half]) & !half_fetched[read_half];
   assign read_last = ({1'b0, read_index} + 8'd1) == half_count[read_half];
   assign fetch_go = half_ready & !entry_valid & !fetch_request & !fetch_landing;
 
@@ -219,6 +220,19 @@ module spm_sequencer
       if (fetch_go) begin
         read_half <= read_half ^ read_last;
         read_index <= read_last ? 7'd0 : read_index + 7'd1;
+      end
+    end
+  end
+
+  // A half whose last entry is fetched waits for its retire before it is read again.
+  for (genvar h = 0; h < 2; h++) begin : fetched
+    always_ff @(posedge clk_core) begin
+      if (!core_reset_n) begin
+        half_fetched[h] <= 1'b0;
+      end else if (half_clearing[h]) begin
+        half_fetched[h] <= 1'b0;
+      end else if (fetch_go & read_last & (read_half == 1'(h))) begin
+        half_fetched[h] <= 1'b1;
       end
     end
   end

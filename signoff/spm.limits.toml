@@ -72,3 +72,16 @@ output_ns = [0.0, 4.5]
 figure = "symbol_cycles_over_plan"
 value = "bench_symbol_cycles - 216 / bench_columns"
 max = 30
+
+# outline at 52% utilization of the frozen netlist: core 45,351 um2 with its 2.16 um margin ring, within 2%
+[[goal]]
+figure = "die_area_um2"
+min = 46300
+max = 48200
+
+# outline 3:2, height to width, as integration places it
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.4925
+max = 1.5075

@@ -58,9 +58,9 @@ reason = "core reset pin, asserted asynchronously and released through the reset
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-to = ["apb_reset.first_stage_n"]
+to = ["apb_reset.first_stage_n", "register_crossing.source_pin_sync.first_stage"]
 modes = ["func"]
-reason = "APB reset pin, asserted asynchronously and released through the reset synchronizer; scan_mode bypasses it in test"
+reason = "APB reset pin, asserted asynchronously and released through the reset synchronizer; scan_mode bypasses it in test. The register crossing's core half also watches the pin through a two-flop synchronizer on clk_core, so that it serves no request before the pclk side has taken its reset"
 
 [[crossing]]
 scheme = "qualified"

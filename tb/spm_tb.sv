@@ -7,6 +7,10 @@ module spm_tb;
   localparam int COLUMNS = spm_pkg::COLUMNS;
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam int GUARD = 32;
+  localparam int RESET_CYCLES = 4;
+  // Longest wait of an APB access before the bench calls it a deadlock. After a core reset up to
+  // three configuration transfers of 6 pclk cycles may go ahead of an access that itself takes 12.
+  localparam int ACCESS_WAIT_LIMIT = 64;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
   localparam int GRID_FOREGROUND = 170;
   localparam int GRID_BACKGROUND = 40;
@@ -38,6 +42,7 @@ module spm_tb;
   localparam int STATUS_SEARCHING = 9;
 
   string test_name = "workload";
+  string power_up_order = "apb_first";
   int seed = 1;
   real period_ns = 1.0;
   real watchdog_us = 400.0;
@@ -101,6 +106,7 @@ module spm_tb;
   // at the falling edge before it reads the same value, so both name the edge that samples.
   longint core_cycle = 0;
   realtime last_core_edge_time = 0;
+  longint pclk_cycle = 0;
 
   // reporting
   int errors = 0;
@@ -174,6 +180,7 @@ module spm_tb;
   bit apb_hold = 0;
   int frame_hold = 0;
   bit frame_start_pending = 0;
+  bit power_up_traffic = 0;
   bit pixel_busy = 0;
   longint last_frame_start_edge = -1000;
   int frames_driven = 0;
@@ -237,6 +244,7 @@ module spm_tb;
   // templates that a reset may have left old or new
   logic [15:0] template_old_rows [256][16];
   bit template_uncertain [256];
+  int pending_template = 64;
 
   // command driver
   command_item_t command_queue[$];
@@ -277,6 +285,7 @@ module spm_tb;
   bit apb_reply_error;
   int apb_reply_waits;
   bit apb_reply_abandoned;
+  int apb_longest_wait = 0;
 
   // symbol lists
   int next_tag = 1;
@@ -296,6 +305,8 @@ module spm_tb;
   int core_reset_served = 0;
   bit core_reset_level;
   real core_reset_length;
+  realtime core_pulse_fall = 0;
+  realtime core_pulse_rise = 0;
   int apb_reset_posted = 0;
   int apb_reset_served = 0;
   bit apb_reset_level;
@@ -1056,23 +1067,98 @@ module spm_tb;
       apb_hold = 0;
     endtask
 
+    // Wait for an edge counted from time 0, at which a reset pin may be released
+    static task automatic wait_core_edge(input int number);
+      wait (core_cycle >= number);
+    endtask
+
+    static task automatic wait_pclk_edge(input int number);
+      wait (pclk_cycle >= number);
+    endtask
+
+    // Both resets from power-up in the order that the run names, each at its minimum length
     static task automatic power_up();
+      int apb_edges = RESET_CYCLES + random_range(0, 1);
+      logic [31:0] read_data;
+      bit error;
+      bit abandoned;
+      int waits;
+
       for (int t = 0; t < 256; t++) template_uncertain[t] = 0;
       reset_register_model();
       push_epoch();
       epochs[0].sure_edge = 0;
-      repeat (6) @(posedge pclk);
-      #(random_range(1, 9) * 1.0 + 0.37);
-      if ($urandom % 2) begin
-        set_reset(1, 1);
-        #(random_range(1, 30) * 1.0);
-        set_reset(0, 1);
-      end else begin
-        set_reset(0, 1);
-        #(random_range(1, 30) * 1.0);
-        set_reset(1, 1);
-      end
+
+      // Drive short frames through power-up, so that a core enabled by a stray request counts them
+      power_up_traffic = 1;
+      for (int f = 0; f < 24; f++) frame_queue.push_back(plain_frame(16, 4, 2, 3));
+
+      note($sformatf("power-up: %0s, presetn over %0d pclk edges", power_up_order, apb_edges));
+      case (power_up_order)
+        "apb_first": begin
+          wait_pclk_edge(apb_edges);
+          set_reset(1, 1);
+          repeat (random_range(1, 30)) @(posedge clk_core);
+          set_reset(0, 1);
+        end
+        "core_first": begin
+          wait_core_edge(RESET_CYCLES + random_range(0, 2));
+          set_reset(0, 1);
+          wait_pclk_edge(apb_edges);
+          set_reset(1, 1);
+        end
+        "same_cycle": begin
+          wait_pclk_edge(apb_edges);
+          fork
+            set_reset(0, 1);
+            set_reset(1, 1);
+          join
+        end
+        "overlap": begin
+          if (random_range(0, 1) == 1) begin
+            note("power-up: rst_core_n ends, then comes again across the end of presetn");
+            wait_core_edge(RESET_CYCLES);
+            set_reset(0, 1);
+            repeat (random_range(2, 20)) @(posedge clk_core);
+            set_reset(0, 0);
+            wait_pclk_edge(apb_edges);
+            set_reset(1, 1);
+            repeat (random_range(RESET_CYCLES, 24)) @(posedge clk_core);
+            set_reset(0, 1);
+          end else begin
+            note("power-up: presetn ends, then comes again across the end of rst_core_n");
+            wait_pclk_edge(apb_edges);
+            set_reset(1, 1);
+            repeat (random_range(1, 3)) @(posedge pclk);
+            set_reset(1, 0);
+            repeat (random_range(0, 2)) @(posedge pclk);
+            set_reset(0, 1);
+            repeat (RESET_CYCLES) @(posedge pclk);
+            set_reset(1, 1);
+          end
+        end
+        default: fail($sformatf("unknown power-up order %0s", power_up_order));
+      endcase
+      note("power-up: both resets ended");
+
+      // A core access in the first pclk cycle after both resets
+      @(posedge pclk);
+      apb_access(0, ADDRESS_RESULT_COUNT, '0, read_data, error, waits, abandoned);
+      note($sformatf("power-up: first access pslverr %0d, data %08h, %0d waits", error, read_data, waits));
+      if (abandoned) fail("first access after power-up abandoned");
+      else if (read_data !== '0) fail($sformatf("RESULT_COUNT reads %08h after power-up", read_data));
       recover(0, 0, 0, 0, 0);
+
+      // Nothing changed that the bench did not write
+      wait_frames_driven(20000);
+      power_up_traffic = 0;
+      expect_register(ADDRESS_ID, ID_VALUE, '1, "ID after power-up");
+      expect_register(ADDRESS_CTRL, register_ctrl, '1, "CTRL after power-up");
+      expect_register(ADDRESS_SIZE, register_size, '1, "SIZE after power-up");
+      expect_register(ADDRESS_THRESHOLD, register_threshold, '1, "THRESHOLD after power-up");
+      for (int i = 0; i < 4; i++)
+        expect_register(ADDRESS_TEMPLATE_DATA + 12'(4 * i), '0, '1, "TEMPLATE_DATA after power-up");
+      check_core_registers(0);
     endtask
 
     // A drawn symbol near (x, y) with a random measured offset
@@ -1336,6 +1422,30 @@ module spm_tb;
       wait_results(40000);
       if (commands_discarded != 3) fail($sformatf("%0d commands discarded, expected 3", commands_discarded));
       check_core_registers(2);
+      clear_status();
+
+      // A one-entry list runs ahead while the results of the list before it are held, so the half
+      // before it has had its last entry fetched but is not yet retired.
+      note("lists: one-entry list behind a held final result");
+      items.delete();
+      for (int k = 0; k < 3; k++) items.push_back(random_symbol(40 + 50 * k, 20, 8, 1, 0));
+      set_last(items);
+      push_list(items);
+      wait_commands_sent(2000);
+      items.delete();
+      items.push_back(random_symbol(60, 24, 8, 1, 0));
+      set_last(items);
+      push_list(items);
+      wait_commands_sent(2000);
+      ready_hold_low = 1;
+      frame_queue.push_back(plain_frame(width, height, 16, 20));
+      wait_frames_driven(100000);
+      repeat (3000) @(negedge clk_core);
+      ready_hold_low = 0;
+      frame_queue.push_back(plain_frame(width, height, 16, 20));
+      wait_frames_driven(100000);
+      wait_results(20000);
+      check_core_registers(4);
     endtask
 
     // A list of count commands, mostly with every offset outside the frame
@@ -1562,6 +1672,156 @@ module spm_tb;
       frame_queue.push_back(plain_frame(width, height, 24, 30));
       wait_frames_driven(200000);
       wait_results(40000);
+
+      // each reset alone during a transfer between the clocks, the trials spread over the transfer
+      for (int part = 0; part < 18; part++) begin
+        pending_reset_trial(0, 0, 0, part, width, height);
+        pending_reset_trial(0, 1, 0, part, width, height);
+      end
+      for (int part = 0; part < 6; part++) begin
+        pending_reset_trial(1, 0, 0, part, width, height);
+        pending_reset_trial(1, 1, 0, part, width, height);
+      end
+      pending_reset_trial(0, 0, 1, 0, width, height);
+      pending_reset_trial(0, 1, 1, 0, width, height);
+
+      // every template of the run still holds what the bench wrote
+      search_templates(0, 7, width);
+      search_templates(64, pending_template - 1, width);
+      note($sformatf("pending: templates 0 to 7 and 64 to %0d searched again, %0d left old or new by a reset",
+                     pending_template - 1, uncertain_templates()));
+    endtask
+
+    // One reset of one domain while a configuration transfer or a template write is pending.
+    // The transfer starts with the reset pulse already timed, so the pulse can fall before the
+    // request leaves the pclk side, while the core serves it, or while the acknowledge returns.
+    static task automatic pending_reset_trial(input bit apb_domain, input bit template_write,
+                                              input bit between_edges, input int part,
+                                              input int width, input int height);
+      int number = pending_template;
+      int half = random_range(0, 1);
+      int delay;
+      logic [15:0] old_rows [16];
+      logic [15:0] new_rows [16];
+      logic [31:0] threshold;
+      logic [31:0] read_data;
+      bit error = 0;
+      bit abandoned = 0;
+      int waits = 0;
+      command_item_t items[$];
+      command_t command;
+      realtime pclk_edge = 0;
+
+      // thresholds that contrast_list tells apart from the ones in use
+      if (register_threshold[7:0] == 8'(RESET_POSITION))
+        threshold = {16'h0C00, 8'd0, 8'd20};
+      else
+        threshold = {16'(RESET_MISSING), 8'd0, 8'(RESET_POSITION)};
+
+      // template with known old rows and the new half staged
+      if (template_write) begin
+        pending_template++;
+        for (int r = 0; r < 16; r++) begin
+          old_rows[r] = 16'($urandom);
+          new_rows[r] = 16'($urandom);
+        end
+        write_template(number, old_rows);
+        for (int i = 0; i < 4; i++) begin
+          logic [127:0] value;
+          for (int r = 0; r < 8; r++) value[16 * r +: 16] = new_rows[8 * half + r];
+          apb_write(ADDRESS_TEMPLATE_DATA + 12'(4 * i), value[32 * i +: 32]);
+        end
+      end
+
+      // Spread the pulses over the 70 clk_core cycles of a template write, or its 7 pclk cycles
+      delay = apb_domain ? random_range(1 + part, 2 + part) : random_range(4 * part, 4 * part + 3);
+      note($sformatf("pending: %0s alone %0s during a %0s", apb_domain ? "presetn" : "rst_core_n",
+                     between_edges ? "between two pclk edges" : $sformatf("%0d cycles in", delay),
+                     template_write ? $sformatf("write of template %0d half %0d", number, half)
+                                    : "configuration transfer"));
+      fork
+        begin
+          if (template_write)
+            apb_access(1, ADDRESS_TEMPLATE_WRITE, {23'd0, 1'(half), 8'(number)}, read_data, error, waits,
+                       abandoned);
+          else if (apb_domain)
+            apb_access(1, ADDRESS_THRESHOLD, threshold, read_data, error, waits, abandoned);
+          else
+            apb_write(ADDRESS_THRESHOLD, threshold);
+        end
+        begin
+          if (between_edges) begin
+            @(posedge pclk);
+            @(posedge pclk);
+            pclk_edge = $realtime;
+            #(1.2);
+          end else if (apb_domain) begin
+            repeat (delay) @(posedge pclk);
+            #(random_range(1, 9) * 1.0);
+          end else begin
+            repeat (delay) @(posedge clk_core);
+            #(random_range(1, 9) * 0.1 * period_ns);
+          end
+          if (apb_domain) pulse_apb_reset(RESET_CYCLES * PCLK_PERIOD_NS);
+          else pulse_core_reset(RESET_CYCLES * period_ns);
+        end
+      join
+      if (between_edges) begin
+        note($sformatf("pending: rst_core_n low from %0.1f to %0.1f ns after a pclk edge",
+                       core_pulse_fall - pclk_edge, core_pulse_rise - pclk_edge));
+        if (core_pulse_fall <= pclk_edge || core_pulse_rise >= pclk_edge + PCLK_PERIOD_NS)
+          fail("the core reset pulse did not fall between two pclk edges");
+      end
+
+      // outcome of the access
+      if (!apb_domain && abandoned) fail("a core reset abandoned an APB access");
+      if (template_write) begin
+        for (int r = 0; r < 16; r++) begin
+          template_old_rows[number][r] = old_rows[r];
+          template_rows[number][r] = (r >= 8) == (half == 1) ? new_rows[r] : old_rows[r];
+        end
+        template_uncertain[number] = error || abandoned;
+        note($sformatf("pending: template write ended with pslverr %0d, abandoned %0d, %0d waits", error,
+                       abandoned, waits));
+      end
+
+      // first accesses after the reset, local then core
+      @(posedge pclk);
+      if (apb_domain) @(posedge pclk);
+      apb_access(0, ADDRESS_THRESHOLD, '0, read_data, error, waits, abandoned);
+      if (error || abandoned || waits != 0 || read_data !== register_threshold)
+        fail($sformatf("first access after the reset: THRESHOLD %08h, expected %08h, pslverr %0d, %0d waits",
+                       read_data, register_threshold, error, waits));
+      apb_access(0, ADDRESS_STATUS, '0, read_data, error, waits, abandoned);
+      if (abandoned) fail("first core access after the reset abandoned");
+      if (error && read_data !== '0) fail("pslverr access returned data");
+
+      // recovery, with the thresholds left as the reset or the write left them
+      recover(0, 0, 0, 0, 0);
+      if (apb_domain) begin
+        // A core that kept its old configuration would capture this frame
+        frame_queue.push_back(plain_frame(width, 16, 16, 10));
+        wait_frames_driven(50000);
+        check_core_registers(0);
+        apb_write(ADDRESS_SIZE, {5'd0, 11'(height), 5'd0, 11'(width)});
+        apb_write(ADDRESS_CTRL, 32'h1);
+        wait_config_synced();
+      end
+      expect_register(ADDRESS_THRESHOLD, register_threshold, '1, "THRESHOLD after recovery");
+
+      // search with the thresholds in use and the template the reset met
+      contrast_list(items, width, height);
+      if (template_write) begin
+        command = decode_command(items[3].word);
+        command.template_number = number;
+        items[3].word = command_word(command);
+      end
+      push_list(items);
+      wait_commands_sent(20000);
+      frame_queue.push_back(plain_frame(width, height, 16, 10));
+      wait_frames_driven(200000);
+      wait_results(40000);
+      check_core_registers(2);
     endtask
 
     // Interior symbols whose statuses tell the thresholds apart
@@ -1809,10 +2069,18 @@ module spm_tb;
                      (write_cycles + 4)));
 
       // search with every swept template, each drawn with its new rows
+      search_templates(first_template + 1, template_number - 1, width);
+      note($sformatf("sweep: %0d templates searched, %0d of them left old or new by a reset",
+                     template_number - first_template - 1, uncertain_templates()));
+    endtask
+
+    // Search templates first to last, 24 to a frame, each drawn with the rows the bench wrote
+    static task automatic search_templates(input int first, input int last, input int width);
+      command_item_t items[$];
       configure(width, 120, RESET_POSITION, RESET_MISSING);
-      for (int t = first_template + 1; t < template_number; t += 24) begin
+      for (int t = first; t <= last; t += 24) begin
         items.delete();
-        for (int i = 0; i < 24 && t + i < template_number; i++) begin
+        for (int i = 0; i < 24 && t + i <= last; i++) begin
           command_item_t item = make_item(4 + 28 * (i % 4), 4 + 4 * i, t + i, 200, 30, 0, 0, 2000 + t + i);
           items.push_back(item);
         end
@@ -1823,8 +2091,6 @@ module spm_tb;
         wait_frames_driven(100000);
         wait_results(40000);
       end
-      note($sformatf("sweep: %0d templates searched, %0d of them left old or new by a reset",
-                     template_number - first_template - 1, uncertain_templates()));
     endtask
 
     // Whole-pixel offset of a result, the fraction aside
@@ -2001,6 +2267,7 @@ module spm_tb;
       logic [63:0] model_results[$];
       command_item_t items[$];
       int frames_in_case = 0;
+      bit configured = 0;
 
       void'($value$plusargs("case=%s", path));
       file = $fopen(path, "r");
@@ -2026,7 +2293,8 @@ module spm_tb;
                       rows[9], rows[10], rows[11], rows[12], rows[13], rows[14], rows[15]) != 17)
             fail($sformatf("bad line: %0s", line));
           if (width == 0) fail("template before size in the case file");
-          if (epochs.size() < 2) configure(width, height, position, missing);
+          if (!configured) configure(width, height, position, missing);
+          configured = 1;
           write_template(number, rows);
         end else if (keyword == "pixels") begin
           int row;
@@ -2215,8 +2483,8 @@ module spm_tb;
 
     // keep command transfers away from the frame start
     frame_start_pending = 1;
-    while (frame_hold > 0 || core_hold || apb_hold || cmd_valid ||
-           bench::next_edge() - last_command_edge <= GUARD) begin
+    while (!power_up_traffic && (frame_hold > 0 || core_hold || apb_hold || cmd_valid ||
+           bench::next_edge() - last_command_edge <= GUARD)) begin
       @(negedge clk_core);
       idle_pixels();
     end
@@ -2348,8 +2616,9 @@ module spm_tb;
           done = 1;
         end else begin
           waits++;
-          if (waits > 300) begin
-            bench::fail($sformatf("APB access to %03h never completed", apb_request_address));
+          if (waits > ACCESS_WAIT_LIMIT) begin
+            bench::fail($sformatf("APB access to %03h still waiting after %0d pclk cycles", apb_request_address,
+                                  waits));
             abandoned = 1;
           end
         end
@@ -2360,6 +2629,7 @@ module spm_tb;
       apb_pwdata = {$urandom};
       apb_reply_waits = waits;
       apb_reply_abandoned = abandoned;
+      if (waits > apb_longest_wait) apb_longest_wait = waits;
       apb_completed++;
     end
   endtask
@@ -2371,8 +2641,10 @@ module spm_tb;
         if (core_reset_length < 0.0) rst_core_n = core_reset_level;
         else begin
           rst_core_n = 0;
+          core_pulse_fall = $realtime;
           #(core_reset_length);
           rst_core_n = 1;
+          core_pulse_rise = $realtime;
         end
         core_reset_served++;
       end
@@ -2415,6 +2687,10 @@ module spm_tb;
   always @(posedge clk_core) begin
     core_cycle <= core_cycle + 1;
     last_core_edge_time = $realtime;
+  end
+
+  always @(posedge pclk) begin
+    pclk_cycle <= pclk_cycle + 1;
   end
 
   always @(negedge clk_core) begin
@@ -2539,12 +2815,13 @@ module spm_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("power_up=%s", power_up_order));
     if (test_name == "ring_wrap") watchdog_us = 1500.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
-    bench::note($sformatf("test %0s, seed %0d, clk_core %0.3f ns, COLUMNS %0d", test_name, seed, period_ns,
-                   COLUMNS));
+    bench::note($sformatf("test %0s, seed %0d, power-up %0s, clk_core %0.3f ns, COLUMNS %0d", test_name, seed,
+                   power_up_order, period_ns, COLUMNS));
     fork
       pixel_driver();
       command_driver();
@@ -2570,6 +2847,7 @@ module spm_tb;
 
     bench::note($sformatf("%0d results checked, %0d measured, %0d window lost, %0d commands accepted",
                    results_checked, results_measured, results_lost, commands_accepted));
+    bench::note($sformatf("longest APB access %0d wait states", apb_longest_wait));
     if (results_checked == 0 && test_name != "registers") bench::fail("no result checked");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

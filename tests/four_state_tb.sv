@@ -270,20 +270,53 @@ module four_state_tb;
 
   initial begin
     logic [31:0] value;
+    string order;
 
-    // Both resets from power-up, the core's ending after the pclk side has taken its own.
-    // A core that leaves reset first samples the pclk side's request before that flop was ever reset.
-    $display("four-state: both resets from power-up");
-    fork
-      reset_apb();
-      begin
-        repeat (ARM_EDGES + 1) @(posedge pclk);
-        reset_core();
-      end
-    join
+    // Both resets from power-up in the order that +order names
+    if (!$value$plusargs("order=%s", order)) order = "apb_first";
+    if (order == "core_first") begin
+      // The core leaves reset before the pclk side has taken its own, so the core samples the
+      // pclk half's request flop while that flop is still unknown.
+      // Both pins are low from power-up, as the interface requires, and each is released after
+      // its own minimum length, which leaves the core running while pclk is still in reset.
+      $display("four-state: both resets from power-up, rst_core_n released first");
+      rst_core_n = 1'b0;
+      presetn = 1'b0;
+      fork
+        begin
+          repeat (RESET_CYCLES) @(posedge clk_core);
+          #0.2;
+          rst_core_n = 1'b1;
+        end
+        begin
+          repeat (RESET_CYCLES) @(posedge pclk);
+          #1;
+          presetn = 1'b1;
+        end
+      join
+    end else if (order == "apb_first") begin
+      $display("four-state: both resets from power-up, presetn released first");
+      fork
+        reset_apb();
+        begin
+          repeat (ARM_EDGES + 1) @(posedge pclk);
+          reset_core();
+        end
+      join
+    end else begin
+      $display("four-state: FAIL, unknown order %0s", order);
+      $finish;
+    end
+
+    // Stop at once when power-up already left a control output unknown
+    wait_synced();
+    if (unknown_count != 0 || protocol_errors != 0) begin
+      $display("four-state: FAIL after power-up, %0d unknown values, %0d protocol errors", unknown_count,
+               protocol_errors);
+      $finish;
+    end
 
     // configuration, a template and one symbol
-    wait_synced();
     apb_write(12'h008, {5'd0, 11'(HEIGHT), 5'd0, 11'(WIDTH)});
     apb_write(12'h00C, {16'h4000, 8'd0, 8'd12});
     apb_write(12'h004, 32'd1);
