@@ -5,7 +5,7 @@ BUILD ?= build/spm
 SIGNOFF_CONFIG := signoff/spm.toml
 VENV := build/venv
 
-.PHONY: all test test-bench test-model test-columns test-checks ci-flow early check-floorplan picture scan-shift four-state formal formal-mutants signoff signoff-checks routed-picture views
+.PHONY: all test test-bench test-model test-columns test-checks ci-flow early check-floorplan picture scan-shift four-state formal formal-mutants signoff signoff-checks routed-picture views views-readback
 
 all: place
 
@@ -101,9 +101,23 @@ signoff: eco
 signoff-checks: eco
 	tests/signoff_checks.sh $(BUILD)
 
-# Hand-off views: abstract, netlist, constraints, and Liberty and parasitics at each corner
+# Hand-off views: GDS, abstract, netlist, constraints, and Liberty and parasitics at each corner
+VIEWS ?= $(BUILD)/views
 views: eco
-	DATABASE=$(BUILD)/eco.odb NETLIST=$(BUILD)/eco.v VIEWS=$(BUILD)/views openroad -exit -no_init -threads 4 flow/views.tcl
+	DATABASE=$(BUILD)/eco.odb NETLIST=$(BUILD)/eco.v GDS=$(BUILD)/eco.gds VIEWS=$(VIEWS) \
+		openroad -exit -no_init -threads 4 flow/views.tcl
+
+# Views read back against the routed database, an abstract with one pin moved, and a route across the abstract
+views-readback: views
+	VIEWS=$(VIEWS) DEF=$(BUILD)/eco.def DATABASE=$(BUILD)/eco.odb READBACK=$(VIEWS)_readback \
+		openroad -exit -no_init -threads 4 scripts/views_readback.tcl
+	LEF=$(VIEWS)/spm.lef OUTPUT=$(VIEWS)_readback/spm_pin_moved.lef openroad -exit -no_init scripts/views_fault.tcl
+	! ONLY=abstract LEF=$(VIEWS)_readback/spm_pin_moved.lef VIEWS=$(VIEWS) DEF=$(BUILD)/eco.def READBACK=$(VIEWS)_readback/fault \
+		openroad -exit -no_init -threads 4 scripts/views_readback.tcl > $(VIEWS)_readback/fault.log 2>&1
+	grep -q "FAIL pin pix_valid" $(VIEWS)_readback/fault.log
+	@echo "views read-back: moved pin found as it should"
+	LEF=$(VIEWS)/spm.lef DEF=$(BUILD)/eco.def OUTPUT=$(VIEWS)_readback/probe \
+		openroad -exit -no_init -threads 4 scripts/views_route_probe.tcl
 
 # Routed layout picture for the records
 routed-picture: eco

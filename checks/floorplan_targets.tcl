@@ -9,7 +9,7 @@ source [file join $root flow rules.tcl]
 set target_utilization 52.0
 set utilization_tolerance 1.0
 set target_aspect 1.5
-set aspect_tolerance 0.01
+set aspect_tolerance 0.005
 set target_chains 9
 set top_signal_layer M7
 
@@ -90,10 +90,13 @@ item utilization [expr {abs($utilization - $target_utilization) <= $utilization_
     $utilization $target_utilization $utilization_tolerance [expr {$cell_area / $micron / $micron}] \
     [expr {$macro_area / $micron / $micron}] [expr {$core_area / $micron / $micron}]]
 
-# Outline, height to width
-set aspect [expr {double([$core dy]) / [$core dx]}]
+# Outline of the die, height to width
+set die [$block getDieArea]
+set aspect [expr {double([$die dy]) / [$die dx]}]
 item outline [expr {abs($aspect - $target_aspect) <= $aspect_tolerance * $target_aspect}] \
-  [format "core %s x %s um, height to width %.4f (target %.1f)" [um [$core dx]] [um [$core dy]] $aspect $target_aspect]
+  [format "die %s x %s um, %.1f um2, height to width %.4f (target %.1f within %.1f %%), core %s x %s um" \
+    [um [$die dx]] [um [$die dy]] [expr {double([$die dx]) * [$die dy] / $micron / $micron}] $aspect $target_aspect \
+    [expr {100 * $aspect_tolerance}] [um [$core dx]] [um [$core dy]]]
 
 # Macro keep-outs: no row and no cell within the halo
 set halo_x [expr {round([setting MACRO_ROWS_HALO_X] * $micron)}]

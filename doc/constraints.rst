@@ -153,9 +153,9 @@ its procedures at the stages below.
    * - ``spm_rules_apply_trunk_rule``
      - Double spacing and the layers M5 to M6 on every trunk net
      - After the clock tree, before global routing
-   * - ``spm_rules_release_tracks``
-     - Removes the obstructions, for an abstract that leaves the tracks to the top level
-     - Hand-off views
+   * - ``spm_rules_reserved_clearance_dbu``
+     - Half width of the band kept open around each reserved track centre, which the abstract leaves unobstructed for the top level
+     - Hand-off views (``flow/abstract.tcl``)
    * - ``spm_rules_report``
      - Fails on any violation of the three rules
      - Placed or routed database

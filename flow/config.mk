@@ -78,6 +78,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 export PRE_CTS_TCL = $(SPM_FLOW)/clock_tree_start.tcl
 export POST_CTS_TCL = $(SPM_FLOW)/clock_tree.tcl
+# The hold margin covers the gap between global-route and routed hold at FF
+# up to its 99th percentile (7 ps, see runs/hold_margin.rst). The few endpoints
+# beyond it go to the ECO, since a margin that covered them all would lift 8,700.
 export HOLD_SLACK_MARGIN = 10
 
 # global route
@@ -85,13 +88,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(SPM_FLOW)/route_start.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SPM_FLOW)/route_checks.tcl
 
 # detailed route
-# Twelve markers stay from the first iterations on, each a bank's read_data[0]
-# pin against the obstruction of the bank that abuts it (see runs/bank_abutment.rst).
-# Later iterations only repeat them, at several minutes each.
-export DETAILED_ROUTE_END_ITERATION = 6
 # Fillers only: decap cells placed after routing can break M1 spacing to wires.
 export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 export POST_FILLCELL_TCL = $(SPM_FLOW)/route_end.tcl
 
 # final
 export PRE_FINAL_REPORT_TCL = $(SPM_FLOW)/final_start.tcl
+
+# eco
+# Hold margin of the repair on the extracted routed wires
+export ECO_HOLD_MARGIN = 3

@@ -1,33 +1,183 @@
 # Routed database ECO
 
-read_db $::env(ECO_INPUT)
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_1_fill.sdc
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir rules.tcl]
+source [file join $flow_dir checks.tcl]
 set block [ord::get_db_block]
+set started [clock seconds]
 
-# Rename nets that share an instance's name
-# insert_buffer numbers its buffers and their nets from one counter, so a net
-# can take the name of another buffer. Verilog then sees one name twice.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { [$block findInst $name] != "NULL" } {
-    $net rename "${name}_net"
-    incr renamed
+# Extract the routed wires for both corners
+set spef $::env(RESULTS_DIR)/6_0_routed.spef
+exec env EXTRACT_DATABASE=$::env(RESULTS_DIR)/6_0_routed.odb EXTRACT_SPEF=$spef \
+  openroad -exit -no_init -threads $::env(NUM_CORES) [file join $flow_dir eco_extract.tcl] >@ stdout 2>@ stderr
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# Net names apart from instance names
+source [file join $flow_dir net_names.tcl]
+spm_rename_nets
+
+# Constraints with the tree built
+# The scan enable is free and the resets' hold is checked, as in the repair
+# after the clock tree, so that one repair covers both modes.
+set ::clock_tree_built 1
+read_sdc $::env(SPM_SDC)
+unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -hold -from [get_ports {rst_core_n presetn}]
+report_worst_slack -min
+report_worst_slack -max
+
+# Masters and placement before the edits
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+# Routing guide of a net on the rebuilt wires
+# A box over the net's pins, widened by a global-routing cell each way, on every
+# signal layer up to the net's top layer, each layer with its via to the next.
+proc spm_eco_guide { net } {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set die [$block getDieArea]
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  set x_low [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+  set y_low [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+  set x_high [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+  set y_high [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+  set x_low [lindex $grid_x [expr { max(0, [lsearch -integer -sorted -bisect $grid_x $x_low] - 1) }]]
+  set y_low [lindex $grid_y [expr { max(0, [lsearch -integer -sorted -bisect $grid_y $y_low] - 1) }]]
+  set index [expr { [lsearch -integer -sorted -bisect $grid_x $x_high] + 2 }]
+  set x_high [expr { $index < [llength $grid_x] ? [lindex $grid_x $index] : [$die xMax] }]
+  set index [expr { [lsearch -integer -sorted -bisect $grid_y $y_high] + 2 }]
+  set y_high [expr { $index < [llength $grid_y] ? [lindex $grid_y $index] : [$die yMax] }]
+  set box [odb::new_Rect $x_low $y_low $x_high $y_high]
+  $net clearGuides
+  set layers {}
+  for { set level 1 } { $level <= [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel] } { incr level } {
+    lappend layers [$tech findRoutingLayer $level]
+  }
+  foreach layer $layers next [lrange $layers 1 end] {
+    if { $next == "" } {
+      set next $layer
+    }
+    odb::dbGuide_create $net $layer $next $box 0
   }
 }
-utl::info FLW 960 "Nets renamed apart from instances: $renamed"
 
-# Rename nets that carry a port's name but not the port
-# Where the chain reorder gave scan_out its own buffer, the old net keeps the
-# name scan_out[K] and feeds logic. The Verilog writer would join it to the port.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  set port [$block findBTerm $name]
-  if { $port != "NULL" && [$port getNet] != $net } {
-    $net rename "[string map {[ _ ] {}} $name]_logic"
-    incr renamed
+# Open the database for the edits
+remove_fillers
+spm_rules_apply_padding
+
+# Buffer every data input that meets logic directly
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
   }
 }
-utl::info FLW 961 "Nets renamed apart from ports: $renamed"
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [$bterm getName] in $clock_ports } {
+    continue
+  }
+  set loads [$net getITerms]
+  if { [llength $loads] == 0 } {
+    continue
+  }
+  if { [llength $loads] == 1 && [spm_rules_kind [[[lindex $loads 0] getInst] getMaster]] in {buffer inverter} } {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name "${name}_port_buffer" \
+    -net_name "${name}_port_net"
+  incr port_buffers
+}
+utl::info FLW 967 "Port buffers added: $port_buffers"
 
-write_db $::env(ECO_OUTPUT)
+# Repair setup, then hold, on the extracted wires
+if { [sta::worst_slack_cmd max] < 0 } {
+  repair_timing -setup -setup_margin 0 -skip_last_gasp
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+
+# Edited cells
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] } {
+    lappend added $inst
+  } elseif { [[$inst getMaster] getName] != [lindex [dict get $before $name] 0] } {
+    lappend resized $inst
+  }
+}
+utl::info FLW 968 "ECO cells: [llength $added] added, [llength $resized] resized"
+
+if { [llength $added] + [llength $resized] > 0 } {
+  # Legalize the edited cells only
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" && $inst ni $added && $inst ni $resized } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Destroy the wires of every net on an edited cell
+  set touched [dict create]
+  foreach inst [concat $added $resized] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 969 "Nets to route again: [dict size $touched]"
+
+  # Guide the open nets
+  # An incremental global route in this session rewrote the guides so that the
+  # detailed router took every net for unrouted (runs/eco_repair_attempt.rst).
+  # The open nets get guides of their own, and every other net keeps its guides
+  # and wires.
+  foreach net [dict values $touched] {
+    spm_eco_guide $net
+  }
+
+  # Route the open nets
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+}
+
+# Fill and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+spm_check_reserved_tracks
+utl::info FLW 972 [format "ECO took %.1f minutes" [expr { ([clock seconds] - $started) / 60.0 }]]
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -1,6 +1,8 @@
 # Scan swap and core outline
 
-source [file join [file dirname [file normalize [info script]]] scan_swap.tcl]
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir scan_swap.tcl]
+source [file join $flow_dir macro_grid.tcl]
 
 proc spm_outline { } {
   set block [ord::get_db_block]
@@ -40,13 +42,18 @@ proc spm_outline { } {
   # Each row carries an end cap at both ends of its four segments (west strip,
   # two channels, spine), and the 25 um checkerboard adds about one tap per
   # 100 um of row, so the tap area follows the outline.
+  # The aspect applies to the die, which integration places, so the core is
+  # taller by one margin: (h + 2m) = a (w + 2m) and w h = A give
+  # a w^2 + (2a - 2) m w - A = 0.
   set utilization $::env(SPM_UTILIZATION)
   set aspect $::env(SPM_ASPECT)
+  set margin $::env(SPM_CORE_MARGIN)
   set tap_total 0.0
   for { set pass 0 } { $pass < 4 } { incr pass } {
     set core_area [expr { ($cell_area + $tap_total + $macro_area) / $utilization }]
-    set width [expr { sqrt($core_area / $aspect) }]
-    set height [expr { $width * $aspect }]
+    set linear [expr { 2 * ($aspect - 1) * $margin }]
+    set width [expr { (-$linear + sqrt($linear * $linear + 4 * $aspect * $core_area)) / (2 * $aspect) }]
+    set height [expr { $aspect * ($width + 2 * $margin) - 2 * $margin }]
     set rows [expr { floor($height / $row_height) }]
     set taps_per_row [expr { 2 * 4 + $width / 100.0 }]
     set tap_total [expr { $rows * $taps_per_row * $tap_area }]
@@ -65,7 +72,8 @@ proc spm_outline { } {
   }
   set step [expr { $step_dbu / double($micron) }]
   set track [expr { $track_dbu / double($micron) }]
-  set bank_pitch [expr { ceil($bank_height / $track - 1e-9) * $track }]
+  set bank_gap [expr { [spm_stack_gap $bank $bank M4] / double($micron) }]
+  set bank_pitch [expr { ceil(($bank_height + $bank_gap) / $track - 1e-9) * $track }]
   set width_needed [expr { $::env(SPM_WEST_STRIP) + 4 * $bank_width + 3 * 24.0 }]
   set height_needed [expr { 3 * $bank_pitch + $bank_height + $step + $::env(SPM_SOUTH_BAND) }]
   set scale [expr { max(1.0, $width_needed / $width, $height_needed / $height) }]
@@ -79,7 +87,6 @@ proc spm_outline { } {
   # Snap to the site and row grid
   set width [expr { ceil($width / $site_width - 1e-9) * $site_width }]
   set height [expr { ceil($height / $row_height - 1e-9) * $row_height }]
-  set margin $::env(SPM_CORE_MARGIN)
   set die_width [expr { $width + 2 * $margin }]
   set die_height [expr { $height + 2 * $margin }]
   set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
@@ -94,6 +101,8 @@ proc spm_outline { } {
   puts [format "  %-34s %10.2f" "utilization target" $utilization]
   puts [format "  %-34s %10.3f x %.3f um" "core, width x height" $width $height]
   puts [format "  %-34s %10.3f x %.3f um" "die" $die_width $die_height]
+  puts [format "  %-34s %10.4f" "die height to width" [expr { $die_height / $die_width }]]
+  puts [format "  %-34s %10.1f um2" "die area" [expr { $die_width * $die_height }]]
   puts [format "  %-34s %10.1f %%" "utilization of the core" \
     [expr { 100 * ($cell_area + $tap_total + $macro_area) / ($width * $height) }]]
   puts ""

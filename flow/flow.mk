@@ -40,13 +40,13 @@ spm_settings = sed -n '1,/^\# $(1)$$/p' flow/config.mk
 
 SYNTH_KEY := $(call spm_key,$(SPM_RTL_FILES) $(SPM_SDC_FILE) flow/synth_keep.tcl,$(SPM_TOOLS); echo $(SPM_DONT_USE_SYNTH); $(call spm_settings,floorplan))
 SDC_CHECK_KEY := $(call spm_key,flow/check_sdc.tcl flow/checks.tcl,echo $(SYNTH_KEY))
-FLOORPLAN_KEY := $(call spm_key,flow/floorplan.tcl flow/scan_swap.tcl flow/hierarchy.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pins.tcl flow/floorplan_end.tcl flow/checks.tcl flow/west_pins.txt flow/rules.tcl,echo $(SYNTH_KEY) $(SPM_DONT_USE); $(call spm_settings,placement))
+FLOORPLAN_KEY := $(call spm_key,flow/floorplan.tcl flow/scan_swap.tcl flow/hierarchy.tcl flow/macro_grid.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pins.tcl flow/floorplan_end.tcl flow/checks.tcl flow/west_pins.txt flow/rules.tcl,echo $(SYNTH_KEY) $(SPM_DONT_USE); $(call spm_settings,placement))
 PLACE_KEY := $(call spm_key,flow/place.tcl flow/place_checks.tcl flow/place_end.tcl flow/scan_chains.tcl flow/hierarchy.tcl flow/checks.tcl flow/rules.tcl,echo $(FLOORPLAN_KEY); $(call spm_settings,clock tree))
-CTS_KEY := $(call spm_key,flow/clock_tree_start.tcl flow/clock_tree.tcl flow/clock_balance.tcl,echo $(PLACE_KEY); $(call spm_settings,global route))
+CTS_KEY := $(call spm_key,flow/clock_tree_start.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/net_names.tcl,echo $(PLACE_KEY); $(call spm_settings,global route))
 GLOBAL_ROUTE_KEY := $(call spm_key,flow/route_start.tcl flow/route_checks.tcl flow/congestion_map.tcl,echo $(CTS_KEY); $(call spm_settings,detailed route))
 ROUTE_KEY := $(call spm_key,flow/route_end.tcl,echo $(GLOBAL_ROUTE_KEY) $(ROUTE_CORES); $(call spm_settings,final))
 FINAL_KEY := $(call spm_key,flow/final_start.tcl flow/config.mk,echo $(ROUTE_KEY))
-ECO_KEY := $(call spm_key,flow/eco.tcl,echo $(FINAL_KEY))
+ECO_KEY := $(call spm_key,flow/eco.tcl flow/eco_extract.tcl flow/net_names.tcl,echo $(FINAL_KEY))
 
 SYNTH_STAMP = $(STAMPS)/synth-$(SYNTH_KEY)
 SDC_CHECK_STAMP = $(STAMPS)/sdc_check-$(SDC_CHECK_KEY)
@@ -114,13 +114,13 @@ $(PLACE_STAMP): $(GLOBAL_PLACE_STAMP)
 
 # Clock tree, and timing repair with the tree built
 # The netlist must still equal the synthesized one before the long routing stages.
-# It is checked with the ECO's net names, which the Verilog writer needs (see eco.tcl).
+# It is checked with the ECO's net names, which the Verilog writer needs (see net_names.tcl).
 $(CTS_STAMP): $(PLACE_STAMP)
 	rm -f $(SPM_ROUTE_STAMPS)
 	$(ORFS) DONT_USE_CELLS="$(SPM_DONT_USE)" do-4_1_cts do-4_cts
 	ln -sf results/asap7/spm/base/4_cts.odb $(BUILD_DIR)/cts.odb
-	ECO_INPUT=$(BUILD_DIR)/cts.odb ECO_OUTPUT=$(BUILD_DIR)/cts_named.odb \
-		openroad -exit -no_init -threads $(NUM_CORES) $(SPM_ROOT)/flow/eco.tcl
+	NAMES_INPUT=$(BUILD_DIR)/cts.odb NAMES_OUTPUT=$(BUILD_DIR)/cts_named.odb \
+		openroad -exit -no_init -threads $(NUM_CORES) $(SPM_ROOT)/flow/net_names.tcl
 	set -o pipefail; signoff run $(SPM_ROOT)/signoff/spm.toml -D build=$(BUILD) -D stage=cts_named --only equiv \
 		--out $(BUILD_DIR)/equiv_cts 2>&1 | tee $(BUILD_DIR)/logs/asap7/spm/base/4_2_equiv.log
 	grep -q "^PASS  equiv" $(BUILD_DIR)/logs/asap7/spm/base/4_2_equiv.log
@@ -159,10 +159,11 @@ $(ECO_STAMP): $(FINAL_STAMP)
 	rm -f $(STAMPS)/eco-*
 	rm -rf $(ECO_RESULTS) $(BUILD_DIR)/logs/asap7/spm/eco $(BUILD_DIR)/reports/asap7/spm/eco $(BUILD_DIR)/objects/asap7/spm/eco
 	mkdir -p $(ECO_RESULTS) $(BUILD_DIR)/logs/asap7/spm/eco
-	set -o pipefail; ECO_INPUT=$(ECO_BASE)/6_1_fill.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
-		openroad -exit -no_init -threads $(NUM_CORES) $(SPM_ROOT)/flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/asap7/spm/eco/6_0_eco.log
-	test -s $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_BASE)/6_1_fill.odb $(ECO_RESULTS)/6_0_routed.odb
 	cp $(ECO_BASE)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco DONT_USE_CELLS="$(SPM_DONT_USE)" \
+		run RUN_SCRIPT=$(SPM_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -s $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(SPM_DONT_USE)" do-6_report
 	$(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(SPM_DONT_USE)" do-gds
 	ln -sf results/asap7/spm/eco/6_final.odb $(BUILD_DIR)/eco.odb

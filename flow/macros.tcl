@@ -3,26 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir hierarchy.tcl]
 source [file join $flow_dir checks.tcl]
-
-# Round a coordinate in DBU to a grid that starts at an origin
-proc spm_snap { value origin step direction } {
-  set steps [expr { ($value - $origin) / double($step) }]
-  if { $direction == "down" } {
-    set steps [expr { floor($steps + 1e-9) }]
-  } else {
-    set steps [expr { ceil($steps - 1e-9) }]
-  }
-  return [expr { $origin + int($steps) * $step }]
-}
-
-proc spm_gcd { a b } {
-  while { $b != 0 } {
-    set t $b
-    set b [expr { $a % $b }]
-    set a $t
-  }
-  return $a
-}
+source [file join $flow_dir macro_grid.tcl]
 
 proc spm_place { inst x y orient } {
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
@@ -98,9 +79,10 @@ proc spm_place_macros { } {
   set bank_master [[dict get $banks 0] getMaster]
   set bank_width [$bank_master getWidth]
   set bank_height [$bank_master getHeight]
-  # Banks of a column abut: their height is a whole number of M4 tracks, so
-  # every bank's pins stay on track when the top bank's are.
-  set bank_pitch [expr { int(ceil(double($bank_height) / $m4_pitch)) * $m4_pitch }]
+  # Banks of a column stand a whole number of M4 tracks apart, so every bank's
+  # pins stay on track when the top bank's are, with the gap that their pins need.
+  set bank_gap [spm_stack_gap $bank_master $bank_master M4]
+  set bank_pitch [expr { int(ceil(double($bank_height + $bank_gap) / $m4_pitch)) * $m4_pitch }]
 
   # Columns: west strip, then two facing pairs around the spine
   set west_strip [expr { int($::env(SPM_WEST_STRIP) * $micron) }]
@@ -134,7 +116,8 @@ proc spm_place_macros { } {
   # Result log and command list at the west, pins east toward the sequencer
   set log [lindex $result_log 0]
   spm_place $log [lindex $columns 0] $core_bottom MY
-  set list_y [spm_snap [expr { $core_bottom + [[$log getMaster] getHeight] }] $core_bottom $vertical_step up]
+  set list_gap [spm_stack_gap [$log getMaster] [[lindex $command_list 0] getMaster] M4]
+  set list_y [spm_snap [expr { $core_bottom + [[$log getMaster] getHeight] + $list_gap }] $core_bottom $vertical_step up]
   spm_place [lindex $command_list 0] [lindex $columns 0] $list_y MY
 
   # Template store under the east pair, standing, pins west toward the sequencer
@@ -175,8 +158,9 @@ proc spm_place_macros { } {
     puts [format "  %-10d %8.3f %8.3f %10.3f %8s" $column [expr { $left * $to_um }] \
       [expr { $bank_width * $to_um }] $channel [lindex $orients $column]]
   }
-  puts [format "  west strip %.3f um, bank pitch %.3f um, south band %.3f um" \
-    [expr { ([lindex $columns 0] - $core_left) * $to_um }] [expr { $bank_pitch * $to_um }] $south_band]
+  puts [format "  west strip %.3f um, bank pitch %.3f um with a gap of %.3f um, south band %.3f um" \
+    [expr { ([lindex $columns 0] - $core_left) * $to_um }] [expr { $bank_pitch * $to_um }] \
+    [expr { ($bank_pitch - $bank_height) * $to_um }] $south_band]
   foreach inst [concat [dict values $banks] $command_list $templates $result_log] {
     set box [$inst getBBox]
     puts [format "  %-50s %-16s %4s (%8.3f, %8.3f)" [$inst getName] [[$inst getMaster] getName] \

@@ -139,6 +139,8 @@ proc spm_place_pins { } {
       lappend south_tracks $x
     }
   }
+  # Bus bits in index order along the edge
+  set south [lsort -dictionary $south]
   foreach name $south x [spm_spread $south_tracks [llength $south]] {
     place_pin -pin_name $name -layer M5 -location [list [expr { $x * $to_um }] [expr { [$die yMin] * $to_um + $south_length / 2 }]] \
       -pin_size [list $south_width $south_length] -force_to_die_boundary

@@ -270,6 +270,18 @@ proc spm_scan_past_buffer { net } {
   return $net
 }
 
+# Put a port buffer inside the core next to its port
+proc spm_scan_place_at_port { buffer port } {
+  set block [ord::get_db_block]
+  set master [$buffer getMaster]
+  set core [$block getCoreArea]
+  set box [$port getBBox]
+  set x [expr { max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin])) }]
+  set y [expr { max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin])) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # Connect a chain: scan_in, the flops' SI pins in order, scan_out.
 # The ports keep the buffers that port buffering gave them.
 proc spm_scan_connect { index flops } {
@@ -283,6 +295,18 @@ proc spm_scan_connect { index flops } {
   if { $net == "NULL" } {
     set net [odb::dbNet_create $block "scan_in\[$index\]"]
     $input_port connect $net
+  }
+
+  # Give scan_in a port buffer where it has none
+  # Port buffering runs before the chains exist, when scan_in has no load.
+  if { [spm_scan_past_buffer $net] == $net } {
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set buffer [odb::dbInst_create $block $master "scan_in_buffer_$index"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_in_net_$index"]
+    [$buffer findITerm Y] connect $net
+    spm_scan_place_at_port $buffer $input_port
+    utl::info FLW 989 "scan_in\[$index\] gets a port buffer."
   }
   set net [spm_scan_past_buffer $net]
   foreach inst $flops {
@@ -316,21 +340,26 @@ proc spm_scan_connect { index flops } {
   }
 
   # Give the port a buffer of its own where its net feeds logic
+  # The old net goes on feeding the logic, so it gives up the port's name,
+  # which the Verilog writer would otherwise join to the port.
   if { $sink == $output_port && $tie_net != "NULL" && [spm_scan_load_count $tie_net] > 1 } {
     set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
     set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
-    set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+    set port_name [$output_port getName]
+    if { [$tie_net getName] == $port_name } {
+      $tie_net rename "scan_out_logic_$index"
+    }
     $output_port disconnect
+    if { [$block findNet $port_name] == "NULL" } {
+      set port_net [odb::dbNet_create $block $port_name]
+    } else {
+      set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+    }
     $output_port connect $port_net
     [$buffer findITerm Y] connect $port_net
     [$buffer findITerm A] connect $net
-    set core [$block getCoreArea]
-    set box [$output_port getBBox]
-    set x [expr { max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin])) }]
-    set y [expr { max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin])) }]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    utl::info FLW 982 "scan_out\[$index\] gets its own buffer, since its net also feeds logic."
+    spm_scan_place_at_port $buffer $output_port
+    utl::info FLW 979 "scan_out\[$index\] gets its own buffer, since its net also feeds logic."
     return
   }
 

@@ -1,4 +1,4 @@
-# Floorplan case: a pin out of order, a bank turned and a tap in a keep-out
+# Floorplan case: a pin out of order, a bank turned, a tap in a keep-out and a tall die
 
 # Read DATABASE and write OUTPUT with the three faults
 read_db $::env(DATABASE)
@@ -21,7 +21,7 @@ puts "moved pix_frame_start to the south end of the west edge"
 
 # Turn one mirrored line bank back to R0
 foreach inst [$block getInsts] {
-  if {[string match *line_banks* [$inst getName]] && [$inst getOrient] eq "MY"} {
+  if {[[$inst getMaster] isBlock] && [string match *line_banks* [$inst getName]] && [$inst getOrient] eq "MY"} {
     $inst setPlacementStatus PLACED
     $inst setOrient R0
     puts "turned [$inst getName] to R0"
@@ -44,4 +44,9 @@ foreach inst [$block getInsts] {
     break
   }
 }
+# Raise the die's north edge by 10 um
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 10000}]]
+puts "raised the north edge of the die by 10 um"
+
 write_db $::env(OUTPUT)

@@ -1,0 +1,152 @@
+Hand-off views read back
+========================
+
+The hand-off views of ``spm`` were written by ``flow/views.tcl`` from the
+routed database of the last full run (flow files of commit b43a0b2, RTL of
+commit 19c12d1, ECO database ``build/spm/eco.odb``) and read back once by
+``scripts/views_readback.tcl``. The read-back compares the abstract with the
+DEF pin by pin and layer by layer, and the Liberty views with flat timing of
+the routed database at SS, TT and FF with the views' own SPEF. These are
+readings of the views, not a second sign-off.
+
+Abstract
+--------
+
+The earlier script wrote the abstract with ``write_abstract_lef
+-bloat_occupied_layers``. That option covers every layer from M1 to M9 with
+one rectangle of the die's size, so the reserved M6 and M7 tracks were closed
+to the SoC and the M9 supply pins lay under an obstruction of their own layer.
+The new ``flow/abstract.tcl`` keeps the tool's pins and its M1 to M5
+obstructions, and writes M6 to M9 again from the database. M6 and M7 are
+obstructed everywhere except a band of 0.096 um around each reserved track,
+as ``spm_rules_reserved_dbu`` and ``spm_rules_reserved_clearance`` give them.
+M8 carries the supply straps as obstructions, and M9 only the supply pins.
+
+A strip between two bands is 0.16 um wide, and the technology LEF asks for
+0.072 um of space next to metal wider than 0.033 um, against the 0.032 um left
+between a wire on the reserved track and the strip. The strips therefore carry
+``DESIGNRULEWIDTH 0.032``. A probe (``scripts/views_route_probe.tcl``) places
+the abstract in a top of one net and routes it from the west edge to the east
+edge on M6. With the rule the net crossed the block on reserved M6 and M7
+tracks with no router marker in 35 s. Without it the detailed router did not
+finish within the 20-minute time-out, in two attempts. On the tool's bloated
+abstract the probe also failed, by a 5-minute time-out.
+
+::
+
+    readback: pins: 338 in the DEF, 338 in the abstract, 338 equal, 0 missing, 0 extra, 0 on another layer, 0 on another edge, 0 moved
+    readback: edge west: order equals flow/west_pins.txt, north to south
+    readback: obstruction M6: 1036 boxes, 1036 reserved tracks, 1036 open over 0.096 um, 0 other openings, 0 boxes short of the block, 1036 with design-rule width 0.032 um
+    readback: obstruction M7: 696 boxes, 696 reserved tracks, 696 open over 0.096 um, 0 other openings, 0 boxes short of the block, 696 with design-rule width 0.032 um
+    readback: obstruction M8: 102 straps in the DEF, 0 not covered
+    probe: 0 router markers, 133 shapes on reserved tracks over the block (181.280 um on M6 of a 178.200 um block), 0 elsewhere over it
+
+The global router of the probe reported congestion on M6 over the block
+(total overflow 331), although two or three reserved tracks pass through each
+of its 0.72 um routing cells. Bands widened by 2 nm gave the same overflow,
+and the cause inside the router was not traced. The probe therefore runs
+``global_route -allow_congestion``, and a top-level flow in OpenROAD will need
+the same to plan a route over the block.
+
+The read-back was seen to fail on a copy of the abstract in which
+``scripts/views_fault.tcl`` moved ``pix_valid`` one M4 track south::
+
+    readback: FAIL pin pix_valid is at (0.000 260.112 0.200 260.136) in the abstract and at (0.000 260.160 0.200 260.184) in the DEF
+    readback: pins: 338 in the DEF, 338 in the abstract, 337 equal, 0 missing, 0 extra, 0 on another layer, 0 on another edge, 1 moved
+
+Liberty
+-------
+
+The earlier script read ``constraints/spm_func.sdc`` as it stands, with
+``set_driving_cell -lib_cell BUFx4_ASAP7_75t_R`` on every input, and then set
+an input transition of 0. The driving cell stays in force under a later
+``set_input_transition``, so ``write_timing_model`` counted the buffer into
+the clock path and into every input arc. The new script writes
+``spm_func_model.sdc`` into the views folder, a copy of the functional SDC
+without that line, and writes each corner in a session of its own with only
+that corner's Liberty loaded.
+
+``write_timing_model`` leaves out the clock uncertainty and the timing
+derates, and the read-back times the flat database without them too. The
+wrapper that reads a view clocks it with propagated clocks, since OpenSTA
+takes the view's insertion delay off every arc when the clock is ideal. Setup
+and hold at the inputs and the insertion delay then agree with flat timing to
+0.005 ps at every corner. A view keeps one clock-to-output arc for each output,
+from the late path. It is 6 to 14 ps above the flat late arrival, and 12 to
+85 ps above the flat early arrival, so a hold check at the top against the
+block's outputs is optimistic by up to that much.
+
+The table gives the SS difference, view minus flat, for the old and the new
+view. Ports are a sample of each interface.
+
+=====================  ===========  ==========  ==========  ==========
+Port                   Figure       Flat (ps)   Old view    New view
+=====================  ===========  ==========  ==========  ==========
+``clk_core``           insertion    283.3       +39.6       +0.0
+                       min
+``clk_core``           insertion    368.6       +38.9       -0.0
+                       max
+``pclk``               insertion    150.9       +25.7       +0.0
+                       min
+``pix_valid``          setup        -144.8      -34.0       -0.0
+``pix_valid``          hold         183.6       +36.5       -0.0
+``cmd_data[0]``        setup        -148.3      -26.8       -0.0
+``cmd_data[0]``        hold         197.6       +29.0       -0.0
+``res_ready``          setup        -2.3        -33.2       -0.0
+``res_ready``          hold         224.3       +35.9       -0.0
+``apb_pwdata[31]``     setup        50.9        -16.0       -0.0
+``apb_pwdata[31]``     hold         80.2        +19.3       +0.0
+``cmd_ready``          output max   579.6       +55.6       +13.7
+``cmd_ready``          output min   507.4       +126.6      +84.8
+``res_data[0]``        output max   450.4       +52.5       +13.6
+``res_data[0]``        output min   423.4       +75.0       +36.1
+``apb_prdata[0]``      output max   366.3       +38.4       +10.2
+``apb_prdata[0]``      output min   345.0       +55.6       +27.4
+=====================  ===========  ==========  ==========  ==========
+
+The largest differences of the new views at each corner:
+
+==================  ==========  ==========  ==========
+Figure              SS (ps)     TT (ps)     FF (ps)
+==================  ==========  ==========  ==========
+Setup, hold         0.0         0.0         0.0
+Insertion delay     0.0         0.0         0.0
+Output max          +14.0       +9.1        +6.6
+Output min          +84.8       +56.8       +41.8
+==================  ==========  ==========  ==========
+
+The read-back fails where setup, hold or insertion delay differ by more than
+1 ps, or where a view's late output is more than 1 ps below flat timing. The
+early output is printed and not judged. The old view would fail on 30 of its
+46 figures at SS. Its "before" figures come from the earlier script run at SS
+alone in a scratch folder.
+
+Parasitics
+----------
+
+The kit's extraction rules hold one model (``DensityModel 0``), so the script
+extracts once and writes ``spm_SS.spef``, ``spm_TT.spef`` and ``spm_FF.spef``
+as copies. It stops if the rules ever hold more than one model. The
+technology LEF gives the cuts no resistance. The routed database already
+carries the kit's values from the flow's ``setRC.tcl`` (17.2 ohm a cut on V1
+to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8), and the script sets
+them again from that file, so that the extraction does not depend on the
+database for them. Apart from its header, the SPEF is the same as the one that
+the sign-off run extracted for SS and as the flow's own.
+
+Port slack
+----------
+
+With the shipped functional SDC, driving cell included, the read-back gives
+the worst slack of each interface. The result outputs match the sign-off run
+(205.3 ps of setup at SS and 39.5 ps of hold at FF, against 205.28 and
+39.47).
+
+What was not run
+----------------
+
+No top-level design was built beyond the probe, and no DRC or LVS was run on
+the abstract in a top. The GDS was copied, not merged, and its SRAM cells are
+empty. The read-back covers the functional mode only, and compares a sample of
+ports, not all of them. ``make views`` and the read-back ran on the database of
+the last full run. The release database has not been built yet.
