@@ -203,7 +203,10 @@ exits nonzero on any miss or on anything it cannot judge.
      - Failure case
    * - ``checks/rules_report.tcl``
      - the three manufacturability rules
-     - ``tests/cases/rules_violations.def``
+     - ``tests/cases/rules_violations.def``, and ``tests/cases/rules_trunk_dangling.def`` (a clock buffer with no output, which ends no trunk)
+   * - ``checks/trunk_guides.tcl``
+     - every global-routing guide of a trunk net on M5 or M6 outside pin access, on the global-routed database
+     - ``tests/cases/rules_trunk_guides.tcl`` (one trunk net's M6 guides copied to M4)
    * - ``checks/floorplan_targets.tcl``
      - utilization, outline, keep-outs, pin sides and order, macro orientation, scan flops and chains, routing layers
      - ``tests/cases/floorplan_faults.tcl``

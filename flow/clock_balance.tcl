@@ -168,5 +168,13 @@ proc spm_balance_clock { clock window buffer_cell } {
       }
     }
   }
+
+  # Report the spread that the lifts leave
+  estimate_parasitics -placement
+  lassign [spm_balance_groups $clock 0] groups inputs
+  set earliest [tcl::mathfunc::min {*}[lmap entry [dict values $groups] { lindex $entry 0 }]]
+  set latest [tcl::mathfunc::max {*}[lmap entry [dict values $groups] { lindex $entry 1 }]]
+  utl::info FLW 997 [format "%s balanced: %d groups, latency %.1f to %.1f ps, %d buffers" \
+    $clock [dict size $groups] $earliest $latest $inserted]
   return $inserted
 }

@@ -5,10 +5,13 @@ source [file join $flow_dir rules.tcl]
 source [file join $flow_dir checks.tcl]
 source [file join $flow_dir scan_chains.tcl]
 
-# Hang each SRAM clock pin on the leaf net of its own input registers
-# Those falling-edge registers stand beside the macro on the ungated clock, so
-# the macro is clocked with the flops around it.
-proc spm_hang_sram_clocks { } {
+# Hang each SRAM clock pin on a buffer of its own
+# The pin loads a net like forty flops, and on the leaf net of its input
+# registers it made that group the latest of the clock. The buffer stands by the
+# nearest input register and takes its clock where that register's leaf buffer
+# does, so the macro is clocked with the flops around it and the balancing
+# treats it as a group of its own.
+proc spm_hang_sram_clocks { buffer_cell } {
   set block [ord::get_db_block]
   set registers [dict create]
   foreach entry $::spm_sram_clocks {
@@ -26,6 +29,8 @@ proc spm_hang_sram_clocks { } {
       }
     }
   }
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set index 0
   foreach entry $::spm_sram_clocks {
     lassign $entry name pin_name
     set inst [$block findInst $name]
@@ -46,15 +51,29 @@ proc spm_hang_sram_clocks { } {
       }
     }
     if { $best == "" } {
-      utl::error FLW 992 "No input register of $name on clk_core to share a leaf net with."
+      utl::error FLW 992 "No input register of $name on clk_core to take the clock from."
     }
     lassign $best distance net flop
-    $pin connect $net
-    utl::info FLW 993 [format "%s/%s on %s with %s, %.1f um away" $name $pin_name [$net getName] [$flop getName] \
-      [expr { $distance / double([$block getDbUnitsPerMicron]) }]]
+
+    # Branch off above the leaf buffer
+    set leaf [[spm_scan_driver $net] getInst]
+    if { [spm_rules_kind [$leaf getMaster]] == "buffer" } {
+      set net [[$leaf findITerm A] getNet]
+    }
+    set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
+    set output [odb::dbNet_create $block sram_clock_net_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $pin connect $output
+    $buffer setLocation {*}[$flop getLocation]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 993 [format "%s/%s on %s from %s, beside %s, %.1f um away" $name $pin_name [$buffer getName] \
+      [$net getName] [$flop getName] [expr { $distance / double([$block getDbUnitsPerMicron]) }]]
+    incr index
   }
 }
-spm_hang_sram_clocks
+spm_hang_sram_clocks BUFx12f_ASAP7_75t_L
 
 # Propagated clocks for the balancing
 set ::clock_tree_built 1
@@ -68,9 +87,9 @@ lassign [spm_balance_short_leaves 50 BUFx4_ASAP7_75t_L] moved buffered
 utl::info FLW 996 "Long leaf nets: $moved leaf buffers moved to their loads, $buffered gate outputs buffered."
 detailed_placement
 
-# Lift the early groups of each clock to within 60 ps of its latest register
+# Lift the early groups of each clock to within 50 ps of its latest register
 foreach clock {clk_core pclk} {
-  set inserted [spm_balance_clock $clock 60 BUFx2_ASAP7_75t_L]
+  set inserted [spm_balance_clock $clock 50 BUFx2_ASAP7_75t_L]
   utl::info FLW 995 "$clock: $inserted balancing buffers"
 }
 detailed_placement

@@ -6,12 +6,16 @@ source [file join [file dirname [file normalize [info script]]] rules.tcl]
 spm_rules_apply_padding
 spm_rules_reserve_tracks
 
-# Estimate clock wires on M5, where the trunks go
-set_wire_rc -clock -layer M5
+# Estimate clock wires as routed trunks
+# The trunks route on M5 and M6 at double spacing. Extraction of the routed
+# block gave them about 0.11 fF/um against the 0.17 of M5's estimate, which had
+# made the long gated branches look 14 ps later than they came out. The
+# resistance stays at M5's 0.019 kohm/um.
+set_wire_rc -clock -resistance 0.019 -capacitance 0.110
 
 # Take the SRAM clock pins off the tree
 # The tree builder would put the macros on a tree of their own, clocked well
-# before the flops. Each pin goes back on a leaf net once the tree is built.
+# before the flops. Each pin gets a buffer of its own once the tree is built.
 set ::spm_sram_clocks {}
 set macros 0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -75,7 +75,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The tree builder's dummy loads have no output, so the trunk rule took the nets
 # above them for leaf nets and routed them off M5 and M6 (see runs/clock_dummy_loads.rst).
 # The balancing after the tree evens the loads instead.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+# BUFx12f and BUFx16f pass a falling edge about 3 ps later a stage at this tree's
+# loads, against 4 ps for BUFx24, which clocked the falling-edge SRAM input registers 36 ps late.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(SPM_FLOW)/clock_tree_start.tcl
 export POST_CTS_TCL = $(SPM_FLOW)/clock_tree.tcl
 # The hold margin covers the gap between global-route and routed hold at FF

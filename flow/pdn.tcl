@@ -12,8 +12,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The M5 to M8 via stacks leave pads on M6 and M7. An M5 strap's stack sits
 # on its centre line, so each M5 strap is centred on the middle track between
 # two reserved M7 tracks (track 2 of every 4). An M8 strap's cuts are split
-# every reserved-track period, symmetric about its centre, so each M8 strap is
-# centred on a reserved M6 track and its six cuts land on the middle tracks.
+# every two reserved-track periods, symmetric about its centre, so each M8
+# strap is centred on a middle M6 track and its cuts land on the middle tracks
+# of every other period. The other middle tracks stay free of pads, since a
+# double-spaced clock trunk on M6 fits only on a middle track and would drop to
+# M4 at every pad (runs/trunk_m4_pieces.rst).
 # Strap pitches are whole multiples of the reserved-track period, and
 # pdngen's offsets locate strap centres.
 set block [ord::get_db_block]
@@ -41,7 +44,8 @@ set m5_offset [spm_strap_offset [expr { [lindex $m7_reserved 0] + $period / 2 }]
 # M8 straps 1.536 um wide (six periods) leave the 1 um that wide M8 needs between VDD and VSS.
 set m8_width [expr { 6 * $period / double($micron) }]
 set m8_pitch [expr { 20 * $period / double($micron) }]
-set m8_offset [spm_strap_offset [lindex $m6_reserved 0] [$core yMin] $period [expr { int($m8_width * $micron / 2) }]]
+set m8_offset [spm_strap_offset [expr { [lindex $m6_reserved 0] + $period / 2 }] [$core yMin] $period \
+  [expr { int($m8_width * $micron / 2) }]]
 
 set m9_width 1.6
 set m9_pitch [expr { 40 * $period / double($micron) }]
@@ -64,8 +68,8 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# One stack in every band between reserved tracks along each crossing
-add_pdn_connect -grid core -layers {M5 M8} -split_cuts [list M6 $period_um M7 $period_um]
+# One stack in every other band between reserved tracks along each crossing
+add_pdn_connect -grid core -layers {M5 M8} -split_cuts [list M6 [expr { 2 * $period_um }] M7 [expr { 2 * $period_um }]]
 
 # The deck wants V8 cuts 114 nm apart, wider than the via rule gives.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}

@@ -236,39 +236,60 @@ proc spm_rules_reserve_tracks {} {
   odb::dbBoolProperty_create $block spm_reserved_tracks 1
 }
 
-# Remove the obstructions again, for an abstract that leaves the tracks to the top level
-proc spm_rules_release_tracks {} {
-  set block [spm_rules_block]
-  set reserved_layers [spm_rules_reserved_layers]
-  set count 0
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ni $reserved_layers} continue
-    if {[$obstruction getInstance] ne "NULL"} continue
-    odb::dbObstruction_destroy $obstruction
-    incr count
-  }
-  set property [odb::dbBoolProperty_find $block spm_reserved_tracks]
-  if {$property ne "NULL"} {
-    odb::dbProperty_destroy $property
-  }
-  spm_rules_note "tracks: $count obstructions removed"
-}
-
 # Clock trunk
 
-# Output of a clock buffer, inverter or clock gate entered at the given input; empty for a sink
+# Liberty pins that clock a register, a latch or a memory. The SRAM macros' LEF
+# marks clk as a signal pin, so the macros' clock pins come from their arcs.
+proc spm_rules_register_clock_pins {master} {
+  set name [$master getName]
+  if {[info exists ::spm_rules_register_clocks($name)]} {
+    return $::spm_rules_register_clocks($name)
+  }
+  set pins {}
+  foreach arcs [[spm_rules_liberty $name] timing_arc_sets] {
+    if {[$arcs role] in {"Reg Clk to Q" "Latch En to Q"}} {
+      lappend pins [[$arcs from] bus_name]
+    }
+  }
+  set ::spm_rules_register_clocks($name) [lsort -unique $pins]
+  return $::spm_rules_register_clocks($name)
+}
+
+# Role of an input on a clock net, by the kind of its cell and pin:
+# sink (a flop's, latch's or macro's clock pin), gate (a clock gate's clock pin),
+# relay (a buffer's or inverter's input) or other
+proc spm_rules_clock_role {iterm} {
+  set master [[$iterm getInst] getMaster]
+  set pin [[$iterm getMTerm] getName]
+  if {[$master isBlock]} {
+    if {$pin in [spm_rules_register_clock_pins $master]} {
+      return sink
+    }
+    return other
+  }
+  switch -- [spm_rules_kind $master] {
+    flop -
+    latch {
+      if {$pin in [spm_rules_clock_pins $master]} {
+        return sink
+      }
+    }
+    clock_gate {
+      if {$pin in [spm_rules_clock_pins $master]} {
+        return gate
+      }
+    }
+    buffer -
+    inverter {
+      return relay
+    }
+  }
+  return other
+}
+
+# Connected output of a relay or clock gate, or empty
 proc spm_rules_relay_output {iterm} {
-  set inst [$iterm getInst]
-  set master [$inst getMaster]
-  set kind [spm_rules_kind $master]
-  if {$kind eq "clock_gate" && [[$iterm getMTerm] getName] ni [spm_rules_clock_pins $master]} {
-    return ""
-  }
-  if {$kind ni {buffer inverter clock_gate}} {
-    return ""
-  }
-  foreach other [$inst getITerms] {
+  foreach other [[$iterm getInst] getITerms] {
     if {[$other getIoType] eq "OUTPUT" && [$other getNet] ne "NULL"} {
       return $other
     }
@@ -276,24 +297,32 @@ proc spm_rules_relay_output {iterm} {
   return ""
 }
 
-# Input ports whose nets reach a LEF clock pin through buffers and inverters
+proc spm_rules_load_text {iterm} {
+  set inst [$iterm getInst]
+  return "[$inst getName]/[[$iterm getMTerm] getName] ([[$inst getMaster] getName])"
+}
+
+# Input ports whose nets reach a register, macro or clock gate clock pin through buffers and inverters
 proc spm_rules_clock_roots {} {
   set roots {}
   foreach bterm [[spm_rules_block] getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
     set pending [list [$bterm getNet]]
+    set seen {}
     set found 0
     while {[llength $pending] && !$found} {
       set net [lindex $pending 0]
       set pending [lrange $pending 1 end]
+      if {[dict exists $seen [$net getId]]} continue
+      dict set seen [$net getId] 1
       foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "INPUT"} continue
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set role [spm_rules_clock_role $iterm]
+        if {$role in {sink gate}} {
           set found 1
           break
         }
-        set kind [spm_rules_kind [[$iterm getInst] getMaster]]
-        if {$kind in {buffer inverter}} {
+        if {$role eq "relay"} {
           set output [spm_rules_relay_output $iterm]
           if {$output ne ""} {
             lappend pending [$output getNet]
@@ -309,8 +338,11 @@ proc spm_rules_clock_roots {} {
 }
 
 # Clock nets from each root to the clock gates and leaf buffers: every net of the clock network
-# whose loads are all clock buffers, inverters or clock gate clock pins. A net that drives any
-# register or macro pin is a leaf net, which is also how the global router tells them apart.
+# whose loads are buffers, inverters and clock gate clock pins only. A net that drives a register,
+# latch or macro clock pin is a leaf net, which is also how the global router tells them apart.
+# The walk goes on through the clock gates, since the gated branches have leaf buffers of their own.
+# A buffer without a connected output, or a clock reaching any other pin, is a finding. The net
+# is then judged by its other loads.
 proc spm_rules_trunk_nets {} {
   set roots [spm_rules_clock_roots]
   if {![llength $roots]} {
@@ -318,6 +350,7 @@ proc spm_rules_trunk_nets {} {
   }
   set trunk {}
   set leaf 0
+  set ::spm_rules_trunk_findings {}
   set pending {}
   foreach root $roots {
     lappend pending [$root getNet]
@@ -328,29 +361,51 @@ proc spm_rules_trunk_nets {} {
     set pending [lrange $pending 1 end]
     if {[dict exists $seen [$net getId]]} continue
     dict set seen [$net getId] 1
-    set relays 0
+    set ends 0
     set sinks 0
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
-      set output [spm_rules_relay_output $iterm]
-      if {$output eq ""} {
-        incr sinks
-      } else {
-        incr relays
-        lappend pending [$output getNet]
+      set role [spm_rules_clock_role $iterm]
+      switch -- $role {
+        sink {
+          incr sinks
+        }
+        relay -
+        gate {
+          set output [spm_rules_relay_output $iterm]
+          if {$output ne ""} {
+            incr ends
+            lappend pending [$output getNet]
+          } elseif {$role eq "gate"} {
+            incr ends
+            lappend ::spm_rules_trunk_findings "[spm_rules_load_text $iterm] on [$net getName] drives no net"
+          } else {
+            lappend ::spm_rules_trunk_findings "[spm_rules_load_text $iterm] on [$net getName] has no connected output, so it ends no trunk"
+          }
+        }
+        default {
+          lappend ::spm_rules_trunk_findings "[$net getName] reaches [spm_rules_load_text $iterm], which is no clock pin"
+        }
       }
     }
-    if {$relays && !$sinks} {
+    if {$sinks} {
+      incr leaf
+    } elseif {$ends} {
       lappend trunk $net
     } else {
-      incr leaf
+      lappend ::spm_rules_trunk_findings "[$net getName] ends at no sink, clock gate or buffer"
     }
   }
   set names {}
   foreach root $roots {
     lappend names [$root getName]
   }
-  spm_rules_note "trunk: [llength $trunk] trunk nets and $leaf leaf nets under the roots [join $names {, }]"
+  set findings [llength $::spm_rules_trunk_findings]
+  spm_rules_note "trunk: [llength $trunk] trunk nets and $leaf leaf nets under the roots [join $names {, }],\
+    [expr {$findings == 1 ? "1 finding" : "$findings findings"}]"
+  foreach finding $::spm_rules_trunk_findings {
+    spm_rules_note "trunk: $finding"
+  }
   return $trunk
 }
 
@@ -391,6 +446,85 @@ proc spm_rules_apply_trunk_rule {} {
   }
   set_routing_layers -clock [join [spm_rules_trunk_layers] -]
   spm_rules_note "trunk: rule $rule_name and layers [join [spm_rules_trunk_layers] { to }] on [llength $trunk] nets"
+}
+
+# Centres of the M6 tracks that hold a via pad of the power grid, in database units
+proc spm_rules_pad_tracks {} {
+  set block [spm_rules_block]
+  set layer [spm_rules_layer M6]
+  set tracks {}
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "rules: the database has no $name net"
+    }
+    foreach box [spm_rules_wire_boxes $net] {
+      lassign $box layer_name xlo ylo xhi yhi
+      if {$layer_name ne "M6" || $xhi - $xlo > 4 * [$layer getWidth]} continue
+      lappend tracks [expr {($ylo + $yhi) / 2}]
+    }
+  }
+  return [lsort -integer -unique $tracks]
+}
+
+# Block the M6 tracks under the power grid's via pads, before global routing.
+# Double spacing holds a trunk wire to the middle track of its reserved period, and a pad there
+# sends it down to M4 at every strap. A line is blocked only where the middle tracks of both
+# neighbouring periods are free of pads, so the trunk has a track to move to.
+proc spm_rules_block_pad_tracks {} {
+  set block [spm_rules_block]
+  if {[odb::dbBoolProperty_find $block spm_pad_tracks] ne "NULL"} {
+    spm_rules_note "pad tracks: obstructions already in the database"
+    return
+  }
+  set layer [spm_rules_layer M6]
+  set half [expr {[$layer getWidth] / 2}]
+  set tracks [spm_rules_reserved_dbu M6]
+  set period [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set die [$block getDieArea]
+  set pads [spm_rules_pad_tracks]
+  set blocked 0
+  set open 0
+  foreach y $pads {
+    if {[lsearch -integer -sorted $pads [expr {$y - $period}]] >= 0 ||
+        [lsearch -integer -sorted $pads [expr {$y + $period}]] >= 0} {
+      incr open
+      continue
+    }
+    odb::dbObstruction_create $block $layer [$die xMin] [expr {$y - $half}] [$die xMax] [expr {$y + $half}]
+    incr blocked
+  }
+  odb::dbBoolProperty_create $block spm_pad_tracks 1
+  spm_rules_note "pad tracks: $blocked of [llength $pads] M6 tracks with power via pads blocked,\
+    $open left open beside another pad track"
+}
+
+# Repeat each M5 and M6 guide of the trunk nets on the other layer, after global routing.
+# The detailed router leaves a guide's layer wherever it changes tracks, and takes M4 or M7
+# for that when the cell holds only M5 or only M6.
+proc spm_rules_pair_trunk_guides {} {
+  set pair [dict create M5 [spm_rules_layer M6] M6 [spm_rules_layer M5]]
+  set trunk [spm_rules_trunk_nets]
+  set added 0
+  foreach net $trunk {
+    set present {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      dict set present "[[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]" 1
+    }
+    foreach guide [$net getGuides] {
+      set layer_name [[$guide getLayer] getName]
+      if {![dict exists $pair $layer_name] || [$guide getViaLayer] ne [$guide getLayer]} continue
+      set other [dict get $pair $layer_name]
+      set box [$guide getBox]
+      set key "[$other getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      if {[dict exists $present $key]} continue
+      odb::dbGuide_create $net $other $other $box 0
+      dict set present $key 1
+      incr added
+    }
+  }
+  spm_rules_note "trunk guides: $added guides repeated on the other trunk layer for [llength $trunk] nets"
 }
 
 # Report
@@ -608,6 +742,86 @@ proc spm_rules_gcell {grid coordinate} {
   return [lsearch -integer -sorted -bisect $grid $coordinate]
 }
 
+# Routing cells that hold one of the net's pins, and the cells beside them
+proc spm_rules_access_cells {net grid_x grid_y} {
+  set access {}
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getBBox]
+  }
+  foreach box $pins {
+    set x_last [expr {[spm_rules_gcell $grid_x [expr {[$box xMax] - 1}]] + 1}]
+    set y_last [expr {[spm_rules_gcell $grid_y [expr {[$box yMax] - 1}]] + 1}]
+    for {set i [expr {[spm_rules_gcell $grid_x [$box xMin]] - 1}]} {$i <= $x_last} {incr i} {
+      for {set j [expr {[spm_rules_gcell $grid_y [$box yMin]] - 1}]} {$j <= $y_last} {incr j} {
+        dict set access $i,$j 1
+      }
+    }
+  }
+  return $access
+}
+
+# A box {layer xlo ylo xhi yhi} below the trunk layers and inside the access cells
+proc spm_rules_in_access {access grid_x grid_y box} {
+  lassign $box layer_name xlo ylo xhi yhi
+  set lowest [[spm_rules_layer [lindex [spm_rules_trunk_layers] 0]] getRoutingLevel]
+  if {[[spm_rules_layer $layer_name] getRoutingLevel] >= $lowest} {
+    return 0
+  }
+  for {set i [spm_rules_gcell $grid_x $xlo]} {$i <= [spm_rules_gcell $grid_x [expr {$xhi - 1}]]} {incr i} {
+    for {set j [spm_rules_gcell $grid_y $ylo]} {$j <= [spm_rules_gcell $grid_y [expr {$yhi - 1}]]} {incr j} {
+      if {![dict exists $access $i,$j]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Global-routing guides of the trunk nets on M5 and M6 only, apart from pin access, as the
+# wires must be. Run it after global routing, so that a trunk net that the router took for a
+# leaf or signal net fails there and not after detailed routing.
+proc spm_rules_check_trunk_guides {} {
+  set block [spm_rules_block]
+  set cells [$block getGCellGrid]
+  if {$cells eq "NULL"} {
+    error "rules: the database has no global-routing grid"
+  }
+  set grid_x [$cells getGridX]
+  set grid_y [$cells getGridY]
+  set allowed [spm_rules_trunk_layers]
+  set trunk [spm_rules_trunk_nets]
+  set violations [llength $::spm_rules_trunk_findings]
+  set total 0
+  foreach net $trunk {
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+      incr violations
+      spm_rules_note "trunk guides: [$net getName] has no guides"
+      continue
+    }
+    set access [spm_rules_access_cells $net $grid_x $grid_y]
+    foreach guide $guides {
+      incr total
+      set layer_name [[$guide getLayer] getName]
+      if {$layer_name in $allowed} continue
+      set box [$guide getBox]
+      set guide_box [list $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[spm_rules_in_access $access $grid_x $grid_y $guide_box]} continue
+      incr violations
+      if {$violations <= 20} {
+        spm_rules_note "trunk guides: [$net getName] has a guide [spm_rules_box_text $guide_box] outside pin access"
+      }
+    }
+  }
+  spm_rules_note "trunk guides: $total guides on [llength $trunk] trunk nets, $violations off\
+    [join $allowed { and }] outside pin access"
+  return [list [llength $trunk] $violations]
+}
+
 # Trunk wires on M5 and M6 only, apart from pin access, and each trunk net under the double-spacing rule.
 # Pin access is metal below M5 in the global-routing cells that hold one of the net's pins, or in a cell
 # beside them: the global router gives every layer in a pin's cell, and the detailed router was seen to
@@ -615,7 +829,6 @@ proc spm_rules_gcell {grid coordinate} {
 proc spm_rules_check_trunk {} {
   set block [spm_rules_block]
   set allowed [spm_rules_trunk_layers]
-  set lowest [[spm_rules_layer [lindex $allowed 0]] getRoutingLevel]
   set cells [$block getGCellGrid]
   if {$cells ne "NULL"} {
     set grid_x [$cells getGridX]
@@ -623,11 +836,12 @@ proc spm_rules_check_trunk {} {
     spm_rules_note "trunk: pin access in the routing cells of the pins and beside them,\
       cell [spm_rules_microns [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]] um, from the database's global-routing grid"
   }
-  set violations 0
+  set trunk [spm_rules_trunk_nets]
+  set violations [llength $::spm_rules_trunk_findings]
   set checked 0
   set length_trunk 0
   set length_access 0
-  foreach net [spm_rules_trunk_nets] {
+  foreach net $trunk {
     incr checked
 
     # Check the spacing rule
@@ -652,26 +866,8 @@ proc spm_rules_check_trunk {} {
       continue
     }
 
-    # Mark the routing cells around each pin
-    set access {}
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [$iterm getBBox]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getBBox]
-    }
-    foreach box $pins {
-      set x_last [expr {[spm_rules_gcell $grid_x [expr {[$box xMax] - 1}]] + 1}]
-      set y_last [expr {[spm_rules_gcell $grid_y [expr {[$box yMax] - 1}]] + 1}]
-      for {set i [expr {[spm_rules_gcell $grid_x [$box xMin]] - 1}]} {$i <= $x_last} {incr i} {
-        for {set j [expr {[spm_rules_gcell $grid_y [$box yMin]] - 1}]} {$j <= $y_last} {incr j} {
-          dict set access $i,$j 1
-        }
-      }
-    }
-
     # Check every wire off the trunk layers
+    set access [spm_rules_access_cells $net $grid_x $grid_y]
     foreach box $boxes {
       lassign $box layer_name xlo ylo xhi yhi
       set length [expr {max($xhi - $xlo, $yhi - $ylo)}]
@@ -679,16 +875,7 @@ proc spm_rules_check_trunk {} {
         incr length_trunk $length
         continue
       }
-      set inside [expr {[[spm_rules_layer $layer_name] getRoutingLevel] < $lowest}]
-      for {set i [spm_rules_gcell $grid_x $xlo]} {$inside && $i <= [spm_rules_gcell $grid_x [expr {$xhi - 1}]]} {incr i} {
-        for {set j [spm_rules_gcell $grid_y $ylo]} {$j <= [spm_rules_gcell $grid_y [expr {$yhi - 1}]]} {incr j} {
-          if {![dict exists $access $i,$j]} {
-            set inside 0
-            break
-          }
-        }
-      }
-      if {$inside} {
+      if {[spm_rules_in_access $access $grid_x $grid_y $box]} {
         incr length_access $length
         continue
       }

@@ -53,7 +53,7 @@ check_fails() {
 openroad_run=(openroad -exit -no_init -threads 4)
 
 # Inputs
-for file in "$database" "$build/floorplan.odb" "$build/place.odb" "$build/synth.v" "$build/eco.v" "$build/scan_chains.tsv"; do
+for file in "$database" "$build/floorplan.odb" "$build/place.odb" "$build/global_route.odb" "$build/synth.v" "$build/eco.v" "$build/scan_chains.tsv"; do
   if [ ! -s "$file" ]; then
     echo "signoff checks: FAIL, $file missing"
     exit 1
@@ -75,6 +75,12 @@ check slvt_share env DATABASE="$database" "${openroad_run[@]}" checks/slvt_share
 
 # Manufacturability rules on the routed wires
 check rules_report env DATABASE="$database" "${openroad_run[@]}" checks/rules_report.tcl
+
+# Trunk guides after global routing, and a copy with one trunk net's guides on M4
+check trunk_guides env DATABASE="$build/global_route.odb" "${openroad_run[@]}" checks/trunk_guides.tcl
+env DATABASE="$build/global_route.odb" OUTPUT="$log_dir/trunk_guides_fault.odb" "${openroad_run[@]}" \
+  tests/cases/rules_trunk_guides.tcl > "$log_dir/trunk_guides_fault_make.log" 2>&1
+check_fails trunk_guides_fault "MISS" env DATABASE="$log_dir/trunk_guides_fault.odb" "${openroad_run[@]}" checks/trunk_guides.tcl
 
 # Clock-path slew, where the SDC limits it
 # Neither mode's SDC sets set_max_transition -clock_path, so there is nothing to measure.
