@@ -161,10 +161,10 @@ if { [llength $added] + [llength $resized] > 0 } {
   utl::info FLW 969 "Nets to route again: [dict size $touched]"
 
   # Guide the open nets
-  # An incremental global route in this session rewrote the guides so that the
-  # detailed router took every net for unrouted (runs/eco_repair_attempt.rst).
   # The open nets get guides of their own, and every other net keeps its guides
-  # and wires.
+  # and wires. These boxes stand in for an incremental global route, which was
+  # tried only while the extraction still ran in this session and has not been
+  # tried again since that was found to be the fault (runs/eco_repair_attempt.rst).
   foreach net [dict values $touched] {
     spm_eco_guide $net
   }

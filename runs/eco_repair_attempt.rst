@@ -1,5 +1,5 @@
-ECO repair on the routed database, first attempt
-================================================
+ECO repair on the routed database
+=================================
 
 After the first full sign-off run, a repair was tried as part of the ECO stage
 on the routed database of commit b43a0b2: a buffer at each input port that
@@ -51,3 +51,46 @@ Port buffers, hold buffers                 5, 23                   placed, legal
 Nets to route again                        about 30                every net (559,249 guides)
 Detailed routing, first iteration          a few markers           727,656 at 30%, stopped
 =========================================  ======================  ======================
+
+Later trials and the cause
+--------------------------
+
+The next trials ran the ECO stage as it now stands in ``flow/eco.tcl`` on the
+same routed database (flow files of b43a0b2), each stopped once its first
+detailed-routing iteration had passed 30% of the die. Trial 3 used an
+incremental global route around the edits, as the first attempt had; trial 4
+gave the touched nets guides of their own and left global routing out. Both
+broke down at the same point as the first attempt::
+
+    Completing 20% with 0 violations.
+    Completing 30% with 727465 violations.
+
+The count was nearly the same each time, whatever the edits, so the cause lay
+in something that every one of these trials did and the second trial had not.
+Two probes on the unchanged database settled it. Removing the fillers and
+routing gave 6 violations at 30%. Extracting the parasitics in the session and
+then routing gave 728,021. ``extract_parasitics`` leaves the routed wires of the
+session in a state that the detailed router then takes for broken.
+
+The ECO now extracts in an OpenROAD session of its own (``flow/eco_extract.tcl``)
+and reads the SPEF back, so the routing session never runs the extraction. The
+touched nets get guides of their own, a box over their pins on every signal
+layer, and every other net keeps its wires and guides. Trial 5, with 21 hold
+buffers and 5 port buffers (52 nets to route again), passed 30% of the first
+iteration with 42 violations::
+
+    [INFO FLW-0968] ECO cells: 26 added, 0 resized
+    [INFO FLW-0969] Nets to route again: 52
+    Completing 30% with 42 violations.
+
+===========================================  ==================  ==================  ==================
+ECO trial on the first pass's database       Extraction          Guides of the       Violations at 30%
+                                                                 touched nets        of iteration 1
+===========================================  ==================  ==================  ==================
+1, first attempt                             in the session      incremental GRT     727,656
+3                                            in the session      incremental GRT     727,465
+4                                            in the session      own boxes           727,465
+Probe, no edits, fillers removed             none                unchanged           6
+Probe, no edits, extraction                  in the session      unchanged           728,021
+5                                            own session         own boxes           42
+===========================================  ==================  ==================  ==================
