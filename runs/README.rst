@@ -107,4 +107,24 @@ slow corner unless a row says otherwise.
      - not read
      - 727,656 at 30% of the first iteration
      - 28 buffers placed
-     - *ECO repair on the routed database, first attempt*
+     - *ECO repair on the routed database*
+   * - Floorplan to global route with the 3:2 die, bank gaps and scan port buffers
+     - working tree between 446d733 and f45bb2e, RTL of 19c12d1
+     - global route
+     - +0.07 (global route)
+     - 0
+     - +8.9 fast (global route)
+     - 0
+     - not routed
+     - 9,227 cells, 58,547 instances (global route)
+     - *Hold margin at global route*
+   * - ECO trials 3 to 5 and two probes, on the first full pass's database
+     - flow files of f45bb2e and 4d7cc30
+     - ECO detailed routing, stopped
+     - +28.53 (ECO's extraction)
+     - 0
+     - -2.03 fast before the repair
+     - not read
+     - 727,465 at 30% with the extraction in the routing session; 186, 18, 14 after iterations 0 to 2 with it in a session of its own
+     - 26 buffers added, 52 nets routed again
+     - *ECO repair on the routed database*
