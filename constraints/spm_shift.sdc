@@ -82,6 +82,11 @@ set_input_delay {*}$core_outside -max 2000 [get_ports rst_core_n]
 set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
 set_input_delay {*}$apb_outside -max 2000 [get_ports presetn]
 set_input_delay {*}$apb_outside -min 0 [get_ports presetn]
+# presetn also reaches the first stage of the core half's synchronizer of the pin, an
+# asynchronous entry into clk_core in every mode. The bound is the tester's 2,000 ps and one
+# clk_core period for the net.
+set_max_delay -ignore_clock_latency 3000 -from [get_ports presetn] \
+  -to [get_pins {register_crossing.source_pin_sync.first_stage*/D}]
 
 # Functional ports keep their functional budgets at the shift rate
 

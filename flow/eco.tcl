@@ -108,6 +108,14 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 967 "Port buffers added: $port_buffers"
 
+# Repair slew and load on the extracted wires
+# The functional constraints hold scan_mode at 0, which leaves its nets out of
+# every repair before this one. Sign-off judges their slew in both modes, so the
+# case analysis is lifted for this repair alone.
+unset_case_analysis [get_ports scan_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+
 # Repair setup, then hold, on the extracted wires
 if { [sta::worst_slack_cmd max] < 0 } {
   repair_timing -setup -setup_margin 0 -skip_last_gasp
