@@ -241,3 +241,47 @@ directed and ring_wrap). ``test_model`` is the reference model's own test file.
        list). Mutant proof of the ``window_gone`` constant, which now holds
        without an assumption.
 
+   * - R23
+     - The plan stacks the line banks at their 42.0 um height with no gap.
+       A bank's ``read_data[0]`` pin lies 48 nm from its edge, and its access
+       comes within M4 spacing of the obstruction of the bank that abuts it:
+       12 router markers on the first full pass.
+     - serious
+     - Stacked banks stand apart by a gap derived from the macro LEF (pin to
+       edge, M4 spacing and pitch), 96 nm.
+     - Release run, routing (0 router markers at the flow's default
+       iteration limit).
+   * - R24
+     - The 3:2 outline was applied to the core, so the die that integration
+       places was 1.488 high to wide.
+     - minor
+     - The floorplan solves for a 3:2 die at 52% utilization of the frozen
+       netlist with its margin ring.
+     - Release run, floorplan targets (die 1.5006, 47,134 um2).
+   * - R25
+     - Repair removed the scan inputs' port buffers before the chain
+       reorder joined each port to its first SI pin, so five scan inputs met
+       a flop directly.
+     - minor
+     - The chain stitch buffers every scan input when it connects it.
+     - Release run, electrical port buffers.
+   * - R26
+     - The functional constraints hold ``scan_mode`` at 0, so no repair
+       before the routed ECO looked at its nets. On the 3:2 die the inverted
+       ``scan_mode`` net is 157 um long on an ``INVx1`` (472 ps of slew at SS).
+       The core half's new synchronizer of ``presetn`` had no bound of its
+       own in shift mode (-1.31 ns).
+     - minor
+     - The ECO repairs slew on the extracted wires with the case analysis on
+       ``scan_mode`` lifted. The shift constraints bound the entry into the
+       synchronizer.
+     - Release run, electrical slew and shift setup.
+   * - R27
+     - The tree builder leaves trunk spans of 130 to 170 um between buffers,
+       and trunk nets on M5 and M6 with double spacing were routed at two to
+       four times their span. Their stages take about 100 ps, which puts
+       ``clk_core`` skew at 124 ps on the routed database.
+     - serious
+     - Open. The next tree limits the span of every clock net.
+     - Own clock skew check on the release run, which fails (run record
+       *Clock skew on the routed release database*).

@@ -108,9 +108,8 @@ West, north to south     Pins  Centres, y (um)
 ``res_data[0:63]``       64    73.212 to 2.700
 =======================  ====  ===========================
 
-``flow/pins.tcl`` places the south pins in the order of the port names as
-text, so bus bits do not run in numeric order (``apb_paddr[0]``,
-``apb_paddr[10]``, ``apb_paddr[11]``, ``apb_paddr[1]`` and so on).
+``flow/pins.tcl`` places the south pins in the order of the port names, with
+bus bits in index order from west to east.
 
 =======================  ====  ===========================
 South, west to east      Pins  Centres, x (um)
@@ -266,13 +265,11 @@ Reset           Domain    Minimum length                                Alone, i
 ==============  ========  ============================================  ===========================================
 
 The interface document asks for no order between the two pins, at power-up
-or later, because the core half of the register crossing now watches
-``presetn`` and serves no request while that pin is low. That change follows
-RTL commit 19c12d1, so the database of the last full run does not have it.
-With that database, release ``rst_core_n`` at power-up only after ``presetn``
-has been low for 4 ``pclk`` cycles, or a template can be written with random
-rows. While the core is in reset, or its configuration has not yet been sent
-again, an APB access that needs the core ends with ``apb_pslverr``.
+or later, because the core half of the register crossing watches ``presetn``
+through a synchronizer of its own and serves no request while that pin is
+low. The release database has this change (RTL of commit 446d733). While the
+core is in reset, or its configuration has not yet been sent again, an APB
+access that needs the core ends with ``apb_pslverr``.
 
 Scan
 ----

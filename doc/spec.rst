@@ -373,12 +373,16 @@ On the output ports the insertion delay to the port registers and the wire to
 the pin must fit within the 315 ps (360 ps for ``cmd_ready``), so these
 registers sit at the pins and take the tree's early branches.
 
+In the release run the worst setup slack is +26.1 ps at SS in the functional
+mode, and hold holds +4.0 ps at FF, +12.3 ps at TT and +21.4 ps at SS after
+the ECO's repair on the extracted wires.
+
 Floorplan
 ---------
 
 The outline is set from the first synthesis: core area = (scan netlist cell
-area with taps + macro area) / 0.52, with a height to width of 3:2. West is on
-the left.
+area with taps + macro area) / 0.52, and the die around the core and its
+margin ring has a height to width of 3:2. West is on the left.
 
 ::
 
@@ -410,6 +414,13 @@ West strip                           15 um tap row + 2 um halo, at least    19 u
                                      17 um
 Two channels and the spine           176 - 19 - 66.9, in three              30 um each
 ===================================  =====================================  ===============
+
+The release run solved the outline from its own synthesis. The die is
+177.228 x 265.950 um (1.5006 high to wide, 47,134 um2) and the core 172.908 x
+261.630 um. Stacked banks stand 96 nm apart, the gap that a bank's
+``read_data[0]`` pin, 48 nm from its edge, needs for its M4 access beside the
+next bank, so the bank pitch is 42.096 um. Routed, the cells fill 53.6% of the
+free core.
 
 The west strip runs beside the bank field. It holds the capture next to the
 pixel pins and the command and result port registers further south. A row
@@ -466,6 +477,9 @@ is not used, because it leaves gated branches unbalanced. Clock gates are
 coarse, about 60 in all, one for each register group such as a slice's row
 register or an accumulator row. The SRAM clock pins hang on the register tree,
 and skew over every domain's flops and SRAM clock pins stays within 80 ps.
+The release run does not meet this yet. Its ``clk_core`` skew is 124.3 ps at
+SS, because three trunk nets routed at two to four times their span carry
+stages of about 100 ps, and ``pclk`` has 31.2 ps.
 
 The grid uses M1 and M2 rails, M5 straps, and M8 and M9 straps, with the
 block's supply pins on M9. M6 and M7 carry only via stacks, placed off the
@@ -500,3 +514,8 @@ rest at 9,000. Scan adds about 2,000 hold buffers in shift mode, and the tree
 and repair about 5,000, which gives about 50,000 instances. The first
 synthesis counts the cells at each COLUMNS, the first placement gives the
 growth, and COLUMNS is set within 1 to 4 to come nearest 50,000 instances.
+
+The rule chose COLUMNS = 1. In the release run synthesis gave 47,193 cells,
+of which 12,974 are registers, and the routed database holds 51,150
+instances. Hold repair at global route added 1,027 buffers with its 10 ps
+margin, and the ECO on the routed wires 5 buffers and one resized cell.

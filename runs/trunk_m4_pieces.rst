@@ -246,3 +246,27 @@ specification's 3%, and the change halves the M5 to M8 stacks.
 The definition of pin access stays as it is. Only 11 excursions lie in the
 second cell from a pin, and widening pin access would hide none of the other
 causes.
+
+Release run
+-----------
+
+The release run carried the three changes: the M8 straps centred on the
+middle M6 track of a reserved period, the pad tracks blocked before global
+routing, and the trunk guides repeated on the other trunk layer after it. Its
+global route kept every trunk guide on M5 and M6, and the rules report of its
+routed database found 273 pieces outside pin access, against 1,051 on the
+first full pass::
+
+    rules: trunk guides: 2873 guides repeated on the other trunk layer for 378 nets
+    rules: trunk guides: 15231 guides on 378 trunk nets, 0 off M5 and M6 outside pin access
+    rules: trunk: 378 trunk nets and 1126 leaf nets under the roots clk_core, pclk, 0 findings
+    rules: trunk: 10687.456 um of shapes on M5 and M6, 1081.312 um in pin access
+    rules: trunk    FAIL 378 checked, 273 violations
+
+The report prints the first 20 pieces only. They lie on four nets, 17 on M4
+and 3 on M3, and 18 of them are shorter than 1 um. The 273 were not
+classified by cause, so the rule stays open. The same grid also limits the
+trunks' room on M6, since double spacing leaves a trunk only the middle track
+of each reserved period, and the blocked pad tracks take 306 of those 1,039 lines.
+Three trunk nets that cross the bank field were routed at two to four times
+their span (*Clock skew on the routed release database*).
