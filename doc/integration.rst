@@ -6,13 +6,12 @@ block of about 52,000 cells and 20 SRAM macros that runs ``clk_core`` at
 1.0 GHz and APB on ``pclk`` at 100 MHz. You place it as a hard macro. These
 notes give you what you need for that: the views, the outline, the pins, the
 supply and the reserved tracks, the clocks and port budgets, the resets, the
-scan chains and the IR drop. The block is not signed off yet, and the open
+scan chains and the IR drop. The block is not signed off, and the open
 items are listed in the README.
 
-Every figure below comes from one run, the last full run of the flow (flow
-files of commit b43a0b2, RTL of commit 19c12d1, database ``build/spm``). A
-mark after each table names its source, so that you can replace the figures
-with those of the release run:
+Every figure below comes from the release run, ``make signoff`` of commit
+be0cf5c (database ``build/spm/eco.odb``). A mark after each table names its
+source:
 
 ====  ===========================================================================
 Mark  Source
@@ -55,7 +54,7 @@ to read them outside this machine.
 The timing views hold neither the block's clock uncertainty nor its 5%
 derate. Apply your own at the top. Each output has one clock-to-output arc,
 taken from the latest path, so the view overstates the earliest output by up
-to 85 ps at SS, 57 ps at TT and 42 ps at FF (R). Check hold at the block's
+to 117 ps at SS, 86 ps at TT and 67 ps at FF (R). Check hold at the block's
 outputs with flat timing (``spm.v`` with the SPEF) or keep that margin. Read
 the views with propagated clocks. With an ideal clock OpenSTA takes the
 view's insertion delay off every arc. ``VDD`` and ``VSS`` appear in the views
@@ -69,14 +68,13 @@ The origin of the abstract is the lower left corner of the die.
 =====================  ==========================================================
 Item                   Value
 =====================  ==========================================================
-Die                    178.200 x 265.140 um, 47,247.9 um2
-Height to width        1.4879
-Core                   (2.160, 2.160) to (176.040, 262.980) um
+Die                    177.228 x 265.950 um, 47,133.8 um2
+Height to width        1.5006
+Core                   (2.160, 2.160) to (175.068, 263.790) um
 =====================  ==========================================================
 
-Source: R. The next run changes the outline to 3:2, with a height to width
-between 1.4925 and 1.5075 and an area between 46,300 and 48,200 um2. Take
-the figures from the read-back of that run.
+Source: R. The specification's outline is a height to width between 1.4925
+and 1.5075 and an area between 46,300 and 48,200 um2.
 
 Pins
 ----
@@ -84,7 +82,7 @@ Pins
 Signal pins sit on two edges. West pins are on M4, 0.200 um deep and 0.024 um
 wide, at centre pitches of 1.104 to 1.152 um. South pins are on M5, 0.024 um
 wide and 0.200 um deep, on the free M5 tracks between the straps and the
-macros at the south edge, at centre pitches of 1.056 to 21.744 um. The abstract
+macros at the south edge, at centre pitches of 1.056 to 21.840 um. The abstract
 gives every position, and the read-back found all 338 pins of the abstract on
 the same layer, edge and position as in the DEF.
 
@@ -94,18 +92,18 @@ The west edge follows the display pipeline's interface list in
 =======================  ====  ===========================
 West, north to south     Pins  Centres, y (um)
 =======================  ====  ===========================
-``pix_frame_start``      1     262.428
-``pix_line_start``       1     261.324
-``pix_valid``            1     260.172
-``pix_data[0:95]``       96    259.068 to 152.700
-``clk_core``             1     151.596
-``rst_core_n``           1     150.492
-``cmd_valid``            1     149.340
-``cmd_ready``            1     148.236
-``cmd_data[0:63]``       64    147.132 to 76.572
-``res_valid``            1     75.468
-``res_ready``            1     74.364
-``res_data[0:63]``       64    73.212 to 2.700
+``pix_frame_start``      1     263.244
+``pix_line_start``       1     262.092
+``pix_valid``            1     260.988
+``pix_data[0:95]``       96    259.884 to 153.180
+``clk_core``             1     152.076
+``rst_core_n``           1     150.924
+``cmd_valid``            1     149.820
+``cmd_ready``            1     148.716
+``cmd_data[0:63]``       64    147.564 to 76.812
+``res_valid``            1     75.708
+``res_ready``            1     74.556
+``res_data[0:63]``       64    73.452 to 2.700
 =======================  ====  ===========================
 
 ``flow/pins.tcl`` places the south pins in the order of the port names, with
@@ -114,20 +112,20 @@ bus bits in index order from west to east.
 =======================  ====  ===========================
 South, west to east      Pins  Centres, x (um)
 =======================  ====  ===========================
-``apb_paddr``            12    2.892 to 15.900
-``apb_penable``          1     17.004
-``apb_prdata``           32    18.300 to 67.308
-``apb_pready``           1     68.364
-``apb_psel``             1     69.660
-``apb_pslverr``          1     70.764
-``apb_pwdata``           32    72.060 to 108.732
-``apb_pwrite``           1     109.836
-``pclk``                 1     111.132
-``presetn``              1     132.876
-``scan_en``              1     134.172
-``scan_in``              9     135.276 to 144.828
-``scan_mode``            1     146.124
-``scan_out``             9     147.180 to 156.732
+``apb_paddr``            12    2.892 to 15.804
+``apb_penable``          1     16.860
+``apb_prdata``           32    18.156 to 66.876
+``apb_pready``           1     67.932
+``apb_psel``             1     69.228
+``apb_pslverr``          1     70.284
+``apb_pwdata``           32    71.388 to 107.964
+``apb_pwrite``           1     109.020
+``pclk``                 1     110.316
+``presetn``              1     132.156
+``scan_en``              1     133.404
+``scan_in``              9     134.508 to 143.964
+``scan_mode``            1     145.068
+``scan_out``             9     146.316 to 155.580
 =======================  ====  ===========================
 
 Source: R.
@@ -146,14 +144,14 @@ Net      Layer  Direction   Count   Width   Pitch        Position
 =======  =====  ==========  ======  ======  ===========  ======================
 VDD      M9     vertical    17      1.600   10.240       left edges x 9.040 to
                                                          172.880, y 2.151 to
-                                                         262.989
+                                                         263.799
 VSS      M9     vertical    17      1.600   10.240       left edges x 3.920 to
                                                          167.760, y 2.151 to
-                                                         262.989
-VDD      M8     horizontal  51      1.536   5.120        lower edges y 4.880
-                                                         to 260.880
-VSS      M8     horizontal  51      1.536   5.120        lower edges y 2.320
-                                                         to 258.320
+                                                         263.799
+VDD      M8     horizontal  51      1.536   5.120        lower edges y 4.752
+                                                         to 260.752
+VSS      M8     horizontal  51      1.536   5.120        lower edges y 2.192
+                                                         to 258.192
 =======  =====  ==========  ======  ======  ===========  ======================
 
 Sizes in um. Source: R.
@@ -168,8 +166,8 @@ indices count from the die's origin.
 ======  ==========  =======  ============  =======  =========  ==============
 Layer   Direction   Pitch    First track   Period   Reserved   Open band
 ======  ==========  =======  ============  =======  =========  ==============
-M6      horizontal  0.064    y 0.016       0.256    1036       0.048 each side
-M7      vertical    0.064    x 0.016       0.256    696        0.048 each side
+M6      horizontal  0.064    y 0.016       0.256    1039       0.048 each side
+M7      vertical    0.064    x 0.016       0.256    693        0.048 each side
 ======  ==========  =======  ============  =======  =========  ==============
 
 Sizes in um. The reserved tracks are indices 0, 4, 8 and so on of each layer.
@@ -199,17 +197,19 @@ mean arrival is the one that the port budgets count from.
 Clock       Corner  Insertion (ps)     Mean arrival    Skew (ps)
                     min to max         (ps)
 ==========  ======  =================  ==============  ===========
-clk_core    SS      283.3 to 368.6     363.4           90.9
-clk_core    TT      220.6 to 294.1     274.2           68.2
-clk_core    FF      185.1 to 252.5     225.3           61.4
-pclk        SS      150.9 to 183.9     195.3           22.3 at most
-pclk        TT      117.1 to 146.3     146.4
-pclk        FF      98.3 to 126.1      119.7
+clk_core    SS      232.6 to 351.3     316.6           124.3
+clk_core    TT      182.4 to 288.1     240.2           108.9
+clk_core    FF      153.7 to 252.9     198.9           101.1
+pclk        SS      132.9 to 174.1     177.4           31.2 at most
+pclk        TT      101.4 to 135.8     131.9
+pclk        FF      83.8 to 115.5      107.2
 ==========  ======  =================  ==============  ===========
 
 Source: insertion R, mean arrival S, skew from the project's skew check in the
-same sign-off run. The skew of ``clk_core`` at SS is over the 80 ps of the
-specification and is an open item.
+same database. The skew of ``clk_core`` is over the 80 ps of the
+specification at every corner and is an open item. The view's insertion counts
+rising-edge sinks, and the skew check counts every flop and SRAM clock pin,
+the falling-edge ones half a period back.
 
 Port budgets
 ------------
@@ -217,7 +217,7 @@ Port budgets
 The port budgets count from the mean clock arrival of the block's registers,
 not from the clock pin. An input delay of 400 ps on the pixel tap therefore
 means data at the pin 400 ps after the clock reaches the block's registers on
-average, that is 763 ps after the edge at ``clk_core`` at SS. Every minimum
+average, that is 717 ps after the edge at ``clk_core`` at SS. Every minimum
 delay is 0, every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output
 carries 5 fF. The Irkut-SPM constraints and layout rules document explains
 each figure.
@@ -229,13 +229,13 @@ setup at SS and hold at FF.
 Ports                                        Dir     Budget    Setup SS    Hold FF
                                                      (ps)      (ps)        (ps)
 ===========================================  ======  ========  ==========  =========
-Pixel tap, ``pix_*``                         in      400       +286.7      +10.3
-Command, ``cmd_data`` and ``cmd_valid``      in      500       +49.0       +14.2
-Command, ``cmd_ready``                       out     500       +206.9      +85.0
-Result, ``res_ready``                        in      550       +33.8       +13.4
-Result, ``res_data`` and ``res_valid``       out     550       +205.3      +39.5
-APB, every ``apb_*`` input                   in      4,500     +4,673.0    +10.2
-APB, every ``apb_*`` output                  out     4,500     +5,267.3    +40.2
+Pixel tap, ``pix_*``                         in      400       +279.0      +5.8
+Command, ``cmd_data`` and ``cmd_valid``      in      500       +89.9       +8.1
+Command, ``cmd_ready``                       out     500       +189.1      +93.8
+Result, ``res_ready``                        in      550       +55.4       +27.4
+Result, ``res_data`` and ``res_valid``       out     550       +176.0      +42.0
+APB, every ``apb_*`` input                   in      4,500     +4,789.3    +7.4
+APB, every ``apb_*`` output                  out     4,500     +5,241.0    +34.2
 ===========================================  ======  ========  ==========  =========
 
 Source: R (budgets P, ``constraints/spm_func.sdc``). ``res_ready`` drives the
@@ -282,14 +282,14 @@ inverse of the last flop's state.
 =================================  ==========  =====  ==================
 Ports                              Clock       Flops  Falling-edge flops
 =================================  ==========  =====  ==================
-``scan_in[0]``, ``scan_out[0]``    clk_core    1575   298
-``scan_in[1]``, ``scan_out[1]``    clk_core    1576   91
-``scan_in[2]``, ``scan_out[2]``    clk_core    1576   37
-``scan_in[3]``, ``scan_out[3]``    clk_core    1576   266
-``scan_in[4]``, ``scan_out[4]``    clk_core    1575   144
-``scan_in[5]``, ``scan_out[5]``    clk_core    1576   158
-``scan_in[6]``, ``scan_out[6]``    clk_core    1576   241
-``scan_in[7]``, ``scan_out[7]``    clk_core    1575   336
+``scan_in[0]``, ``scan_out[0]``    clk_core    1576   296
+``scan_in[1]``, ``scan_out[1]``    clk_core    1576   96
+``scan_in[2]``, ``scan_out[2]``    clk_core    1577   37
+``scan_in[3]``, ``scan_out[3]``    clk_core    1576   257
+``scan_in[4]``, ``scan_out[4]``    clk_core    1576   165
+``scan_in[5]``, ``scan_out[5]``    clk_core    1576   140
+``scan_in[6]``, ``scan_out[6]``    clk_core    1576   240
+``scan_in[7]``, ``scan_out[7]``    clk_core    1576   340
 ``scan_in[8]``, ``scan_out[8]``    pclk        361    0
 =================================  ==========  =====  ==================
 
@@ -298,11 +298,11 @@ Source: C. The two reset synchronizers stay off the chains.
 IR drop
 -------
 
-The sign-off run measured a static drop of 0.743% (5.20 mV) on VDD and 0.619%
-(4.33 mV) on VSS, with ideal supplies on the 17 M9 pins of each net (S). The
+The sign-off run measured a static drop of 1.056% (7.39 mV) on VDD and 0.871%
+(6.10 mV) on VSS, with ideal supplies on the 17 M9 pins of each net (S). The
 chip's budget is 3% per rail, and the drops of the levels add, so the block
-uses 25% of the budget on VDD and 21% on VSS. Your grid may then drop up to
-2.26% on VDD and 2.38% on VSS between the bumps and the block's M9 pins. The
+uses 35% of the budget on VDD and 29% on VSS. Your grid may then drop up to
+1.94% on VDD and 2.13% on VSS between the bumps and the block's M9 pins. The
 figures rest on the SRAMs' stated power (2, 3 and 1 mW a macro), so they are
 estimates.
 
@@ -311,14 +311,14 @@ Typical-only SRAM views
 
 The SRAMs' Liberty has one typical view, which every corner uses. The SDC
 derates it by 10%. These figures rest on it and are estimates: every timing
-path through an SRAM, the block's power of 118.5 mW at TT (97.5 mW of it the
+path through an SRAM, the block's power of 115.9 mW at TT (97.5 mW of it the
 SRAMs' stated power), and the IR drop above. The port arcs and the insertion
 delay of the timing views do not pass through an SRAM.
 
 What was run
 ------------
 
-``flow/views.tcl`` wrote the views from the database of the last full run, and
+``flow/views.tcl`` wrote the views from the release run's database, and
 ``scripts/views_readback.tcl`` read them back at SS, TT and FF. It compares
 setup, hold and clock-to-output at a sample of each interface's ports and the
 insertion delay with flat timing, and every pin and obstruction of the

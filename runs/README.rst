@@ -128,3 +128,23 @@ slow corner unless a row says otherwise.
      - 727,465 at 30% with the extraction in the routing session; 186, 18, 14 after iterations 0 to 2 with it in a session of its own
      - 26 buffers added, 52 nets routed again
      - *ECO repair on the routed database*
+   * - Release candidate, ``make signoff`` of a clean checkout
+     - d616c98
+     - sign-off
+     - +26.1; -1,310 in shift mode (``presetn`` entry)
+     - 0 (func)
+     - +4.0 fast
+     - 0
+     - 0 router markers; 0 DRC beyond stock
+     - 8,924 cells, 51,150 instances
+     - *Release 1.0*, *Clock skew on the routed release database*
+   * - Release 1.0, ``make signoff`` with the ECO stage run again
+     - be0cf5c
+     - sign-off
+     - +26.1
+     - 0
+     - +4.0 fast
+     - 0
+     - 0 router markers; 0 DRC beyond stock
+     - 8,924 cells, 51,153 instances
+     - *Release 1.0*

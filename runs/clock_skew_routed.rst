@@ -1,12 +1,12 @@
 Clock skew on the routed release database
 =========================================
 
-The release run (flow files of commit d616c98, RTL of commit 446d733) built
-the tree with the changes of ``runs/clock_skew_structure.rst``. The SRAM clock
-pins hang on their own ``BUFx12f`` leaf buffers, the tree builder sizes with
-``BUFx12f`` and ``BUFx16f`` under a ``BUFx24`` root, the clock wire model is
-M5, and the balancing runs with a 50 ps window. On placement estimates the
-balancing ended well inside the limit::
+The release candidate run (flow files of commit d616c98, RTL of commit
+446d733) built the tree with the changes of ``runs/clock_skew_structure.rst``.
+The SRAM clock pins hang on their own ``BUFx12f`` leaf buffers, the tree
+builder sizes with ``BUFx12f`` and ``BUFx16f`` under a ``BUFx24`` root, the
+clock wire model is M5, and the balancing runs with a 50 ps window. On
+placement estimates the balancing ended well inside the limit::
 
     [INFO FLW-0997] clk_core balanced: 1083 groups, latency 314.7 to 371.7 ps, 32 buffers
 
@@ -17,6 +17,9 @@ On the routed database the spread is wider than on the first full pass.
     check: TT clk_core 12631 sinks, latency 202.1 to 323.4 ps, skew 108.9 ps late and 102.8 ps early (limit 80) MISS
     check: FF clk_core 12631 sinks, latency 166.1 to 276.9 ps, skew 101.1 ps late and 93.8 ps early (limit 80) MISS
     check: SS pclk       363 sinks, latency 159.4 to 203.1 ps, skew 31.2 ps late and 30.6 ps early (limit 80) pass
+
+The ECO database of the release, commit be0cf5c, reads the same figures in the
+own checks of its ``make signoff``.
 
 Cause
 -----

@@ -148,5 +148,40 @@ What was not run
 No top-level design was built beyond the probe, and no DRC or LVS was run on
 the abstract in a top. The GDS was copied, not merged, and its SRAM cells are
 empty. The read-back covers the functional mode only, and compares a sample of
-ports, not all of them. ``make views`` and the read-back ran on the database of
-the last full run. The release database has not been built yet.
+ports, not all of them. The figures above come from the database of the first
+full run. The read-back of the release database follows.
+
+Release database
+----------------
+
+``make views-readback`` ran once more on the release run's database (commit
+be0cf5c, ``build/spm/eco.odb``). The abstract matched the DEF pin for pin, the
+timing views matched flat timing at the inputs and in insertion delay, and the
+moved pin of the faulty abstract was found::
+
+    readback: outline: die 177.228 x 265.950 um, area 47133.8 um2, height/width 1.5006, origin (0.000 0.000)
+    readback: pins: 338 in the DEF, 338 in the abstract, 338 equal, 0 missing, 0 extra, 0 on another layer, 0 on another edge, 0 moved
+    readback: edge west: order equals flow/west_pins.txt, north to south
+    readback: obstruction M6: 1039 boxes, 1039 reserved tracks, 1039 open over 0.096 um, 0 other openings, 0 boxes short of the block, 1039 with design-rule width 0.032 um
+    readback: obstruction M7: 693 boxes, 693 reserved tracks, 693 open over 0.096 um, 0 other openings, 0 boxes short of the block, 693 with design-rule width 0.032 um
+    readback: timing: largest difference in setup -0.0 ps
+    readback: timing: largest difference in hold +0.0 ps
+    readback: timing: largest difference in output_max +14.0 ps
+    readback: timing: largest difference in output_min +117.4 ps
+    readback: timing: largest difference in latency -0.0 ps
+    views read-back: moved pin found as it should
+    probe: 0 router markers, 133 shapes on reserved tracks over the block (180.308 um on M6 of a 177.228 um block), 0 elsewhere over it
+
+==================  ==========  ==========  ==========
+Figure              SS (ps)     TT (ps)     FF (ps)
+==================  ==========  ==========  ==========
+Setup, hold         0.0         0.0         0.0
+Insertion delay     0.0         0.0         0.0
+Output max          +14.0       +9.2        +6.5
+Output min          +117.4      +86.1       +67.2
+==================  ==========  ==========  ==========
+
+The south pins now run in index order (``apb_paddr[0]`` to ``apb_paddr[11]``
+from west to east). The largest early-output difference is at ``res_valid``,
+whose earliest path is shorter on this database than the late one by more
+than before.

@@ -26,15 +26,16 @@ run (record `runs/release.rst`).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock `clk_core` | 1.0 ns at SS | setup worst slack +26.1 ps (func), TNS 0 | `signoff run` |
-| Hold | no negative slack at any corner | +4.0 ps at FF, +12.3 ps at TT, +21.4 ps at SS | `signoff run` |
+| Hold | no negative slack at any corner | +4.0 ps at FF, +12.3 ps at TT, +21.4 ps at SS, in both modes | `signoff run` |
+| Clock slew | sign-off's limit, 60 ps at TT | 45.2 ps at most | `signoff run` |
 | Skew | 80 ps per domain | `clk_core` 124.3 ps at SS, 108.9 at TT, 101.1 at FF; `pclk` 31.2 ps at most | `tests/signoff_checks.sh` |
 | Port registers | sign-off's limit, 50 ps from the mean arrival | 55.8 ps at SS, 54.3 at TT, 53.7 at FF (one register) | `signoff run` |
 | Symbol cycles | 216/COLUMNS + 30 at most | 216 at COLUMNS = 1 | bench `workload` |
-| Instances | about 50,000 | 51,150 standard cells without filler and taps (47,193 synthesized) | `signoff run` |
+| Instances | about 50,000 | 51,153 standard cells without filler and taps (47,193 synthesized) | `signoff run` |
 | Utilization | 52% | 53.58% routed | `signoff run` |
 | Outline | 3:2 height to width, 46,300 to 48,200 um2 | die 177.228 x 265.950 um, 1.5006, 47,134 um2 | `signoff run` |
-| SLVT share | at most 35% of cells | see `runs/release.rst` | `checks/slvt_share.tcl` |
-| Static IR drop | 3% per rail | 1.06% (7.4 mV, estimate with the SRAMs at the stated power) | `signoff run` |
+| SLVT share | at most 35% of cells | 6.09% | `checks/slvt_share.tcl` |
+| Static IR drop | 3% per rail | 1.06% on VDD, 0.87% on VSS (estimate, SRAMs at the stated power) | `signoff run` |
 | Power | recorded | 115.9 mW at TT on the workload, 97.5 mW of it the SRAMs' stated power (estimate) | `signoff run` |
 | Manufacturability rules | clean rules report | padding and reserved tracks clean; 273 trunk wire pieces on M3 and M4 outside pin access | `checks/rules_report.tcl` |
 | Routing and DRC | clean | 0 router markers; DRC deck clean beyond the stock block's classes; LVS clean | `signoff run` |
