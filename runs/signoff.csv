@@ -1,17 +1,18 @@
 name,figure,value
 spm,bench_columns,1
 spm,bench_symbol_cycles,216
-spm,cell_area_um2,9061.46
-spm,core_area_um2,45351.4
-spm,die_area_um2,47247.9
-spm,excepted_endpoints,704
-spm,exceptions,16
-spm,hold_slack_ns,-0.002028
-spm,max_delays_ns,1
+spm,cell_area_um2,8923.91
+spm,core_area_um2,45237.9
+spm,die_area_um2,47133.8
+spm,die_aspect,1.50061
+spm,excepted_endpoints,711
+spm,exceptions,17
+spm,hold_slack_ns,0.004014
+spm,max_delays_ns,4
 spm,period_ns,1
-spm,power_mw,118.521
-spm,setup_slack_ns,0.028526
+spm,power_mw,115.915
+spm,setup_slack_ns,0.026075
 spm,symbol_cycles_over_plan,0
-spm,synth_cells,47794
-spm,timed_endpoints,55454
-spm,wire_length_um,428366
+spm,synth_cells,47193
+spm,timed_endpoints,55470
+spm,wire_length_um,430179
