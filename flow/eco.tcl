@@ -123,17 +123,26 @@ if { [sta::worst_slack_cmd max] < 0 } {
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 
 # Edited cells
+# A swap between the R, L and SL flavours of one cell changes only the threshold
+# implant layers, so the cell keeps its place and its wires.
 set added {}
 set resized {}
+set swapped 0
+set flavour_pattern {_ASAP7_75t_(R|L|SL)$}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  set master [[$inst getMaster] getName]
   if { ![dict exists $before $name] } {
     lappend added $inst
-  } elseif { [[$inst getMaster] getName] != [lindex [dict get $before $name] 0] } {
-    lappend resized $inst
+  } elseif { $master != [lindex [dict get $before $name] 0] } {
+    if { [regsub $flavour_pattern $master {} ] == [regsub $flavour_pattern [lindex [dict get $before $name] 0] {}] } {
+      incr swapped
+    } else {
+      lappend resized $inst
+    }
   }
 }
-utl::info FLW 968 "ECO cells: [llength $added] added, [llength $resized] resized"
+utl::info FLW 968 "ECO cells: [llength $added] added, [llength $resized] resized, $swapped swapped to another threshold flavour"
 
 if { [llength $added] + [llength $resized] > 0 } {
   # Legalize the edited cells only
