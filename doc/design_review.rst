@@ -277,11 +277,14 @@ directed and ring_wrap). ``test_model`` is the reference model's own test file.
        synchronizer.
      - Release run, electrical slew and shift setup.
    * - R27
-     - The tree builder leaves trunk spans of 130 to 170 um between buffers,
-       and trunk nets on M5 and M6 with double spacing were routed at two to
-       four times their span. Their stages take about 100 ps, which puts
-       ``clk_core`` skew at 124 ps on the routed database.
+     - The global route blocked the whole M6 line of every middle track that
+       holds a via pad of the grid, 306 of 1,039, and double spacing leaves a
+       trunk only the middle tracks. Trunk nets that cross the bank field were
+       routed at two to four times their span, their stages took about
+       100 ps, and ``clk_core`` skew was 124 ps on the routed database.
      - serious
-     - Open. The next tree limits the span of every clock net.
-     - Own clock skew check on the release run, which fails (run record
-       *Clock skew on the routed release database*).
+     - Each pad's track is blocked only over the pad and 0.6 um on either
+       side.
+     - Own clock skew check on the release run (71.6 ps at SS before the
+       ECO; run records *Clock skew on the routed release candidate* and
+       *Pad track blocks and trunk detours*).

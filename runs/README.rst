@@ -137,7 +137,7 @@ slow corner unless a row says otherwise.
      - 0
      - 0 router markers; 0 DRC beyond stock
      - 8,924 cells, 51,150 instances
-     - *Release 1.0*, *Clock skew on the routed release database*
+     - *Release 1.0*, *Clock skew on the routed release candidate*
    * - Release 1.0, ``make signoff`` with the ECO stage run again
      - be0cf5c
      - sign-off
@@ -148,3 +148,13 @@ slow corner unless a row says otherwise.
      - 0 router markers; 0 DRC beyond stock
      - 8,924 cells, 51,153 instances
      - *Release 1.0*
+   * - Pad track blocks near each pad, from global routing on the release candidate's tree
+     - 34e22b3
+     - detailed routing and fill; the ECO stopped in its fourth routing iteration
+     - +1.1 (global route); -11.6 before the ECO's repair
+     - 0 (global route)
+     - +9.2 fast (global route)
+     - 0
+     - 0 router markers before the ECO
+     - not read
+     - *Pad track blocks and trunk detours*

@@ -1,5 +1,5 @@
-Clock skew on the routed release database
-=========================================
+Clock skew on the routed release candidate
+===========================================
 
 The release candidate run (flow files of commit d616c98, RTL of commit
 446d733) built the tree with the changes of ``runs/clock_skew_structure.rst``.
@@ -64,7 +64,7 @@ Result and next step
 --------------------
 
 =====================  ==================  ==================
-Figure                 First full pass     Release run
+Figure                 First full pass     Release candidate
 =====================  ==================  ==================
 ``clk_core`` skew, SS  90.9 ps             124.3 ps
 ``clk_core`` skew, TT  68.2 ps             108.9 ps
@@ -72,12 +72,10 @@ Figure                 First full pass     Release run
 Latency at SS          322.8 to 432.9 ps   268.9 to 410.6 ps
 =====================  ==================  ==================
 
-This is the second attempt on the skew class, and it made the skew worse.
-The next attempt limits the span of every clock net at the tree (a buffer
-distance in ``CTS_ARGS`` and ``repair_clock_nets`` with a maximum wire length
-of about 60 um), so that no single trunk net can hold a stage of 100 ps, and
-balances the late groups on global-route parasitics. The class stays in
-``signoff/pending``. The figures above come from the release run's final
-database with the extraction of ``checks/clock_skew.tcl``; the stage delays
-and lengths were read by scripts run once on that database and not kept in
-the repository.
+This was the second attempt on the skew class, and it made the skew worse.
+The detours came from the pad track blocks of global routing, and the third
+attempt blocks each pad's track only near the pad (*Pad track blocks and trunk
+detours*). That brought the skew to 71.6 ps at SS on the routed database. The
+figures above come from the release candidate's final database with the
+extraction of ``checks/clock_skew.tcl``; the stage delays and lengths were read
+by scripts run once on that database and not kept in the repository.

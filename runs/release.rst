@@ -51,7 +51,7 @@ Item                                 Figure                      Cause
 port skew, ``clk_core``              55.8 ps at SS, 54.3 at TT,  the gated word clocks of slices 9 and 13 are the
                                      53.7 at FF, against 50      latest groups
 clock skew (own check)               124.3 ps at SS, 108.9 at    three trunk nets routed at two to four times their
-                                     TT, 101.1 at FF, against    span (*Clock skew on the routed release database*)
+                                     TT, 101.1 at FF, against    span (*Clock skew on the routed release candidate*)
                                      80
 rules report (own check), trunks     273 pieces                  not classified (*Clock trunk wire pieces on M4*)
 ===================================  ==========================  ====================================================

@@ -269,4 +269,4 @@ classified by cause, so the rule stays open. The same grid also limits the
 trunks' room on M6, since double spacing leaves a trunk only the middle track
 of each reserved period, and the blocked pad tracks take 306 of those 1,039 lines.
 Three trunk nets that cross the bank field were routed at two to four times
-their span (*Clock skew on the routed release database*).
+their span (*Clock skew on the routed release candidate*).

@@ -21,6 +21,14 @@ against 80) and the clock trunk rule (273 pieces). Each open item stands in
 `signoff/pending` with its figure and cause. The figures below come from that
 run (record `runs/release.rst`).
 
+The head of main carries two flow changes made after that run, so its
+`make signoff` builds a different database. Global routing now blocks each
+via pad's M6 track only near the pad, which brought the `clk_core` skew of the
+routed database to 71.6 ps at SS, 63.0 at TT and 58.6 at FF before the ECO
+(`runs/pad_track_blocks.rst`), and the ECO keeps the wires of cells that it
+only swaps to another threshold flavour. The sign-off run of that database
+has not been recorded.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run |
