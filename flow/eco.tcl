@@ -2,6 +2,8 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_1_fill.sdc
+# Each ORFS stage sets the cells to leave out itself, and a run step does not.
+set_dont_use $::env(DONT_USE_CELLS)
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir rules.tcl]
 source [file join $flow_dir checks.tcl]
