@@ -21,13 +21,14 @@ against 80) and the clock trunk rule (273 pieces). Each open item stands in
 `signoff/pending` with its figure and cause. The figures below come from that
 run (record `runs/release.rst`).
 
-The head of main carries two flow changes made after that run, so its
+The head of main carries three flow changes made after that run, so its
 `make signoff` builds a different database. Global routing now blocks each
 via pad's M6 track only near the pad, which brought the `clk_core` skew of the
 routed database to 71.6 ps at SS, 63.0 at TT and 58.6 at FF before the ECO
-(`runs/pad_track_blocks.rst`), and the ECO keeps the wires of cells that it
-only swaps to another threshold flavour. The sign-off run of that database
-has not been recorded.
+(`runs/pad_track_blocks.rst`). The ECO keeps the wires of cells that it only
+swaps to another threshold flavour, and it now leaves out the flow's excluded
+cells, which it had used for two slew buffers that missed setup by 47.6 ps on
+that database. The sign-off run of the head's database has not been recorded.
 
 ## Targets and results
 
