@@ -158,3 +158,13 @@ slow corner unless a row says otherwise.
      - 0 router markers before the ECO
      - not read
      - *Pad track blocks and trunk detours*
+   * - Pad track run, ECO keeping the wires of flavour swaps
+     - d5bc2e7
+     - sign-off
+     - -47.6 (one clock gate enable behind two ``HB1xp67`` slew buffers)
+     - -47.6
+     - +0.9 fast
+     - 0
+     - 0 router markers; 0 DRC beyond stock
+     - not read
+     - *Pad track blocks and trunk detours*

@@ -117,3 +117,29 @@ trunk rule stays open at 219 pieces after three attempts (1,051, 273, 219).
 What limits it is the detailed router's choice of a short jog on M4 or M7
 around a pad or a neighbour's NDR spacing, which neither guides nor
 obstructions on M6 forbid.
+
+ECO
+---
+
+The ECO on this database found 21 setup misses on its extraction (worst
+-11.6 ps) and repaired them with 50 swaps to a faster threshold flavour, four
+slew misses with six buffers, and five hold misses. It first routed again all
+152 nets of the edited cells, and its detailed routing stopped in the fourth
+iteration with ``vector<bool>::_M_fill_insert`` at 42.6 GB. A flavour swap
+changes only the implant layers of a cell, so the ECO now keeps the wires of
+swapped cells (commit d5bc2e7), and the same repair routed 21 nets again and
+converged to 0 markers.
+
+Its sign-off run (commit d5bc2e7) passed port skew at every corner and failed
+setup on one clock gate's enable, because the ECO session had not set the
+flow's excluded cells and the slew repair used two ``HB1xp67`` buffers on
+that net::
+
+    fail setup/func/SS: -0.047582 ns (at least 0), capture.frame_line[0]$_SDFFE_PN0P_/QN to capture.first_half_gate.gate_cell/ENA; 1 of 27629 endpoints miss, by 0.04758 ns in all
+         1    7.3300    0.1254    0.0974    1.0266 v wire7590/Y (HB1xp67_ASAP7_75t_R)
+         1    6.8251    0.1188    0.1132    1.1398 v wire7589/Y (HB1xp67_ASAP7_75t_R)
+
+The ECO's timing repair does not take a clock gate's enable for an endpoint,
+so it left the miss. The ECO now sets the excluded cells as every ORFS stage
+does (commit 2b4a79e). The own skew check on the ECO database of d5bc2e7 read
+71.6 ps at SS, 63.0 at TT and 58.6 at FF, as before the ECO.
