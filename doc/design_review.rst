@@ -285,6 +285,6 @@ directed and ring_wrap). ``test_model`` is the reference model's own test file.
      - serious
      - Each pad's track is blocked only over the pad and 0.6 um on either
        side.
-     - Own clock skew check on the release run (71.6 ps at SS before the
-       ECO; run records *Clock skew on the routed release candidate* and
-       *Pad track blocks and trunk detours*).
+     - Own clock skew check on the release run (71.6 ps at SS; run records
+       *Clock skew on the routed release candidate* and *Pad track blocks and
+       trunk detours*).

@@ -10,7 +10,7 @@ scan chains and the IR drop. The block is not signed off, and the open
 items are listed in the README.
 
 Every figure below comes from the release run, ``make signoff`` of commit
-be0cf5c (database ``build/spm/eco.odb``). A mark after each table names its
+2b4a79e (database ``build/spm/eco.odb``). A mark after each table names its
 source:
 
 ====  ===========================================================================
@@ -54,7 +54,7 @@ to read them outside this machine.
 The timing views hold neither the block's clock uncertainty nor its 5%
 derate. Apply your own at the top. Each output has one clock-to-output arc,
 taken from the latest path, so the view overstates the earliest output by up
-to 117 ps at SS, 86 ps at TT and 67 ps at FF (R). Check hold at the block's
+to 124 ps at SS, 91 ps at TT and 71 ps at FF (R). Check hold at the block's
 outputs with flat timing (``spm.v`` with the SPEF) or keep that margin. Read
 the views with propagated clocks. With an ideal clock OpenSTA takes the
 view's insertion delay off every arc. ``VDD`` and ``VSS`` appear in the views
@@ -197,17 +197,17 @@ mean arrival is the one that the port budgets count from.
 Clock       Corner  Insertion (ps)     Mean arrival    Skew (ps)
                     min to max         (ps)
 ==========  ======  =================  ==============  ===========
-clk_core    SS      232.6 to 351.3     316.6           124.3
-clk_core    TT      182.4 to 288.1     240.2           108.9
-clk_core    FF      153.7 to 252.9     198.9           101.1
-pclk        SS      132.9 to 174.1     177.4           31.2 at most
-pclk        TT      101.4 to 135.8     131.9
-pclk        FF      83.8 to 115.5      107.2
+clk_core    SS      232.0 to 319.2     311.5           71.6
+clk_core    TT      181.6 to 256.2     235.1           63.0
+clk_core    FF      153.0 to 220.7     193.7           58.6
+pclk        SS      132.3 to 174.1     177.1           31.9 at most
+pclk        TT      100.9 to 136.1     131.7
+pclk        FF      83.3 to 116.0      107.0
 ==========  ======  =================  ==============  ===========
 
 Source: insertion R, mean arrival S, skew from the project's skew check in the
-same database. The skew of ``clk_core`` is over the 80 ps of the
-specification at every corner and is an open item. The view's insertion counts
+same database. The skew is within the specification's 80 ps at every corner.
+The view's insertion counts
 rising-edge sinks, and the skew check counts every flop and SRAM clock pin,
 the falling-edge ones half a period back.
 
@@ -217,25 +217,26 @@ Port budgets
 The port budgets count from the mean clock arrival of the block's registers,
 not from the clock pin. An input delay of 400 ps on the pixel tap therefore
 means data at the pin 400 ps after the clock reaches the block's registers on
-average, that is 717 ps after the edge at ``clk_core`` at SS. Every minimum
+average, that is 712 ps after the edge at ``clk_core`` at SS. Every minimum
 delay is 0, every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output
 carries 5 fF. The Irkut-SPM constraints and layout rules document explains
 each figure.
 
 The slack is the worst of each interface with the shipped functional SDC,
-setup at SS and hold at FF.
+setup at SS and hold at FF. The command inputs keep no hold margin at FF
+(0.0 ps), so give them a minimum input delay of at least 0 ps.
 
 ===========================================  ======  ========  ==========  =========
 Ports                                        Dir     Budget    Setup SS    Hold FF
                                                      (ps)      (ps)        (ps)
 ===========================================  ======  ========  ==========  =========
-Pixel tap, ``pix_*``                         in      400       +279.0      +5.8
-Command, ``cmd_data`` and ``cmd_valid``      in      500       +89.9       +8.1
-Command, ``cmd_ready``                       out     500       +189.1      +93.8
-Result, ``res_ready``                        in      550       +55.4       +27.4
-Result, ``res_data`` and ``res_valid``       out     550       +176.0      +42.0
-APB, every ``apb_*`` input                   in      4,500     +4,789.3    +7.4
-APB, every ``apb_*`` output                  out     4,500     +5,241.0    +34.2
+Pixel tap, ``pix_*``                         in      400       +274.5      +12.0
+Command, ``cmd_data`` and ``cmd_valid``      in      500       +99.7       +0.0
+Command, ``cmd_ready``                       out     500       +171.5      +102.9
+Result, ``res_ready``                        in      550       +64.7       +19.7
+Result, ``res_data`` and ``res_valid``       out     550       +157.3      +47.4
+APB, every ``apb_*`` input                   in      4,500     +4,782.1    +7.5
+APB, every ``apb_*`` output                  out     4,500     +5,267.7    +34.1
 ===========================================  ======  ========  ==========  =========
 
 Source: R (budgets P, ``constraints/spm_func.sdc``). ``res_ready`` drives the

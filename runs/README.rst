@@ -138,7 +138,7 @@ slow corner unless a row says otherwise.
      - 0 router markers; 0 DRC beyond stock
      - 8,924 cells, 51,150 instances
      - *Release 1.0*, *Clock skew on the routed release candidate*
-   * - Release 1.0, ``make signoff`` with the ECO stage run again
+   * - Release candidate, ``make signoff`` with the ECO stage run again
      - be0cf5c
      - sign-off
      - +26.1
@@ -168,3 +168,13 @@ slow corner unless a row says otherwise.
      - 0 router markers; 0 DRC beyond stock
      - not read
      - *Pad track blocks and trunk detours*
+   * - Release 1.0, ``make signoff`` with the ECO leaving out the excluded cells
+     - 2b4a79e
+     - sign-off
+     - +38.5
+     - 0
+     - +0.019 fast
+     - 0
+     - 0 router markers; 0 DRC beyond stock
+     - 8,871 cells, 50,664 instances
+     - *Release 1.0*, *Pad track blocks and trunk detours*

@@ -247,10 +247,10 @@ The definition of pin access stays as it is. Only 11 excursions lie in the
 second cell from a pin, and widening pin access would hide none of the other
 causes.
 
-Release run
------------
+Release candidate
+-----------------
 
-The release run carried the three changes: the M8 straps centred on the
+The release candidate (commit be0cf5c) carried the three changes: the M8 straps centred on the
 middle M6 track of a reserved period, the pad tracks blocked before global
 routing, and the trunk guides repeated on the other trunk layer after it. Its
 global route kept every trunk guide on M5 and M6, and the rules report of its

@@ -155,7 +155,7 @@ Release database
 ----------------
 
 ``make views-readback`` ran once more on the release run's database (commit
-be0cf5c, ``build/spm/eco.odb``). The abstract matched the DEF pin for pin, the
+2b4a79e, ``build/spm/eco.odb``). The abstract matched the DEF pin for pin, the
 timing views matched flat timing at the inputs and in insertion delay, and the
 moved pin of the faulty abstract was found::
 
@@ -167,7 +167,7 @@ moved pin of the faulty abstract was found::
     readback: timing: largest difference in setup -0.0 ps
     readback: timing: largest difference in hold +0.0 ps
     readback: timing: largest difference in output_max +14.0 ps
-    readback: timing: largest difference in output_min +117.4 ps
+    readback: timing: largest difference in output_min +124.2 ps
     readback: timing: largest difference in latency -0.0 ps
     views read-back: moved pin found as it should
     probe: 0 router markers, 133 shapes on reserved tracks over the block (180.308 um on M6 of a 177.228 um block), 0 elsewhere over it
@@ -178,7 +178,7 @@ Figure              SS (ps)     TT (ps)     FF (ps)
 Setup, hold         0.0         0.0         0.0
 Insertion delay     0.0         0.0         0.0
 Output max          +14.0       +9.2        +6.5
-Output min          +117.4      +86.1       +67.2
+Output min          +124.2      +90.8       +70.6
 ==================  ==========  ==========  ==========
 
 The south pins now run in index order (``apb_paddr[0]`` to ``apb_paddr[11]``

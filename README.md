@@ -11,42 +11,35 @@ the slow corner (0.63 V, 100 C) with 20 SRAM macros.
 
 ![Routed layout](runs/spm_routed.png)
 
-**Status: not signed off.** Release 1.0 is commit `be0cf5c`. One
-`make signoff` of that commit built the routed database, its ECO and its GDS,
-and judged it in both modes: `SIGNOFF FAIL`. Timing, hold at every corner,
-routing, DRC, LVS, equivalence, the gate-level bench, IR drop and the
-electrical checks pass. The port skew of `clk_core` misses by 5.8 ps at SS,
-and two of the project's own sign-off checks miss, the clock skew (124 ps
-against 80) and the clock trunk rule (273 pieces). Each open item stands in
-`signoff/pending` with its figure and cause. The figures below come from that
-run (record `runs/release.rst`).
-
-The head of main carries three flow changes made after that run, so its
-`make signoff` builds a different database. Global routing now blocks each
-via pad's M6 track only near the pad, which brought the `clk_core` skew of the
-routed database to 71.6 ps at SS, 63.0 at TT and 58.6 at FF before the ECO
-(`runs/pad_track_blocks.rst`). The ECO keeps the wires of cells that it only
-swaps to another threshold flavour, and it now leaves out the flow's excluded
-cells, which it had used for two slew buffers that missed setup by 47.6 ps on
-that database. The sign-off run of the head's database has not been recorded.
+**Status: not signed off.** Release 1.0 is commit `2b4a79e`. Its
+`make signoff` built the routed database, its ECO and its GDS, and the
+sign-off command judged that database in both modes. Every check of the
+command passes on it: timing and hold at every corner, clock and port skew,
+routing, DRC, LVS, equivalence, the gate-level bench, the grid, IR drop and
+the electrical checks. The release bars (`signoff run --release`) ended
+@RELEASE@. One of the project's own sign-off checks misses: the rules report
+finds 219 pieces of clock trunk wire off M5 and M6 outside pin access, so
+`make signoff` fails and the block is not signed off. That item stands in
+`signoff/pending` with its figure and cause. The figures below come from the
+run of `2b4a79e` (record `runs/release.rst`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 1.0 ns at SS | setup worst slack +26.1 ps (func), TNS 0 | `signoff run` |
-| Hold | no negative slack at any corner | +4.0 ps at FF, +12.3 ps at TT, +21.4 ps at SS, in both modes | `signoff run` |
-| Clock slew | sign-off's limit, 60 ps at TT | 45.2 ps at most | `signoff run` |
-| Skew | 80 ps per domain | `clk_core` 124.3 ps at SS, 108.9 at TT, 101.1 at FF; `pclk` 31.2 ps at most | `tests/signoff_checks.sh` |
-| Port registers | sign-off's limit, 50 ps from the mean arrival | 55.8 ps at SS, 54.3 at TT, 53.7 at FF (one register) | `signoff run` |
+| Clock `clk_core` | 1.0 ns at SS | setup worst slack +38.5 ps (func), TNS 0 | `signoff run` |
+| Hold | no negative slack at any corner | +0.0 ps at FF (`cmd_data[6]`, 0.019 ps), +8.3 ps at TT, +17.0 ps at SS, in both modes | `signoff run` |
+| Clock slew | sign-off's limit, 60 ps at TT | 52.2 ps at most | `signoff run` |
+| Skew | 80 ps per domain | `clk_core` 71.6 ps at SS, 63.0 at TT, 58.6 at FF; `pclk` 31.9 ps at most | `tests/signoff_checks.sh` |
+| Port registers | sign-off's limit, 50 ps from the mean arrival | 27.2 ps at SS, 18.1 at TT, 14.1 at FF | `signoff run` |
 | Symbol cycles | 216/COLUMNS + 30 at most | 216 at COLUMNS = 1 | bench `workload` |
-| Instances | about 50,000 | 51,153 standard cells without filler and taps (47,193 synthesized) | `signoff run` |
-| Utilization | 52% | 53.58% routed | `signoff run` |
+| Instances | about 50,000 | 50,664 standard cells without filler and taps (47,193 synthesized) | `signoff run` |
+| Utilization | 52% | 53.47% routed | `signoff run` |
 | Outline | 3:2 height to width, 46,300 to 48,200 um2 | die 177.228 x 265.950 um, 1.5006, 47,134 um2 | `signoff run` |
-| SLVT share | at most 35% of cells | 6.09% | `checks/slvt_share.tcl` |
-| Static IR drop | 3% per rail | 1.06% on VDD, 0.87% on VSS (estimate, SRAMs at the stated power) | `signoff run` |
-| Power | recorded | 115.9 mW at TT on the workload, 97.5 mW of it the SRAMs' stated power (estimate) | `signoff run` |
-| Manufacturability rules | clean rules report | padding and reserved tracks clean; 273 trunk wire pieces on M3 and M4 outside pin access | `checks/rules_report.tcl` |
+| SLVT share | at most 35% of cells | 6.09% (3,087 of 50,664) | `checks/slvt_share.tcl` |
+| Static IR drop | 3% per rail | 1.06% on VDD, 0.86% on VSS (estimate, SRAMs at the stated power) | `signoff run` |
+| Power | recorded | 115.8 mW at TT on the workload, 97.5 mW of it the SRAMs' stated power (estimate) | `signoff run` |
+| Manufacturability rules | clean rules report | padding and reserved tracks clean; 219 trunk wire pieces on M3, M4 and M7 outside pin access | `checks/rules_report.tcl` |
 | Routing and DRC | clean | 0 router markers; DRC deck clean beyond the stock block's classes; LVS clean | `signoff run` |
 | Testbench | every run passes | 12 of 12 runs on RTL, and on both netlists | `signoff run` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | `signoff run`, in CI |
@@ -69,14 +62,21 @@ and the scan shift simulation through every chain and the four-state reset
 simulation pass. The hand-off views build with `make views` and are read back
 with `make views-readback` (`doc/integration.rst`).
 
-Open, each in `signoff/pending`:
+Closed since the first full pass: the bank markers, hold at FF, the scan
+port buffers, the 3:2 die, the power-up reset order and the two mutants. The
+clock skew closed at the third attempt, once global routing blocked each via
+pad's M6 track only near the pad, which ended the detours of the trunk nets
+across the bank field (`runs/pad_track_blocks.rst`).
 
-- The skew of `clk_core` is 124.3 ps at SS against 80, and one port register
-  (`sad_slice[13]`, a scan chain head) is 55.8 ps from the port registers'
-  mean. Three trunk nets routed two to four times their span carry stages of
-  100 ps (`runs/clock_skew_routed.rst`). Two attempts have not closed it.
-- The rules report finds 273 pieces of M3 and M4 on clock trunk nets outside
-  pin access, against 1,051 on the first full pass (`runs/trunk_m4_pieces.rst`).
+Open, in `signoff/pending`:
+
+- The rules report finds 219 pieces of M3, M4 and M7 on clock trunk nets
+  outside pin access, against 1,051 on the first full pass and 273 on the
+  release candidate. Most are via landings just beyond a pin's access window
+  and jogs beside the grid's via pads. Three attempts have not closed it.
+
+Thin, though passing: hold at FF holds by 0.019 ps on `cmd_data[6]`, and the
+command inputs keep no hold margin at FF in the views.
 
 ## RTL freeze
 
