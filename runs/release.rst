@@ -44,11 +44,16 @@ recorded with ``signoff run signoff/spm.toml --record``, and the release bars
 applied with ``signoff run signoff/spm.toml --release``, both on the same
 build::
 
-@RECORDLINE@
-@RELEASELINE@
+    SIGNOFF FAIL spm (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS spm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The own checks (``tests/signoff_checks.sh``) ended with the trunk rule
-failing and every other check passing, the clock skew among them::
+The record run still read the earlier pending list, so clocks failed there on
+the same three rows; the release run read the rewritten list and the new
+record.
+
+The own checks (``tests/signoff_checks.sh``) ended with
+``signoff checks: 12 passed, 1 failed``, the trunk rule, and the clock skew
+passed at every corner::
 
     check: SS clk_core 12631 sinks, latency 268.6 to 357.7 ps, skew 71.6 ps late and 68.1 ps early (limit 80) pass
     check: TT clk_core 12631 sinks, latency 201.7 to 277.2 ps, skew 63.0 ps late and 57.4 ps early (limit 80) pass

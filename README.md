@@ -11,17 +11,19 @@ the slow corner (0.63 V, 100 C) with 20 SRAM macros.
 
 ![Routed layout](runs/spm_routed.png)
 
-**Status: not signed off.** Release 1.0 is commit `2b4a79e`. Its
-`make signoff` built the routed database, its ECO and its GDS, and the
-sign-off command judged that database in both modes. Every check of the
-command passes on it: timing and hold at every corner, clock and port skew,
-routing, DRC, LVS, equivalence, the gate-level bench, the grid, IR drop and
-the electrical checks. The release bars (`signoff run --release`) ended
-@RELEASE@. One of the project's own sign-off checks misses: the rules report
-finds 219 pieces of clock trunk wire off M5 and M6 outside pin access, so
-`make signoff` fails and the block is not signed off. That item stands in
-`signoff/pending` with its figure and cause. The figures below come from the
-run of `2b4a79e` (record `runs/release.rst`).
+**Status: `SIGNOFF PASS` from the sign-off command under the release bars,
+with one of the project's own checks open, so `make signoff` fails.** Release
+1.0 is commit `2b4a79e`. Its `make signoff` built the routed database, its ECO
+and its GDS, and the sign-off command judged that database in both modes. In
+the release run every check of the command passes: timing and hold at every
+corner, clock and port skew, routing, DRC, LVS, equivalence, the gate-level
+bench, the grid, IR drop and the electrical checks. The release bars (`signoff
+run --release`) ended `SIGNOFF PASS spm: 29 passed`. One of the project's own
+sign-off checks misses: the rules report finds 219 pieces of clock trunk wire
+off M5 and M6 outside pin access, so `make signoff` fails (`signoff checks: 12
+passed, 1 failed`). That item stands in `signoff/pending` with its figure and
+cause. The figures below come from the run of `2b4a79e` (record
+`runs/release.rst`).
 
 ## Targets and results
 
