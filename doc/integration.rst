@@ -2,12 +2,13 @@ Irkut-SPM integration notes
 ===========================
 
 ``spm`` is the symbology position monitor of one display head, a flat ASAP7
-block of about 52,000 cells and 20 SRAM macros that runs ``clk_core`` at
+block of about 51,000 cells and 20 SRAM macros that runs ``clk_core`` at
 1.0 GHz and APB on ``pclk`` at 100 MHz. You place it as a hard macro. These
 notes give you what you need for that: the views, the outline, the pins, the
 supply and the reserved tracks, the clocks and port budgets, the resets, the
-scan chains and the IR drop. The block is not signed off, and the open
-items are listed in the README.
+scan chains and the IR drop. The sign-off command passes the block under its
+release bars. One of the project's own checks, the clock trunk rule, is open,
+and the README lists it.
 
 Every figure below comes from the release run, ``make signoff`` of commit
 2b4a79e (database ``build/spm/eco.odb``). A mark after each table names its
