@@ -124,6 +124,14 @@ if { [sta::worst_slack_cmd max] < 0 } {
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 
+# Read the clock gate enables
+# repair_timing does not take a clock gate's enable for an endpoint, so a miss
+# there would otherwise be found only at sign-off.
+source [file join [file dirname $flow_dir] checks clock_gate_enables.tcl]
+if { [check_clock_gate_enables 0] > 0 } {
+  utl::error FLW 977 "Clock gate enables miss setup or hold after the repair."
+}
+
 # Edited cells
 # A swap between the R, L and SL flavours of one cell changes only the threshold
 # implant layers, so the cell keeps its place and its wires.

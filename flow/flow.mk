@@ -46,7 +46,7 @@ CTS_KEY := $(call spm_key,flow/clock_tree_start.tcl flow/clock_tree.tcl flow/clo
 GLOBAL_ROUTE_KEY := $(call spm_key,flow/route_start.tcl flow/route_checks.tcl flow/congestion_map.tcl,echo $(CTS_KEY); $(call spm_settings,detailed route))
 ROUTE_KEY := $(call spm_key,flow/route_end.tcl,echo $(GLOBAL_ROUTE_KEY) $(ROUTE_CORES); $(call spm_settings,final))
 FINAL_KEY := $(call spm_key,flow/final_start.tcl flow/config.mk,echo $(ROUTE_KEY))
-ECO_KEY := $(call spm_key,flow/eco.tcl flow/eco_extract.tcl flow/net_names.tcl,echo $(FINAL_KEY))
+ECO_KEY := $(call spm_key,flow/eco.tcl flow/eco_extract.tcl flow/net_names.tcl checks/clock_gate_enables.tcl,echo $(FINAL_KEY))
 
 SYNTH_STAMP = $(STAMPS)/synth-$(SYNTH_KEY)
 SDC_CHECK_STAMP = $(STAMPS)/sdc_check-$(SDC_CHECK_KEY)

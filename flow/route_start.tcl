@@ -5,31 +5,27 @@ source [file join [file dirname [file normalize [info script]]] rules.tcl]
 # Placement rules for the repair's legalization
 spm_rules_apply_padding
 
-# Keep trunk wires off the via pads
-# Double spacing holds a trunk wire to the middle track of its reserved period, and the grid's
-# via pads sit on middle tracks. Each pad's track is blocked over the pad and 0.6 um, about one
-# routing cell, on either side, so a trunk moves to the next period's middle track before the
-# pad. Blocking the whole line under each pad (spm_rules_block_pad_tracks) took 306 of the 1,039
-# middle tracks across the die, and trunk nets that cross the bank field went round by two to
-# four times their span.
+# Keep trunk wires off the via pad rows
+# The grid's M5 to M8 stacks put their M6 pads only on the middle tracks under
+# the M8 straps. Each of those lines is blocked across the die, so a trunk on
+# M6, which double spacing holds to a middle track, never meets a pad and has
+# no reason to leave M5 and M6.
 set block [ord::get_db_block]
 set pad_layer [spm_rules_layer M6]
 set pad_half [expr { [$pad_layer getWidth] / 2 }]
-set pad_reach [expr { [$block getDbUnitsPerMicron] * 6 / 10 }]
-set pad_count 0
-foreach net_name {VDD VSS} {
-  foreach box [spm_rules_wire_boxes [$block findNet $net_name]] {
-    lassign $box layer_name x_low y_low x_high y_high
-    if { $layer_name != "M6" || $x_high - $x_low > 4 * [$pad_layer getWidth] } {
-      continue
-    }
-    set y [expr { ($y_low + $y_high) / 2 }]
-    odb::dbObstruction_create $block $pad_layer [expr { $x_low - $pad_reach }] [expr { $y - $pad_half }] \
-      [expr { $x_high + $pad_reach }] [expr { $y + $pad_half }]
-    incr pad_count
+set die [$block getDieArea]
+set pad_tracks [spm_rules_pad_tracks]
+set reserved [spm_rules_reserved_dbu M6]
+set period [expr { [lindex $reserved 1] - [lindex $reserved 0] }]
+foreach y $pad_tracks {
+  if { ($y - [lindex $reserved 0]) % $period != $period / 2 } {
+    utl::error FLW 976 "A grid via pad lies on M6 at y = [spm_rules_microns $y] um, off the middle tracks."
   }
+  odb::dbObstruction_create $block $pad_layer [$die xMin] [expr { $y - $pad_half }] [$die xMax] [expr { $y + $pad_half }]
 }
-utl::info FLW 974 "Pad tracks: $pad_count M6 via pads blocked on their track, 0.6 um each side."
+set middle_tracks [llength $reserved]
+utl::info FLW 974 [format "Pad tracks: %d M6 lines with via pads blocked across the die, %d of %d middle tracks left free." \
+  [llength $pad_tracks] [expr { $middle_tracks - [llength $pad_tracks] }] $middle_tracks]
 
 # Signals on M2 to M7, clock trunks on M5 and M6
 # The global router keeps a net to the clock layers when its type is CLOCK and it drives no

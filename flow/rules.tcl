@@ -467,38 +467,6 @@ proc spm_rules_pad_tracks {} {
   return [lsort -integer -unique $tracks]
 }
 
-# Block the M6 tracks under the power grid's via pads, before global routing.
-# Double spacing holds a trunk wire to the middle track of its reserved period, and a pad there
-# sends it down to M4 at every strap. A line is blocked only where the middle tracks of both
-# neighbouring periods are free of pads, so the trunk has a track to move to.
-proc spm_rules_block_pad_tracks {} {
-  set block [spm_rules_block]
-  if {[odb::dbBoolProperty_find $block spm_pad_tracks] ne "NULL"} {
-    spm_rules_note "pad tracks: obstructions already in the database"
-    return
-  }
-  set layer [spm_rules_layer M6]
-  set half [expr {[$layer getWidth] / 2}]
-  set tracks [spm_rules_reserved_dbu M6]
-  set period [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
-  set die [$block getDieArea]
-  set pads [spm_rules_pad_tracks]
-  set blocked 0
-  set open 0
-  foreach y $pads {
-    if {[lsearch -integer -sorted $pads [expr {$y - $period}]] >= 0 ||
-        [lsearch -integer -sorted $pads [expr {$y + $period}]] >= 0} {
-      incr open
-      continue
-    }
-    odb::dbObstruction_create $block $layer [$die xMin] [expr {$y - $half}] [$die xMax] [expr {$y + $half}]
-    incr blocked
-  }
-  odb::dbBoolProperty_create $block spm_pad_tracks 1
-  spm_rules_note "pad tracks: $blocked of [llength $pads] M6 tracks with power via pads blocked,\
-    $open left open beside another pad track"
-}
-
 # Repeat each M5 and M6 guide of the trunk nets on the other layer, after global routing.
 # The detailed router leaves a guide's layer wherever it changes tracks, and takes M4 or M7
 # for that when the cell holds only M5 or only M6.
