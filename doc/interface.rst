@@ -55,7 +55,8 @@ A reset of ``rst_core_n`` alone has this effect:
 - SRAM contents (line banks, command list, template store, result log) are kept.
   Templates therefore survive a core reset.
 - An APB access that needs the core ends with ``apb_pslverr`` while the core is
-  in reset or its configuration has not yet been sent again.
+  in reset or its configuration has not yet been sent again (see *APB3
+  registers*).
 
 A reset of ``presetn`` alone has this effect:
 
@@ -98,6 +99,11 @@ Power-up, ``presetn`` ends first        The core leaves reset with the request f
                                         before the reset, the second service acts on
                                         the state that the reset cleared, with the same
                                         data. A template write is therefore complete.
+                                        Where the request is the configuration and no
+                                        ``pclk`` edge falls between the clearing edge
+                                        and its service, ``SYNC.CORE_READY`` never
+                                        falls, and a core access that started in the
+                                        reset is served after the configuration.
 ``rst_core_n`` alone, crossing idle     The next request, which is the configuration
                                         sent again, is served.
 ``presetn`` alone, request pending      The request falls. A core that serves it finishes
@@ -345,11 +351,38 @@ The APB3 slave has a 12-bit byte address and 32-bit data. Accesses are
 word-aligned. A register marked *local* completes without wait states. A
 register marked *core* is served by the core over a request and acknowledge
 crossing, and ``apb_pready`` stays low until the acknowledge returns (typically
-8 to 12 ``pclk`` cycles). A *core* access while the core is in reset or its
-configuration has not yet been sent again ends after one wait state with
-``apb_pslverr`` = 1 and read data 0, and writes nothing. An address that is not
-listed reads 0, ignores writes and does not set ``apb_pslverr``. Bits outside a
-register's fields read 0.
+8 to 12 ``pclk`` cycles). An address that is not listed reads 0, ignores writes
+and does not set ``apb_pslverr``. Bits outside a register's fields read 0.
+The pclk side leaves its own reset at the second ``pclk`` edge after
+``presetn`` rises. An access whose setup phase ends at one of those two edges
+is taken at the edge after them, so it ends one or two wait states later than
+this section states.
+
+While the core is in reset, or its configuration has not yet been sent again,
+a *core* access ends with ``apb_pslverr`` = 1 and read data 0, and writes
+nothing. The one exception is a configuration in flight across a very short
+core reset (see *Register crossing after a reset*). The pclk side knows the
+core's state only from ``SYNC.CORE_READY``, which it samples in the setup
+phase. The number of wait states depends on that sample, and within a row of
+the table it is free.
+
+======================================  ===========
+``SYNC.CORE_READY`` in the setup phase  Wait states
+======================================  ===========
+0                                       none
+1, after the core has entered reset     1 to 3
+======================================  ===========
+
+The core clears its ready level at the clearing edge of its reset, one
+``clk_core`` edge after it enters reset, and ``CORE_READY`` is that level
+through a two-flop synchronizer in ``pclk``. The three wait states come from
+these steps. A ``pclk`` edge can fall between the entry into reset and the
+clearing edge, and each synchronizer stage takes one more edge.
+Through the same synchronizer ``CORE_READY`` rises only two ``pclk`` edges
+after the core has received its configuration again, and until then a *core*
+access still ends with ``apb_pslverr``. A *core* access that is already waiting
+when the core enters reset ends within as many wait states after the entry as
+the second row allows, with the outcome given in *Configuration transfer*.
 
 =======  ===================  ====  =====  ==================================================
 Offset   Name                 Kind  Reset  Fields
@@ -402,13 +435,13 @@ core.
 
 A core access that is waiting for the core when ``rst_core_n`` is asserted ends
 with ``apb_pslverr`` = 1 and read data 0. A template write in it is done
-completely or not at all. The pclk side sees a core reset through a
-synchronizer, up to about 3 ``pclk`` cycles late. An access that starts in that
-time waits and then ends with ``apb_pslverr``. An access that the core served
-just before its reset can also end with ``apb_pslverr`` although it took effect
-(a template written, a sticky bit cleared): at that boundary the outcome is
-free. Requests other than the configuration take no effect while the core holds
-no configuration.
+completely or not at all. An access that starts after the core has entered
+reset but before ``SYNC.CORE_READY`` has fallen waits and then ends with
+``apb_pslverr`` (see *APB3 registers*). An access that the core served just
+before its reset can also end with ``apb_pslverr`` although it took effect (a
+template written, a sticky bit cleared): at that boundary the outcome is free.
+Requests other than the configuration take no effect while the core holds no
+configuration.
 
 A read of ``TEMPLATE_WRITE`` returns 0. Writes to ``ID``, ``SYNC``, the counters
 and ``LOG`` are ignored without ``apb_pslverr``.
