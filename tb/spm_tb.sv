@@ -11,7 +11,11 @@ module spm_tb;
   // Longest wait of an APB access before the bench calls it a deadlock. After a core reset up to
   // three configuration transfers of 6 pclk cycles may go ahead of an access that itself takes 12.
   localparam int ACCESS_WAIT_LIMIT = 64;
+  // Wait states of a core access that ends with apb_pslverr, counted from the later of its setup
+  // phase and the core's entry into reset. +error_wait_limit=N sets another limit.
+  localparam int ERROR_WAIT_LIMIT = 3;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam real NEVER_NS = 1.0e15;
   localparam int GRID_FOREGROUND = 170;
   localparam int GRID_BACKGROUND = 40;
 
@@ -286,6 +290,36 @@ module spm_tb;
   int apb_reply_waits;
   bit apb_reply_abandoned;
   int apb_longest_wait = 0;
+
+  // APB transfers as the port shows them
+  typedef struct {
+    realtime setup;
+    bit write;
+    logic [11:0] address;
+    bit error;
+    int waits;
+    bit clean;
+  } transfer_t;
+
+  int error_wait_limit = ERROR_WAIT_LIMIT;
+  bit transfer_open = 0;
+  transfer_t transfer;
+  int transfer_late_waits = 0;
+  bit transfer_unready = 0;
+  realtime last_pclk_edge_time = 0;
+  transfer_t unready_accesses[$];
+  int error_waits_seen [int];
+  int error_accesses = 0;
+  int unready_judged = 0;
+
+  // core reset and configuration as the pins and registers show them
+  realtime core_entry_time = 0;
+  realtime core_clear_time = NEVER_NS;
+  realtime core_ready_time = NEVER_NS;
+  bit core_clear_pending = 0;
+  bit core_entry_settled = 0;
+  bit config_settled = 0;
+  realtime apb_release_time = 0;
 
   // symbol lists
   int next_tag = 1;
@@ -853,6 +887,90 @@ module spm_tb;
              address >= ADDRESS_LOG;
     endfunction
 
+    // Core registers of the interface's table; a write to a read-only one is ignored locally
+    static function automatic bit core_access(input bit write, input logic [11:0] address);
+      if (address == ADDRESS_TEMPLATE_WRITE) return write;
+      if (address == ADDRESS_STATUS) return 1;
+      return !write && ((address >= ADDRESS_RESULT_COUNT && address <= ADDRESS_FRAME_COUNT) ||
+                        (address >= ADDRESS_LOG && address < 12'h800));
+    endfunction
+
+    // Record the core's entry into reset, at the second clk_core edge with the pin low
+    static function automatic void mark_core_entry();
+      core_entry_time = $realtime;
+      core_clear_time = NEVER_NS;
+      core_ready_time = NEVER_NS;
+      core_clear_pending = 1;
+      core_entry_settled = config_settled;
+      config_settled = 0;
+      unready_accesses.delete();
+    endfunction
+
+    // Judge one APB transfer at the edge that completes it
+    static function automatic void finish_transfer(input logic [31:0] read_data, input bit error);
+      bit core = core_access(transfer.write, transfer.address);
+      string name = $sformatf("%0s of %03h", transfer.write ? "write" : "read", transfer.address);
+
+      // outcome of every error
+      if (error) begin
+        error_accesses++;
+        if (error_waits_seen.exists(transfer_late_waits)) error_waits_seen[transfer_late_waits]++;
+        else error_waits_seen[transfer_late_waits] = 1;
+        if (!core) fail($sformatf("%0s, a local register, ended with pslverr", name));
+        if (!transfer.write && read_data !== '0) fail($sformatf("%0s ended with pslverr and data %08h", name, read_data));
+        if (transfer_late_waits > error_wait_limit)
+          fail($sformatf("%0s ended with pslverr after %0d wait states, %0d of them after the core entered reset, over the limit of %0d",
+                         name, transfer.waits, transfer_late_waits, error_wait_limit));
+      end
+
+      // core accesses in the core's reset, and those that a later SYNC read judges
+      if (core && transfer_unready) begin
+        unready_judged++;
+        if (!error) fail($sformatf("%0s started while the core was in reset and completed without pslverr", name));
+      end else if (core && transfer.setup > core_entry_time) begin
+        transfer.error = error;
+        unready_accesses.push_back(transfer);
+      end
+
+      // configuration state as SYNC shows it
+      if (!transfer.write && transfer.address == ADDRESS_SYNC && !error) begin
+        if (read_data[1] === 1'b0) judge_unready(transfer.setup);
+        else unready_accesses.delete();
+        if (read_data[1:0] === 2'b11 && transfer.setup > core_clear_time + 2.0 * PCLK_PERIOD_NS) config_settled = 1;
+      end
+      if (transfer.write && (transfer.address == ADDRESS_CTRL || transfer.address == ADDRESS_SIZE ||
+                             transfer.address == ADDRESS_THRESHOLD))
+        config_settled = 0;
+    endfunction
+
+    // SYNC.CORE_READY shows the core's ready level two pclk edges late. When it reads 0, the core
+    // held no configuration at any setup phase since its clearing edge up to three edges before
+    // the read, so those accesses must end with pslverr. Where the level was already 0 at the
+    // setup phase, two edges after the clearing edge or later, the access must end at once.
+    static function automatic void judge_unready(input realtime sync_setup);
+      transfer_t kept[$];
+      foreach (unready_accesses[i]) begin
+        transfer_t access = unready_accesses[i];
+        string name = $sformatf("%0s of %03h", access.write ? "write" : "read", access.address);
+        bit after_clear = access.setup > core_clear_time ||
+                          (core_entry_settled && access.setup > core_entry_time);
+        bit unready = after_clear && access.setup <= sync_setup - 3.0 * PCLK_PERIOD_NS;
+        bit at_once = access.clean && access.setup > core_clear_time + 2.0 * PCLK_PERIOD_NS;
+        if (unready || at_once) begin
+          unready_judged++;
+          if (!access.error)
+            fail($sformatf("%0s at %0.1f ns completed although SYNC.CORE_READY read 0 at %0.1f ns", name,
+                           access.setup, sync_setup));
+          else if (at_once && access.waits != 0)
+            fail($sformatf("%0s at %0.1f ns ended with pslverr after %0d wait states, with SYNC.CORE_READY already 0",
+                           name, access.setup, access.waits));
+        end else begin
+          kept.push_back(access);
+        end
+      end
+      unready_accesses = kept;
+    endfunction
+
     // Read or write that must complete without pslverr
     static task automatic apb_write(input logic [11:0] address, input logic [31:0] value);
       logic [31:0] read_data;
@@ -1053,9 +1171,17 @@ module spm_tb;
     static task automatic recover(input bit rewrite, input int width, input int height,
                            input int position, input int missing);
       logic [31:0] value = '0;
+      logic [31:0] read_data;
+      bit error;
+      int waits;
+      bit abandoned;
       while (!(rst_core_n && presetn)) @(posedge pclk);
-      repeat (3) @(posedge pclk);
-      for (int poll = 0; poll < 200 && !value[1]; poll++) apb_read(ADDRESS_SYNC, value);
+      while ($realtime <= apb_release_time + 2.0 * PCLK_PERIOD_NS) @(posedge pclk);
+      // A core read between two SYNC reads that find CORE_READY at 0 must end with pslverr at once
+      for (int poll = 0; poll < 200 && !value[1]; poll++) begin
+        apb_read(ADDRESS_SYNC, value);
+        if (!value[1]) apb_access(0, ADDRESS_STATUS, '0, read_data, error, waits, abandoned);
+      end
       if (!value[1]) fail("SYNC.CORE_READY never rose after reset");
       if (rewrite) begin
         apb_write(ADDRESS_SIZE, {5'd0, 11'(height), 5'd0, 11'(width)});
@@ -1654,7 +1780,7 @@ module spm_tb;
                        error, waits));
       apb_access(0, ADDRESS_STATUS, '0, read_data, error, waits, abandoned);
       note($sformatf("first core access after presetn: pslverr %0d, %0d waits", error, waits));
-      if (error && read_data !== '0) fail("pslverr access returned data");
+      if (error || abandoned) fail("first core access after presetn alone did not complete");
       for (int i = 0; i < 4; i++)
         expect_register(ADDRESS_TEMPLATE_DATA + 12'(4 * i), register_template_data[i], '1,
                         "TEMPLATE_DATA after presetn");
@@ -1795,6 +1921,7 @@ module spm_tb;
       apb_access(0, ADDRESS_STATUS, '0, read_data, error, waits, abandoned);
       if (abandoned) fail("first core access after the reset abandoned");
       if (error && read_data !== '0) fail("pslverr access returned data");
+      if (apb_domain && error) fail("first core access after presetn alone ended with pslverr");
 
       // recovery, with the thresholds left as the reset or the write left them
       recover(0, 0, 0, 0, 0);
@@ -2093,6 +2220,13 @@ module spm_tb;
       end
     endtask
 
+    // Counts by wait states, as "accesses in wait states"
+    static function automatic string describe_counts(input int counts [int]);
+      string text = "";
+      foreach (counts[k]) text = {text, text == "" ? "" : ", ", $sformatf("%0d in %0d", counts[k], k)};
+      return text == "" ? "none" : text;
+    endfunction
+
     // Whole-pixel offset of a result, the fraction aside
     static function automatic bit near_offset(input logic [63:0] word, input int dx, input int dy);
       int offset_x = int'($signed(word[23:16]));
@@ -2162,7 +2296,7 @@ module spm_tb;
       for (int i = 0; i < 4; i++) begin
         apb_access(0, i == 0 ? ADDRESS_STATUS : ADDRESS_LOG + 12'(4 * i), '0, read_data, error, waits,
                    abandoned);
-        if (!error || read_data !== '0 || waits > 2)
+        if (!error || read_data !== '0)
           fail($sformatf("core read during core reset: pslverr %0d, data %08h, %0d waits", error,
                          read_data, waits));
       end
@@ -2174,6 +2308,37 @@ module spm_tb;
       if (read_data[1] !== 1'b0) fail("SYNC.CORE_READY high during core reset");
       set_reset(0, 1);
       recover(0, 0, 0, 0, 0);
+
+      // Setup phases from the core's entry into reset to 38 clk_core cycles into it, a read and a
+      // template write at each. The staging registers still hold the inverted half of template 7.
+      note("registers: core accesses across the core's entry into reset");
+      begin
+        int counts [int];
+        for (int k = 0; k <= 38; k++) begin
+          for (int write = 0; write < 2; write++) begin
+            @(posedge pclk);
+            fork
+              begin
+                repeat (k) @(posedge clk_core);
+                pulse_core_reset(60.0);
+              end
+              begin
+                repeat (3) @(posedge pclk);
+                if (write) apb_access(1, ADDRESS_TEMPLATE_WRITE, {23'd0, 1'b0, 8'd7}, read_data, error, waits,
+                                      abandoned);
+                else apb_access(0, ADDRESS_STATUS, '0, read_data, error, waits, abandoned);
+              end
+            join
+            if (abandoned || !error)
+              fail($sformatf("core %0s %0d cycles after rst_core_n fell: pslverr %0d, abandoned %0d",
+                             write ? "write" : "read", k, error, abandoned));
+            if (counts.exists(waits)) counts[waits]++;
+            else counts[waits] = 1;
+            recover(0, 0, 0, 0, 0);
+          end
+        end
+        note($sformatf("registers: wait states of the accesses across the entry: %0s", describe_counts(counts)));
+      end
 
       // frames of the wrong size
       note("registers: line and frame size errors");
@@ -2736,15 +2901,63 @@ module spm_tb;
       bench::fail("cmd_ready or res_valid unknown out of reset");
 
     // core reset, sampled as the synchronizer samples it
+    if (core_clear_pending) begin
+      core_clear_time = $realtime;
+      core_clear_pending = 0;
+    end
     if (!rst_core_n) begin
       core_low_edges++;
       core_high_edges = 0;
-      if (core_low_edges == 2) bench::core_reset_took_effect(edge_number);
+      if (core_low_edges == 2) begin
+        bench::core_reset_took_effect(edge_number);
+        bench::mark_core_entry();
+      end
     end else begin
       core_high_edges++;
       if (core_high_edges >= 2) core_low_edges = 0;
+      // The core can serve a configuration from the second edge after it leaves reset
+      if (core_high_edges == 4 && core_ready_time == NEVER_NS) core_ready_time = $realtime;
     end
   end
+
+  // APB transfers, judged at the port
+  always @(posedge pclk) begin
+    if (transfer_open) begin
+      if (apb_psel !== 1'b1 || !presetn) begin
+        transfer_open = 0;
+      end else if (apb_penable === 1'b1) begin
+        if (apb_pready === 1'b1) begin
+          transfer_open = 0;
+          bench::finish_transfer(apb_prdata, apb_pslverr === 1'b1);
+        end else begin
+          transfer.waits++;
+          if (last_pclk_edge_time > core_entry_time) transfer_late_waits++;
+        end
+      end
+    end
+    if (!transfer_open && presetn && apb_psel === 1'b1 && apb_penable === 1'b0) begin
+      transfer_open = 1;
+      transfer.setup = $realtime;
+      transfer.write = apb_pwrite;
+      transfer.address = apb_paddr;
+      transfer.error = 0;
+      transfer.waits = 0;
+      // The pclk side leaves its own reset two edges after presetn rises
+      transfer.clean = $realtime > apb_release_time + 2.0 * PCLK_PERIOD_NS;
+      transfer_late_waits = 0;
+      // From the clearing edge until the core can serve again it holds no configuration, and with
+      // no configuration in flight none reaches it before CORE_READY falls two edges later. Between
+      // its entry into reset and the clearing edge it still holds one, and a configuration in
+      // flight across a short reset can return before the pclk side sees the reset.
+      transfer_unready = $realtime > core_entry_time && ($realtime > core_clear_time || core_entry_settled) &&
+                          ($realtime < core_ready_time ||
+                           (core_entry_settled && $realtime <= core_clear_time + 2.0 * PCLK_PERIOD_NS));
+    end
+    last_pclk_edge_time = $realtime;
+  end
+
+  always @(posedge presetn) apb_release_time = $realtime;
+  always @(negedge presetn) config_settled = 0;
 
   // ports quiet in reset
   always @(negedge clk_core) begin
@@ -2818,6 +3031,7 @@ module spm_tb;
     void'($value$plusargs("power_up=%s", power_up_order));
     if (test_name == "ring_wrap") watchdog_us = 1500.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($value$plusargs("error_wait_limit=%d", error_wait_limit));
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     bench::note($sformatf("test %0s, seed %0d, power-up %0s, clk_core %0.3f ns, COLUMNS %0d", test_name, seed,
@@ -2848,6 +3062,8 @@ module spm_tb;
     bench::note($sformatf("%0d results checked, %0d measured, %0d window lost, %0d commands accepted",
                    results_checked, results_measured, results_lost, commands_accepted));
     bench::note($sformatf("longest APB access %0d wait states", apb_longest_wait));
+    bench::note($sformatf("%0d accesses ended with pslverr, wait states after the core's entry into reset: %0s; %0d core accesses judged unready",
+                   error_accesses, bench::describe_counts(error_waits_seen), unready_judged));
     if (results_checked == 0 && test_name != "registers") bench::fail("no result checked");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
