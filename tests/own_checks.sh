@@ -46,5 +46,12 @@ expect fail "utilization target missed" utilization_low floorplan_check tests/ca
 # Symbol cycles against a bound made too tight
 expect fail "exceeds" columns_tight tests/columns_sweep.sh --margin -1 --columns 1
 
+# Wait states of core accesses that end with pslverr, at the interface's limit and at one below it
+registers_run="+test=registers +power_up=core_first +verilator+rand+reset+2 +verilator+seed+27"
+# shellcheck disable=SC2086
+expect pass "judged unready" error_waits tests/bench_run.sh $registers_run
+# shellcheck disable=SC2086
+expect fail "over the limit of 2" error_waits_tight tests/bench_run.sh $registers_run +error_wait_limit=2
+
 echo "own checks: $failures unexpected"
 [ "$failures" -eq 0 ]
