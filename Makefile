@@ -107,15 +107,17 @@ views: eco
 	DATABASE=$(BUILD)/eco.odb NETLIST=$(BUILD)/eco.v GDS=$(BUILD)/eco.gds VIEWS=$(VIEWS) \
 		openroad -exit -no_init -threads 4 flow/views.tcl
 
-# Views read back against the routed database, an abstract with one pin moved, and a route across the abstract
+# Views read back against the routed database, a faulty copy of the views, and a route across the abstract
+# The faulty copy has a pin moved and an SDC that sources a file, and is expected to fail.
 views-readback: views
 	VIEWS=$(VIEWS) DEF=$(BUILD)/eco.def DATABASE=$(BUILD)/eco.odb READBACK=$(VIEWS)_readback \
 		openroad -exit -no_init -threads 4 scripts/views_readback.tcl
-	LEF=$(VIEWS)/spm.lef OUTPUT=$(VIEWS)_readback/spm_pin_moved.lef openroad -exit -no_init scripts/views_fault.tcl
-	! ONLY=abstract LEF=$(VIEWS)_readback/spm_pin_moved.lef VIEWS=$(VIEWS) DEF=$(BUILD)/eco.def READBACK=$(VIEWS)_readback/fault \
+	VIEWS=$(VIEWS) OUTPUT=$(VIEWS)_readback/faulty openroad -exit -no_init scripts/views_fault.tcl
+	! ONLY=files VIEWS=$(VIEWS)_readback/faulty DEF=$(BUILD)/eco.def READBACK=$(VIEWS)_readback/fault \
 		openroad -exit -no_init -threads 4 scripts/views_readback.tcl > $(VIEWS)_readback/fault.log 2>&1
 	grep -q "FAIL pin pix_valid" $(VIEWS)_readback/fault.log
-	@echo "views read-back: moved pin found as it should"
+	grep -q "FAIL sdc spm_func_SS.sdc line [0-9]*: source" $(VIEWS)_readback/fault.log
+	@echo "views read-back: moved pin and sourced SDC file found as they should"
 	LEF=$(VIEWS)/spm.lef DEF=$(BUILD)/eco.def OUTPUT=$(VIEWS)_readback/probe \
 		openroad -exit -no_init -threads 4 scripts/views_route_probe.tcl
 

@@ -1,11 +1,12 @@
 # Hand-off views
 
-# Without CORNER the script writes the layout views, the constraints and the
-# parasitics, then runs itself once a corner for the timing views.
+# Without CORNER the script writes the layout views and the parasitics, then
+# runs itself for each corner and PART: the constraints of each mode, and the
+# timing view.
 set script [file normalize [info script]]
 set root [file dirname [file dirname $script]]
 set views [file normalize $::env(VIEWS)]
-set model_sdc [file join $views spm_func_model.sdc]
+set corners {SS TT FF}
 file mkdir $views
 
 source [file join $root checks load.tcl]
@@ -21,37 +22,6 @@ if {![info exists ::env(CORNER)]} {
 
   # Abstract
   spm_abstract_write [file join $views spm.lef]
-
-  # Constraints of each mode
-  foreach mode {func shift} {
-    file copy -force [file join $root constraints spm_$mode.sdc] [file join $views spm_$mode.sdc]
-  }
-
-  # Functional constraints for the timing views, without the driving cell
-  # write_timing_model would count the input driver into every arc of the view.
-  set stream [open [file join $root constraints spm_func.sdc] r]
-  set lines [split [read $stream] \n]
-  close $stream
-  set kept {}
-  set removed 0
-  foreach line $lines {
-    if {[regexp {^\s*set_driving_cell\s} $line]} {
-      if {[string index [string trimright $line] end] eq "\\"} {
-        error "views: set_driving_cell continues on the next line, which this copy cannot follow"
-      }
-      incr removed
-      continue
-    }
-    if {[regexp {^[^#]*set_driving_cell} $line]} {
-      error "views: set_driving_cell inside another command: $line"
-    }
-    lappend kept $line
-  }
-  set stream [open $model_sdc w]
-  puts $stream "# Written by flow/views.tcl from constraints/spm_func.sdc without set_driving_cell"
-  puts -nonewline $stream [join $kept \n]
-  close $stream
-  puts "views: $model_sdc written, $removed set_driving_cell lines left out"
 
   # Parasitics
   # The kit's extraction rules hold one model, so one extraction serves every corner.
@@ -87,16 +57,16 @@ if {![info exists ::env(CORNER)]} {
   # Notes for the integrator
   set die [[ord::get_db_block] getDieArea]
   set stream [open [file join $views README.txt] w]
-  puts $stream "Views of the block spm, written by flow/views.tcl from [file normalize $::env(DATABASE)]."
+  puts $stream "Views of the block spm, written by flow/views.tcl from the routed database [file tail $::env(DATABASE)]."
   puts $stream ""
-  puts $stream "spm.gds              layout, a copy of the flow's GDS"
-  puts $stream "spm.lef              abstract, M1 to M7 obstructed except the reserved M6 and M7 tracks"
-  puts $stream "spm.v                netlist of the routed database"
-  puts $stream "spm_SS/TT/FF.lib     timing views, one session a corner"
-  puts $stream "spm_SS/TT/FF.spef    parasitics"
-  puts $stream "spm_func.sdc         functional constraints"
-  puts $stream "spm_shift.sdc        scan shift constraints"
-  puts $stream "spm_func_model.sdc   the functional constraints without set_driving_cell, from which the timing views were written"
+  puts $stream "spm.gds                    layout, a copy of the flow's GDS"
+  puts $stream "spm.lef                    abstract, M1 to M7 obstructed except the reserved M6 and M7 tracks"
+  puts $stream "spm.v                      netlist of the routed database"
+  puts $stream "spm_SS/TT/FF.lib           timing views, one session a corner"
+  puts $stream "spm_SS/TT/FF.spef          parasitics"
+  puts $stream "spm_func_SS/TT/FF.sdc      functional constraints at each corner"
+  puts $stream "spm_shift_SS/TT/FF.sdc     scan shift constraints at each corner"
+  puts $stream "spm_func_model_SS/TT/FF.sdc  the functional constraints without set_driving_cell, from which the timing views were written"
   puts $stream ""
   puts $stream "The die is [spm_rules_microns [$die dx]] x [spm_rules_microns [$die dy]] um with its origin at the lower left corner."
   puts $stream ""
@@ -109,24 +79,31 @@ if {![info exists ::env(CORNER)]} {
   puts $stream "The SRAMs' Liberty has one typical view, which every corner's timing view uses. Figures that"
   puts $stream "rest on it are estimates."
   puts $stream ""
-  puts $stream "The SDC files source /opt/signoff/sdc.tcl for at_mean_arrival, which sets the port delays"
-  puts $stream "from the mean clock arrival of the registers. Define that procedure before you read them elsewhere."
+  puts $stream "The SDC files are plain SDC, written by write_sdc on the routed database with the clock tree"
+  puts $stream "built. Every port delay counts from the clock arrival at one register, named by -reference_pin,"
+  puts $stream "whose arrival is nearest the mean of all the registers of its clock at that corner. That register"
+  puts $stream "differs between corners and modes, so each corner has its own file. Read the file of the corner"
+  puts $stream "that you time, with propagated clocks and the parasitics of spm.v."
   close $stream
 
-  # Timing views, one corner a session
+  # Constraints and timing views, one session each
   set failed 0
-  foreach corner {SS TT FF} {
-    set ::env(CORNER) $corner
-    if {[catch {exec openroad -no_init -exit -threads 4 $script >@ stdout 2>@ stderr} message]} {
-      puts "views: $corner failed: $message"
-      set failed 1
+  foreach corner $corners {
+    foreach part {func shift model} {
+      set ::env(CORNER) $corner
+      set ::env(PART) $part
+      if {[catch {exec openroad -no_init -exit -threads 4 $script >@ stdout 2>@ stderr} message]} {
+        puts "views: $corner $part failed: $message"
+        set failed 1
+      }
     }
   }
-  unset ::env(CORNER)
+  unset ::env(CORNER) ::env(PART)
   exit $failed
 }
 
 set corner $::env(CORNER)
+set part $::env(PART)
 check_load_database $::env(DATABASE)
 check_load_liberty $corner
 read_spef [file join $views spm_$corner.spef]
@@ -145,10 +122,69 @@ if {[llength [sta::scenes]] != 1} {
   error "views: [llength [sta::scenes]] scenes in the $corner session"
 }
 
-# Functional constraints with the tree built
-set ::clock_tree_built 1
-read_sdc $model_sdc
+# Complete SDC commands of a file, with continued lines joined
+proc views_sdc_commands {path} {
+  set stream [open $path r]
+  set commands {}
+  set command ""
+  while {[gets $stream line] >= 0} {
+    append command $line \n
+    if {[info complete $command] && [string index [string trimright $line] end] ne "\\"} {
+      lappend commands [string trimright $command \n]
+      set command ""
+    }
+  }
+  close $stream
+  if {[string trim $command] ne ""} {
+    error "views: $path ends inside a command"
+  }
+  return $commands
+}
+
+proc views_write_commands {path title commands} {
+  set stream [open $path w]
+  puts $stream "# $title"
+  puts $stream [join $commands \n]
+  close $stream
+  puts "views: $path written, [llength $commands] commands"
+}
+
+# Constraints of a mode
+# The repository's SDC measures the port budgets from the registers' mean clock
+# arrival through at_mean_arrival, which needs the sign-off's Tcl. write_sdc turns
+# each budget into a plain delay against the register that the procedure picks
+# at this corner, named by -reference_pin.
+if {$part in {func shift}} {
+  set mode_names {func "functional mode" shift "scan shift mode"}
+  set ::clock_tree_built 1
+  read_sdc [file join $root constraints spm_$part.sdc]
+  set written [file join $views spm_${part}_$corner.written]
+  write_sdc -no_timestamp $written
+  set commands [views_sdc_commands $written]
+  file delete $written
+  views_write_commands [file join $views spm_${part}_$corner.sdc] \
+    "Irkut-SPM [dict get $mode_names $part] at $corner, written by write_sdc from constraints/spm_$part.sdc" $commands
+
+  # Functional constraints for the timing view, without the driving cell
+  # write_timing_model would count the input driver into every arc of the view.
+  if {$part eq "func"} {
+    set kept [lsearch -all -inline -not -regexp $commands {^\s*set_driving_cell\s}]
+    if {[llength $kept] == [llength $commands]} {
+      error "views: write_sdc wrote no set_driving_cell at $corner"
+    }
+    views_write_commands [file join $views spm_func_model_$corner.sdc] \
+      "Irkut-SPM functional mode at $corner without set_driving_cell, from which spm_$corner.lib is written" $kept
+  }
+  exit 0
+}
+
+# Functional constraints without the driving cell
+read_sdc [file join $views spm_func_model_$corner.sdc]
 
 # Timing view
-write_timing_model -library_name spm_$corner [file join $views spm_$corner.lib]
+# Without a timing update before it, write_timing_model gives output arcs some
+# 15 ps lower at SS. The sourced at_mean_arrival used to update timing here.
+report_worst_slack -max
+set library [file join $views spm_$corner.lib]
+write_timing_model -library_name spm_$corner $library
 puts "views: $corner written"

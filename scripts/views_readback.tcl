@@ -105,8 +105,7 @@ if {[info exists ::env(CORNER)] && $::env(PART) eq "flat"} {
   check_load_database $::env(DATABASE)
   check_load_liberty $corner
   read_spef [file join $views spm_$corner.spef]
-  set ::clock_tree_built 1
-  read_sdc [file join $views spm_func_model.sdc]
+  read_sdc [file join $views spm_func_model_$corner.sdc]
 
   # Take out what write_timing_model leaves out
   # The view holds neither the clock uncertainty nor the derates, which the top applies itself.
@@ -134,8 +133,7 @@ if {[info exists ::env(CORNER)] && $::env(PART) eq "slack"} {
   check_load_database $::env(DATABASE)
   check_load_liberty $corner
   read_spef [file join $views spm_$corner.spef]
-  set ::clock_tree_built 1
-  read_sdc [file join $views spm_func.sdc]
+  read_sdc [file join $views spm_func_$corner.sdc]
   set lines {}
   foreach {interface direction ports} {
     pixel   input  {pix_data[*] pix_valid pix_line_start pix_frame_start}
@@ -566,7 +564,98 @@ puts $stream "  spm block ([join [lmap name [dict keys $buses] {format ".%s(%s)"
 puts $stream "endmodule"
 close $stream
 
-if {[info exists ::env(ONLY)] && $::env(ONLY) eq "abstract"} {
+# Shipped constraints
+# Every SDC file must read in any SDC reader: SDC commands and object queries
+# only, no Tcl variable, no sourced file and no path of the machine that wrote it.
+set sdc_commands {
+  current_design create_clock create_generated_clock set_clock_uncertainty set_clock_latency
+  set_clock_transition set_propagated_clock set_clock_groups set_clock_sense set_input_delay
+  set_output_delay set_max_delay set_min_delay set_false_path set_multicycle_path
+  set_case_analysis set_disable_timing set_timing_derate set_load set_driving_cell
+  set_input_transition set_max_transition set_max_capacitance set_max_fanout set_units
+}
+set sdc_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins all_inputs all_outputs all_clocks all_registers list}
+
+# Text of a command with braced words blanked, so that names in braces are not read as Tcl
+proc readback_unbraced {command} {
+  set text ""
+  set depth 0
+  foreach character [split $command ""] {
+    if {$character eq "\{"} {
+      incr depth
+    } elseif {$character eq "\}" && $depth > 0} {
+      incr depth -1
+      set character " "
+    }
+    append text [expr {$depth > 0 ? " " : $character}]
+  }
+  return $text
+}
+
+proc readback_sdc {path} {
+  global sdc_commands sdc_queries
+  set name [file tail $path]
+  set stream [open $path r]
+  set lines [split [read $stream] \n]
+  close $stream
+  set command ""
+  set first 0
+  set commands 0
+  set findings 0
+  for {set number 1} {$number <= [llength $lines]} {incr number} {
+    set line [lindex $lines [expr {$number - 1}]]
+    if {$command eq ""} {
+      set first $number
+    }
+    append command $line \n
+    if {![info complete $command] || [string index [string trimright $line] end] eq "\\"} continue
+    set text [string trim $command]
+    set command ""
+    if {$text eq "" || [string index $text 0] eq "#"} continue
+    incr commands
+    set plain [readback_unbraced $text]
+    set word [lindex [regexp -inline {^\S+} $plain] 0]
+    set problems {}
+    if {$word eq "source"} {
+      lappend problems "source"
+    } elseif {$word ni $sdc_commands} {
+      lappend problems "command $word"
+    }
+    foreach {match query} [regexp -all -inline {\[\s*([^\s\]]+)} $plain] {
+      if {$query ni $sdc_queries} {
+        lappend problems "call $query"
+      }
+    }
+    if {[string first "\$" $plain] >= 0} {
+      lappend problems "variable"
+    }
+    if {[regexp {(^|[\s\[\"\{])(/|~/)[^\s/\]\}]+/} $text path]} {
+      lappend problems "path [string trim $path]"
+    }
+    foreach problem $problems {
+      readback_fail "sdc $name line $first: $problem"
+      incr findings
+    }
+  }
+  if {$commands == 0} {
+    readback_fail "sdc $name holds no command"
+    incr findings
+  }
+  readback_note "sdc $name: $commands commands, $findings findings"
+}
+
+foreach corner {SS TT FF} {
+  foreach mode {func shift func_model} {
+    set path [file join $views spm_${mode}_$corner.sdc]
+    if {![file exists $path]} {
+      readback_fail "sdc [file tail $path] is missing"
+      continue
+    }
+    readback_sdc $path
+  }
+}
+
+if {[info exists ::env(ONLY)] && $::env(ONLY) eq "files"} {
   readback_note "timing views not read"
   if {$failed} {
     error "readback: $failed findings"
