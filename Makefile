@@ -108,7 +108,7 @@ views: eco
 		openroad -exit -no_init -threads 4 flow/views.tcl
 
 # Views read back against the routed database, a faulty copy of the views, and a route across the abstract
-# The faulty copy has a pin moved and an SDC that sources a file, and is expected to fail.
+# The faulty copy has a pin moved, an SDC that sources a file and a supply as an input pin, and is expected to fail.
 views-readback: views
 	VIEWS=$(VIEWS) DEF=$(BUILD)/eco.def DATABASE=$(BUILD)/eco.odb READBACK=$(VIEWS)_readback \
 		openroad -exit -no_init -threads 4 scripts/views_readback.tcl
@@ -117,7 +117,8 @@ views-readback: views
 		openroad -exit -no_init -threads 4 scripts/views_readback.tcl > $(VIEWS)_readback/fault.log 2>&1
 	grep -q "FAIL pin pix_valid" $(VIEWS)_readback/fault.log
 	grep -q "FAIL sdc spm_func_SS.sdc line [0-9]*: source" $(VIEWS)_readback/fault.log
-	@echo "views read-back: moved pin and sourced SDC file found as they should"
+	grep -q "FAIL liberty spm_SS.lib: VDD is an input pin" $(VIEWS)_readback/fault.log
+	@echo "views read-back: moved pin, sourced SDC file and supply input pin found as they should"
 	LEF=$(VIEWS)/spm.lef DEF=$(BUILD)/eco.def OUTPUT=$(VIEWS)_readback/probe \
 		openroad -exit -no_init -threads 4 scripts/views_route_probe.tcl
 

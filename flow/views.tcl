@@ -84,6 +84,9 @@ if {![info exists ::env(CORNER)]} {
   puts $stream "whose arrival is nearest the mean of all the registers of its clock at that corner. That register"
   puts $stream "differs between corners and modes, so each corner has its own file. Read the file of the corner"
   puts $stream "that you time, with propagated clocks and the parasitics of spm.v."
+  puts $stream ""
+  puts $stream "The timing views give VDD and VSS as supply pins (pg_pin), with the corner's voltage in"
+  puts $stream "voltage_map."
   close $stream
 
   # Constraints and timing views, one session each
@@ -187,4 +190,61 @@ read_sdc [file join $views spm_func_model_$corner.sdc]
 report_worst_slack -max
 set library [file join $views spm_$corner.lib]
 write_timing_model -library_name spm_$corner $library
+
+# Corner voltage from the kit
+# The kit's Liberty files of the corner must agree on one nominal voltage.
+set voltages {}
+foreach path [glob $check_platform/lib/NLDM/asap7sc7p5t_*_${corner}_nldm_*] {
+  set stream [open $path rb]
+  if {[file extension $path] eq ".gz"} {
+    zlib push gunzip $stream
+  }
+  set head [read $stream 20000]
+  close $stream
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+)\s*;} $head -> voltage]} {
+    error "views: no nom_voltage in $path"
+  }
+  dict set voltages [expr {double($voltage)}] [file tail $path]
+}
+if {[dict size $voltages] != 1} {
+  error "views: the kit's $corner Liberty files give nominal voltages [dict keys $voltages]"
+}
+set voltage [lindex [dict keys $voltages] 0]
+
+# Supply pins
+# write_timing_model lists the supply ports as input pins. They become pg_pin
+# groups with a voltage_map entry each, as the kit's cell libraries have them.
+set stream [open $library r]
+set text [read $stream]
+close $stream
+if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> model_voltage] || $model_voltage != $voltage} {
+  error "views: spm_$corner.lib gives nom_voltage [expr {[info exists model_voltage] ? $model_voltage : "none"}], the kit $voltage"
+}
+set maps {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set type [$bterm getSigType]
+  if {$type ni {POWER GROUND}} continue
+  set name [$bterm getName]
+  set pg_type [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
+  set level [expr {$type eq "POWER" ? $voltage : 0.0}]
+  set pattern "\n(\\s*)pin\\(\"$name\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
+  if {![regexp -indices $pattern $text whole indent]} {
+    error "views: spm_$corner.lib has no input pin $name to make a supply pin"
+  }
+  set indent [string range $text {*}$indent]
+  set group "\n${indent}pg_pin(\"$name\") \{\n${indent}  voltage_name : $name;\n${indent}  pg_type : $pg_type;\n${indent}\}"
+  set text [string replace $text {*}$whole $group]
+  lappend maps "  voltage_map ($name, $level);"
+  puts "views: $name is a $pg_type pin at $level V in spm_$corner.lib"
+}
+if {![llength $maps]} {
+  error "views: the database has no supply port"
+}
+if {![regexp -indices {\n\s*nom_voltage\s*:[^\n]*} $text line]} {
+  error "views: no nom_voltage line in spm_$corner.lib"
+}
+set text "[string range $text 0 [lindex $line 1]]\n[join $maps \n][string range $text [lindex $line 1]+1 end]"
+set stream [open $library w]
+puts -nonewline $stream $text
+close $stream
 puts "views: $corner written"

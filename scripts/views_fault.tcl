@@ -29,3 +29,15 @@ puts "fault: $pin moved from $y1 to [expr {$y1 - 0.048}] um"
 # Ship the repository's functional SDC, which sources the sign-off's procedures
 file copy -force [file join $root constraints spm_func.sdc] [file join $output spm_func_SS.sdc]
 puts "fault: spm_func_SS.sdc is constraints/spm_func.sdc"
+
+# Turn VDD back into an input pin of the SS timing view
+set stream [open [file join $views spm_SS.lib] r]
+set text [read $stream]
+close $stream
+if {![regsub {pg_pin\("VDD"\) \{[^\}]*\}} $text "pin(\"VDD\") \{\n      direction : input;\n      capacitance : 0.0000;\n    \}" text]} {
+  error "fault: no pg_pin VDD in spm_SS.lib"
+}
+set stream [open [file join $output spm_SS.lib] w]
+puts -nonewline $stream $text
+close $stream
+puts "fault: VDD is an input pin of spm_SS.lib"

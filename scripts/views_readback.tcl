@@ -655,6 +655,60 @@ foreach corner {SS TT FF} {
   }
 }
 
+# Supply pins of the timing views
+# Each supply port of the DEF must be a pg_pin of its type, none an input pin,
+# with a voltage_map entry at the nominal voltage of the kit's Liberty at that corner.
+set supplies {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    dict set supplies [$bterm getName] [expr {[$bterm getSigType] eq "POWER" ? "primary_power" : "primary_ground"}]
+  }
+}
+foreach corner {SS TT FF} {
+  set name spm_$corner.lib
+  set path [file join $views $name]
+  if {![file exists $path]} {
+    readback_fail "liberty $name is missing"
+    continue
+  }
+  set stream [open $path r]
+  set text [read $stream]
+  close $stream
+  set kit [glob -nocomplain $check_platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_${corner}_nldm_*.lib]
+  set kit_voltage ""
+  if {[llength $kit] == 1} {
+    set stream [open [lindex $kit 0] r]
+    regexp {nom_voltage\s*:\s*([0-9.]+)\s*;} [read $stream 20000] -> kit_voltage
+    close $stream
+  }
+  if {$kit_voltage eq ""} {
+    readback_fail "liberty $name: no nominal voltage in the kit's $corner Liberty"
+    continue
+  }
+  set found {}
+  dict for {supply pg_type} $supplies {
+    if {[regexp "\n\\s*pin\\(\"?$supply\"?\\)" $text]} {
+      readback_fail "liberty $name: $supply is an input pin"
+      continue
+    }
+    if {![regexp "\n\\s*pg_pin\\(\"?$supply\"?\\) \\{(\[^\}\]*)\\}" $text -> body]} {
+      readback_fail "liberty $name: $supply is not a pg_pin"
+      continue
+    }
+    if {![regexp "pg_type : $pg_type;" $body] || ![regexp "voltage_name : \"?$supply\"?;" $body]} {
+      readback_fail "liberty $name: $supply is not a $pg_type pin of voltage $supply"
+      continue
+    }
+    set expected [expr {$pg_type eq "primary_power" ? $kit_voltage : 0.0}]
+    if {![regexp "voltage_map \\($supply, (\[0-9.\]+)\\);" $text -> level] || $level != $expected} {
+      readback_fail "liberty $name: voltage_map of $supply is not $expected V"
+      continue
+    }
+    lappend found "$supply $pg_type $level V"
+  }
+  readback_note "liberty $name: [join $found {, }], kit nom_voltage $kit_voltage V"
+}
+
 if {[info exists ::env(ONLY)] && $::env(ONLY) eq "files"} {
   readback_note "timing views not read"
   if {$failed} {
