@@ -1,8 +1,8 @@
 # Hand-off views
 
 # Without CORNER the script writes the layout views and the parasitics, then
-# runs itself for each corner and PART: the constraints of each mode, and the
-# timing view.
+# runs itself for each corner and PART: the constraints of each mode, the
+# earliest outputs and the timing view.
 set script [file normalize [info script]]
 set root [file dirname [file dirname $script]]
 set views [file normalize $::env(VIEWS)]
@@ -12,6 +12,13 @@ file mkdir $views
 source [file join $root checks load.tcl]
 source [file join $root flow rules.tcl]
 source [file join $root flow abstract.tcl]
+
+# Output ports by interface, for the earliest output of each
+set output_interfaces {
+  command clk_core {cmd_ready}
+  result  clk_core {res_data[*] res_valid}
+  apb     pclk     {apb_prdata[*] apb_pready apb_pslverr}
+}
 
 if {![info exists ::env(CORNER)]} {
   check_load_database $::env(DATABASE)
@@ -67,6 +74,7 @@ if {![info exists ::env(CORNER)]} {
   puts $stream "spm_func_SS/TT/FF.sdc      functional constraints at each corner"
   puts $stream "spm_shift_SS/TT/FF.sdc     scan shift constraints at each corner"
   puts $stream "spm_func_model_SS/TT/FF.sdc  the functional constraints without set_driving_cell, from which the timing views were written"
+  puts $stream "spm_output_early.txt       earliest clock-to-output arrival of each output interface at each corner"
   puts $stream ""
   puts $stream "The die is [spm_rules_microns [$die dx]] x [spm_rules_microns [$die dy]] um with its origin at the lower left corner."
   puts $stream ""
@@ -86,13 +94,14 @@ if {![info exists ::env(CORNER)]} {
   puts $stream "that you time, with propagated clocks and the parasitics of spm.v."
   puts $stream ""
   puts $stream "The timing views give VDD and VSS as supply pins (pg_pin), with the corner's voltage in"
-  puts $stream "voltage_map."
+  puts $stream "voltage_map. Each output has one clock-to-output arc, from its latest path. The earliest arrival"
+  puts $stream "is in spm_output_early.txt."
   close $stream
 
   # Constraints and timing views, one session each
   set failed 0
   foreach corner $corners {
-    foreach part {func shift model} {
+    foreach part {func shift early model} {
       set ::env(CORNER) $corner
       set ::env(PART) $part
       if {[catch {exec openroad -no_init -exit -threads 4 $script >@ stdout 2>@ stderr} message]} {
@@ -102,6 +111,46 @@ if {![info exists ::env(CORNER)]} {
     }
   }
   unset ::env(CORNER) ::env(PART)
+
+  # Earliest outputs of every corner in one table
+  set rows {}
+  foreach corner $corners {
+    set partial [file join $views spm_output_early_$corner.part]
+    if {![file exists $partial]} {
+      puts "views: no earliest outputs at $corner"
+      set failed 1
+      continue
+    }
+    set stream [open $partial r]
+    while {[gets $stream line] >= 0} {
+      lassign [split $line \t] interface clock port arrival
+      dict set rows $interface clock $clock
+      dict set rows $interface $corner [list $port $arrival]
+    }
+    close $stream
+    file delete $partial
+  }
+  set stream [open [file join $views spm_output_early.txt] w]
+  puts $stream "Earliest clock-to-output arrival of each output interface, in ps from the clock edge at the"
+  puts $stream "block's clock pin, from flat timing of the routed database (spm.v with the SPEF of the corner,"
+  puts $stream "spm_func_model_CORNER.sdc, propagated clocks, 5 fF on every output), without clock uncertainty"
+  puts $stream "or derate, as the timing views count them. The port is the one that reaches the figure."
+  puts $stream ""
+  puts $stream [string trimright [format "%-10s %-10s %-22s %-22s %-22s" interface clock {*}[lmap corner $corners {format "%s (ps, port)" $corner}]]]
+  dict for {interface row} $rows {
+    set cells {}
+    foreach corner $corners {
+      if {[dict exists $row $corner]} {
+        lassign [dict get $row $corner] port arrival
+        lappend cells [format "%7.1f %-14s" $arrival $port]
+      } else {
+        lappend cells [format "%7s %-14s" - -]
+      }
+    }
+    puts $stream [string trimright [format "%-10s %-10s %-22s %-22s %-22s" $interface [dict get $row clock] {*}$cells]]
+  }
+  close $stream
+  puts "views: [file join $views spm_output_early.txt] written"
   exit $failed
 }
 
@@ -183,6 +232,47 @@ if {$part in {func shift}} {
 
 # Functional constraints without the driving cell
 read_sdc [file join $views spm_func_model_$corner.sdc]
+
+# Earliest output of each interface
+# The view keeps the late clock-to-output arc only. The early arrival is read
+# from flat timing without uncertainty and derate, in a session of its own,
+# because write_timing_model counts the derate into its output arcs and leaves
+# other loads on the outputs.
+if {$part eq "early"} {
+  set_clock_uncertainty -setup 0 [all_clocks]
+  set_clock_uncertainty -hold 0 [all_clocks]
+  unset_timing_derate
+  set lines {}
+  foreach {interface clock ports} $output_interfaces {
+    set earliest {}
+    foreach port [get_ports $ports] {
+      set ends [find_timing_paths -to $port -path_delay min]
+      if {![llength $ends]} {
+        # Only a port driven by a tie cell may have no path.
+        set masters [lmap iterm [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getITerms] {[[$iterm getInst] getMaster] getName}]
+        if {[llength $masters] != 1 || ![string match TIE* [lindex $masters 0]]} {
+          error "views: no early path to [get_full_name $port] at $corner"
+        }
+        puts "views: [get_full_name $port] is driven by [lindex $masters 0], no path"
+        continue
+      }
+      set end [lindex $ends 0]
+      if {[get_full_name [get_property $end startpoint_clock]] ne $clock} {
+        error "views: the early path to [get_full_name $port] starts on another clock than $clock"
+      }
+      set arrival [get_property [lindex [get_property $end points] end] arrival]
+      if {![llength $earliest] || $arrival < [lindex $earliest 1]} {
+        set earliest [list [get_full_name $port] $arrival]
+      }
+    }
+    lappend lines [join [list $interface $clock {*}$earliest] \t]
+    puts [format "views: %s earliest output %s at %.1f ps" $interface {*}$earliest]
+  }
+  set stream [open [file join $views spm_output_early_$corner.part] w]
+  puts $stream [join $lines \n]
+  close $stream
+  exit 0
+}
 
 # Timing view
 # Without a timing update before it, write_timing_model gives output arcs some

@@ -735,7 +735,7 @@ unset ::env(CORNER) ::env(PART)
 # Differences, view minus flat
 # Setup, hold and latency come from the same arcs and must agree. The view
 # keeps one clock-to-output arc, from the late path, so its early output
-# figure is reported but not judged.
+# figure is reported but not judged. spm_output_early.txt gives that figure.
 set rows {}
 foreach corner {SS TT FF} {
   set flat [readback_read [file join $readback flat_$corner.tsv]]
@@ -772,6 +772,43 @@ dict for {key corners} $rows {
 }
 dict for {kind difference} $worst {
   readback_note [format "timing: largest difference in %s %+.1f ps" $kind $difference]
+}
+
+# Earliest outputs against flat timing
+# The report gives the earliest port of each output interface, so no sampled
+# port of that interface may arrive earlier in flat timing.
+set report [file join $views spm_output_early.txt]
+set early {}
+if {[file exists $report]} {
+  set stream [open $report r]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^(\w+)\s+(clk_core|pclk)\s+(.*)$} $line -> interface clock cells]} {
+      foreach corner {SS TT FF} {arrival port} [regexp -all -inline {\S+} $cells] {
+        dict set early $interface $corner [list $arrival $port]
+      }
+    }
+  }
+  close $stream
+}
+foreach corner {SS TT FF} {
+  set flat [readback_read [file join $readback flat_$corner.tsv]]
+  dict for {interface groups} $interfaces {
+    set outputs [dict get $groups outputs]
+    if {![llength $outputs]} continue
+    if {![dict exists $early $interface $corner] || ![string is double -strict [lindex [dict get $early $interface $corner] 0]]} {
+      readback_fail "earliest outputs: no $corner figure for $interface in [file tail $report]"
+      continue
+    }
+    lassign [dict get $early $interface $corner] arrival port
+    foreach sample $outputs {
+      set value [dict get $flat $sample output_min]
+      if {$value < $arrival - 0.1} {
+        readback_fail [format "earliest outputs: %s %s arrives at %.1f ps, before the %s figure %.1f ps" $corner $sample $value $interface $arrival]
+      }
+    }
+    readback_note [format "earliest outputs: %s %s %.1f ps at %s, sampled ports from %.1f ps" $corner $interface $arrival $port \
+      [tcl::mathfunc::min {*}[lmap sample $outputs {dict get $flat $sample output_min}]]]
+  }
 }
 
 # Port slack with the shipped constraints
