@@ -54,10 +54,19 @@ close $stream
 read_def $top
 
 # Route
-# The global router counts no M6 capacity over the block and reports congestion,
-# so it is told to go on and leave the track to the detailed router.
+# The global router widens every obstruction of a block by the layer's widest
+# spacing (0.072 um on M6 and M7), whatever its DESIGNRULEWIDTH, and rounds each
+# blocked piece of a routing cell up to whole tracks. An obstruction that covers
+# the block's wires beside a reserved track then covers that track too. It also
+# copies the M7 obstructions to M6, which lies between two obstructed layers,
+# and the M6 obstructions to M7, the top routing layer. No abstract that keeps
+# the block's wires covered leaves it capacity over the block, so it is told to
+# go on, and the detailed router, which honours DESIGNRULEWIDTH, takes the track.
 set_routing_layers -signal M2-M7
-global_route -allow_congestion
+set congestion [file join $output congestion.rpt]
+global_route -allow_congestion -congestion_report_file $congestion
+set cells [expr {[file exists $congestion] ? [regexp -all {capacity:0 } [exec cat $congestion]] : 0}]
+puts "probe: the global route left $cells routing cells with no capacity on the net's path, see $congestion"
 detailed_route -output_drc [file join $output probe.drc]
 
 # Check the route
