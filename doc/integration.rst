@@ -11,13 +11,17 @@ release bars. One of the project's own checks, the clock trunk rule, is open,
 and the README lists it.
 
 Every figure below comes from the release run, ``make signoff`` of commit
-2b4a79e (database ``build/spm/eco.odb``). A mark after each table names its
-source:
+2b4a79e (database ``build/spm/eco.odb``), or from views written again from
+that database. A mark after each table or paragraph names its source:
 
 ====  ===========================================================================
 Mark  Source
 ====  ===========================================================================
 R     the read-back of that run's views, ``scripts/views_readback.tcl``
+V     ``make views`` and ``make views-readback`` run again on that database with
+      the view scripts that write plain SDC, supply pins and the earliest
+      outputs (run record *Hand-off views read back*, section *Plain
+      constraints, supply pins and early outputs*)
 S     the sign-off run of that database (``signoff run``, both modes)
 C     the scan chain list of that run, written by ``flow/scan_chains.tcl``
 P     the project's scripts and constraints named in the text
@@ -31,35 +35,66 @@ Views
 reads them back against it. The folder holds a ``README.txt`` with the same
 list.
 
-===================================================  ===========================================
-File                                                 Content
-===================================================  ===========================================
-``spm.gds``                                          layout, with the SRAM macros as empty cells
-``spm.lef``                                          abstract with pins and obstructions
-``spm.v``                                            netlist of the routed database
-``spm_SS.lib``, ``spm_TT.lib``, ``spm_FF.lib``       timing views, one corner each
-``spm_SS.spef``, ``spm_TT.spef``, ``spm_FF.spef``    parasitics, one extraction in three copies
-``spm_func.sdc``                                     functional constraints
-``spm_shift.sdc``                                    scan shift constraints
-``spm_func_model.sdc``                               the functional constraints without
-                                                     ``set_driving_cell``, from which the
-                                                     timing views were written
-===================================================  ===========================================
+=====================================================  ===========================================
+File                                                   Content
+=====================================================  ===========================================
+``spm.gds``                                            layout, with the SRAM macros as empty cells
+``spm.lef``                                            abstract with pins and obstructions
+``spm.v``                                              netlist of the routed database
+``spm_SS.lib``, ``spm_TT.lib``, ``spm_FF.lib``         timing views, one corner each
+``spm_SS.spef``, ``spm_TT.spef``, ``spm_FF.spef``      parasitics, one extraction in three copies
+``spm_func_SS.sdc``, ``_TT``, ``_FF``                  functional constraints at each corner
+``spm_shift_SS.sdc``, ``_TT``, ``_FF``                 scan shift constraints at each corner
+``spm_func_model_SS.sdc``, ``_TT``, ``_FF``            the functional constraints without
+                                                       ``set_driving_cell``, from which the
+                                                       timing view of the corner was written
+``spm_output_early.txt``                               the earliest clock-to-output arrival of
+                                                       each output interface at each corner
+=====================================================  ===========================================
 
 The SRAM macros are empty stubs in the kit's GDS, so you must merge their
 layouts before tape-out. The kit's extraction rules have one model, so the
-three SPEF files are the same extraction. The constraints source
-``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so you need that procedure
-to read them outside this machine.
+three SPEF files are the same extraction.
+
+The SDC files are plain SDC, with SDC commands and object queries only and no
+sourced file or procedure. ``write_sdc`` wrote
+them on the routed database with the clock tree built, after the repository's
+constraints had been read there. Each port budget counts from the mean clock
+arrival of the block's registers, so each port delay names, by
+``-reference_pin``, the register whose clock arrival is nearest that mean at
+the corner. That register differs between corners and modes, which is why
+each corner has its own file. Read the file of the corner that you time, with
+propagated clocks. With these files the read-back gives the same port slack at
+every interface and corner as the repository's constraints (V).
 
 The timing views hold neither the block's clock uncertainty nor its 5%
-derate. Apply your own at the top. Each output has one clock-to-output arc,
-taken from the latest path, so the view overstates the earliest output by up
-to 124 ps at SS, 91 ps at TT and 71 ps at FF (R). Check hold at the block's
-outputs with flat timing (``spm.v`` with the SPEF) or keep that margin. Read
-the views with propagated clocks. With an ideal clock OpenSTA takes the
-view's insertion delay off every arc. ``VDD`` and ``VSS`` appear in the views
-as input pins without arcs.
+derate. Apply your own at the top. Read the views with propagated clocks.
+With an ideal clock OpenSTA takes the view's insertion delay off every arc.
+``VDD`` and ``VSS`` are supply pins (``pg_pin``, ``primary_power`` and
+``primary_ground``), and each view maps them to the nominal voltage of the
+kit's Liberty at its corner: 0.63 V at SS, 0.70 V at TT and 0.77 V at FF, with
+``VSS`` at 0 V (V).
+
+``write_timing_model`` writes one clock-to-output arc for each output, from
+its latest path, and has no option for early arcs. The view therefore
+overstates the earliest output by up to 124 ps at SS, 91 ps at TT and 71 ps
+at FF (R). Use the earliest arrivals below for hold at the block's outputs,
+or time the block flat with ``spm.v`` and the SPEF. Each figure is the
+earliest arrival over every port of the interface, from the clock edge at
+the block's clock pin, with 5 fF on each output and without uncertainty or
+derate, as the views count their arcs. The ``views`` target writes the same
+table to ``spm_output_early.txt``.
+
+=========================================  ========  =======  =======  =======  ===================
+Output interface                           Clock     SS (ps)  TT (ps)  FF (ps)  Earliest port
+=========================================  ========  =======  =======  =======  ===================
+Command, ``cmd_ready``                     clk_core  491.1    363.7    290.8    ``cmd_ready``
+Result, ``res_data`` and ``res_valid``     clk_core  364.6    281.5    233.2    ``res_data[19]``
+APB, every ``apb_*`` output                pclk      238.9    175.5    138.6    ``apb_prdata[29]``
+=========================================  ========  =======  =======  =======  ===================
+
+Source: V. ``res_data[54]`` and ``res_data[63]`` are driven by tie cells and
+have no timing path.
 
 Outline
 -------
@@ -179,11 +214,20 @@ Place the block so that its M6 and M7 tracks fall on yours. Its first track
 on each layer lies 0.016 um from its origin, so with your tracks at the same
 offset its origin must lie on a multiple of the 0.064 um pitch in x and y. The
 obstruction strips between the bands carry ``DESIGNRULEWIDTH 0.032``, so the
-router keeps only the minimum spacing of 0.032 um from them. OpenROAD's global
-router saw no capacity over the block on M6 in the probe, so use
-``global_route -allow_congestion`` or give it guides. Its detailed router
+detailed router keeps only the minimum spacing of 0.032 um from them. It
 routed a net across the block on the reserved tracks with no marker
 (``scripts/views_route_probe.tcl``).
+
+OpenROAD's global router sees no capacity on the reserved tracks over the
+block, so you must run it with ``global_route -allow_congestion`` or give it
+guides. It widens every obstruction of a block by the layer's widest spacing,
+0.072 um on M6 and M7, without regard to ``DESIGNRULEWIDTH``, and rounds each
+blocked piece of a routing cell up to whole tracks. A 0.160 um strip then
+counts as 0.304 um, more than the 0.256 um period of the reserved tracks. It
+also gives M6 the M7 obstructions, because M6 lies between two obstructed
+layers, and gives M7 the M6 obstructions when M7 is your top routing layer. The probe left 246 routing cells on the net's
+path without capacity. No abstract that still covers the block's wires beside
+the reserved tracks gives it capacity there (V).
 
 Clocks
 ------
@@ -324,8 +368,14 @@ What was run
 ``scripts/views_readback.tcl`` read them back at SS, TT and FF. It compares
 setup, hold and clock-to-output at a sample of each interface's ports and the
 insertion delay with flat timing, and every pin and obstruction of the
-abstract with the DEF. These are readings of the views, not a second
-sign-off. The probe routed one net across the abstract. No top-level design,
-DRC or LVS with the abstract, GDS merge of the SRAM layouts, or timing of the
-shift mode through the views was run. The run record *Hand-off views read
+abstract with the DEF. It also checks that every SDC file holds only SDC
+commands and object queries, with no sourced file, variable or path of the
+machine that wrote it, and that every timing view gives the supplies as
+``pg_pin`` groups at the kit's voltage. A faulty copy of the views, with a
+pin moved, the repository's functional SDC and ``VDD`` as an input pin, must
+fail these checks. These are readings of the views, not a second sign-off.
+The probe routed one net across the abstract. No top-level design, DRC or LVS
+with the abstract, GDS merge of the SRAM layouts, or timing of the shift mode
+through the views was run, and no SDC reader other than OpenSTA read the
+SDC files. The run record *Hand-off views read
 back* gives the read-back in full.

@@ -142,7 +142,9 @@ proc spm_abstract_write {path} {
   # Build the new section
   # A merged obstruction is wider than 0.033 um, so a router would keep the
   # wide-metal spacing (0.072 um on M6 and M7) from it and lose the reserved
-  # track. DESIGNRULEWIDTH makes it count as a minimum-width wire.
+  # track. DESIGNRULEWIDTH makes it count as a minimum-width wire. OpenROAD's
+  # global router ignores it and still sees no capacity on the reserved tracks
+  # (see scripts/views_route_probe.tcl).
   set lines [list "  OBS"]
   foreach name [dict keys $layers] {
     switch -- $name {

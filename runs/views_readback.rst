@@ -185,3 +185,111 @@ The south pins now run in index order (``apb_paddr[0]`` to ``apb_paddr[11]``
 from west to east). The largest early-output difference is at ``res_valid``,
 whose earliest path is shorter on this database than the late one by more
 than before.
+
+Plain constraints, supply pins and early outputs
+------------------------------------------------
+
+``make views views-readback`` ran again on the release run's database with
+``BUILD`` pointing at that build, whose flow stamps were current, so no flow
+stage ran. Four faults of the views were taken up.
+
+The shipped SDC files were copies of ``constraints/``, which source the
+sign-off's Tcl for ``at_mean_arrival`` and read only on this machine. The
+procedure picks, at each corner, the register whose clock arrival is nearest
+the mean of its clock, and adds it to each port delay as ``-reference_pin``.
+In one-corner sessions it picked three different ``clk_core`` registers at SS,
+TT and FF, and another in shift mode, so one plain file cannot stand for all
+corners. ``flow/views.tcl`` now reads the repository's SDC of each mode on the
+routed database with the tree built, in a session per corner, and writes it
+again with ``write_sdc``. The model SDC is that file without
+``set_driving_cell``. The first timing views written from it had output arcs
+15 ps lower at SS (``res_valid`` 507.5 against 522.1 ps at the smallest load)
+because no timing update ran before ``write_timing_model``, as
+``at_mean_arrival`` used to force. With ``report_worst_slack`` before it the
+Liberty views equal the release's apart from their supply pins. The port slack
+with the new files equals that with the sourcing ones at every interface and
+corner::
+
+    readback: sdc spm_func_SS.sdc: 1023 commands, 0 findings
+    readback: sdc spm_func_model_FF.sdc: 796 commands, 0 findings
+    readback: command input    hold       32.9     12.2      0.0
+    readback: result output    setup     157.3    238.3    284.9
+
+``write_timing_model`` lists ``VDD`` and ``VSS`` as input pins. The script now
+turns them into ``pg_pin`` groups and adds a ``voltage_map`` with the nominal
+voltage that the kit's Liberty files of the corner agree on. OpenSTA reads
+every view back in the read-back's model sessions::
+
+    views: VDD is a primary_power pin at 0.63 V in spm_SS.lib
+    readback: liberty spm_FF.lib: VDD primary_power 0.77 V, VSS primary_ground 0.0 V, kit nom_voltage 0.77 V
+
+``write_timing_model`` has the options ``-scene``, ``-library_name`` and
+``-cell_name`` only, and writes one clock-to-output arc from the latest path.
+A session per corner now times every output of each interface flat and writes
+the earliest arrival to ``spm_output_early.txt``. The read-back fails if a
+sampled port arrives earlier than its interface's figure::
+
+    readback: earliest outputs: SS result 364.6 ps at res_data[19], sampled ports from 387.0 ps
+
+The faulty copy of the views holds a moved pin, ``constraints/spm_func.sdc``
+as ``spm_func_SS.sdc`` and ``VDD`` as an input pin of ``spm_SS.lib``. The
+read-back failed on it with 45 findings, among them::
+
+    readback: FAIL sdc spm_func_SS.sdc line 52: source
+    readback: FAIL sdc spm_func_SS.sdc line 53: call at_mean_arrival
+    readback: FAIL liberty spm_SS.lib: VDD is an input pin
+
+The global router's missing capacity on the reserved tracks was traced with
+variants of the probe that run the global route alone::
+
+    [INFO GRT-0096] Final congestion report:
+    M6              194675           273            0.14%             1 /  0 / 247
+    [ERROR GRT-0116] Global routing finished with congestion.
+    comment: capacity:0 usage:1 overflow:1
+
+================================================  ==================
+M6 and M7 obstructions of the abstract            M6 overflow
+================================================  ==================
+as shipped, 0.160 um strips, DESIGNRULEWIDTH      247
+the same without DESIGNRULEWIDTH                  247
+0.032 um strips on the middle track only          247
+M6 strips only                                    246
+M7 strips only                                    247
+none on M6 and M7                                 0
+================================================  ==================
+
+On a 20 um test macro the capacity of a 0.72 um routing cell on M6 (11 or 12
+tracks when free) fell to 0 to 3 tracks with 0.032 um strips every 0.256 um,
+and to 0 with 0.160 um strips. The same strips in a macro of class CORE left
+5 to 7 and 1 to 3 tracks. The global router therefore widens a block's
+obstructions by 0.072 um, the widest spacing of M6 and M7, ignores
+``DESIGNRULEWIDTH``, and rounds each piece up to whole tracks. A strip wider
+than 0.048 um then takes all four tracks of its period, and even 0.032 um
+strips left some cells without capacity, while the block's own wires on the
+tracks beside each reserved track need 0.160 um of cover. On
+the test macro a single M7 strip also removed all M6 capacity in its column
+when M5 was obstructed below it or M6 was the lowest routing layer, and an M5
+and an M7 strip apart did not. The router fills a layer between two obstructed
+layers with their overlap, and the top and bottom routing layers with their
+neighbour's obstructions. No safe abstract fixes this, so the probe keeps
+``-allow_congestion``. It now writes the congestion report and prints::
+
+    probe: the global route left 246 routing cells with no capacity on the net's path
+    probe: 0 router markers, 133 shapes on reserved tracks over the block (180.308 um on M6 of a 177.228 um block), 0 elsewhere over it
+
+=======================================  =====================  =====================
+Item                                     Before                 After
+=======================================  =====================  =====================
+SDC lines that source a file or call     3 files, 3 sources     0 in 9 files
+a procedure                              and 6 calls
+Supply pins as input pins (SS/TT/FF)     2 each                 0, ``pg_pin`` at
+                                                                0.63/0.70/0.77 V
+Earliest output given to the top         view's late arc, up    491.1, 364.6 and
+(SS, command, result, APB)               to +124.2 ps           238.9 ps
+Port slack with shipped SDC              reference              same to 0.1 ps
+Global route over the abstract           overflow 247           overflow 247, cause
+                                                                recorded, option kept
+=======================================  =====================  =====================
+
+Not run: a second SDC reader on the new files, a top-level flow with the
+abstract beyond the probe, and the shift mode through the timing views.

@@ -105,8 +105,8 @@ Verilog, KLayout and Python 3 with `venv`.
 | `make eco` | The whole flow to the routed database, its ECO and the GDS (`build/spm/eco.odb`, `eco.gds`, `eco.def`, `eco.v`, `eco.spef`) |
 | `make signoff` | `make eco`, then the full sign-off run in both modes and the own sign-off checks (`tests/signoff_checks.sh`); it fails unless both pass |
 | `make signoff-checks` | The own sign-off checks alone |
-| `make views` | The hand-off views in `build/spm/views`: GDS, abstract, netlist, constraints, and Liberty and SPEF at SS, TT and FF |
-| `make views-readback` | The views read back against the routed database, with a faulty abstract that must fail |
+| `make views` | The hand-off views in `build/spm/views`: GDS, abstract, netlist, and plain SDC of both modes, Liberty, SPEF and the earliest outputs at SS, TT and FF |
+| `make views-readback` | The views read back against the routed database, with a faulty copy of the views that must fail |
 | `make formal` | Proofs of the register crossing, with the crossing before its fix that must fail |
 | `make formal-mutants` | Equivalence proofs of the two surviving mutants, with two changes that must fail |
 | `make scan-shift`, `make four-state` | The scan shift and four-state simulations alone, each with its broken copy |
