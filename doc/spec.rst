@@ -485,7 +485,7 @@ line sent the trunk nets round the bank field.
 The grid uses M1 and M2 rails, M5 straps, and M8 and M9 straps, with the
 block's supply pins on M9. M6 and M7 carry only via stacks, placed off the
 reserved tracks. At full rate the SRAMs draw 17 x 2 + 2 x 3 + 1 = 41 mW,
-about 65 mA at 0.63 V, and the static IR drop stays within 18.9 mV per rail.
+about 65 mA at 0.63 V, and the static IR drop stays within 3% per rail.
 
 Every fourth track of M6 and M7 (track indices 0, 4, 8 and so on from the
 die's origin) holds no metal of the block. Every flop, clock gate and cell
@@ -493,6 +493,56 @@ with four or more signal pins has one free site on each side, which only
 filler may take. Clock trunk nets use M5 and M6 apart from pin access. A
 script derives these rules from the installed kit, and a rules report checks
 them on the routed database.
+
+Power grid
+~~~~~~~~~~
+
+The grid is laid out in reserved-track periods. A period is four M6 or M7
+tracks (4 x 64 nm = 256 nm), and its middle track (index 2) is the only one
+on which a double-spaced clock trunk fits. Every M5 to M8 stack leaves a pad
+on M6 and M7, so the grid decides which middle tracks a trunk can use.
+
+=======  ===============  =========================  ======================================
+Layer    Width            Pitch of one net           Placement
+=======  ===============  =========================  ======================================
+M5       0.12 um          20 periods (5.12 um)       VDD and VSS alternate every 2.56 um,
+                                                     each centred on a middle M7 track
+M8       5 periods        60 periods (15.36 um)      VDD and VSS alternate every 7.68 um,
+         (1.28 um)                                   each centred on a middle M6 track
+M9       1.6 um           40 periods (10.24 um)      supply pins
+=======  ===============  =========================  ======================================
+
+The stacks between M5 and M8 have their cuts one period apart, on the five
+middle tracks under each M8 strap and on no other track. Each of those M6
+lines holds a pad at every M5 strap of its net, 34 across the die. The grid
+therefore has 170 padded lines, and global routing blocks each of them across
+the die, so a trunk on M6 meets no pad and crosses an M5 strap on any of the
+other 869 of the 1,039 middle tracks. The earlier grid, with M8 straps six
+periods wide every 20 periods and a cut on every other period, put pads on
+306 middle tracks spread over every band, and its trunks dropped to M4 or M7
+beside them (*Trunk wires after the grid change* in the run records).
+
+The M8 pitch is set by the IR budget. A stack is one cut on each of V5, V6
+and V7, about 28 ohms with the kit's via resistance, and the current of an
+SRAM travels along its M5 straps to the nearest M8 strap of its net. The
+static drop was estimated with the power grid analysis on release 1.0's
+placed design and its instance power at TT, for several grids. The worst pin
+is the result log's SRAM in every case.
+
+==============================  ==============  ==========================
+M8 width and pitch (periods)    Padded lines    Worst VDD drop at TT
+==============================  ==============  ==========================
+6 and 20, cut every 2nd period  306, not        7.4 mV (1.06%)
+(release 1.0)                   blocked
+5 and 80                        130             19.4 mV (2.77%)
+7 and 80                        182             14.8 mV (2.11%)
+3 and 40                        156             15.2 mV (2.17%)
+5 and 60                        170             13.6 mV (1.94%)
+==============================  ==============  ==========================
+
+The grid takes the last row, the widest pitch whose drop stays within two
+thirds of the 3% budget. The rest covers the difference between this
+estimate and the routed design, and the top level's share of the drop.
 
 Scan and clock gating
 ---------------------
