@@ -288,3 +288,28 @@ directed and ring_wrap). ``test_model`` is the reference model's own test file.
      - Own clock skew check on the release run (71.6 ps at SS; run records
        *Clock skew on the routed release candidate* and *Pad track blocks and
        trunk detours*).
+   * - R28
+     - With M8 straps 1.536 um wide every 2.56 um and a stack on every other
+       middle M6 track inside each band, 306 of the 1,039 middle tracks held
+       via pads spread over the whole die. A double-spaced trunk fits only on
+       a middle track, so beside each pad the detailed router jogged to M4 or
+       M7 (219 trunk pieces on release 1.0), and blocking the padded lines
+       whole sent the trunks round the bank field.
+     - serious
+     - The grid gathers its stacks under M8 straps five periods wide, every
+       60 periods, with a cut on each middle track under them. Global routing
+       blocks those 170 lines across the die, and the trunks keep the other
+       869. The static drop rises from 1.06% to about 1.9%, against 3%.
+     - Rules report and own skew check on the release 1.1 run, static IR drop
+       in its sign-off run (run record *Trunk wires after the grid change*).
+   * - R29
+     - A core access whose setup phase finds ``SYNC.CORE_READY`` at 0 ends
+       with ``apb_pslverr`` at once, and one that starts just after the core
+       enters reset waits up to 3 cycles, while the interface said one wait
+       state in every case.
+     - minor
+     - The interface gives the wait states of each case with the bound of 3
+       that the clearing edge and the two-flop synchronizer set. The RTL is
+       unchanged.
+     - Testbench runs registers and reset_sweep, with a limit below the RTL's
+       that must fail (``tests/own_checks.sh``).
