@@ -11,13 +11,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Strap positions clear of the reserved tracks
 # The M5 to M8 via stacks leave pads on M6 and M7. An M5 strap's stack sits
 # on its centre line, so each M5 strap is centred on the middle track between
-# two reserved M7 tracks (track 2 of every 4). Each M8 strap is centred on a
-# middle M6 track and five reserved-track periods wide, and its cuts are split
-# one period apart, so its pads fill the five middle M6 tracks under it and no
-# other track. Global routing then blocks those lines across the die
-# (route_start.tcl), and a double-spaced clock trunk on M6, which fits only on
-# a middle track, never meets a pad. The M8 pitch of 60 periods is the widest
-# that keeps the static drop near 2% (doc/spec.rst, Power grid).
+# two reserved M7 tracks (track 2 of every 4). Each M8 strap is one
+# reserved-track period wide and centred on a middle M6 track, so its stacks
+# put pads on that one M6 line and on no other. Global routing blocks those
+# lines across the die (route_start.tcl). A double-spaced clock trunk on M6
+# fits only on a middle track, and with the padded lines six periods apart
+# a free middle track lies within one period of any point. An M8 pitch of
+# 12 periods gives the stacks the density that the static drop needs
+# (doc/spec.rst, Power grid).
 # Strap pitches are whole multiples of the reserved-track period, and
 # pdngen's offsets locate strap centres.
 set block [ord::get_db_block]
@@ -42,9 +43,9 @@ set m5_pitch [expr { 20 * $period / double($micron) }]
 set m5_offset [spm_strap_offset [expr { [lindex $m7_reserved 0] + $period / 2 }] [$core xMin] $period \
   [expr { int($m5_width * $micron / 2) }]]
 
-set m8_periods 5
+set m8_periods 1
 set m8_width [expr { $m8_periods * $period / double($micron) }]
-set m8_pitch [expr { 60 * $period / double($micron) }]
+set m8_pitch [expr { 12 * $period / double($micron) }]
 set m8_offset [spm_strap_offset [expr { [lindex $m6_reserved 0] + $period / 2 }] [$core yMin] $period \
   [expr { int($m8_width * $micron / 2) }]]
 
@@ -71,7 +72,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # One stack on each middle track under an M8 strap
 # An odd period count puts the cut rows on the strap centre and whole periods
-# from it, which are middle tracks; an even count would put them on the reserved tracks.
+# from it, which are middle tracks. An even count would put them on the reserved tracks.
 if { $m8_periods % 2 != 1 } {
   utl::error FLW 975 "M8 straps must span an odd number of reserved-track periods, not $m8_periods."
 }
