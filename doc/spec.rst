@@ -507,42 +507,54 @@ Layer    Width            Pitch of one net           Placement
 =======  ===============  =========================  ======================================
 M5       0.12 um          20 periods (5.12 um)       VDD and VSS alternate every 2.56 um,
                                                      each centred on a middle M7 track
-M8       5 periods        60 periods (15.36 um)      VDD and VSS alternate every 7.68 um,
-         (1.28 um)                                   each centred on a middle M6 track
+M8       1 period         12 periods (3.072 um)      VDD and VSS alternate every 1.536 um,
+         (0.256 um)                                  each centred on a middle M6 track
 M9       1.6 um           40 periods (10.24 um)      supply pins
 =======  ===============  =========================  ======================================
 
-The stacks between M5 and M8 have their cuts one period apart, on the five
-middle tracks under each M8 strap and on no other track. Each of those M6
-lines holds a pad at every M5 strap of its net, 34 across the die. The grid
-therefore has 170 padded lines, and global routing blocks each of them across
-the die, so a trunk on M6 meets no pad and crosses an M5 strap on any of the
-other 869 of the 1,039 middle tracks. The earlier grid, with M8 straps six
-periods wide every 20 periods and a cut on every other period, put pads on
-306 middle tracks spread over every band, and its trunks dropped to M4 or M7
-beside them (*Trunk wires after the grid change* in the run records).
+Each crossing of an M5 and an M8 strap of one net has one stack, whose pads
+lie on the M8 strap's middle M6 track. Each such M6 line holds a pad at every
+M5 strap of its net, 34 across the die. The grid has 171 padded lines, one
+every six periods, and global routing blocks each of them across the die. A
+trunk on M6 then meets no pad, crosses an M5 strap on any of the other 868 of
+the 1,039 middle tracks, and finds a free middle track within one period
+(256 nm) of any point, which is less than half a routing cell (570 nm).
+
+The earlier grids left the trunks no such track. Release 1.0's grid (M8
+straps six periods wide every 20, a cut on every other period) put pads on
+306 middle tracks spread over every band, and the trunks jogged to M4 or M7
+beside them. Straps five periods wide every 60, with a cut on each of their
+middle tracks, blocked bands of five middle tracks (1.28 um). A routing cell
+inside such a band held no free middle track, so trunks that turned there
+crossed the band on M4 (run record *Trunk wires after the grid change*).
 
 The M8 pitch is set by the IR budget. A stack is one cut on each of V5, V6
 and V7, about 28 ohms with the kit's via resistance, and the current of an
 SRAM travels along its M5 straps to the nearest M8 strap of its net. The
 static drop was estimated with the power grid analysis on release 1.0's
 placed design and its instance power at TT, for several grids. The worst pin
-is the result log's SRAM in every case.
+is the result log's SRAM in every case. The padded lines are counted from the
+pitch, except for release 1.0's grid and the last row, which the flow counted.
 
-==============================  ==============  ==========================
-M8 width and pitch (periods)    Padded lines    Worst VDD drop at TT
-==============================  ==============  ==========================
-6 and 20, cut every 2nd period  306, not        7.4 mV (1.06%)
-(release 1.0)                   blocked
-5 and 80                        130             19.4 mV (2.77%)
-7 and 80                        182             14.8 mV (2.11%)
-3 and 40                        156             15.2 mV (2.17%)
-5 and 60                        170             13.6 mV (1.94%)
-==============================  ==============  ==========================
+==================================  ==============  ==========================
+M8 width and pitch (periods)        Padded lines    Worst VDD drop at TT
+==================================  ==============  ==========================
+6 and 20, cut every 2nd period      306, not        7.4 mV (1.06%)
+(release 1.0)                       blocked
+5 and 80                            130             19.4 mV (2.77%)
+7 and 80                            182             14.8 mV (2.11%)
+3 and 40                            156             15.2 mV (2.17%)
+5 and 60                            170             13.6 mV (1.94%)
+3 and 24                            260             9.3 mV (1.32%)
+1 and 20                            104             19.9 mV (2.84%)
+1 and 16                            130             16.3 mV (2.33%)
+1 and 12                            171             12.5 mV (1.79%)
+==================================  ==============  ==========================
 
-The grid takes the last row, the widest pitch whose drop stays within two
-thirds of the 3% budget. The rest covers the difference between this
-estimate and the routed design, and the top level's share of the drop.
+The grid takes the last row. Straps one period wide keep every padded line
+apart from the next, and at 12 periods the drop stays within two thirds of
+the 3% budget. The rest covers the difference between this estimate and the
+routed design, and the top level's share of the drop.
 
 Scan and clock gating
 ---------------------
