@@ -534,7 +534,8 @@ SRAM travels along its M5 straps to the nearest M8 strap of its net. The
 static drop was estimated with the power grid analysis on release 1.0's
 placed design and its instance power at TT, for several grids. The worst pin
 is the result log's SRAM in every case. The padded lines are counted from the
-pitch, except for release 1.0's grid and the last row, which the flow counted.
+pitch, except for release 1.0's grid and the grids of 5 and 60 and of 1 and
+12, which the flow counted.
 
 ==================================  ==============  ==========================
 M8 width and pitch (periods)        Padded lines    Worst VDD drop at TT
