@@ -515,7 +515,8 @@ M9       1.6 um           40 periods (10.24 um)      supply pins
 Each crossing of an M5 and an M8 strap of one net has one stack, whose pads
 lie on the M8 strap's middle M6 track. Each such M6 line holds a pad at every
 M5 strap of its net, 34 across the die. The grid has 171 padded lines, one
-every six periods, and global routing blocks each of them across the die. A
+every six periods, and each of them is blocked across the die after global
+routing. A
 trunk on M6 then meets no pad, crosses an M5 strap on any of the other 868 of
 the 1,039 middle tracks, and finds a free middle track within one period
 (256 nm) of any point, which is less than half a routing cell (570 nm).

@@ -13,8 +13,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # on its centre line, so each M5 strap is centred on the middle track between
 # two reserved M7 tracks (track 2 of every 4). Each M8 strap is one
 # reserved-track period wide and centred on a middle M6 track, so its stacks
-# put pads on that one M6 line and on no other. Global routing blocks those
-# lines across the die (route_start.tcl). A double-spaced clock trunk on M6
+# put pads on that one M6 line and on no other. Those lines are blocked across
+# the die for detailed routing (route_checks.tcl). A double-spaced clock trunk on M6
 # fits only on a middle track, and with the padded lines six periods apart
 # a free middle track lies within one period of any point. An M8 pitch of
 # 12 periods gives the stacks the density that the static drop needs
