@@ -116,6 +116,96 @@ utl::info FLW 967 "Port buffers added: $port_buffers"
 # case analysis is lifted for this repair alone.
 unset_case_analysis [get_ports scan_mode]
 repair_design
+
+# Pins over the slew limit on the extracted wires, from the checker's report
+proc spm_eco_slew_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if { [string first VIOLATED $line] < 0 } {
+      continue
+    }
+    if { ![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin] } {
+      utl::error FLW 978 "Unread slew report line: $line"
+    }
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+# Next stronger cell of the same kind and flavour that the flow may use, or empty
+proc spm_eco_stronger { master_name } {
+  set pattern {^(.+)x([0-9]+(p[0-9]+)?)f?(_ASAP7_75t_[A-Z]+)$}
+  if { ![regexp $pattern $master_name -> kind drive fraction flavour] } {
+    return ""
+  }
+  set current [string map {p .} $drive]
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if { ![regexp $pattern $name -> other_kind other_drive fraction other_flavour]
+           || $other_kind != $kind || $other_flavour != $flavour } {
+        continue
+      }
+      set other [string map {p .} $other_drive]
+      if { $other <= $current || ($best != "" && $other >= $best_drive) } {
+        continue
+      }
+      set excluded 0
+      foreach excluded_pattern $::env(DONT_USE_CELLS) {
+        if { [string match $excluded_pattern $name] } {
+          set excluded 1
+        }
+      }
+      if { !$excluded } {
+        set best $name
+        set best_drive $other
+      }
+    }
+  }
+  return $best
+}
+
+# Size up the drivers of nets still over the slew limit
+# repair_design judges a net that it has edited on its own estimate, and on
+# the routed database it reported two INVx1 nets of 23 um as repaired while
+# their extracted slew stayed at 345 ps against 320. Each remaining driver
+# takes the next stronger cell of its kind, for up to three rounds.
+for { set round 1 } { $round <= 3 } { incr round } {
+  set misses [spm_eco_slew_misses]
+  if { [llength $misses] == 0 } {
+    break
+  }
+  set drivers {}
+  foreach pin_name $misses {
+    set pin [get_pins -quiet $pin_name]
+    if { $pin == "" } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
+    }
+  }
+  dict for {cell_name cell} $drivers {
+    set stronger [spm_eco_stronger [get_property $cell ref_name]]
+    if { $stronger == "" } {
+      utl::warn FLW 979 "No stronger cell for $cell_name ([get_property $cell ref_name]) over the slew limit."
+      continue
+    }
+    replace_cell $cell $stronger
+  }
+  utl::info FLW 980 "Slew round $round: [llength $misses] pins over the limit, [dict size $drivers] drivers sized up."
+}
+set misses [spm_eco_slew_misses]
+if { [llength $misses] > 0 } {
+  utl::error FLW 981 "[llength $misses] pins stay over the slew limit after the repair: [lrange $misses 0 9]"
+}
 set_case_analysis 0 [get_ports scan_mode]
 
 # Repair setup, then hold, on the extracted wires
