@@ -25,6 +25,11 @@ passed, 1 failed`). That item stands in `signoff/pending` with its figure and
 cause. The figures below come from the run of `2b4a79e` (record
 `runs/release.rst`).
 
+The flow after release 1.0 changes the power grid to end the trunk wires
+off M5 and M6 (`runs/trunk_grid.rst`), and the ECO now sizes up drivers that
+stay over the slew limit and reads the clock gate enables. No full run of that
+flow is recorded yet, so every figure below is release 1.0's.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run |
