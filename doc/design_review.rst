@@ -296,12 +296,14 @@ directed and ring_wrap). ``test_model`` is the reference model's own test file.
        M7 (219 trunk pieces on release 1.0), and blocking the padded lines
        whole sent the trunks round the bank field.
      - serious
-     - The grid gathers its stacks under M8 straps five periods wide, every
-       60 periods, with a cut on each middle track under them. Global routing
-       blocks those 170 lines across the die, and the trunks keep the other
-       869. The static drop rises from 1.06% to about 1.9%, against 3%.
-     - Rules report and own skew check on the release 1.1 run, static IR drop
-       in its sign-off run (run record *Trunk wires after the grid change*).
+     - The grid puts its stacks under M8 straps one period wide every 12
+       periods, so the pads lie on 171 known middle tracks, one every 1.536
+       um, which are blocked across the die after global routing. The static
+       drop rises from 1.06% to about 1.8%, against 3%. The trunk pieces
+       moved away from the pads but did not fall (221), so the trunk rule
+       stays open.
+     - Rules report on the release 1.1 run, static IR drop in its sign-off
+       run (run record *Trunk wires after the grid change*).
    * - R29
      - A core access whose setup phase finds ``SYNC.CORE_READY`` at 0 ends
        with ``apb_pslverr`` at once, and one that starts just after the core
@@ -313,3 +315,12 @@ directed and ring_wrap). ``test_model`` is the reference model's own test file.
        unchanged.
      - Testbench runs registers and reset_sweep, with a limit below the RTL's
        that must fail (``tests/own_checks.sh``).
+   * - R30
+     - On the pad band run's routed database ``repair_design`` reported two
+       23 um nets on
+       ``INVx1`` drivers as repaired, while their extracted slew stayed at
+       345 ps against the 320 ps limit, and sign-off failed them.
+     - minor
+     - The ECO sizes up the driver of every net still over the limit on the
+       extracted wires, for up to three rounds, and stops if one remains.
+     - Electrical checks of the release 1.1 sign-off run.

@@ -72,6 +72,54 @@ another::
 the global router plans with its full capacity and the detailed router sees
 every padded line blocked.
 
+The flow ran from an empty build folder at commit 3513a74 (the ECO at
+aef933c). Global routing kept every trunk guide on M5 and M6, with one
+trunk's spacing rule disabled by the router itself, and detailed routing
+converged to 0 markers in seven iterations::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: delaynet_13_clk_core
+    rules: trunk guides: 14470 guides on 378 trunk nets, 0 off M5 and M6 outside pin access
+    [INFO FLW-0974] Pad tracks: 171 M6 lines with via pads blocked across the die, 868 of 1039 middle tracks left free.
+    Corner slow: setup WNS 0.4 ps, TNS 0.0 ps, hold WNS 24.5 ps
+    Corner fast: setup WNS 166.4 ps, TNS 0.0 ps, hold WNS 10.0 ps
+
+The rules report on the routed database read::
+
+    rules: trunk: clknet_1_1_0_clk_core has M4 (44.880 173.184) (46.920 173.208) outside pin access
+    rules: trunk: 10050.134 um of shapes on M5 and M6, 1066.785 um in pin access
+    rules: trunk    FAIL 378 checked, 221 violations
+
+Remaining pieces
+----------------
+
+The same scratch script listed the 221 pieces. They lie on 61 of the 378
+trunk nets, and no longer gather at the padded lines: 72% lie within 0.5 um
+of one, about what lines 1.536 um apart give any point.
+
+=====================================  =========
+Pieces                                 Count
+=====================================  =========
+On M4, M3, M7, M2                      174, 14, 30, 3
+Shorter than 0.1 um                    135
+0.1 to 1 um, 1 to 5 um                 53, 33
+Within 1.14 um of a pin of the net     50
+Nearest pin on a ``BUFx16f`` or        111, 96
+``BUFx24`` input
+=====================================  =========
+
+Most pieces are horizontal runs on M4 of 0.1 to 4 um, with their via
+landings, in the routing cell row next to a tree buffer's input or in a row
+whose free middle tracks hold another trunk. A routing cell row is 0.57 um
+tall and holds two or three middle tracks. With one of them padded every
+1.536 um and a neighbouring trunk's double spacing, a row can be left with
+none, and the detailed router then takes M4 for the horizontal step, which
+neither the guides nor the obstructions forbid. The global router counts
+the row's M6 capacity in whole tracks and does not see that only the middle
+tracks serve a trunk.
+
+This is the fourth attempt on the trunk rule (1,051, 273, 219 and now 221
+pieces, with 350 on the band grid). It does not close the rule.
+
 =====================================  ==================  ==================
 Figure at global route                 Release 1.0         Pad bands
 =====================================  ==================  ==================
