@@ -317,9 +317,9 @@ directed and ring_wrap). ``test_model`` is the reference model's own test file.
        that must fail (``tests/own_checks.sh``).
    * - R30
      - On the pad band run's routed database ``repair_design`` reported two
-       23 um nets on
-       ``INVx1`` drivers as repaired, while their extracted slew stayed at
-       345 ps against the 320 ps limit, and sign-off failed them.
+       23 um nets on ``INVx1`` drivers as repaired, while their extracted
+       slew stayed at 345 ps against the 320 ps limit, and sign-off failed
+       them.
      - minor
      - The ECO sizes up the driver of every net still over the limit on the
        extracted wires, for up to three rounds, and stops if one remains.
