@@ -10,18 +10,17 @@ scan chains and the IR drop. The sign-off command passes the block under its
 release bars. One of the project's own checks, the clock trunk rule, is open,
 and the README lists it.
 
-Every figure below comes from the release run, ``make signoff`` of commit
-2b4a79e (database ``build/spm/eco.odb``), or from views written again from
-that database. A mark after each table or paragraph names its source:
+Every figure below comes from the release 1.1 run, ``make signoff`` of commit
+aef933c from an empty build folder (database ``build/spm/eco.odb``), or from
+the views that ``make views`` wrote from that database. A mark after each
+table or paragraph names its source:
 
 ====  ===========================================================================
 Mark  Source
 ====  ===========================================================================
 R     the read-back of that run's views, ``scripts/views_readback.tcl``
-V     ``make views`` and ``make views-readback`` run again on that database with
-      the view scripts that write plain SDC, supply pins and the earliest
-      outputs (run record *Hand-off views read back*, section *Plain
-      constraints, supply pins and early outputs*)
+V     ``make views`` and ``make views-readback`` on that database (run record
+      *Hand-off views read back*)
 S     the sign-off run of that database (``signoff run``, both modes)
 C     the scan chain list of that run, written by ``flow/scan_chains.tcl``
 P     the project's scripts and constraints named in the text
@@ -77,7 +76,7 @@ kit's Liberty at its corner: 0.63 V at SS, 0.70 V at TT and 0.77 V at FF, with
 
 ``write_timing_model`` writes one clock-to-output arc for each output, from
 its latest path, and has no option for early arcs. The view therefore
-overstates the earliest output by up to 124 ps at SS, 91 ps at TT and 71 ps
+overstates the earliest output by up to 114 ps at SS, 82 ps at TT and 63 ps
 at FF (R). Use the earliest arrivals below for hold at the block's outputs,
 or time the block flat with ``spm.v`` and the SPEF. Each figure is the
 earliest arrival over every port of the interface, from the clock edge at
@@ -88,9 +87,9 @@ table to ``spm_output_early.txt``.
 =========================================  ========  =======  =======  =======  ===================
 Output interface                           Clock     SS (ps)  TT (ps)  FF (ps)  Earliest port
 =========================================  ========  =======  =======  =======  ===================
-Command, ``cmd_ready``                     clk_core  491.1    363.7    290.8    ``cmd_ready``
-Result, ``res_data`` and ``res_valid``     clk_core  364.6    281.5    233.2    ``res_data[19]``
-APB, every ``apb_*`` output                pclk      238.9    175.5    138.6    ``apb_prdata[29]``
+Command, ``cmd_ready``                     clk_core  468.8    348.7    279.0    ``cmd_ready``
+Result, ``res_data`` and ``res_valid``     clk_core  351.3    269.5    221.8    ``res_data[19]``
+APB, every ``apb_*`` output                pclk      238.6    175.2    138.4    ``apb_prdata[29]``
 =========================================  ========  =======  =======  =======  ===================
 
 Source: V. ``res_data[54]`` and ``res_data[63]`` are driven by tie cells and
@@ -184,10 +183,10 @@ VDD      M9     vertical    17      1.600   10.240       left edges x 9.040 to
 VSS      M9     vertical    17      1.600   10.240       left edges x 3.920 to
                                                          167.760, y 2.151 to
                                                          263.799
-VDD      M8     horizontal  51      1.536   5.120        lower edges y 4.752
-                                                         to 260.752
-VSS      M8     horizontal  51      1.536   5.120        lower edges y 2.192
-                                                         to 258.192
+VDD      M8     horizontal  85      0.256   3.072        lower edges y 3.856
+                                                         to 261.904
+VSS      M8     horizontal  86      0.256   3.072        lower edges y 2.320
+                                                         to 263.440
 =======  =====  ==========  ======  ======  ===========  ======================
 
 Sizes in um. Source: R.
@@ -242,12 +241,12 @@ mean arrival is the one that the port budgets count from.
 Clock       Corner  Insertion (ps)     Mean arrival    Skew (ps)
                     min to max         (ps)
 ==========  ======  =================  ==============  ===========
-clk_core    SS      232.0 to 319.2     311.5           71.6
-clk_core    TT      181.6 to 256.2     235.1           63.0
-clk_core    FF      153.0 to 220.7     193.7           58.6
-pclk        SS      132.3 to 174.1     177.1           31.9 at most
-pclk        TT      100.9 to 136.1     131.7
-pclk        FF      83.3 to 116.0      107.0
+clk_core    SS      229.8 to 315.8     308.0           70.9
+clk_core    TT      179.8 to 245.7     232.3           56.4
+clk_core    FF      151.3 to 208.5     191.3           49.5
+pclk        SS      131.9 to 174.3     176.8           32.6 at most
+pclk        TT      100.6 to 136.3     131.5
+pclk        FF      83.1 to 116.1      106.9
 ==========  ======  =================  ==============  ===========
 
 Source: insertion R, mean arrival S, skew from the project's skew check in the
@@ -262,26 +261,26 @@ Port budgets
 The port budgets count from the mean clock arrival of the block's registers,
 not from the clock pin. An input delay of 400 ps on the pixel tap therefore
 means data at the pin 400 ps after the clock reaches the block's registers on
-average, that is 712 ps after the edge at ``clk_core`` at SS. Every minimum
+average, that is 708 ps after the edge at ``clk_core`` at SS. Every minimum
 delay is 0, every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output
 carries 5 fF. The Irkut-SPM constraints and layout rules document explains
 each figure.
 
 The slack is the worst of each interface with the shipped functional SDC,
-setup at SS and hold at FF. The command inputs keep no hold margin at FF
-(0.0 ps), so give them a minimum input delay of at least 0 ps.
+setup at SS and hold at FF. The command inputs keep 7.0 ps of hold margin at
+FF, so give them a minimum input delay of at least 0 ps.
 
 ===========================================  ======  ========  ==========  =========
 Ports                                        Dir     Budget    Setup SS    Hold FF
                                                      (ps)      (ps)        (ps)
 ===========================================  ======  ========  ==========  =========
-Pixel tap, ``pix_*``                         in      400       +274.5      +12.0
-Command, ``cmd_data`` and ``cmd_valid``      in      500       +99.7       +0.0
-Command, ``cmd_ready``                       out     500       +171.5      +102.9
-Result, ``res_ready``                        in      550       +64.7       +19.7
-Result, ``res_data`` and ``res_valid``       out     550       +157.3      +47.4
-APB, every ``apb_*`` input                   in      4,500     +4,782.1    +7.5
-APB, every ``apb_*`` output                  out     4,500     +5,267.7    +34.1
+Pixel tap, ``pix_*``                         in      400       +284.2      +12.2
+Command, ``cmd_data`` and ``cmd_valid``      in      500       +68.7       +7.0
+Command, ``cmd_ready``                       out     500       +179.7      +93.5
+Result, ``res_ready``                        in      550       +43.4       +19.6
+Result, ``res_data`` and ``res_valid``       out     550       +167.3      +38.3
+APB, every ``apb_*`` input                   in      4,500     +4,786.3    +7.8
+APB, every ``apb_*`` output                  out     4,500     +5,229.5    +33.9
 ===========================================  ======  ========  ==========  =========
 
 Source: R (budgets P, ``constraints/spm_func.sdc``). ``res_ready`` drives the
@@ -344,11 +343,11 @@ Source: C. The two reset synchronizers stay off the chains.
 IR drop
 -------
 
-The sign-off run measured a static drop of 1.056% (7.39 mV) on VDD and 0.871%
-(6.10 mV) on VSS, with ideal supplies on the 17 M9 pins of each net (S). The
+The sign-off run measured a static drop of 1.79% (12.50 mV) on VDD and 0.99%
+(6.92 mV) on VSS, with ideal supplies on the 17 M9 pins of each net (S). The
 chip's budget is 3% per rail, and the drops of the levels add, so the block
-uses 35% of the budget on VDD and 29% on VSS. Your grid may then drop up to
-1.94% on VDD and 2.13% on VSS between the bumps and the block's M9 pins. The
+uses 60% of the budget on VDD and 33% on VSS. Your grid may then drop up to
+1.21% on VDD and 2.01% on VSS between the bumps and the block's M9 pins. The
 figures rest on the SRAMs' stated power (2, 3 and 1 mW a macro), so they are
 estimates.
 

@@ -373,9 +373,10 @@ On the output ports the insertion delay to the port registers and the wire to
 the pin must fit within the 315 ps (360 ps for ``cmd_ready``), so these
 registers sit at the pins and take the tree's early branches.
 
-In the release run the worst setup slack is +38.5 ps at SS in the functional
-mode, and hold holds +0.019 ps at FF (at ``cmd_data[6]``), +8.3 ps at TT and
-+17.0 ps at SS after the ECO's repair on the extracted wires.
+In the release 1.1 run the worst setup slack is +22.9 ps at SS in the
+functional mode, on a bank's address into its SRAM, and hold holds +3.5 ps at
+FF, +9.5 ps at TT and +18.5 ps at SS after the ECO's repair on the extracted
+wires. The command inputs hold by 7.0 ps at FF.
 
 Floorplan
 ---------
@@ -419,7 +420,7 @@ The release run solved the outline from its own synthesis. The die is
 177.228 x 265.950 um (1.5006 high to wide, 47,134 um2) and the core 172.908 x
 261.630 um. Stacked banks stand 96 nm apart, the gap that a bank's
 ``read_data[0]`` pin, 48 nm from its edge, needs for its M4 access beside the
-next bank, so the bank pitch is 42.096 um. Routed, the cells fill 53.5% of the
+next bank, so the bank pitch is 42.096 um. Routed, the cells fill 53.4% of the
 free core.
 
 The west strip runs beside the bank field. It holds the capture next to the
@@ -477,10 +478,10 @@ is not used, because it leaves gated branches unbalanced. Clock gates are
 coarse, about 60 in all, one for each register group such as a slice's row
 register or an accumulator row. The SRAM clock pins hang on the register tree,
 and skew over every domain's flops and SRAM clock pins stays within 80 ps.
-In the release run ``clk_core`` skew is 71.6 ps at SS, 63.0 ps at TT and
-58.6 ps at FF, and ``pclk`` has 31.9 ps at most. It needs the via pads' M6
-tracks blocked only near each pad in global routing, since blocking the whole
-line sent the trunk nets round the bank field.
+In the release 1.1 run ``clk_core`` skew is 70.9 ps at SS, 56.4 ps at TT and
+49.5 ps at FF, and ``pclk`` has 32.6 ps at most. The grid's padded M6 lines
+are blocked only after global routing, since blocking them before took the
+trunks' capacity and sent trunk nets round the bank field or onto M4.
 
 The grid uses M1 and M2 rails, M5 straps, and M8 and M9 straps, with the
 block's supply pins on M9. M6 and M7 carry only via stacks, placed off the
@@ -580,8 +581,8 @@ and repair about 5,000, which gives about 50,000 instances. The first
 synthesis counts the cells at each COLUMNS, the first placement gives the
 growth, and COLUMNS is set within 1 to 4 to come nearest 50,000 instances.
 
-The rule chose COLUMNS = 1. In the release run synthesis gave 47,193 cells,
-of which 12,974 are registers, and the routed database holds 50,664
-instances. Hold repair at global route added 866 buffers with its 10 ps
-margin, and the ECO on the routed wires 11 buffers, one resized cell and 50
+The rule chose COLUMNS = 1. In the release 1.1 run synthesis gave 47,193
+cells, of which 12,974 are registers, and the routed database holds 50,372
+instances. Hold repair at global route added 558 buffers with its 10 ps
+margin, and the ECO on the routed wires 9 buffers, one resized cell and 19
 swaps to a faster threshold flavour.

@@ -178,3 +178,33 @@ slow corner unless a row says otherwise.
      - 0 router markers; 0 DRC beyond stock
      - 8,871 cells, 50,664 instances
      - *Release 1.0*, *Pad track blocks and trunk detours*
+   * - Pad band grid, ``make signoff`` from an empty folder
+     - 1f29f7d
+     - sign-off
+     - +5.2
+     - 0
+     - +3.9 fast
+     - 0
+     - 0 router markers; 0 DRC beyond stock; 3 slew pins over
+     - 8,871 cells, 50,649 instances
+     - *Trunk wires after the grid change*
+   * - Single padded lines, scratch global route blocking them first
+     - 297903b grid on the pad band run's routed database
+     - global route
+     - not read
+     - not read
+     - not read
+     - 0 (one trunk's NDR disabled, 4 M4 trunk guides)
+     - not routed
+     - not read
+     - *Trunk wires after the grid change*
+   * - Release 1.1, ``make signoff`` from an empty folder
+     - 3513a74, ECO and sign-off at aef933c
+     - sign-off
+     - +22.9
+     - 0
+     - +3.5 fast
+     - 0
+     - 0 router markers; 0 DRC beyond stock
+     - 8,853 cells, 50,372 instances
+     - *Release 1.1*, *Trunk wires after the grid change*

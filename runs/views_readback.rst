@@ -293,3 +293,29 @@ Global route over the abstract           overflow 247           overflow 247, ca
 
 Not run: a second SDC reader on the new files, a top-level flow with the
 abstract beyond the probe, and the shift mode through the timing views.
+
+Release 1.1 database
+--------------------
+
+``make views`` and ``make views-readback`` ran on the release 1.1 run's
+database (commit aef933c, ``build/spm/eco.odb``), with the scripts above. The
+abstract matched the DEF pin for pin and carries the new grid's M8 straps, the
+SDC files held no sourced file or procedure, the timing views gave the
+supplies as supply pins, and the faulty copy failed as it should::
+
+    readback: pins: 338 in the DEF, 338 in the abstract, 338 equal, 0 missing, 0 extra, 0 on another layer, 0 on another edge, 0 moved
+    readback: obstruction M8: 171 straps in the DEF, 0 not covered
+    readback: supply VDD M8: 85 horizontal straps, 0.256 um wide, pitch 3.072 um, first edge at y 3.856 um, last at y 261.904 um, from 4.948 to 174.480 um
+    readback: sdc spm_func_SS.sdc: 1023 commands, 0 findings
+    readback: timing: largest difference in output_max +14.0 ps
+    readback: timing: largest difference in output_min +114.3 ps
+    readback: timing: largest difference in latency +0.0 ps
+    readback: earliest outputs: SS command 468.8 ps at cmd_ready, sampled ports from 468.8 ps
+    views read-back: moved pin, sourced SDC file and supply input pin found as they should
+    probe: the global route left 246 routing cells with no capacity on the net's path, see build/spm/views_readback/probe/congestion.rpt
+    probe: 0 router markers, 133 shapes on reserved tracks over the block (180.308 um on M6 of a 177.228 um block), 0 elsewhere over it
+
+The earliest output of each interface, which ``spm_output_early.txt`` gives
+and the integration notes repeat, is 468.8, 351.3 and 238.6 ps at SS for the
+command, result and APB outputs. The late clock-to-output arc of the views
+overstates it by up to 114.3 ps at SS, 82.4 ps at TT and 63.4 ps at FF.

@@ -12,41 +12,41 @@ the slow corner (0.63 V, 100 C) with 20 SRAM macros.
 ![Routed layout](runs/spm_routed.png)
 
 **Status: `SIGNOFF PASS` from the sign-off command under the release bars,
-with one of the project's own checks open, so `make signoff` fails.** Release
-1.0 is commit `2b4a79e`. Its `make signoff` built the routed database, its ECO
-and its GDS, and the sign-off command judged that database in both modes. In
-the release run every check of the command passes: timing and hold at every
-corner, clock and port skew, routing, DRC, LVS, equivalence, the gate-level
-bench, the grid, IR drop and the electrical checks. The release bars (`signoff
-run --release`) ended `SIGNOFF PASS spm: 29 passed`. One of the project's own
-sign-off checks misses: the rules report finds 219 pieces of clock trunk wire
-off M5 and M6 outside pin access, so `make signoff` fails (`signoff checks: 12
-passed, 1 failed`). That item stands in `signoff/pending` with its figure and
-cause. The figures below come from the run of `2b4a79e` (record
-`runs/release.rst`).
+but not signed off with the rules report clean.** Release 1.1 is commit
+`aef933c`. Its `make signoff` started from an empty build folder, built the
+routed database, its ECO and its GDS, and the sign-off command judged that
+database in both modes. Every check of the command passes: timing and hold at
+every corner, clock and port skew, routing, DRC, LVS, equivalence, the
+gate-level bench, the grid, IR drop and the electrical checks (`SIGNOFF PASS
+spm: 29 passed`), and so do the release bars (`signoff run --release`). One of
+the project's own sign-off checks misses: the rules report finds 221 pieces
+of clock trunk wire off M5 and M6 outside pin access, so `make signoff` fails
+and the block is not signed off with the rules report clean. That item stands
+in `signoff/pending` with its figure and cause, after four attempts. The
+figures below come from the release 1.1 run (record `runs/release_1_1.rst`).
 
-The flow after release 1.0 changes the power grid to end the trunk wires
-off M5 and M6 (`runs/trunk_grid.rst`), and the ECO now sizes up drivers that
-stay over the slew limit and reads the clock gate enables. No full run of that
-flow is recorded yet, so every figure below is release 1.0's.
+Release 1.0 (commit `2b4a79e`) passed the same release bars with 219 trunk
+pieces. Release 1.1 changes the power grid, whose via pads now lie on 171
+known M6 lines, and keeps the better skew, clock slew and hold of its run; on
+the trunk rule the two are equal within 1% (`runs/trunk_grid.rst`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 1.0 ns at SS | setup worst slack +38.5 ps (func), TNS 0 | `signoff run` |
-| Hold | no negative slack at any corner | +0.0 ps at FF (`cmd_data[6]`, 0.019 ps), +8.3 ps at TT, +17.0 ps at SS, in both modes | `signoff run` |
-| Clock slew | sign-off's limit, 60 ps at TT | 52.2 ps at most | `signoff run` |
-| Skew | 80 ps per domain | `clk_core` 71.6 ps at SS, 63.0 at TT, 58.6 at FF; `pclk` 31.9 ps at most | `tests/signoff_checks.sh` |
-| Port registers | sign-off's limit, 50 ps from the mean arrival | 27.2 ps at SS, 18.1 at TT, 14.1 at FF | `signoff run` |
+| Clock `clk_core` | 1.0 ns at SS | setup worst slack +22.9 ps (func, bank 6 address into its SRAM), TNS 0 | `signoff run` |
+| Hold | no negative slack at any corner | +3.5 ps at FF, +9.5 ps at TT, +18.5 ps at SS, in both modes; `cmd_data[6]` +17.0 ps at FF | `signoff run` |
+| Clock slew | sign-off's limit, 60 ps at TT | 39.8 ps at most | `signoff run` |
+| Skew | 80 ps per domain | `clk_core` 70.9 ps at SS, 56.4 at TT, 49.5 at FF; `pclk` 32.6 ps at most | `tests/signoff_checks.sh` |
+| Port registers | sign-off's limit, 50 ps from the mean arrival | 28.4 ps at SS, 19.5 at TT, 15.5 at FF | `signoff run` |
 | Symbol cycles | 216/COLUMNS + 30 at most | 216 at COLUMNS = 1 | bench `workload` |
-| Instances | about 50,000 | 50,664 standard cells without filler and taps (47,193 synthesized) | `signoff run` |
-| Utilization | 52% | 53.47% routed | `signoff run` |
+| Instances | about 50,000 | 50,372 standard cells without filler and taps (47,193 synthesized) | `signoff run` |
+| Utilization | 52% | 53.43% routed | `signoff run` |
 | Outline | 3:2 height to width, 46,300 to 48,200 um2 | die 177.228 x 265.950 um, 1.5006, 47,134 um2 | `signoff run` |
-| SLVT share | at most 35% of cells | 6.09% (3,087 of 50,664) | `checks/slvt_share.tcl` |
-| Static IR drop | 3% per rail | 1.06% on VDD, 0.86% on VSS (estimate, SRAMs at the stated power) | `signoff run` |
-| Power | recorded | 115.8 mW at TT on the workload, 97.5 mW of it the SRAMs' stated power (estimate) | `signoff run` |
-| Manufacturability rules | clean rules report | padding and reserved tracks clean; 219 trunk wire pieces on M3, M4 and M7 outside pin access | `checks/rules_report.tcl` |
+| SLVT share | at most 35% of cells | 6.04% (3,042 of 50,372) | `checks/slvt_share.tcl` |
+| Static IR drop | 3% per rail | 1.79% on VDD, 0.99% on VSS (estimate, SRAMs at the stated power) | `signoff run` |
+| Power | recorded | 115.9 mW at TT on the workload, 97.5 mW of it the SRAMs' stated power (estimate) | `signoff run` |
+| Manufacturability rules | clean rules report | padding and reserved tracks clean; 221 trunk wire pieces on M2, M3, M4 and M7 outside pin access | `checks/rules_report.tcl` |
 | Routing and DRC | clean | 0 router markers; DRC deck clean beyond the stock block's classes; LVS clean | `signoff run` |
 | Testbench | every run passes | 12 of 12 runs on RTL, and on both netlists | `signoff run` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | `signoff run`, in CI |
@@ -71,19 +71,35 @@ with `make views-readback` (`doc/integration.rst`).
 
 Closed since the first full pass: the bank markers, hold at FF, the scan
 port buffers, the 3:2 die, the power-up reset order and the two mutants. The
-clock skew closed at the third attempt, once global routing blocked each via
-pad's M6 track only near the pad, which ended the detours of the trunk nets
-across the bank field (`runs/pad_track_blocks.rst`).
+clock skew closed at the third attempt, once global routing no longer sent
+the trunk nets round the bank field (`runs/pad_track_blocks.rst`). Release
+1.1 adds plain SDC and supply pins to the hand-off views, the earliest output
+of each interface at each corner, an ECO that stops on a clock gate enable
+miss or a slew miss it cannot size away, and the wait states of a refused core
+access in the interface, which the testbench now checks.
 
 Open, in `signoff/pending`:
 
-- The rules report finds 219 pieces of M3, M4 and M7 on clock trunk nets
-  outside pin access, against 1,051 on the first full pass and 273 on the
-  release candidate. Most are via landings just beyond a pin's access window
-  and jogs beside the grid's via pads. Three attempts have not closed it.
+- The rules report finds 221 pieces of M2, M3, M4 and M7 on 61 clock trunk
+  nets outside pin access, against 1,051 on the first full pass and 219 in
+  release 1.0. Most are short horizontal steps on M4 beside a tree buffer's
+  input, where a routing cell row has no free middle M6 track for a
+  double-spaced trunk. Four attempts have not closed it.
 
-Thin, though passing: hold at FF holds by 0.019 ps on `cmd_data[6]`, and the
-command inputs keep no hold margin at FF in the views.
+Open outside sign-off: a top-level global router sees no capacity on the
+abstract's reserved M6 and M7 tracks, because it widens the block's
+obstructions, and needs `-allow_congestion` to plan over the block. The
+detailed route then crosses on the reserved tracks with no marker
+(`runs/views_readback.rst`).
+
+Hold at FF on `cmd_data[6]` is +17.0 ps in release 1.1, where release 1.0 had
+0.019 ps. The command inputs have a minimum input delay of 0 referenced to
+the mean clock arrival of the port registers, and `cmd_in.skid[0]` is clocked
+about 38 ps after that mean behind its entry gate, so hold repair must add
+that much delay at the pin. In release 1.0 the repair met it to within its
+3 ps margin and the routed wires left 0.019 ps. The thinnest command input is
+now `cmd_data[3]` at +7.0 ps, and the thinnest hold of the block is +3.5 ps
+inside the core.
 
 ## RTL freeze
 
