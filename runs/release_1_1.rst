@@ -27,8 +27,8 @@ to ``runs/signoff.csv``, and the release bars ended::
 
     SIGNOFF PASS spm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The own checks (``tests/signoff_checks.sh``) ended with
-``signoff checks: 12 passed, 1 failed``. The trunk rule failed, and the clock skew passed at every
+The own checks (``tests/signoff_checks.sh``) ended with ``signoff checks: 12
+passed, 1 failed``. The trunk rule failed, and the clock skew passed at every
 corner::
 
     check: SS clk_core 12631 sinks, latency 265.7 to 353.8 ps, skew 70.9 ps late and 68.0 ps early (limit 80) pass
