@@ -117,20 +117,28 @@ neither the guides nor the obstructions forbid. The global router counts
 the row's M6 capacity in whole tracks and does not see that only the middle
 tracks serve a trunk.
 
+The leaf buffers and clock gates were checked for the other cause that the
+placement could fix. Of the 1,502 input pins on trunk nets, 180 (12%) lie
+within 0.15 um of an M5 strap's centre, about the share that straps 0.12 um
+wide every 2.56 um give at random, and of the 221 pieces only 7 have such a
+pin as their nearest. No placement change was made.
+
 This is the fourth attempt on the trunk rule (1,051, 273, 219 and now 221
 pieces, with 350 on the band grid). It does not close the rule.
 
-=====================================  ==================  ==================
-Figure at global route                 Release 1.0         Pad bands
-=====================================  ==================  ==================
-Overflow                               0                   0
-Wire length                            525,038 um          522,047 um
-Trunk guides on M5 and M6              13,393 um           13,385 um
-Trunk nets over twice their span       3                   6
+=====================================  ============  ============  ==============
+Figure at global route                 Release 1.0   Pad bands     Single lines
+=====================================  ============  ============  ==============
+Overflow                               0             0             0
+Wire length                            525,038 um    522,047 um    523,563 um
+Trunk guides on M5 and M6              13,393 um     13,385 um     12,904 um
+Trunk nets over twice their span       3             6             2
 and 100 um
-Setup WNS at SS                        +1.1 ps             +2.1 ps
-Hold WNS at FF                         +9.2 ps             +5.4 ps
-=====================================  ==================  ==================
+Nets with M6 guides over the banks     722 (31       714 (35       731 (32
+                                       clock)        clock)        clock)
+Setup WNS at SS                        +1.1 ps       +2.1 ps       +0.4 ps
+Hold WNS at FF                         +9.2 ps       +5.4 ps       +10.0 ps
+=====================================  ============  ============  ==============
 
 The trunk guide length is the sum over the 378 trunk nets of their M5 and M6
 guides, each box counted once although the flow repeats it on the other
