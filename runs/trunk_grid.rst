@@ -118,7 +118,8 @@ the row's M6 capacity in whole tracks and does not see that only the middle
 tracks serve a trunk.
 
 The leaf buffers and clock gates were checked for the other cause that the
-placement could fix. Of the 1,502 input pins on trunk nets, 180 (12%) lie
+placement could fix. Of the 1,502 input pins on trunk nets in release 1.0,
+whose placement and clock tree this run repeats, 180 (12%) lie
 within 0.15 um of an M5 strap's centre, about the share that straps 0.12 um
 wide every 2.56 um give at random, and of the 221 pieces only 7 have such a
 pin as their nearest. No placement change was made.
