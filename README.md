@@ -95,7 +95,7 @@ detailed route then crosses on the reserved tracks with no marker
 Hold at FF on `cmd_data[6]` is +17.0 ps in release 1.1, where release 1.0 had
 0.019 ps. The command inputs have a minimum input delay of 0 referenced to
 the mean clock arrival of the port registers, and `cmd_in.skid[0]` is clocked
-about 38 ps after that mean behind its entry gate, so hold repair must add
+about 40 ps after that mean behind its entry gate, so hold repair must add
 that much delay at the pin. In release 1.0 the repair met it to within its
 3 ps margin and the routed wires left 0.019 ps. The thinnest command input is
 now `cmd_data[3]` at +7.0 ps, and the thinnest hold of the block is +3.5 ps
