@@ -48,8 +48,9 @@ horizontal M4 runs inside a band. A band of five middle tracks is 1.28 um
 tall and a routing cell 0.57 um, so a cell inside a band holds no free middle
 track. Where a trunk turned in such a cell, the global router gave it an M6
 guide that the detailed router could not use, and the wire crossed the band
-on M4. The bands replaced spread pads with a few wide blocked regions, and
-the skew at SS rose to 95.6 ps, since trunks went round them.
+on M4. The bands replaced spread pads with a few wide blocked regions. The
+skew at SS also rose to 95.6 ps on that database, a rise whose cause was not
+traced.
 
 Single padded lines
 -------------------
