@@ -497,14 +497,21 @@ proc spm_rules_pair_trunk_guides {} {
 
 # Report
 
-# Routing-layer boxes of a wire, a special wire or a via, as {layer xlo ylo xhi yhi}
+# Routing-layer boxes of a wire, a special wire or a via, as {layer xlo ylo xhi yhi form},
+# where form is wire or via
 proc spm_rules_via_boxes {via x y} {
+  if {$via eq "NULL"} {
+    error "rules: a via at ([spm_rules_microns $x] [spm_rules_microns $y]) has no definition"
+  }
   set boxes {}
   foreach box [$via getBoxes] {
     set layer [$box getTechLayer]
-    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+    if {$layer eq "NULL"} {
+      error "rules: via [$via getName] has a box on no layer"
+    }
+    if {[$layer getType] ne "ROUTING"} continue
     lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-      [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] via]
   }
   return $boxes
 }
@@ -528,7 +535,7 @@ proc spm_rules_wire_boxes {net} {
           }
           lappend boxes {*}[spm_rules_via_boxes $via $x $y]
         } else {
-          lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] wire]
         }
       }
     }
@@ -543,7 +550,7 @@ proc spm_rules_wire_boxes {net} {
         }
         lappend boxes {*}[spm_rules_via_boxes $via $x $y]
       } else {
-        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] wire]
       }
     }
   }
@@ -734,11 +741,16 @@ proc spm_rules_access_cells {net grid_x grid_y} {
 
 # A box {layer xlo ylo xhi yhi} below the trunk layers and inside the access cells
 proc spm_rules_in_access {access grid_x grid_y box} {
-  lassign $box layer_name xlo ylo xhi yhi
   set lowest [[spm_rules_layer [lindex [spm_rules_trunk_layers] 0]] getRoutingLevel]
-  if {[[spm_rules_layer $layer_name] getRoutingLevel] >= $lowest} {
+  if {[[spm_rules_layer [lindex $box 0]] getRoutingLevel] >= $lowest} {
     return 0
   }
+  return [spm_rules_within_access $access $grid_x $grid_y $box]
+}
+
+# A box {layer xlo ylo xhi yhi} wholly inside the access cells, on any layer
+proc spm_rules_within_access {access grid_x grid_y box} {
+  lassign $box layer_name xlo ylo xhi yhi
   for {set i [spm_rules_gcell $grid_x $xlo]} {$i <= [spm_rules_gcell $grid_x [expr {$xhi - 1}]]} {incr i} {
     for {set j [spm_rules_gcell $grid_y $ylo]} {$j <= [spm_rules_gcell $grid_y [expr {$yhi - 1}]]} {incr j} {
       if {![dict exists $access $i,$j]} {
@@ -790,47 +802,278 @@ proc spm_rules_check_trunk_guides {} {
   return [list [llength $trunk] $violations]
 }
 
-# Trunk wires on M5 and M6 only, apart from pin access, and each trunk net under the double-spacing rule.
+# Instance pin boxes on the given layers, as {layer xlo ylo xhi yhi iterm}. Each master box is
+# turned by the instance's orientation and moved to its origin, as odb places pin geometry.
+proc spm_rules_instance_pin_boxes {layers} {
+  set shapes [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getName] ni $layers} continue
+            dict lappend shapes [$master getName] \
+              [list [$mterm getName] [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+  }
+  set boxes {}
+  if {![dict size $shapes]} {
+    return $boxes
+  }
+  foreach inst [[spm_rules_block] getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $shapes $master_name]} continue
+    lassign [$inst getOrigin] x y
+    set orient [$inst getOrient]
+    foreach shape [dict get $shapes $master_name] {
+      lassign $shape pin layer_name xlo ylo xhi yhi
+      lassign [spm_rules_orient $orient $xlo $ylo] ax ay
+      lassign [spm_rules_orient $orient $xhi $yhi] bx by
+      lappend boxes [list $layer_name [expr {min($ax, $bx) + $x}] [expr {min($ay, $by) + $y}] \
+        [expr {max($ax, $bx) + $x}] [expr {max($ay, $by) + $y}] [$inst findITerm $pin]]
+    }
+  }
+  return $boxes
+}
+
+# A master coordinate turned by a DEF orientation
+proc spm_rules_orient {orient x y} {
+  switch -- $orient {
+    R0 { return [list $x $y] }
+    R90 { return [list [expr {-$y}] $x] }
+    R180 { return [list [expr {-$x}] [expr {-$y}]] }
+    R270 { return [list $y [expr {-$x}]] }
+    MY { return [list [expr {-$x}] $y] }
+    MYR90 { return [list [expr {-$y}] [expr {-$x}]] }
+    MX { return [list $x [expr {-$y}]] }
+    MXR90 { return [list $y $x] }
+  }
+  error "rules: unknown orientation $orient"
+}
+
+# Kind of a box of a net other than the trunk being measured
+proc spm_rules_shape_kind {net form} {
+  switch -- [$net getSigType] {
+    POWER -
+    GROUND {
+      if {$form eq "via"} {
+        return pad
+      }
+      return supply
+    }
+    CLOCK {
+      return clock
+    }
+  }
+  return signal
+}
+
+# Compare the boxes of one net, port or pin with the trunk boxes binned near them.
+# Each box is {layer xlo ylo xhi yhi kind index}, where index is the box's own place among
+# the trunk boxes or empty. Two judged trunk boxes are counted once, from the later one.
+proc spm_rules_compare_spacing {owner name boxes} {
+  upvar 1 bins bins bin bin trunk_shapes trunk_shapes required required reach reach
+  upvar 1 closest closest violations violations compared compared kinds kinds
+  foreach box $boxes {
+    lassign $box layer_name xlo ylo xhi yhi kind own
+    set candidates [dict create]
+    for {set i [expr {$xlo / $bin}]} {$i <= $xhi / $bin} {incr i} {
+      for {set j [expr {$ylo / $bin}]} {$j <= $yhi / $bin} {incr j} {
+        if {[dict exists $bins "$layer_name $i $j"]} {
+          foreach index [dict get $bins "$layer_name $i $j"] {
+            dict set candidates $index 1
+          }
+        }
+      }
+    }
+    set limit [dict get $required $layer_name]
+    foreach index [dict keys $candidates] {
+      lassign [lindex $trunk_shapes $index] net_id net_name - txlo tylo txhi tyhi judged
+      if {$net_id == $owner} continue
+      if {$own ne "" && [lindex $trunk_shapes $own 7] && $own < $index} continue
+      incr compared
+      set dx [expr {max(0, $xlo - $txhi, $txlo - $xhi)}]
+      set dy [expr {max(0, $ylo - $tyhi, $tylo - $yhi)}]
+      set squared [expr {$dx * $dx + $dy * $dy}]
+      if {$squared <= $reach * $reach && ($closest eq "" || $squared < [lindex $closest 0])} {
+        set closest [list $squared $net_name $name $kind $layer_name]
+      }
+      if {$squared >= $limit * $limit} continue
+      incr violations
+      dict incr kinds $kind
+      set distance [expr {sqrt($squared) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+      set finding [list $net_name $name $kind $layer_name $distance \
+        [list $layer_name $txlo $tylo $txhi $tyhi] [list $layer_name $xlo $ylo $xhi $yhi]]
+      lappend ::spm_rules_spacing_findings $finding
+      if {$violations <= 20} {
+        spm_rules_note "trunk spacing: $net_name [spm_rules_box_text [lindex $finding 5]] is\
+          [format %.3f $distance] um from $kind $name ([spm_rules_microns $xlo] [spm_rules_microns $ylo])\
+          ([spm_rules_microns $xhi] [spm_rules_microns $yhi]), under [spm_rules_microns $limit] um"
+      }
+    }
+  }
+}
+
+# Spacing of the trunk wires on M5 and M6, measured against twice the layer's LEF SPACING.
+# Every trunk box outside pin access is compared with every box of another net on its layer:
+# wires and vias of signal, clock and other trunk nets, supply wires and via pads, ports and
+# instance pins. The judged trunk boxes are binned on a 2 um grid, grown by the reach of the
+# closest figure, so that each other box meets only the trunk boxes of the bins it covers.
+# Returns the number of violations.
+proc spm_rules_check_trunk_spacing {trunk_shapes} {
+  set start [clock milliseconds]
+  set block [spm_rules_block]
+  set layers [spm_rules_trunk_layers]
+
+  # Double the LEF SPACING of each trunk layer
+  set required [dict create]
+  set texts {}
+  foreach layer_name $layers {
+    set spacing [[spm_rules_layer $layer_name] getSpacing]
+    if {$spacing <= 0} {
+      error "rules: $layer_name has no LEF SPACING to double"
+    }
+    dict set required $layer_name [expr {2 * $spacing}]
+    lappend texts "2 x [spm_rules_microns $spacing] um on $layer_name"
+  }
+  set reach [expr {2 * [lindex [lsort -integer [dict values $required]] end]}]
+  set bin [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+
+  # Bin the judged trunk boxes
+  set bins [dict create]
+  set own [dict create]
+  set measured 0
+  set index 0
+  foreach shape $trunk_shapes {
+    lassign $shape net_id - layer_name xlo ylo xhi yhi judged
+    dict lappend own $net_id [list $layer_name $xlo $ylo $xhi $yhi trunk $index]
+    if {$judged} {
+      incr measured
+      for {set i [expr {($xlo - $reach) / $bin}]} {$i <= ($xhi + $reach) / $bin} {incr i} {
+        for {set j [expr {($ylo - $reach) / $bin}]} {$j <= ($yhi + $reach) / $bin} {incr j} {
+          dict lappend bins "$layer_name $i $j" $index
+        }
+      }
+    }
+    incr index
+  }
+  if {!$measured} {
+    spm_rules_note "trunk spacing: no trunk shape on [join $layers { or }] outside pin access, so nothing is measured"
+    return 1
+  }
+
+  # Compare the wires, vias and special wires of every net
+  set ::spm_rules_spacing_findings {}
+  set closest ""
+  set violations 0
+  set compared 0
+  set kinds [dict create]
+  foreach net [$block getNets] {
+    set net_id [$net getId]
+    if {[dict exists $own $net_id]} {
+      set boxes [dict get $own $net_id]
+    } else {
+      set boxes {}
+      foreach box [spm_rules_wire_boxes $net] {
+        lassign $box layer_name xlo ylo xhi yhi form
+        if {$layer_name ni $layers} continue
+        lappend boxes [list $layer_name $xlo $ylo $xhi $yhi [spm_rules_shape_kind $net $form] ""]
+      }
+    }
+    spm_rules_compare_spacing $net_id [$net getName] $boxes
+  }
+
+  # Compare the ports
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    set owner -1
+    if {[$bterm getNet] ne "NULL"} {
+      set owner [[$bterm getNet] getId]
+    }
+    set boxes {}
+    foreach box [spm_rules_pin_boxes $bterm] {
+      lassign $box layer_name xlo ylo xhi yhi
+      if {$layer_name ni $layers} continue
+      lappend boxes [list $layer_name $xlo $ylo $xhi $yhi port ""]
+      incr ports
+    }
+    spm_rules_compare_spacing $owner [$bterm getName] $boxes
+  }
+
+  # Compare the instance pins
+  set pins 0
+  foreach box [spm_rules_instance_pin_boxes $layers] {
+    lassign $box layer_name xlo ylo xhi yhi iterm
+    set owner -1
+    if {[$iterm getNet] ne "NULL"} {
+      set owner [[$iterm getNet] getId]
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    spm_rules_compare_spacing $owner $name [list [list $layer_name $xlo $ylo $xhi $yhi pin ""]]
+    incr pins
+  }
+
+  # Sum up
+  set seconds [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]]
+  if {$closest eq ""} {
+    set closest_text "no other shape within [spm_rules_microns $reach] um"
+  } else {
+    lassign $closest squared trunk_name other kind layer_name
+    set distance [expr {sqrt($squared) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set closest_text "closest [format %.3f $distance] um\
+      ($trunk_name to $kind $other on $layer_name)"
+  }
+  spm_rules_note "trunk spacing: $measured trunk shapes measured against [join $texts { and }],\
+    $violations violations, $closest_text"
+  spm_rules_note "trunk spacing: $compared pairs within the [spm_rules_microns $bin] um bins compared,\
+    $ports port and $pins instance pin shapes on [join $layers { and }], in $seconds s"
+  if {$violations} {
+    set counts {}
+    dict for {kind count} $kinds {
+      lappend counts "$count $kind"
+    }
+    spm_rules_note "trunk spacing: violations against [join $counts {, }] shapes"
+  }
+  spm_rules_note "trunk spacing: the rule doubles the technology LEF SPACING, as the trunk rule given to\
+    the router does. The LEF spacing tables' wide-wire rows are single-spacing rules left to DRC."
+  return $violations
+}
+
+# Trunk wires on M5 and M6 only, apart from pin access, and at double spacing there.
 # Pin access is metal below M5 in the global-routing cells that hold one of the net's pins, or in a cell
 # beside them: the global router gives every layer in a pin's cell, and the detailed router was seen to
-# step one cell off its guide there.
+# step one cell off its guide there. A trunk box on M5 or M6 wholly inside those cells is pin access too,
+# and its spacing is not judged.
 proc spm_rules_check_trunk {} {
   set block [spm_rules_block]
   set allowed [spm_rules_trunk_layers]
   set cells [$block getGCellGrid]
-  if {$cells ne "NULL"} {
-    set grid_x [$cells getGridX]
-    set grid_y [$cells getGridY]
-    spm_rules_note "trunk: pin access in the routing cells of the pins and beside them,\
-      cell [spm_rules_microns [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]] um, from the database's global-routing grid"
+  if {$cells eq "NULL"} {
+    error "rules: the database has no global-routing grid to judge pin access"
   }
+  set grid_x [$cells getGridX]
+  set grid_y [$cells getGridY]
+  if {[llength $grid_x] < 2 || [llength $grid_y] < 2} {
+    error "rules: the global-routing grid has fewer than two cells in a direction"
+  }
+  spm_rules_note "trunk: pin access in the routing cells of the pins and beside them,\
+    cell [spm_rules_microns [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]] um, from the database's global-routing grid"
   set trunk [spm_rules_trunk_nets]
   set violations [llength $::spm_rules_trunk_findings]
   set checked 0
   set length_trunk 0
   set length_access 0
+  set trunk_shapes {}
   foreach net $trunk {
     incr checked
-
-    # Check the spacing rule
-    set rule [$net getNonDefaultRule]
-    foreach layer_name $allowed {
-      set layer [spm_rules_layer $layer_name]
-      set spacing 0
-      if {$rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"} {
-        set spacing [[$rule getLayerRule $layer] getSpacing]
-      }
-      if {$spacing < 2 * [$layer getSpacing]} {
-        incr violations
-        spm_rules_note "trunk: [$net getName] has spacing [spm_rules_microns $spacing] um on $layer_name"
-      }
-    }
-
     set boxes [spm_rules_wire_boxes $net]
-    if {![llength $boxes]} continue
-    if {$cells eq "NULL"} {
+    if {![llength $boxes]} {
       incr violations
-      spm_rules_note "trunk: [$net getName] is routed but the database has no global-routing grid to judge pin access"
+      spm_rules_note "trunk: [$net getName] has no wires, so neither its layers nor its spacing are judged"
       continue
     }
 
@@ -840,6 +1083,8 @@ proc spm_rules_check_trunk {} {
       lassign $box layer_name xlo ylo xhi yhi
       set length [expr {max($xhi - $xlo, $yhi - $ylo)}]
       if {$layer_name in $allowed} {
+        set judged [expr {![spm_rules_within_access $access $grid_x $grid_y $box]}]
+        lappend trunk_shapes [list [$net getId] [$net getName] $layer_name $xlo $ylo $xhi $yhi $judged]
         incr length_trunk $length
         continue
       }
@@ -855,6 +1100,9 @@ proc spm_rules_check_trunk {} {
   }
   spm_rules_note "trunk: [spm_rules_microns $length_trunk] um of shapes on [join $allowed { and }],\
     [spm_rules_microns $length_access] um in pin access"
+
+  # Measure the spacing
+  incr violations [spm_rules_check_trunk_spacing $trunk_shapes]
   return [list $checked $violations]
 }
 
