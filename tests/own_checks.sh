@@ -40,6 +40,7 @@ floorplan_check() {
 expect pass "all rules met" rules_clean openroad_check tests/cases/rules_clean.def checks/rules_report.tcl
 expect fail "3 of 3 rules violated" rules_faulty openroad_check tests/cases/rules_violations.def checks/rules_report.tcl
 expect fail "ends no trunk" rules_dangling openroad_check tests/cases/rules_trunk_dangling.def checks/rules_report.tcl
+expect fail "0.048 um from signal side_data" rules_spacing openroad_check tests/cases/rules_trunk_spacing.def checks/rules_report.tcl
 expect fail "SLVT share over the limit" slvt_heavy openroad_check tests/cases/slvt_heavy.def checks/slvt_share.tcl
 expect fail "utilization target missed" utilization_low floorplan_check tests/cases/slvt_heavy.def checks/utilization.tcl
 

@@ -75,6 +75,11 @@ check slvt_share env DATABASE="$database" "${openroad_run[@]}" checks/slvt_share
 
 # Manufacturability rules on the routed wires
 check rules_report env DATABASE="$database" "${openroad_run[@]}" checks/rules_report.tcl
+# Trunk spacing case: a signal wire 1.5 spacings beside a trunk wire on M5
+env DATABASE="$database" OUTPUT="$log_dir/trunk_spacing_fault.odb" "${openroad_run[@]}" \
+  tests/cases/rules_trunk_spacing.tcl > "$log_dir/trunk_spacing_fault_make.log" 2>&1
+check_fails trunk_spacing_fault "from signal trunk_spacing_probe" env DATABASE="$log_dir/trunk_spacing_fault.odb" \
+  "${openroad_run[@]}" checks/rules_report.tcl
 
 # Trunk guides after global routing, and a copy with one trunk net's guides on M4
 check trunk_guides env DATABASE="$build/global_route.odb" "${openroad_run[@]}" checks/trunk_guides.tcl
