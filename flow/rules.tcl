@@ -516,10 +516,52 @@ proc spm_rules_via_boxes {via x y} {
   return $boxes
 }
 
+# Patches of a wire (RECT in DEF), which the path iterator skips. The decoder gives each
+# patch's layer and the point it hangs from, and the wire's raw data its four offsets, in the
+# same order.
+proc spm_rules_patch_boxes {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set anchors {}
+  while {[set opcode [$decoder next]] != 12} {
+    if {$opcode == 8} {
+      lappend anchors [list [[$decoder getLayer] getName] {*}[$decoder getPoint]]
+    }
+  }
+  if {![llength $anchors]} {
+    return {}
+  }
+  set boxes {}
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    if {([$wire getOpcode $index] & 31) != 14} continue
+    set offsets {}
+    for {set k 0} {$k < 4} {incr k} {
+      if {$k && ($index + $k >= $length || ([$wire getOpcode [expr {$index + $k}]] & 31) != 11)} {
+        error "rules: a patch of [[$wire getNet] getName] has fewer than four offsets"
+      }
+      lappend offsets [$wire getData [expr {$index + $k}]]
+    }
+    if {[llength $boxes] == [llength $anchors]} {
+      error "rules: [[$wire getNet] getName] has more patches in its data than its decoder gives"
+    }
+    lassign [lindex $anchors [llength $boxes]] layer_name x y
+    lassign $offsets x1 y1 x2 y2
+    lappend boxes [list $layer_name [expr {$x + min($x1, $x2)}] [expr {$y + min($y1, $y2)}] \
+      [expr {$x + max($x1, $x2)}] [expr {$y + max($y1, $y2)}] wire]
+    incr index 3
+  }
+  if {[llength $boxes] != [llength $anchors]} {
+    error "rules: [[$wire getNet] getName] has [llength $anchors] patches but [llength $boxes] in its data"
+  }
+  return $boxes
+}
+
 proc spm_rules_wire_boxes {net} {
   set boxes {}
   set wire [$net getWire]
   if {$wire ne "NULL"} {
+    lappend boxes {*}[spm_rules_patch_boxes $wire]
     set paths [odb::dbWirePathItr]
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
