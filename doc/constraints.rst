@@ -188,6 +188,19 @@ pin access when it lies in the global-routing cells of the net's pins or in a
 cell beside them. The global router allows every layer there, and the detailed
 router was seen to step one cell off its guide near a pin.
 
+The rules report measures the trunk spacing on the wires and does not read the
+rule that each trunk net carries, because the global router can drop a net's
+rule and fixed trunk wiring is routed by no rule. Every M5 and M6 box of a
+trunk net is compared with every box of another net on the same layer: wires,
+vias and patches of signal, clock and other trunk nets, supply straps, via pads,
+ports and instance pins. The edge-to-edge distance, Euclidean at corners, must
+be at least twice the layer's LEF SPACING (0.048 um on M5, 0.064 um on M6). A
+trunk box that lies wholly in the net's access cells is pin access and is not
+measured. The LEF spacing tables also ask 0.072 um beside a wire wider than the
+minimum, which is a single-spacing rule that DRC checks. The report prints the
+number of trunk boxes measured, each violation with both nets and the closest
+distance. On the full design the measurement takes about 20 s.
+
 Layout checks
 -------------
 
@@ -203,7 +216,7 @@ exits nonzero on any miss or on anything it cannot judge.
      - Failure case
    * - ``checks/rules_report.tcl``
      - the three manufacturability rules
-     - ``tests/cases/rules_violations.def``, and ``tests/cases/rules_trunk_dangling.def`` (a clock buffer with no output, which ends no trunk)
+     - ``tests/cases/rules_violations.def``, ``tests/cases/rules_trunk_dangling.def`` (a clock buffer with no output, which ends no trunk), ``tests/cases/rules_trunk_spacing.def`` (a signal wire 0.048 um from the trunk on M6) and ``tests/cases/rules_trunk_spacing.tcl`` (a signal wire 0.036 um from a trunk wire on M5 of the routed database)
    * - ``checks/trunk_guides.tcl``
      - every global-routing guide of a trunk net on M5 or M6 outside pin access, on the global-routed database
      - ``tests/cases/rules_trunk_guides.tcl`` (one trunk net's M6 guides copied to M4)
@@ -233,7 +246,7 @@ broken copies. Neither mode's SDC limits clock-path slew, so no slew
 measurement of the clock tree is among them; the script fails if an SDC ever
 sets one.
 
-The two ``.tcl`` cases write a faulty copy of a database that you name by
+The ``.tcl`` cases write a faulty copy of a database that you name by
 ``DATABASE`` to ``OUTPUT``. ``checks/clock_skew.tcl`` reads ``SPEF`` if you
 give it, and otherwise extracts the parasitics with the platform's OpenRCX
 rules.

@@ -324,3 +324,16 @@ directed and ring_wrap). ``test_model`` is the reference model's own test file.
      - The ECO sizes up the driver of every net still over the limit on the
        extracted wires, for up to three rounds, and stops if one remains.
      - Electrical checks of the release 1.1 sign-off run.
+   * - R31
+     - The rules report judged the trunk spacing by the rule that each trunk
+       net carries, not by its wires. In release 1.1 the global router
+       disabled the rule of ``delaynet_13_clk_core`` while the net kept it, and
+       trunk wires held as fixed wiring would pass unmeasured.
+     - serious
+     - The report measures the distance from every M5 and M6 trunk box outside
+       pin access to every box of another net, against twice the LEF spacing,
+       and now reads wire patches too. On release 1.1 it measures 3,788 trunk
+       boxes with no violation, closest 0.050 um, and 0.072 um on
+       ``delaynet_13_clk_core``.
+     - Rules report, and its spacing cases in ``tests/own_checks.sh`` and
+       ``tests/signoff_checks.sh`` (a signal wire at 1.5 spacings must fail).
