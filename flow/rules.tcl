@@ -947,12 +947,9 @@ proc spm_rules_compare_spacing {owner name boxes} {
       if {$squared >= $limit * $limit} continue
       incr violations
       dict incr kinds $kind
-      set distance [expr {sqrt($squared) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
-      set finding [list $net_name $name $kind $layer_name $distance \
-        [list $layer_name $txlo $tylo $txhi $tyhi] [list $layer_name $xlo $ylo $xhi $yhi]]
-      lappend ::spm_rules_spacing_findings $finding
       if {$violations <= 20} {
-        spm_rules_note "trunk spacing: $net_name [spm_rules_box_text [lindex $finding 5]] is\
+        set distance [expr {sqrt($squared) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+        spm_rules_note "trunk spacing: $net_name [spm_rules_box_text [list $layer_name $txlo $tylo $txhi $tyhi]] is\
           [format %.3f $distance] um from $kind $name ([spm_rules_microns $xlo] [spm_rules_microns $ylo])\
           ([spm_rules_microns $xhi] [spm_rules_microns $yhi]), under [spm_rules_microns $limit] um"
       }
@@ -1009,7 +1006,6 @@ proc spm_rules_check_trunk_spacing {trunk_shapes} {
   }
 
   # Compare the wires, vias and special wires of every net
-  set ::spm_rules_spacing_findings {}
   set closest ""
   set violations 0
   set compared 0
