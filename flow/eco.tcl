@@ -286,8 +286,28 @@ if { [llength $added] + [llength $resized] > 0 } {
     spm_eco_guide $net
   }
 
+  # Hold the trunk wires that the edits left alone
+  # The detailed router moves routed neighbours, so the trunks are held here as
+  # in the routing stage. A trunk net on an edited cell is routed again with the
+  # others, under its spacing rule, and the rules report judges it.
+  source [file join $flow_dir trunk.tcl]
+  set trunk {}
+  set trunk_open {}
+  foreach net [spm_rules_trunk_nets] {
+    if { [dict exists $touched [$net getName]] } {
+      lappend trunk_open [$net getName]
+    } else {
+      lappend trunk $net
+    }
+  }
+  if { [llength $trunk_open] > 0 } {
+    utl::warn FLW 992 "[llength $trunk_open] trunk nets are routed again with the edited nets: [lrange $trunk_open 0 9]"
+  }
+  set hold [spm_trunk_hold $trunk]
+
   # Route the open nets
   detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+  spm_trunk_release $hold
 }
 
 # Fill and connect the supplies

@@ -33,7 +33,7 @@ SPM_TOOLS = openroad -version; yosys -V; echo $(FLOW_HOME) $(NUM_CORES)
 
 # config.mk lists its settings in flow order, one group a stage, so a stage's
 # key covers the groups up to its own and a later setting redoes no earlier stage.
-SPM_ROUTE_STAMPS = $(STAMPS)/cts-* $(STAMPS)/global_route-* $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/eco-*
+SPM_ROUTE_STAMPS = $(STAMPS)/cts-* $(STAMPS)/global_route-* $(STAMPS)/trunk-* $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/eco-*
 SPM_LATER_STAMPS = $(STAMPS)/floorplan-* $(STAMPS)/global_place-* $(STAMPS)/place-* $(SPM_ROUTE_STAMPS)
 
 spm_settings = sed -n '1,/^\# $(1)$$/p' flow/config.mk
@@ -44,9 +44,10 @@ FLOORPLAN_KEY := $(call spm_key,flow/floorplan.tcl flow/scan_swap.tcl flow/hiera
 PLACE_KEY := $(call spm_key,flow/place.tcl flow/place_checks.tcl flow/place_end.tcl flow/scan_chains.tcl flow/hierarchy.tcl flow/checks.tcl flow/rules.tcl,echo $(FLOORPLAN_KEY); $(call spm_settings,clock tree))
 CTS_KEY := $(call spm_key,flow/clock_tree_start.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/net_names.tcl,echo $(PLACE_KEY); $(call spm_settings,global route))
 GLOBAL_ROUTE_KEY := $(call spm_key,flow/route_start.tcl flow/route_checks.tcl flow/congestion_map.tcl,echo $(CTS_KEY); $(call spm_settings,detailed route))
-ROUTE_KEY := $(call spm_key,flow/route_end.tcl,echo $(GLOBAL_ROUTE_KEY) $(ROUTE_CORES); $(call spm_settings,final))
+TRUNK_KEY := $(call spm_key,flow/trunk_route.tcl flow/trunk.tcl,echo $(GLOBAL_ROUTE_KEY) $(ROUTE_CORES))
+ROUTE_KEY := $(call spm_key,flow/route.tcl flow/trunk.tcl flow/route_end.tcl,echo $(TRUNK_KEY); $(call spm_settings,final))
 FINAL_KEY := $(call spm_key,flow/final_start.tcl flow/config.mk,echo $(ROUTE_KEY))
-ECO_KEY := $(call spm_key,flow/eco.tcl flow/eco_extract.tcl flow/net_names.tcl checks/clock_gate_enables.tcl,echo $(FINAL_KEY))
+ECO_KEY := $(call spm_key,flow/eco.tcl flow/eco_extract.tcl flow/net_names.tcl flow/trunk.tcl checks/clock_gate_enables.tcl,echo $(FINAL_KEY))
 
 SYNTH_STAMP = $(STAMPS)/synth-$(SYNTH_KEY)
 SDC_CHECK_STAMP = $(STAMPS)/sdc_check-$(SDC_CHECK_KEY)
@@ -55,11 +56,12 @@ GLOBAL_PLACE_STAMP = $(STAMPS)/global_place-$(PLACE_KEY)
 PLACE_STAMP = $(STAMPS)/place-$(PLACE_KEY)
 CTS_STAMP = $(STAMPS)/cts-$(CTS_KEY)
 GLOBAL_ROUTE_STAMP = $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
+TRUNK_STAMP = $(STAMPS)/trunk-$(TRUNK_KEY)
 ROUTE_STAMP = $(STAMPS)/route-$(ROUTE_KEY)
 FINAL_STAMP = $(STAMPS)/final-$(FINAL_KEY)
 ECO_STAMP = $(STAMPS)/eco-$(ECO_KEY)
 
-.PHONY: synth floorplan global_place place cts global_route route final eco flow_keys
+.PHONY: synth floorplan global_place place cts global_route trunk route final eco flow_keys
 
 synth: $(SDC_CHECK_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -67,13 +69,14 @@ global_place: $(GLOBAL_PLACE_STAMP)
 place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
 global_route: $(GLOBAL_ROUTE_STAMP)
+trunk: $(TRUNK_STAMP)
 route: $(ROUTE_STAMP)
 final: $(FINAL_STAMP)
 eco: $(ECO_STAMP)
 
 flow_keys:
 	@echo "synth $(SYNTH_KEY) floorplan $(FLOORPLAN_KEY) place $(PLACE_KEY) cts $(CTS_KEY)"
-	@echo "global_route $(GLOBAL_ROUTE_KEY) route $(ROUTE_KEY) final $(FINAL_KEY) eco $(ECO_KEY)"
+	@echo "global_route $(GLOBAL_ROUTE_KEY) trunk $(TRUNK_KEY) route $(ROUTE_KEY) final $(FINAL_KEY) eco $(ECO_KEY)"
 
 # Synthesis at the slow corner
 $(SYNTH_STAMP):
@@ -128,15 +131,28 @@ $(CTS_STAMP): $(PLACE_STAMP)
 
 # Global route with repair, and the congestion map
 $(GLOBAL_ROUTE_STAMP): $(CTS_STAMP)
-	rm -f $(STAMPS)/global_route-* $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/eco-*
+	rm -f $(STAMPS)/global_route-* $(STAMPS)/trunk-* $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/eco-*
 	$(ORFS) DONT_USE_CELLS="$(SPM_DONT_USE)" do-5_1_grt
 	ln -sf results/asap7/spm/base/5_1_grt.odb $(BUILD_DIR)/global_route.odb
 	touch $@
 
-# Detailed route and fillers
-$(ROUTE_STAMP): $(GLOBAL_ROUTE_STAMP)
+# Clock trunks routed alone, before any other signal net
+$(TRUNK_STAMP): $(GLOBAL_ROUTE_STAMP)
+	rm -f $(STAMPS)/trunk-* $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/eco-*
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(SPM_DONT_USE)" \
+		run RUN_SCRIPT=$(SPM_ROOT)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_1_trunk
+	test -s $(BUILD_DIR)/results/asap7/spm/base/5_1_trunk.odb
+	ln -sf results/asap7/spm/base/5_1_trunk.odb $(BUILD_DIR)/trunk.odb
+	touch $@
+
+# Detailed route of the other nets around the held trunks, and fillers
+$(ROUTE_STAMP): $(TRUNK_STAMP)
 	rm -f $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/eco-*
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(SPM_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(BUILD_DIR)/results/asap7/spm/base/5_2_route.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(SPM_DONT_USE)" \
+		run RUN_SCRIPT=$(SPM_ROOT)/flow/route.tcl RUN_LOG_NAME_STEM=5_2_route
+	test -s $(BUILD_DIR)/results/asap7/spm/base/5_2_route.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(SPM_DONT_USE)" do-5_3_fillcell do-5_route do-5_route.sdc
 	ln -sf results/asap7/spm/base/5_route.odb $(BUILD_DIR)/route.odb
 	touch $@
 

@@ -1,0 +1,157 @@
+# Clock trunk routing
+
+# The trunk nets are routed before the other signal nets and then held.
+# The detailed router routes every net that it reads, and it rips up and moves
+# routed wires, so a net is kept out of a pass by making it special for the
+# length of the pass. A special net's wiring is fixed to the router.
+
+# Nets that the pass leaves out: special, with their guides set aside
+proc spm_trunk_hold_out {nets} {
+  set saved [dict create]
+  foreach net $nets {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested]]
+    }
+    dict set saved [$net getName] $guides
+    $net clearGuides
+    $net setSpecial
+  }
+  return $saved
+}
+
+# Nets back into routing, with their guides
+proc spm_trunk_bring_back {saved} {
+  set block [ord::get_db_block]
+  dict for {name guides} $saved {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 982 "Net $name was held out of a routing pass and is gone."
+    }
+    $net clearSpecial
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via_layer xlo ylo xhi yhi congested
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $xlo $ylo $xhi $yhi] $congested
+    }
+  }
+}
+
+# Signal nets other than the given ones
+proc spm_trunk_other_nets {nets} {
+  set keep [dict create]
+  foreach net $nets {
+    dict set keep [$net getId] 1
+  }
+  set others {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $keep [$net getId]]} continue
+    lappend others $net
+  }
+  return $others
+}
+
+# Obstructions over every routing cell of a layer outside the given cells
+# The cells are a dict of i,j keys. Each row's free runs become one box.
+proc spm_trunk_block_outside {layer cells} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set die [$block getDieArea]
+  lappend grid_x [$die xMax]
+  lappend grid_y [$die yMax]
+  set columns [expr {[llength $grid_x] - 1}]
+  set obstructions {}
+  for {set j 0} {$j < [llength $grid_y] - 1} {incr j} {
+    set start -1
+    for {set i 0} {$i <= $columns} {incr i} {
+      set open [expr {$i == $columns || [dict exists $cells $i,$j]}]
+      if {!$open && $start < 0} {
+        set start $i
+      } elseif {$open && $start >= 0} {
+        lappend obstructions [odb::dbObstruction_create $block $layer [lindex $grid_x $start] [lindex $grid_y $j] \
+          [lindex $grid_x $i] [lindex $grid_y [expr {$j + 1}]]]
+        set start -1
+      }
+    }
+  }
+  return $obstructions
+}
+
+# Hold the routed trunk nets as special wiring, with their double spacing
+# Each trunk wire becomes a special wire of its net, and the wire itself is set
+# aside to come back unchanged. A special wire gets only the layer's spacing
+# from the router, so every trunk shape on M5 and M6 gets an obstruction one
+# spacing wider on each side, ruled at the layer's minimum width so that the
+# router keeps one spacing from it.
+proc spm_trunk_hold {nets} {
+  set block [ord::get_db_block]
+  set trunk_layers [spm_rules_trunk_layers]
+  set held [dict create]
+  set obstructions {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      utl::error FLW 983 "Trunk net [$net getName] has no wire to hold."
+    }
+    set special [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $special $via $x $y NONE
+          set boxes [spm_rules_via_boxes $via $x $y]
+        } else {
+          set layer [$shape getTechLayer]
+          odb::dbSBox_create $special $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          set boxes [list [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+        }
+        foreach box $boxes {
+          lassign $box layer_name xlo ylo xhi yhi
+          if {$layer_name ni $trunk_layers} continue
+          set layer [spm_rules_layer $layer_name]
+          set space [$layer getSpacing]
+          set obstruction [odb::dbObstruction_create $block $layer [expr {$xlo - $space}] [expr {$ylo - $space}] \
+            [expr {$xhi + $space}] [expr {$yhi + $space}]]
+          $obstruction setEffectiveWidth [$layer getWidth]
+          lappend obstructions $obstruction
+        }
+      }
+    }
+    $wire detach
+    dict set held [$net getName] $wire
+  }
+  set saved [spm_trunk_hold_out $nets]
+  utl::info FLW 984 "Held [dict size $held] trunk nets as special wiring, [llength $obstructions] spacing obstructions."
+  return [list $held $saved $obstructions]
+}
+
+# Give the held trunk nets their wires back
+proc spm_trunk_release {hold} {
+  lassign $hold held saved obstructions
+  set block [ord::get_db_block]
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  dict for {name wire} $held {
+    set net [$block findNet $name]
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+    $wire attach $net
+  }
+  spm_trunk_bring_back $saved
+  utl::info FLW 985 "Released [dict size $held] trunk nets with their wires."
+}
