@@ -1,13 +1,15 @@
 # Clock trunk routing
 
-# The trunk nets are routed before the other signal nets and then held.
-# The detailed router routes every net that it reads, and it rips up and moves
-# routed wires, so a net is kept out of a pass by making it special for the
-# length of the pass. A special net's wiring is fixed to the router.
+# The trunk nets are routed before the other signal nets and then held. The
+# detailed router routes every net that it reads and moves routed wires, and it
+# crashed in its last step (writing pin access back) when the nets left out of
+# its pass were special nets of the database. A net is therefore left out by
+# taking its pins, guides and wire away for the length of the pass, and a held
+# trunk leaves its wiring behind as special wiring on a net of its own.
 
-# Nets that the pass leaves out: special, with their guides set aside
-proc spm_trunk_hold_out {nets} {
-  set saved [dict create]
+# Nets that a pass leaves out: no pins, no guides, no wire
+proc spm_trunk_take_out {nets} {
+  set records {}
   foreach net $nets {
     set guides {}
     foreach guide [$net getGuides] {
@@ -15,23 +17,42 @@ proc spm_trunk_hold_out {nets} {
       lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
         [$guide isCongested]]
     }
-    dict set saved [$net getName] $guides
     $net clearGuides
-    $net setSpecial
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $wire detach
+    }
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    set bterms [$net getBTerms]
+    foreach bterm $bterms {
+      $bterm disconnect
+    }
+    lappend records [list [$net getName] $iterms $bterms $guides $wire]
   }
-  return $saved
+  return $records
 }
 
-# Nets back into routing, with their guides
-proc spm_trunk_bring_back {saved} {
+# Nets back as they were
+proc spm_trunk_put_back {records} {
   set block [ord::get_db_block]
-  dict for {name guides} $saved {
+  foreach record $records {
+    lassign $record name iterms bterms guides wire
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-      utl::error FLW 982 "Net $name was held out of a routing pass and is gone."
+      utl::error FLW 982 "Net $name was left out of a routing pass and is gone."
     }
-    $net clearSpecial
-    $net clearGuides
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    foreach bterm $bterms {
+      $bterm connect $net
+    }
+    if {$wire ne "NULL"} {
+      $wire attach $net
+    }
     foreach guide $guides {
       lassign $guide layer via_layer xlo ylo xhi yhi congested
       odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $xlo $ylo $xhi $yhi] $congested
@@ -82,22 +103,28 @@ proc spm_trunk_block_outside {layer cells} {
 }
 
 # Hold the routed trunk nets as special wiring, with their double spacing
-# Each trunk wire becomes a special wire of its net, and the wire itself is set
-# aside to come back unchanged. A special wire gets only the layer's spacing
-# from the router, so every trunk shape on M5 and M6 gets an obstruction one
-# spacing wider on each side, ruled at the layer's minimum width so that the
+# Each trunk wire is copied to a special wire of a new net, and the trunk net
+# itself is taken out until the release. A special wire gets only the layer's
+# spacing from the router, so every trunk shape on M5 and M6 gets an obstruction
+# one spacing wider on each side, ruled at the layer's minimum width so that the
 # router keeps one spacing from it.
 proc spm_trunk_hold {nets} {
   set block [ord::get_db_block]
   set trunk_layers [spm_rules_trunk_layers]
-  set held [dict create]
+  set holders {}
   set obstructions {}
   foreach net $nets {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
       utl::error FLW 983 "Trunk net [$net getName] has no wire to hold."
     }
-    set special [odb::dbSWire_create $net ROUTED]
+    set holder [odb::dbNet_create $block "spm_held_[$net getId]"]
+    if {$holder eq "NULL"} {
+      utl::error FLW 993 "No holding net for trunk net [$net getName]."
+    }
+    $holder setSpecial
+    lappend holders $holder
+    set special [odb::dbSWire_create $holder ROUTED]
     set paths [odb::dbWirePathItr]
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
@@ -130,28 +157,21 @@ proc spm_trunk_hold {nets} {
         }
       }
     }
-    $wire detach
-    dict set held [$net getName] $wire
   }
-  set saved [spm_trunk_hold_out $nets]
-  utl::info FLW 984 "Held [dict size $held] trunk nets as special wiring, [llength $obstructions] spacing obstructions."
-  return [list $held $saved $obstructions]
+  set records [spm_trunk_take_out $nets]
+  utl::info FLW 984 "Held [llength $records] trunk nets as special wiring, [llength $obstructions] spacing obstructions."
+  return [list $records $holders $obstructions]
 }
 
-# Give the held trunk nets their wires back
+# Give the held trunk nets their pins and wires back
 proc spm_trunk_release {hold} {
-  lassign $hold held saved obstructions
-  set block [ord::get_db_block]
+  lassign $hold records holders obstructions
   foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
   }
-  dict for {name wire} $held {
-    set net [$block findNet $name]
-    foreach special [$net getSWires] {
-      odb::dbSWire_destroy $special
-    }
-    $wire attach $net
+  foreach holder $holders {
+    odb::dbNet_destroy $holder
   }
-  spm_trunk_bring_back $saved
-  utl::info FLW 985 "Released [dict size $held] trunk nets with their wires."
+  spm_trunk_put_back $records
+  utl::info FLW 985 "Released [llength $records] trunk nets with their wires."
 }

@@ -11,8 +11,8 @@ set started [clock seconds]
 # Trunk nets alone
 set trunk [spm_rules_trunk_nets]
 set others [spm_trunk_other_nets $trunk]
-set saved [spm_trunk_hold_out $others]
-utl::info FLW 986 "Trunk pass: [llength $trunk] trunk nets, [llength $others] other signal nets held out."
+set records [spm_trunk_take_out $others]
+utl::info FLW 986 "Trunk pass: [llength $trunk] trunk nets, [llength $others] other signal nets taken out."
 
 # Block M2 to M4 outside the trunk nets' pin access
 # M1 is no routing layer. The padded M6 lines and the reserved tracks are
@@ -40,7 +40,7 @@ foreach obstruction $obstructions {
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock [join [spm_rules_trunk_layers] -]
-spm_trunk_bring_back $saved
+spm_trunk_put_back $records
 
 # Check the trunk wires
 set unrouted 0
