@@ -4,10 +4,12 @@
 # detailed router routes every net that it reads and moves routed wires, and it
 # crashed in its last step (writing pin access back) when the nets left out of
 # its pass were special nets of the database. A net is therefore left out by
-# taking its pins, guides and wire away for the length of the pass, and a held
-# trunk leaves its wiring behind as special wiring on a net of its own.
+# taking its instance pins, guides and wire away for the length of the pass, and
+# a held trunk leaves its wiring behind as special wiring on a net of its own.
+# A net keeps its port, since the router crashed on a port without a net, and
+# with one pin and no guide it has nothing to route.
 
-# Nets that a pass leaves out: no pins, no guides, no wire
+# Nets that a pass leaves out: no instance pins, no guides, no wire
 proc spm_trunk_take_out {nets} {
   set records {}
   foreach net $nets {
@@ -26,11 +28,7 @@ proc spm_trunk_take_out {nets} {
     foreach iterm $iterms {
       $iterm disconnect
     }
-    set bterms [$net getBTerms]
-    foreach bterm $bterms {
-      $bterm disconnect
-    }
-    lappend records [list [$net getName] $iterms $bterms $guides $wire]
+    lappend records [list [$net getName] $iterms $guides $wire]
   }
   return $records
 }
@@ -39,16 +37,13 @@ proc spm_trunk_take_out {nets} {
 proc spm_trunk_put_back {records} {
   set block [ord::get_db_block]
   foreach record $records {
-    lassign $record name iterms bterms guides wire
+    lassign $record name iterms guides wire
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       utl::error FLW 982 "Net $name was left out of a routing pass and is gone."
     }
     foreach iterm $iterms {
       $iterm connect $net
-    }
-    foreach bterm $bterms {
-      $bterm connect $net
     }
     if {$wire ne "NULL"} {
       $wire attach $net
