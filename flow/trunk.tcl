@@ -170,3 +170,59 @@ proc spm_trunk_release {hold} {
   spm_trunk_put_back $records
   utl::info FLW 985 "Released [llength $records] trunk nets with their wires."
 }
+
+# Trunk nets with metal below M5 outside their own access cells
+proc spm_trunk_strays {nets grid_x grid_y} {
+  set strays {}
+  foreach net $nets {
+    set access [spm_rules_access_cells $net $grid_x $grid_y]
+    foreach box [spm_rules_wire_boxes $net] {
+      if {[lindex $box 0] in [spm_rules_trunk_layers]} continue
+      if {![spm_rules_in_access $access $grid_x $grid_y $box]} {
+        lappend strays $net
+        break
+      }
+    }
+  }
+  return $strays
+}
+
+# Groups of nets whose access cells neither overlap nor touch
+proc spm_trunk_groups {nets grid_x grid_y} {
+  set groups {}
+  set taken {}
+  foreach net $nets {
+    set access [spm_rules_access_cells $net $grid_x $grid_y]
+    set placed 0
+    for {set index 0} {$index < [llength $groups] && !$placed} {incr index} {
+      set occupied [lindex $taken $index]
+      set free 1
+      foreach cell [dict keys $access] {
+        if {[dict exists $occupied $cell]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        lset groups $index [concat [lindex $groups $index] [list $net]]
+        set placed 1
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $net]
+      lappend taken [dict create]
+      set index [llength $groups]
+    }
+    set occupied [lindex $taken [expr {$index - 1}]]
+    foreach cell [dict keys $access] {
+      lassign [split $cell ,] i j
+      foreach di {-1 0 1} {
+        foreach dj {-1 0 1} {
+          dict set occupied [expr {$i + $di}],[expr {$j + $dj}] 1
+        }
+      }
+    }
+    lset taken [expr {$index - 1}] $occupied
+  }
+  return $groups
+}
