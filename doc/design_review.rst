@@ -337,3 +337,16 @@ directed and ring_wrap). ``test_model`` is the reference model's own test file.
        ``delaynet_13_clk_core``.
      - Rules report, and its spacing cases in ``tests/own_checks.sh`` and
        ``tests/signoff_checks.sh`` (a signal wire at 1.5 spacings must fail).
+   * - R32
+     - A trunk wire held as fixed wiring while the other nets route gets
+       only the layer's own spacing from the detailed router, 0.024 um on
+       M5 and 0.032 um on M6, half of what the trunk rule asks.
+     - serious
+     - Each held M5 and M6 trunk shape carries a routing obstruction one
+       spacing wider on each side, with the layer's minimum width as its
+       design-rule width, in the detailed route and in the ECO. On release
+       1.1's trunk wires held this way, the other nets routed with 0 router
+       markers and the measured spacing had no violation, closest 0.050 um
+       between two trunks.
+     - Rules report on the routed database of release 1.2 (run record
+       *Clock trunks routed first*).

@@ -483,6 +483,14 @@ In the release 1.1 run ``clk_core`` skew is 70.9 ps at SS, 56.4 ps at TT and
 are blocked only after global routing, since blocking them before took the
 trunks' capacity and sent trunk nets round the bank field or onto M4.
 
+The trunk nets are routed before any other signal net. After global routing
+a detailed-routing pass takes the 378 trunk nets alone, up to M6, with M2 to
+M4 blocked outside their pin access. Their wires are then held as fixed
+wiring while the other nets route, in the detailed route and in the ECO. A
+fixed wire gets only the layer's spacing from the router, so each held M5
+and M6 shape carries an obstruction one spacing wider on each side, and the
+double spacing holds. The rules report measures that spacing on the wires.
+
 The grid uses M1 and M2 rails, M5 straps, and M8 and M9 straps, with the
 block's supply pins on M9. M6 and M7 carry only via stacks, placed off the
 reserved tracks. At full rate the SRAMs draw 17 x 2 + 2 x 3 + 1 = 41 mW,
