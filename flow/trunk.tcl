@@ -226,3 +226,24 @@ proc spm_trunk_groups {nets grid_x grid_y} {
   }
   return $groups
 }
+
+# Route the given nets with M2 to M4 blocked outside their access cells
+# M1 is no routing layer. The padded M6 lines and the reserved tracks are
+# blocked already, since global routing.
+proc spm_trunk_route {nets pass} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  set access [dict create]
+  foreach net $nets {
+    set access [dict merge $access [spm_rules_access_cells $net [$grid getGridX] [$grid getGridY]]]
+  }
+  set obstructions {}
+  foreach layer_name {M2 M3 M4} {
+    lappend obstructions {*}[spm_trunk_block_outside [spm_rules_layer $layer_name] $access]
+  }
+  utl::info FLW 987 "Trunk pass $pass: [llength $nets] nets, [dict size $access] access cells open,\
+    [llength $obstructions] obstructions on M2 to M4."
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_1_trunk_drc_$pass.rpt -droute_end_iter 64 -verbose 1
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
