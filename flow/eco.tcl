@@ -244,7 +244,31 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 968 "ECO cells: [llength $added] added, [llength $resized] resized, $swapped swapped to another threshold flavour"
 
-if { [llength $added] + [llength $resized] > 0 } {
+# Trunk nets in a marker that the detailed route left
+# A held trunk can leave a marker that the router cannot mend, such as a short
+# on M2 where a neighbour's pin access meets the trunk's own. Such a trunk net
+# is routed with the edited nets instead of held, and the router mends it there.
+set marked [dict create]
+set marker_report $::env(RESULTS_DIR)/6_0_routed_drc.rpt
+if { ![file exists $marker_report] } {
+  utl::error FLW 1001 "No marker report of the detailed route: $marker_report"
+}
+set stream [open $marker_report]
+foreach line [split [read $stream] "\n"] {
+  foreach id [regexp -all -inline -- {net:spm_held_([0-9]+)} $line] {
+    if { [string is integer -strict $id] } {
+      set net [odb::dbNet_getNet $block $id]
+      if { $net == "NULL" } {
+        utl::error FLW 1003 "The marker report names a held trunk of net id $id, which the database lacks."
+      }
+      dict set marked [$net getName] $net
+    }
+  }
+}
+close $stream
+utl::info FLW 1002 "Trunk nets in the detailed route's markers: [dict size $marked] [dict keys $marked]"
+
+if { [llength $added] + [llength $resized] + [dict size $marked] > 0 } {
   # Legalize the edited cells only
   set held {}
   foreach inst [$block getInsts] {
@@ -286,15 +310,15 @@ if { [llength $added] + [llength $resized] > 0 } {
     spm_eco_guide $net
   }
 
-  # Hold the trunk wires that the edits left alone
+  # Hold the trunk wires that the edits and the markers left alone
   # The detailed router moves routed neighbours, so the trunks are held here as
-  # in the routing stage. A trunk net on an edited cell is routed again with the
-  # others, under its spacing rule, and the rules report judges it.
+  # in the routing stage. A trunk net on an edited cell or in a marker is routed
+  # again with the others, under its spacing rule, and the rules report judges it.
   source [file join $flow_dir trunk.tcl]
   set trunk {}
   set trunk_open {}
   foreach net [spm_rules_trunk_nets] {
-    if { [dict exists $touched [$net getName]] } {
+    if { [dict exists $touched [$net getName]] || [dict exists $marked [$net getName]] } {
       lappend trunk_open [$net getName]
     } else {
       lappend trunk $net

@@ -177,6 +177,7 @@ $(ECO_STAMP): $(FINAL_STAMP)
 	mkdir -p $(ECO_RESULTS) $(BUILD_DIR)/logs/asap7/spm/eco
 	cp $(ECO_BASE)/6_1_fill.odb $(ECO_RESULTS)/6_0_routed.odb
 	cp $(ECO_BASE)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(BUILD_DIR)/reports/asap7/spm/base/5_route_drc.rpt $(ECO_RESULTS)/6_0_routed_drc.rpt
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco DONT_USE_CELLS="$(SPM_DONT_USE)" \
 		run RUN_SCRIPT=$(SPM_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -s $(ECO_RESULTS)/6_1_fill.odb
