@@ -310,28 +310,65 @@ if { [llength $added] + [llength $resized] + [dict size $marked] > 0 } {
     spm_eco_guide $net
   }
 
-  # Hold the trunk wires that the edits and the markers left alone
-  # The detailed router moves routed neighbours, so the trunks are held here as
-  # in the routing stage. A trunk net on an edited cell or in a marker is routed
-  # again with the others, under its spacing rule, and the rules report judges it.
-  source [file join $flow_dir trunk.tcl]
-  set trunk {}
+  # Trunk nets routed with the open nets
+  # The route holds every other trunk wire, as the routing stage does. A trunk
+  # net on an edited cell or in a marker is routed again with the open nets,
+  # under its spacing rule, and the rules report judges it.
   set trunk_open {}
   foreach net [spm_rules_trunk_nets] {
     if { [dict exists $touched [$net getName]] || [dict exists $marked [$net getName]] } {
       lappend trunk_open [$net getName]
-    } else {
-      lappend trunk $net
     }
   }
   if { [llength $trunk_open] > 0 } {
     utl::warn FLW 992 "[llength $trunk_open] trunk nets are routed again with the edited nets: [lrange $trunk_open 0 9]"
   }
-  set hold [spm_trunk_hold $trunk]
+  set stream [open $::env(RESULTS_DIR)/6_0_eco_open_trunks.txt w]
+  puts $stream [join $trunk_open \n]
+  close $stream
 
-  # Route the open nets
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
-  spm_trunk_release $hold
+  # Route the open nets, each try in a session of its own
+  # The detailed router can stop with DRT-1231 on a pin of a net that the edits
+  # left alone (sad_slice[13]'s partial_sums[51] scan enable in release 1.2).
+  # That net's wires are then destroyed too and the route runs again, in a new
+  # session, since a second route in one session diverged in the trunk stage.
+  # The route session also fills, connects and writes the ECO's database.
+  set routed 0
+  for { set attempt 1 } { $attempt <= 4 && !$routed } { incr attempt } {
+    write_db $::env(RESULTS_DIR)/6_0_eco_edited.odb
+    set log $::env(LOG_DIR)/6_0_eco_route_$attempt.log
+    set failed [catch { exec env ECO_INPUT=$::env(RESULTS_DIR)/6_0_eco_edited.odb \
+      openroad -exit -no_init -threads $::env(NUM_CORES) [file join $flow_dir eco_route.tcl] > $log 2>@1 }]
+    puts [exec tail -n 20 $log]
+    if { !$failed } {
+      set routed 1
+      break
+    }
+    set stream [open $log]
+    set pins [regexp -all -inline -- {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    if { [llength $pins] == 0 } {
+      utl::error FLW 1004 "The ECO's route failed without a pin to free (attempt $attempt, $log)."
+    }
+    foreach { match pin } $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+      if { $inst == "NULL" } {
+        utl::error FLW 1005 "The ECO's route names pin $pin, whose instance the database lacks."
+      }
+      set net [[$inst findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
+      utl::info FLW 1006 "ECO route attempt $attempt: $pin has no access point, so [$net getName] is routed again too."
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      spm_eco_guide $net
+    }
+  }
+  if { !$routed } {
+    utl::error FLW 1007 "The ECO's route failed in every attempt."
+  }
+  utl::info FLW 972 [format "ECO took %.1f minutes" [expr { ([clock seconds] - $started) / 60.0 }]]
+  exit
 }
 
 # Fill and connect the supplies

@@ -47,7 +47,7 @@ GLOBAL_ROUTE_KEY := $(call spm_key,flow/route_start.tcl flow/route_checks.tcl fl
 TRUNK_KEY := $(call spm_key,flow/trunk_route.tcl flow/trunk_group.tcl flow/trunk.tcl checks/load.tcl,echo $(GLOBAL_ROUTE_KEY) $(ROUTE_CORES))
 ROUTE_KEY := $(call spm_key,flow/route.tcl flow/trunk.tcl flow/route_end.tcl,echo $(TRUNK_KEY); $(call spm_settings,final))
 FINAL_KEY := $(call spm_key,flow/final_start.tcl flow/config.mk,echo $(ROUTE_KEY))
-ECO_KEY := $(call spm_key,flow/eco.tcl flow/eco_extract.tcl flow/net_names.tcl flow/trunk.tcl checks/clock_gate_enables.tcl,echo $(FINAL_KEY))
+ECO_KEY := $(call spm_key,flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl checks/load.tcl flow/net_names.tcl flow/trunk.tcl checks/clock_gate_enables.tcl,echo $(FINAL_KEY))
 
 SYNTH_STAMP = $(STAMPS)/synth-$(SYNTH_KEY)
 SDC_CHECK_STAMP = $(STAMPS)/sdc_check-$(SDC_CHECK_KEY)

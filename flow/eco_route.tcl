@@ -1,0 +1,34 @@
+# ECO detailed route
+
+# Read the edited database and the slow Liberty
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir .. checks load.tcl]
+check_load_database $::env(ECO_INPUT)
+check_load_liberty SS
+source [file join $flow_dir rules.tcl]
+source [file join $flow_dir checks.tcl]
+source [file join $flow_dir trunk.tcl]
+
+# Hold every trunk wire but those routed with the open nets
+set stream [open $::env(RESULTS_DIR)/6_0_eco_open_trunks.txt]
+set open_names [split [string trim [read $stream]] \n]
+close $stream
+set trunk {}
+foreach net [spm_rules_trunk_nets] {
+  if { [$net getName] ni $open_names } {
+    lappend trunk $net
+  }
+}
+set hold [spm_trunk_hold $trunk]
+
+# Route the open nets
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+spm_trunk_release $hold
+
+# Fill and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+spm_check_reserved_tracks
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
