@@ -208,3 +208,33 @@ slow corner unless a row says otherwise.
      - 0 router markers; 0 DRC beyond stock
      - 8,853 cells, 50,372 instances
      - *Release 1.1*, *Trunk wires after the grid change*
+   * - Trunk pass alone on release 1.1's global-route database, first pass
+     - 12cfe8b
+     - trunk pre-route
+     - not read
+     - not read
+     - not read
+     - 0 (global route unchanged)
+     - 0 router markers on the 378 trunk nets; 77 trunk pieces on 29 nets
+     - not read
+     - *Clock trunks routed first*
+   * - Release 1.2 candidate, trunks held through the ECO
+     - 49d300e, ECO at 3c4e497
+     - sign-off
+     - +0.5
+     - 0
+     - +3.7 fast
+     - 0
+     - 65 router rule markers and 13 DRC beyond stock beside held trunks; 0 trunk pieces
+     - 8,853 cells, 50,371 instances
+     - *Clock trunks routed first*
+   * - Release 1.2, ``make signoff`` from an empty folder
+     - 49d300e, last route at 242b458, sign-off at 3d5d19d
+     - sign-off
+     - +0.56
+     - 0
+     - +3.7 fast
+     - 0
+     - 0 router markers; 0 DRC beyond stock; 3 trunk shapes (one M4 step)
+     - 8,853 cells, 50,371 instances
+     - *Release 1.2*, *Clock trunks routed first*
