@@ -10,8 +10,8 @@ scan chains and the IR drop. The sign-off command passes the block under its
 release bars. One of the project's own checks, the clock trunk rule, is open,
 and the README lists it.
 
-Every figure below comes from the release 1.1 run, ``make signoff`` of commit
-aef933c from an empty build folder (database ``build/spm/eco.odb``), or from
+Every figure below comes from the release 1.2 run, ``make signoff`` of commit
+3d5d19d in a build folder that started empty (database ``build/spm/eco.odb``), or from
 the views that ``make views`` wrote from that database. A mark after each
 table or paragraph names its source:
 
@@ -76,7 +76,7 @@ kit's Liberty at its corner: 0.63 V at SS, 0.70 V at TT and 0.77 V at FF, with
 
 ``write_timing_model`` writes one clock-to-output arc for each output, from
 its latest path, and has no option for early arcs. The view therefore
-overstates the earliest output by up to 114 ps at SS, 82 ps at TT and 63 ps
+overstates the earliest output by up to 113 ps at SS, 81 ps at TT and 62 ps
 at FF (R). Use the earliest arrivals below for hold at the block's outputs,
 or time the block flat with ``spm.v`` and the SPEF. Each figure is the
 earliest arrival over every port of the interface, from the clock edge at
@@ -87,9 +87,9 @@ table to ``spm_output_early.txt``.
 =========================================  ========  =======  =======  =======  ===================
 Output interface                           Clock     SS (ps)  TT (ps)  FF (ps)  Earliest port
 =========================================  ========  =======  =======  =======  ===================
-Command, ``cmd_ready``                     clk_core  468.8    348.7    279.0    ``cmd_ready``
-Result, ``res_data`` and ``res_valid``     clk_core  351.3    269.5    221.8    ``res_data[19]``
-APB, every ``apb_*`` output                pclk      238.6    175.2    138.4    ``apb_prdata[29]``
+Command, ``cmd_ready``                     clk_core  470.6    349.6    279.6    ``cmd_ready``
+Result, ``res_data`` and ``res_valid``     clk_core  350.6    268.8    220.8    ``res_data[19]``
+APB, every ``apb_*`` output                pclk      238.5    175.1    138.3    ``apb_prdata[29]``
 =========================================  ========  =======  =======  =======  ===================
 
 Source: V. ``res_data[54]`` and ``res_data[63]`` are driven by tie cells and
@@ -241,12 +241,12 @@ mean arrival is the one that the port budgets count from.
 Clock       Corner  Insertion (ps)     Mean arrival    Skew (ps)
                     min to max         (ps)
 ==========  ======  =================  ==============  ===========
-clk_core    SS      229.8 to 315.8     308.0           70.9
-clk_core    TT      179.8 to 245.7     232.3           56.4
-clk_core    FF      151.3 to 208.5     191.3           49.5
-pclk        SS      131.9 to 174.3     176.8           32.6 at most
-pclk        TT      100.6 to 136.3     131.5
-pclk        FF      83.1 to 116.1      106.9
+clk_core    SS      229.1 to 314.8     307.1           70.2
+clk_core    TT      179.3 to 245.0     231.5           54.7
+clk_core    FF      150.9 to 207.3     190.7           47.7
+pclk        SS      132.3 to 175.3     176.8           33.1 at most
+pclk        TT      100.9 to 137.2     131.5
+pclk        FF      83.3 to 117.0      107.0
 ==========  ======  =================  ==============  ===========
 
 Source: insertion R, mean arrival S, skew from the project's skew check in the
@@ -261,26 +261,26 @@ Port budgets
 The port budgets count from the mean clock arrival of the block's registers,
 not from the clock pin. An input delay of 400 ps on the pixel tap therefore
 means data at the pin 400 ps after the clock reaches the block's registers on
-average, that is 708 ps after the edge at ``clk_core`` at SS. Every minimum
+average, that is 707 ps after the edge at ``clk_core`` at SS. Every minimum
 delay is 0, every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output
 carries 5 fF. The Irkut-SPM constraints and layout rules document explains
 each figure.
 
 The slack is the worst of each interface with the shipped functional SDC,
-setup at SS and hold at FF. The command inputs keep 7.0 ps of hold margin at
+setup at SS and hold at FF. The command inputs keep 10.8 ps of hold margin at
 FF, so give them a minimum input delay of at least 0 ps.
 
 ===========================================  ======  ========  ==========  =========
 Ports                                        Dir     Budget    Setup SS    Hold FF
                                                      (ps)      (ps)        (ps)
 ===========================================  ======  ========  ==========  =========
-Pixel tap, ``pix_*``                         in      400       +284.2      +12.2
-Command, ``cmd_data`` and ``cmd_valid``      in      500       +68.7       +7.0
-Command, ``cmd_ready``                       out     500       +179.7      +93.5
-Result, ``res_ready``                        in      550       +43.4       +19.6
-Result, ``res_data`` and ``res_valid``       out     550       +167.3      +38.3
-APB, every ``apb_*`` input                   in      4,500     +4,786.3    +7.8
-APB, every ``apb_*`` output                  out     4,500     +5,229.5    +33.9
+Pixel tap, ``pix_*``                         in      400       +284.2      +13.2
+Command, ``cmd_data`` and ``cmd_valid``      in      500       +68.3       +10.8
+Command, ``cmd_ready``                       out     500       +177.9      +93.8
+Result, ``res_ready``                        in      550       +43.1       +20.1
+Result, ``res_data`` and ``res_valid``       out     550       +170.7      +37.1
+APB, every ``apb_*`` input                   in      4,500     +4,785.4    +7.9
+APB, every ``apb_*`` output                  out     4,500     +5,229.9    +33.6
 ===========================================  ======  ========  ==========  =========
 
 Source: R (budgets P, ``constraints/spm_func.sdc``). ``res_ready`` drives the

@@ -478,8 +478,8 @@ is not used, because it leaves gated branches unbalanced. Clock gates are
 coarse, about 60 in all, one for each register group such as a slice's row
 register or an accumulator row. The SRAM clock pins hang on the register tree,
 and skew over every domain's flops and SRAM clock pins stays within 80 ps.
-In the release 1.1 run ``clk_core`` skew is 70.9 ps at SS, 56.4 ps at TT and
-49.5 ps at FF, and ``pclk`` has 32.6 ps at most. The grid's padded M6 lines
+In the release 1.2 run ``clk_core`` skew is 70.2 ps at SS, 54.7 ps at TT and
+47.7 ps at FF, and ``pclk`` has 33.1 ps at most. The grid's padded M6 lines
 are blocked only after global routing, since blocking them before took the
 trunks' capacity and sent trunk nets round the bank field or onto M4.
 
@@ -490,6 +490,9 @@ wiring while the other nets route, in the detailed route and in the ECO. A
 fixed wire gets only the layer's spacing from the router, so each held M5
 and M6 shape carries an obstruction one spacing wider on each side, and the
 double spacing holds. The rules report measures that spacing on the wires.
+The router checks no corner or end-of-line spacing between a wire and fixed
+wiring, so after the ECO a last route with every wire ordinary mends those
+markers. In release 1.2 it moved one trunk net's M4 out of its access cells.
 
 The grid uses M1 and M2 rails, M5 straps, and M8 and M9 straps, with the
 block's supply pins on M9. M6 and M7 carry only via stacks, placed off the
@@ -589,8 +592,8 @@ and repair about 5,000, which gives about 50,000 instances. The first
 synthesis counts the cells at each COLUMNS, the first placement gives the
 growth, and COLUMNS is set within 1 to 4 to come nearest 50,000 instances.
 
-The rule chose COLUMNS = 1. In the release 1.1 run synthesis gave 47,193
-cells, of which 12,974 are registers, and the routed database holds 50,372
+The rule chose COLUMNS = 1. In the release 1.2 run synthesis gave 47,193
+cells, of which 12,974 are registers, and the routed database holds 50,371
 instances. Hold repair at global route added 558 buffers with its 10 ps
-margin, and the ECO on the routed wires 9 buffers, one resized cell and 19
-swaps to a faster threshold flavour.
+margin, and the ECO on the routed wires 8 buffers, one resized cell and one
+swap to a faster threshold flavour.
