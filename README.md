@@ -12,41 +12,46 @@ the slow corner (0.63 V, 100 C) with 20 SRAM macros.
 ![Routed layout](runs/spm_routed.png)
 
 **Status: `SIGNOFF PASS` from the sign-off command under the release bars,
-but not signed off with the rules report clean.** Release 1.1 is commit
-`aef933c`. Its `make signoff` started from an empty build folder, built the
-routed database, its ECO and its GDS, and the sign-off command judged that
-database in both modes. Every check of the command passes: timing and hold at
-every corner, clock and port skew, routing, DRC, LVS, equivalence, the
-gate-level bench, the grid, IR drop and the electrical checks (`SIGNOFF PASS
-spm: 29 passed`), and so do the release bars (`signoff run --release`). One of
-the project's own sign-off checks misses: the rules report finds 221 pieces
-of clock trunk wire off M5 and M6 outside pin access, so `make signoff` fails
-and the block is not signed off with the rules report clean. That item stands
-in `signoff/pending` with its figure and cause, after four attempts. The
-figures below come from the release 1.1 run (record `runs/release_1_1.rst`).
+but not signed off with the rules report clean.** Release 1.2 is commit
+`3d5d19d`. Its `make signoff` built the routed database, its ECO, a last
+route and the GDS in a build folder that started empty in the same sequence
+of runs, and the sign-off command judged that database in both modes. Every
+check of the command passes: timing and hold at every corner, clock and port
+skew, routing, DRC, LVS, equivalence, the gate-level bench, the grid, IR drop
+and the electrical checks (`SIGNOFF PASS spm: 28 passed`), and so do the
+release bars (`signoff run --release`). One of the project's own sign-off
+checks misses: the rules report finds one 0.12 um M4 step of one clock trunk
+net outside pin access (3 shapes, the wire and its two via landings), so
+`make signoff` fails and the block is not signed off with the rules report
+clean. The trunk spacing, now measured on the wires, is met. That item stands
+in `signoff/pending` with its figure and cause, after five attempts, and
+stays listed. The figures below come from the release 1.2 run (record
+`runs/release_1_2.rst`). Commits after `3d5d19d` change documents and one
+comment in `flow/eco_clean.tcl`.
 
-Release 1.0 (commit `2b4a79e`) passed the same release bars with 219 trunk
-pieces. Release 1.1 changes the power grid, whose via pads now lie on 171
-known M6 lines, and keeps the better skew, clock slew and hold of its run; on
-the trunk rule the two are equal within 1% (`runs/trunk_grid.rst`).
+Release 1.1 (commit `aef933c`) passed the same release bars with 221 trunk
+pieces (229 counted with the wire patches that its report missed). Release
+1.0 (commit `2b4a79e`) passed them with 219. Release 1.2 routes the clock
+trunk nets alone before every other net and holds their wires while the rest
+routes (`runs/trunk_preroute.rst`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 1.0 ns at SS | setup worst slack +22.9 ps (func, bank 6 address into its SRAM), TNS 0 | `signoff run` |
-| Hold | no negative slack at any corner | +3.5 ps at FF, +9.5 ps at TT, +18.5 ps at SS, in both modes; `cmd_data[6]` +17.0 ps at FF | `signoff run` |
-| Clock slew | sign-off's limit, 60 ps at TT | 39.8 ps at most | `signoff run` |
-| Skew | 80 ps per domain | `clk_core` 70.9 ps at SS, 56.4 at TT, 49.5 at FF; `pclk` 32.6 ps at most | `tests/signoff_checks.sh` |
-| Port registers | sign-off's limit, 50 ps from the mean arrival | 28.4 ps at SS, 19.5 at TT, 15.5 at FF | `signoff run` |
+| Clock `clk_core` | 1.0 ns at SS | setup worst slack +0.56 ps (func, `search_control.outstanding[26]` to `stream_template[1]`), TNS 0 | `signoff run` |
+| Hold | no negative slack at any corner | +3.7 ps at FF, +9.5 ps at TT, +18.4 ps at SS, in both modes | `signoff run` |
+| Clock slew | sign-off's limit, 60 ps at TT | 40.2 ps at most | `signoff run` |
+| Skew | 80 ps per domain | `clk_core` 70.2 ps at SS, 54.7 at TT, 47.7 at FF; `pclk` 33.1 ps at most | `tests/signoff_checks.sh` |
+| Port registers | sign-off's limit, 50 ps from the mean arrival | 28.2 ps at SS, 19.3 at TT, 15.3 at FF | `signoff run` |
 | Symbol cycles | 216/COLUMNS + 30 at most | 216 at COLUMNS = 1 | bench `workload` |
-| Instances | about 50,000 | 50,372 standard cells without filler and taps (47,193 synthesized) | `signoff run` |
+| Instances | about 50,000 | 50,371 standard cells without filler and taps (47,193 synthesized) | `signoff run` |
 | Utilization | 52% | 53.43% routed | `signoff run` |
 | Outline | 3:2 height to width, 46,300 to 48,200 um2 | die 177.228 x 265.950 um, 1.5006, 47,134 um2 | `signoff run` |
-| SLVT share | at most 35% of cells | 6.04% (3,042 of 50,372) | `checks/slvt_share.tcl` |
+| SLVT share | at most 35% of cells | 6.00% (3,024 of 50,371) | `checks/slvt_share.tcl` |
 | Static IR drop | 3% per rail | 1.79% on VDD, 0.99% on VSS (estimate, SRAMs at the stated power) | `signoff run` |
 | Power | recorded | 115.9 mW at TT on the workload, 97.5 mW of it the SRAMs' stated power (estimate) | `signoff run` |
-| Manufacturability rules | clean rules report | padding and reserved tracks clean; 221 trunk wire pieces on M2, M3, M4 and M7 outside pin access | `checks/rules_report.tcl` |
+| Manufacturability rules | clean rules report | padding, reserved tracks and the measured trunk spacing clean; one 0.12 um M4 step (3 shapes) of one trunk net outside pin access | `checks/rules_report.tcl` |
 | Routing and DRC | clean | 0 router markers; DRC deck clean beyond the stock block's classes; LVS clean | `signoff run` |
 | Testbench | every run passes | 12 of 12 runs on RTL, and on both netlists | `signoff run` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | `signoff run`, in CI |
@@ -73,18 +78,24 @@ Closed since the first full pass: the bank markers, hold at FF, the scan
 port buffers, the 3:2 die, the power-up reset order and the two mutants. The
 clock skew closed at the third attempt, once global routing no longer sent
 the trunk nets round the bank field (`runs/pad_track_blocks.rst`). Release
-1.1 adds plain SDC and supply pins to the hand-off views, the earliest output
+1.1 added plain SDC and supply pins to the hand-off views, the earliest output
 of each interface at each corner, an ECO that stops on a clock gate enable
 miss or a slew miss it cannot size away, and the wait states of a refused core
-access in the interface, which the testbench now checks.
+access in the interface. Release 1.2 routes the 378 trunk nets alone after
+global routing and holds their wires through the detailed route and the ECO,
+and the rules report measures the trunk spacing on the wires (review rows R31
+and R32).
 
 Open, in `signoff/pending`:
 
-- The rules report finds 221 pieces of M2, M3, M4 and M7 on 61 clock trunk
-  nets outside pin access, against 1,051 on the first full pass and 219 in
-  release 1.0. Most are short horizontal steps on M4 beside a tree buffer's
-  input, where a routing cell row has no free middle M6 track for a
-  double-spaced trunk. Four attempts have not closed it.
+- The rules report finds one M4 step of 0.12 um with its two via landings on
+  the trunk net `clknet_0_sad_slice[4].sad_row.gen_word[1].word_clock`
+  outside pin access, against 221 pieces in release 1.1 and 219 in release
+  1.0. The trunk pre-route leaves none, and the route and the held ECO keep
+  it so. The last route, in which every wire is ordinary, mends 65 corner and
+  end-of-line spacing markers that the router does not check against held
+  wiring, and it moved this net's M4 away from another trunk there. Five
+  attempts have not closed it, and it stays listed.
 
 Open outside sign-off: a top-level global router sees no capacity on the
 abstract's reserved M6 and M7 tracks, because it widens the block's
@@ -92,14 +103,13 @@ obstructions, and needs `-allow_congestion` to plan over the block. The
 detailed route then crosses on the reserved tracks with no marker
 (`runs/views_readback.rst`).
 
-Hold at FF on `cmd_data[6]` is +17.0 ps in release 1.1, where release 1.0 had
-0.019 ps. The command inputs have a minimum input delay of 0 referenced to
-the mean clock arrival of the port registers, and `cmd_in.skid[0]` is clocked
-about 40 ps after that mean behind its entry gate, so hold repair must add
-that much delay at the pin. In release 1.0 the repair met it to within its
-3 ps margin and the routed wires left 0.019 ps. The thinnest command input is
-now `cmd_data[3]` at +7.0 ps, and the thinnest hold of the block is +3.5 ps
-inside the core.
+Setup at SS is +0.56 ps on a sequencer path (`search_control.outstanding[26]`
+to `stream_template[1]`), where release 1.1 had +22.9 ps on a bank address.
+The margin is met but thin. Hold at FF on the command inputs is +10.8 ps at
+the thinnest (`cmd_data[3]`) and +20.9 ps on `cmd_data[6]`, whose hold repair
+must make up the about 40 ps by which `cmd_in.skid[0]` is clocked after the
+port registers' mean arrival. The thinnest hold of the block is +3.7 ps inside
+the core.
 
 ## RTL freeze
 
@@ -123,7 +133,7 @@ Verilog, KLayout and Python 3 with `venv`.
 | `make test` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the reference model's tests, the COLUMNS sweep and the own checks' failing cases |
 | `make place` | Synthesis, floorplan, placement and scan stitching into `build/spm` |
 | `make ci-flow` | The flow through detailed placement with its checks, `signoff --early` and the floorplan targets, as CI runs it |
-| `make eco` | The whole flow to the routed database, its ECO and the GDS (`build/spm/eco.odb`, `eco.gds`, `eco.def`, `eco.v`, `eco.spef`) |
+| `make eco` | The whole flow to the routed database, its ECO, the last route and the GDS (`build/spm/eco.odb`, `eco.gds`, `eco.def`, `eco.v`, `eco.spef`) |
 | `make signoff` | `make eco`, then the full sign-off run in both modes and the own sign-off checks (`tests/signoff_checks.sh`); it fails unless both pass |
 | `make signoff-checks` | The own sign-off checks alone |
 | `make views` | The hand-off views in `build/spm/views`: GDS, abstract, netlist, and plain SDC of both modes, Liberty, SPEF and the earliest outputs at SS, TT and FF |
@@ -136,9 +146,10 @@ Verilog, KLayout and Python 3 with `venv`.
 `make test` ends with a line `tests: N passed, M failed`. `.ci/run` runs
 `make test` and `make ci-flow`. The flow runs its OpenROAD steps at 6 threads
 and detailed routing at 12 (`NUM_CORES`, `ROUTE_CORES`); results repeat
-exactly at these counts. `make eco` takes about three hours on 15 cores and
-about 30 GB of memory at its peak, most of it in detailed routing, and the
-sign-off run about 15 minutes more.
+exactly at these counts. `make eco` takes about three hours on 15
+cores and about 30 GB of memory at its peak, most of it in the trunk pass
+(about 30 minutes), detailed routing, the ECO and the last route (about 25
+minutes each), and the sign-off run about 17 minutes more.
 
 ## Documents
 
