@@ -10,8 +10,8 @@ set started [clock seconds]
 # Mend the spacing between the trunks and their neighbours
 # The held trunk wires were special wiring to the router, which then checks no
 # corner or end-of-line spacing between them and the wires routed beside them.
-# Release 1.2's sign-off found 63 such markers on M2 to M4 around trunk pin
-# access. A route in which the trunks are ordinary nets finds and mends them,
+# Release 1.2's first sign-off run found 65 such markers on M2 to M4 around
+# trunk pin access. A route in which the trunks are ordinary nets finds and mends them,
 # and the rules report judges any trunk wire that it moves.
 remove_fillers
 set_thread_count $::env(NUM_CORES)
