@@ -128,3 +128,4 @@ routed-picture: eco
 		openroad -exit -no_init scripts/routed_picture.tcl
 
 include flow/flow.mk
+include eco/eco.mk

@@ -1,0 +1,104 @@
+# Irkut-SPM release 1.3 sign-off configuration
+
+include = "signoff/spm.limits.toml"
+design = "eco/design.json"
+
+# Gate-level runs and proofs of about 50,000 cells need longer than the default time-outs
+patience = 3
+
+# The flow's build folder and the ECO's final database
+[vars]
+build = "build/spm"
+stage = "patch"
+
+[files]
+synth = "$build/patch_synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/patch.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spm_shift.sdc"]
+
+# scan chains, stitched by the flow after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow connects each scan flop's SI pin to the chain after global placement and moves scan_out off its tie cell; scan_en = 0 selects every flop's D pin"
+
+# ports that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["res_data[54]", "res_data[63]"]
+reason = "reserved bits of the result word, always 0 by the interface's result format"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte-address bits of the 32-bit APB port; accesses are word-aligned, so the registers decode apb_paddr[11:2]"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_access.config_valid", "register_crossing.acknowledge", "register_crossing.request"]
+reason = "configuration valid level and the four-phase request and acknowledge of the register crossing, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["core_reset.first_stage_n"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through the reset synchronizer; scan_mode bypasses it in test"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["apb_reset.first_stage_n", "register_crossing.source_pin_sync.first_stage"]
+modes = ["func"]
+reason = "APB reset pin, asserted asynchronously and released through the reset synchronizer; scan_mode bypasses it in test. The register crossing's core half also watches the pin through a two-flop synchronizer on clk_core, so that it serves no request before the pclk side has taken its reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["register_crossing.held_data"]
+to = ["register_crossing.destination_data"]
+reason = "request data held on the pclk side from launch until the acknowledge returns, captured on clk_core only by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_access.response_data"]
+to = ["apb.apb_prdata"]
+reason = "response held on the clk_core side while its acknowledge is up, sampled on pclk only with the synchronized acknowledge (request_done)"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# scan ports in functional mode, held static or unused
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+# every port in shift mode at 100 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.5]
+
+# drivers and loads at every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
