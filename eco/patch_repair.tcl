@@ -1,0 +1,91 @@
+# Timing repair of the patched database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_patched.odb 6_1_fill.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set flow_dir $::env(SPM_ROOT)/flow
+source [file join $flow_dir rules.tcl]
+set block [ord::get_db_block]
+set started [clock seconds]
+
+# Parasitics of the patched wires, extracted in a session of their own
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_patched.spef
+}
+
+# Constraints with the tree built, as in the release's ECO
+set ::clock_tree_built 1
+read_sdc $::env(SPM_SDC)
+unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -hold -from [get_ports {rst_core_n presetn}]
+report_worst_slack -max
+report_worst_slack -min
+
+# Keep every start cell
+# Repair may add buffers in free sites, but resizing a start cell would change
+# its footprint and move it, so every cell but the patch's own is dont_touch.
+set added_names {}
+set stream [open $::env(RESULTS_DIR)/patch_cells.txt]
+foreach line [split [read $stream] "\n"] {
+  set fields [split $line "\t"]
+  if { [lindex $fields 0] == "added" } {
+    lappend added_names [lindex $fields 1]
+  }
+}
+close $stream
+set_dont_touch [get_cells *]
+foreach name $added_names {
+  unset_dont_touch [get_cells $name]
+}
+utl::info FLW 1130 "Start cells kept: [expr { [llength [get_cells *]] - [llength $added_names] }]"
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+# Repair slew and load of the new nets, then setup, then hold
+repair_design
+if { [sta::worst_slack_cmd max] < 0 } {
+  repair_timing -setup -setup_margin 0 -skip_last_gasp
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+
+# Clock gate enables, which repair_timing does not take for endpoints
+source $::env(SPM_ROOT)/checks/clock_gate_enables.tcl
+if { [check_clock_gate_enables 0] > 0 } {
+  utl::error FLW 1131 "Clock gate enables miss setup or hold after the repair."
+}
+unset_dont_touch [get_cells *]
+
+# Legalize the repair buffers alone
+set buffers {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] } {
+    lappend buffers $inst
+  }
+}
+utl::info FLW 1132 "Repair buffers added: [llength $buffers]"
+set locked {}
+foreach inst [$block getInsts] {
+  if { $inst ni $buffers && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+spm_rules_apply_padding
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min
+
+# Record the buffers with the patch's cells
+set stream [open $::env(RESULTS_DIR)/patch_cells.txt a]
+foreach inst $buffers {
+  puts $stream "added\t[$inst getName]\t[[$inst getMaster] getName]"
+}
+close $stream
+utl::info FLW 1133 [format "Repair took %.1f minutes" [expr { ([clock seconds] - $started) / 60.0 }]]
+write_db $::env(RESULTS_DIR)/6_0_repaired.odb

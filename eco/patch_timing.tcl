@@ -1,0 +1,45 @@
+# Timing of the patched database after its last route
+
+# Each corner and mode is timed in a session of its own, so that no corner's
+# delays reach another's, and the stage fails on any negative slack.
+set script [file normalize [info script]]
+set root [file dirname [file dirname $script]]
+
+if { ![info exists ::env(TIMING_CORNER)] } {
+  set failed 0
+  foreach corner {SS FF} {
+    foreach mode {func shift} {
+      set ::env(TIMING_CORNER) $corner
+      set ::env(TIMING_MODE) $mode
+      if { [catch { exec openroad -no_init -exit -threads 4 $script >@ stdout 2>@ stderr }] } {
+        set failed 1
+      }
+    }
+  }
+  if { $failed } {
+    puts "patch timing: FAIL"
+    exit 1
+  }
+  puts "patch timing: every corner and mode met"
+  exit 0
+}
+
+source [file join $root checks load.tcl]
+check_load_database $::env(TIMING_DATABASE)
+check_load_liberty $::env(TIMING_CORNER)
+read_spef $::env(TIMING_SPEF)
+
+# Constraints of the mode, with the tree built
+set ::clock_tree_built 1
+read_sdc [file join $root constraints spm_$::env(TIMING_MODE).sdc]
+
+# Worst slack, in ps
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_checks -path_delay min -format full_clock_expanded -digits 1
+puts [format "patch timing: %s %s setup %.1f ps, hold %.1f ps" $::env(TIMING_CORNER) $::env(TIMING_MODE) $setup $hold]
+if { $setup < 0 || $hold < 0 } {
+  puts "patch timing: FAIL, negative slack at $::env(TIMING_CORNER) in $::env(TIMING_MODE)"
+  exit 1
+}
