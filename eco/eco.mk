@@ -133,3 +133,34 @@ $(PATCH_FINAL_STAMP): $(PATCH_ROUTE_STAMP)
 	ln -sf results/asap7/spm/patch_final/6_final.spef $(BUILD_DIR)/patch.spef
 	ln -sf results/asap7/spm/patch/scan_chains.tsv $(BUILD_DIR)/patch_scan_chains.tsv
 	touch $@
+
+# Own checks on the ECO's database
+# tests/signoff_checks.sh reads a build folder's usual names, which this folder
+# gives it: the ECO's database, netlists and chains, and the base's earlier stages.
+PATCH_CHECKS = $(PATCH_DIR)/checks
+.PHONY: patch-checks
+patch-checks:
+	rm -rf $(PATCH_CHECKS)
+	mkdir -p $(PATCH_CHECKS)
+	ln -s ../../patch.odb $(PATCH_CHECKS)/eco.odb
+	ln -s ../../patch.v $(PATCH_CHECKS)/eco.v
+	ln -s ../../patch_synth.v $(PATCH_CHECKS)/synth.v
+	ln -s ../../patch_scan_chains.tsv $(PATCH_CHECKS)/scan_chains.tsv
+	for stage in floorplan place global_route; do ln -s ../../$$stage.odb $(PATCH_CHECKS)/$$stage.odb; done
+	mkdir -p build/signoff_checks
+	status=0; \
+	tests/signoff_checks.sh $(PATCH_CHECKS) || status=1; \
+	echo "=== check patch_sinks"; \
+	DATABASE=$(BUILD_DIR)/patch.odb SPEF=$(BUILD_DIR)/patch.spef PATCH_CELLS=$(PATCH_RESULTS)/patch_cells.txt \
+		openroad -exit -no_init -threads 4 eco/patch_sinks.tcl > build/signoff_checks/patch_sinks.log 2>&1 || status=1; \
+	grep "^patch sinks:" build/signoff_checks/patch_sinks.log | grep -v "pass$$" | tail -8; \
+	DATABASE=$(BUILD_DIR)/patch.odb OUTPUT=$(PATCH_CHECKS)/sinks_fault.odb PATCH_CELLS=$(PATCH_RESULTS)/patch_cells.txt \
+		openroad -exit -no_init -threads 4 tests/cases/patch_sinks_fault.tcl > build/signoff_checks/patch_sinks_fault_make.log 2>&1 || status=1; \
+	echo "=== check patch_sinks_fault (faulty input)"; \
+	if CORNER=SS DATABASE=$(PATCH_CHECKS)/sinks_fault.odb SPEF=$(BUILD_DIR)/patch.spef PATCH_CELLS=$(PATCH_RESULTS)/patch_cells.txt \
+		openroad -exit -no_init -threads 4 eco/patch_sinks.tcl > build/signoff_checks/patch_sinks_fault.log 2>&1; then \
+		echo "=== check patch_sinks_fault: FAIL, the faulty input passed"; status=1; \
+	elif ! grep -q "MISS" build/signoff_checks/patch_sinks_fault.log; then \
+		echo "=== check patch_sinks_fault: FAIL, MISS missing"; status=1; \
+	else echo "=== check patch_sinks_fault: fails as it should"; fi; \
+	exit $$status

@@ -39,23 +39,43 @@ foreach name $added_names {
 }
 utl::info FLW 1130 "Start cells kept: [expr { [llength [get_cells *]] - [llength $added_names] }]"
 set before [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
+  if { [$inst getName] ni $added_names } {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
 }
 
-# Repair slew and load of the new nets, then setup, then hold
+# Repair slew and load of the new nets, then setup
 repair_design
 if { [sta::worst_slack_cmd max] < 0 } {
   repair_timing -setup -setup_margin 0 -skip_last_gasp
 }
+
+# Repair hold with buffers
+# Hold repair only inserts buffers, and it cannot buffer a pin of a dont_touch
+# cell (RSZ-3009 on a new flop's scan successor), so the start cells are free
+# for this step and their masters are compared after it.
+unset_dont_touch [get_cells *]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $masters $name] && [[$inst getMaster] getName] != [dict get $masters $name] } {
+    utl::warn FLW 1136 "Repair changed start cell $name from [dict get $masters $name] to [[$inst getMaster] getName]."
+    incr changed
+  }
+}
+if { $changed > 0 } {
+  utl::error FLW 1137 "Repair changed $changed start cells."
+}
 
 # Clock gate enables, which repair_timing does not take for endpoints
 source $::env(SPM_ROOT)/checks/clock_gate_enables.tcl
 if { [check_clock_gate_enables 0] > 0 } {
   utl::error FLW 1131 "Clock gate enables miss setup or hold after the repair."
 }
-unset_dont_touch [get_cells *]
 
 # Legalize the repair buffers alone
 set buffers {}

@@ -16,6 +16,35 @@ synth = "$build/patch_synth.v"
 odb = "$build/$stage.odb"
 gds = "$build/patch.gds"
 
+# Release 1.2's routed database is the start; the patch keeps its ports, pins,
+# outline, placement and clock tree
+[frozen]
+start = "$build/eco.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The added sinks are the 48 flops of the y limit's registers. The swept cells are
+# the gates of the release's cones that the patch left without load, as the
+# patch's record lists them (results/asap7/spm/patch/patch_cells.txt, lines "swept").
+except = [
+  "*position_y*",
+  "_67346_", "_67348_", "_67349_", "_67350_", "_67351_", "_67352_", "_67353_", "_67354_",
+  "_67355_", "_67356_", "_67357_", "_67358_", "_67359_", "_67360_", "_67361_", "_67362_",
+  "_67363_", "_67364_", "_67365_", "_67366_", "_67367_", "_67368_", "_67369_", "_67370_",
+  "_67371_", "_67372_", "_67373_", "_67374_", "_67375_", "_67376_", "_67377_", "_67378_",
+  "_67379_", "_67380_", "_67381_", "_67382_", "_67383_", "_67384_", "_67385_", "_67386_",
+  "_67387_", "_67388_", "_67389_", "_67390_", "_67391_", "_67392_", "_67393_", "_67394_",
+  "_67395_", "_67396_", "_67397_", "_67398_", "_67399_", "_67400_", "_67401_", "_67402_",
+  "_67403_", "_67404_", "_67405_", "_67406_", "_67407_", "_67408_", "_67409_", "_67410_",
+  "_67411_", "_67412_", "_67413_", "_67414_", "_67415_", "_67416_", "_67472_", "_67473_",
+  "_67474_", "_67475_", "_67476_", "_67477_", "_67478_", "_67479_", "_67480_", "_67481_",
+  "_67482_", "_67483_", "_67484_", "_67485_", "_67486_", "_67488_", "_67489_", "_67490_",
+  "_67491_", "_67492_", "_67493_", "_67494_", "_67495_", "_67496_", "_67497_", "_73262_",
+  "_73263_", "_73266_", "_73269_", "_73272_", "_73273_", "_73276_", "_73279_", "_73282_",
+  "_73287_", "_73288_", "_73289_", "_73290_", "_73291_", "_73294_", "_73297_", "_73298_",
+  "_73301_", "_73303_", "_73306_", "_73307_", "_73308_", "_73352_", "_73581_", "_73582_",
+  "_73583_", "_73584_", "_73585_", "_73586_", "_73587_", "_73588_",
+]
+reason = "the added sinks are the new y-limit register bits, each on its sibling x-limit bit's leaf clock net; the removed cells are release gates whose only loads were the changed register inputs, swept by the patch"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/spm_func.sdc"]
