@@ -56,7 +56,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/spm_directed.case"
+      "tests/cases/spm_directed.case",
+      "tests/cases/spm_limits.case"
     ],
     "seconds": 40,
     "plusargs": [
