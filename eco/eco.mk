@@ -15,7 +15,8 @@ PATCH_RESULTS = $(BUILD_DIR)/results/asap7/spm/patch
 PATCH_FINAL = $(BUILD_DIR)/results/asap7/spm/patch_final
 PATCH_RTL_FILES = $(PATCH_SOURCE)/rtl/spm_pkg.sv $(filter-out %/spm_pkg.sv,$(patsubst rtl/%,$(PATCH_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv))))
 
-PATCH_SYNTH_KEY := $(call spm_key,$(SPM_SDC_FILE) flow/synth_keep.tcl,echo $(PATCH_SOURCE_KEY); $(SPM_TOOLS); echo $(SPM_DONT_USE_SYNTH); $(call spm_settings,floorplan))
+# The patched synthesis and every later stage depend on the RTL patch alone, not on the bench's
+PATCH_SYNTH_KEY := $(call spm_key,eco/rtl.patch $(SPM_RTL_FILES) $(SPM_SDC_FILE) flow/synth_keep.tcl,$(SPM_TOOLS); echo $(SPM_DONT_USE_SYNTH); $(call spm_settings,floorplan))
 PATCH_PLAN_KEY := $(call spm_key,eco/patch_compare.tcl eco/compare_models.v eco/patch_plan.py eco/siblings.txt,echo $(PATCH_SYNTH_KEY) $(CLEAN_KEY))
 PATCH_KEY := $(call spm_key,eco/patch_apply.tcl eco/margin.tcl eco/patch_repair.tcl flow/rules.tcl flow/checks.tcl flow/eco_extract.tcl checks/clock_gate_enables.tcl,echo $(PATCH_PLAN_KEY) $(PATCH_CORES))
 PATCH_ROUTE_KEY := $(call spm_key,eco/patch_route.tcl flow/eco_route.tcl flow/trunk.tcl checks/load.tcl,echo $(PATCH_KEY))
@@ -59,7 +60,7 @@ $(PATCH_SOURCE_STAMP):
 # Bench, coverage and mutants of the patched copy, and its model tests
 test-patch: patch-source $(VENV)/ready
 	signoff run signoff/spm_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/test_patch -j 8
-	cd $(PATCH_SOURCE) && $(abspath $(VENV))/bin/python -m pytest -q tests/test_model.py
+	$(VENV)/bin/python -m pytest -q $(PATCH_SOURCE)/tests/test_model.py
 
 # Synthesis of the patched copy with the release flow's synthesis
 $(PATCH_SYNTH_STAMP): $(PATCH_SOURCE_STAMP)
