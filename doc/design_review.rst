@@ -350,3 +350,95 @@ directed and ring_wrap). ``test_model`` is the reference model's own test file.
        between two trunks.
      - Rules report on the routed database of release 1.2 (run record
        *Clock trunks routed first*).
+
+Release 1.3 change review
+-------------------------
+
+The change of release 1.3, separate x and y position limits made as a
+functional ECO on release 1.2's routed database, was reviewed once before it
+was built. The function showed no fault: both limits travel in one
+configuration request word, and every copy loads in the same cycle through
+either reset alone, a write during a transfer or a search, and offsets of -72
+to +72. Five faults lay in the implementation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The gated clocks of the threshold registers are trunk nets that feed
+       leaf buffers of about 43 ps at SS. A new flop on a clock gate's output
+       net is clocked that much before its sibling bits, below the 80 ps skew
+       window of ``clk_core``, and the gate's net leaves the trunk rule.
+     - serious
+     - Each new flop takes the leaf net of its sibling bit of the same
+       register (``next_position_y_threshold[k]`` beside
+       ``next_position_threshold[k]``), and the patch stops if that net is
+       driven by a clock gate. The new sinks are listed under the ECO's
+       ``[frozen]`` except.
+     - ``eco/patch_sinks.tcl`` at SS, TT and FF in ``make signoff``, with its
+       faulty copy (a new flop moved to its clock gate's net must fail); the
+       skew check and sign-off's clock slew.
+   * - E2
+     - Each ``clk_core`` chain starts with its falling-edge SRAM input
+       registers. A rising-edge flop stitched by distance near the banks can
+       land in that head, and the chain loses one stage in shift.
+     - serious
+     - Each new flop enters its chain directly after its sibling bit, which
+       must lie in the rising-edge part, and the chain list is written again
+       with its steps and counts.
+     - The scan shift simulation through every chain of the ECO's database,
+       with its broken copy, and the chain lengths in the run record.
+   * - E3
+     - Release 1.2's worst setup path (``search_control.outstanding[26]`` to
+       ``stream_template[1]``, +0.56 ps at SS) lies in the unit that gets most
+       of the new flops. A repair that resizes a start cell legalizes it
+       unlocked and can move it, and nothing timed the database after the
+       last route.
+     - serious
+     - The path's cause is traced and margin is won on it with threshold
+       swaps of the same footprint before the patch. Repair adds only
+       buffers in free sites, with the start cells dont_touch for every step
+       that can resize, and the patch stage stops if a start cell moved or
+       changed master. The database is timed at SS and FF in both modes after
+       the last route, and the stage stops on a negative slack.
+     - Worst paths per corner before and after the patch in the run record,
+       ``eco/patch_timing.tcl``, and the ``[frozen]`` figure cells_moved = 0.
+   * - E4
+     - Routing the patch with the trunks held and stopping there gives
+       release 1.2's held database, which failed sign-off on 65 router
+       markers and 13 DRC markers beside the held trunk wires. The
+       incremental global route once added no guide for a new net on this
+       database.
+     - serious
+     - The patch is legalized, extracted in a session of its own and
+       repaired. Every touched net gets a guide box and the stage stops on
+       a touched net without one. The nets route with the trunks held, then
+       a last route with every wire ordinary is the final route, followed by
+       the timing, fill and GDS.
+     - Router markers after each route in the run record, sign-off's routing
+       and DRC, and the rules report on the final database.
+   * - E5
+     - Editing ``rtl/`` in place leaves a hand-off copy without history
+       unable to rebuild the base, and release 1.2's configuration would
+       judge its layout against the new RTL.
+     - serious
+     - ``rtl/``, the base flow's scripts and ``design.json`` stay as
+       released. ``eco/`` holds the RTL, model and bench patches, which
+       ``make patch-source`` applies to a copy in the build folder. The ECO
+       has its own configuration, ``signoff/spm_eco.toml``, with the locked
+       limits, a ``[frozen]`` table and its own goals.
+     - ``make signoff`` from an empty build folder builds the base, then the
+       ECO, and signs off the ECO's configuration. The base's figures equal
+       release 1.2's (run record *Release 1.3*).
+
+A y limit of 0 needs ``POSITION_X`` = 0 as well, which the interface states.
+Offsets lie within -72 to +72, so the bench's limit-plus-one cases use limits
+0 to 71. The trunk bar of "no worse than release 1.2" keeps the own rules
+check failing, so the block is still not signed off with the rules report
+clean.
