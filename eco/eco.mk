@@ -155,6 +155,26 @@ patch-checks:
 	DATABASE=$(BUILD_DIR)/patch.odb SPEF=$(BUILD_DIR)/patch.spef PATCH_CELLS=$(PATCH_RESULTS)/patch_cells.txt \
 		openroad -exit -no_init -threads 4 eco/patch_sinks.tcl > build/signoff_checks/patch_sinks.log 2>&1 || status=1; \
 	grep "^patch sinks:" build/signoff_checks/patch_sinks.log | grep -v "pass$$" | tail -8; \
+	echo "=== check patch_plan_fault (faulty input)"; \
+	grep -v "held_data\[47\]" $(PATCH_DIR)/compare/changed.txt > $(PATCH_CHECKS)/changed_fault.txt; \
+	if python3 eco/patch_plan.py --old $(BUILD_DIR)/synth.v --new $(BUILD_DIR)/patch_synth.v \
+		--layout $(BUILD_DIR)/results/asap7/spm/clean/6_final.v --liberty $(PATCH_LIBERTY) \
+		--siblings eco/siblings.txt --changed $(PATCH_CHECKS)/changed_fault.txt --plan $(PATCH_CHECKS)/plan_fault.tcl \
+		> build/signoff_checks/patch_plan_fault.log 2>&1; then \
+		echo "=== check patch_plan_fault: FAIL, the faulty input passed"; status=1; \
+	elif ! grep -q "differs on random words, but the RTL comparison found it equal" build/signoff_checks/patch_plan_fault.log; then \
+		echo "=== check patch_plan_fault: FAIL, the miss is not reported"; status=1; \
+	else echo "=== check patch_plan_fault: fails as it should"; fi; \
+	echo "=== check patch_timing_fault (faulty input)"; \
+	mkdir -p $(PATCH_CHECKS)/constraints; \
+	sed "s/-name clk_core -period 1000 /-name clk_core -period 500 /" constraints/spm_func.sdc > $(PATCH_CHECKS)/constraints/spm_func.sdc; \
+	cp constraints/spm_shift.sdc $(PATCH_CHECKS)/constraints/; \
+	if TIMING_CONSTRAINTS=$(PATCH_CHECKS)/constraints TIMING_DATABASE=$(PATCH_FINAL)/6_1_fill.odb TIMING_SPEF=$(PATCH_FINAL)/6_1_fill.spef \
+		openroad -exit -no_init -threads 4 eco/patch_timing.tcl > build/signoff_checks/patch_timing_fault.log 2>&1; then \
+		echo "=== check patch_timing_fault: FAIL, the faulty input passed"; status=1; \
+	elif ! grep -q "negative slack at SS in func" build/signoff_checks/patch_timing_fault.log; then \
+		echo "=== check patch_timing_fault: FAIL, the miss is not reported"; status=1; \
+	else echo "=== check patch_timing_fault: fails as it should"; fi; \
 	DATABASE=$(BUILD_DIR)/patch.odb OUTPUT=$(PATCH_CHECKS)/sinks_fault.odb PATCH_CELLS=$(PATCH_RESULTS)/patch_cells.txt \
 		openroad -exit -no_init -threads 4 tests/cases/patch_sinks_fault.tcl > build/signoff_checks/patch_sinks_fault_make.log 2>&1 || status=1; \
 	echo "=== check patch_sinks_fault (faulty input)"; \

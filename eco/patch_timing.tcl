@@ -31,7 +31,8 @@ read_spef $::env(TIMING_SPEF)
 
 # Constraints of the mode, with the tree built
 set ::clock_tree_built 1
-read_sdc [file join $root constraints spm_$::env(TIMING_MODE).sdc]
+set constraints [expr { [info exists ::env(TIMING_CONSTRAINTS)] ? $::env(TIMING_CONSTRAINTS) : [file join $root constraints] }]
+read_sdc [file join $constraints spm_$::env(TIMING_MODE).sdc]
 
 # Worst slack, in ps
 set setup [sta::worst_slack_cmd max]
