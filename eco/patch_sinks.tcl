@@ -26,14 +26,23 @@ read_sdc [file join $root constraints spm_func.sdc]
 unset_timing_derate
 set block [ord::get_db_block]
 
-# Late arrivals of every rising-edge flop of clk_core, for the span
-set arrivals {}
-foreach pin [all_registers -clock [get_clocks clk_core] -rise_clock -clock_pins] {
-  lappend arrivals [get_property $pin arrival_max_rise]
+# Late arrivals of every rising-edge flop of each clock, for its span
+set clock_of [dict create]
+set spans [dict create]
+foreach clock [all_clocks] {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+    dict set clock_of [get_full_name $pin] [get_name $clock]
+  }
+  if { [llength $arrivals] == 0 } {
+    continue
+  }
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  dict set spans [get_name $clock] [list $low $high]
+  puts [format "patch sinks: %s %s rising-edge flops arrive from %.1f to %.1f ps" $::env(CORNER) [get_name $clock] $low $high]
 }
-set low [tcl::mathfunc::min {*}$arrivals]
-set high [tcl::mathfunc::max {*}$arrivals]
-puts [format "patch sinks: %s clk_core rising-edge flops arrive from %.1f to %.1f ps" $::env(CORNER) $low $high]
 
 # Each added flop against its sibling
 set failed 0
@@ -56,8 +65,16 @@ foreach line $lines {
   }
   set flop_net [[$flop findITerm CLK] getNet]
   set other_net [[$other findITerm CLK] getNet]
-  set flop_arrival [get_property [get_pins "[$flop getName]/CLK"] arrival_max_rise]
-  set other_arrival [get_property [get_pins "[$other getName]/CLK"] arrival_max_rise]
+  set flop_pin [get_pins "[$flop getName]/CLK"]
+  set other_pin [get_pins "[$other getName]/CLK"]
+  set flop_arrival [get_property $flop_pin arrival_max_rise]
+  set other_arrival [get_property $other_pin arrival_max_rise]
+  if { ![dict exists $clock_of [get_full_name $other_pin]] } {
+    puts "patch sinks: FAIL, sibling $sibling is clocked by no rising edge"
+    set failed 1
+    continue
+  }
+  lassign [dict get $spans [dict get $clock_of [get_full_name $other_pin]]] low high
   set same [expr { $flop_net == $other_net }]
   set verdict [expr { $same && $flop_arrival >= $low && $flop_arrival <= $high ? "pass" : "MISS" }]
   if { $verdict != "pass" } {

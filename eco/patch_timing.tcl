@@ -35,8 +35,8 @@ set constraints [expr { [info exists ::env(TIMING_CONSTRAINTS)] ? $::env(TIMING_
 read_sdc [file join $constraints spm_$::env(TIMING_MODE).sdc]
 
 # Worst slack, in ps
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
 puts [format "patch timing: %s %s setup %.1f ps, hold %.1f ps" $::env(TIMING_CORNER) $::env(TIMING_MODE) $setup $hold]
