@@ -59,6 +59,16 @@ access that needs the core (template writes, status, counters, log reads)
 crosses to ``clk_core`` as one request and acknowledge, and the configuration
 crosses the same way.
 
+Release 1.3 gives each axis its own position limit. ``THRESHOLD.POSITION_X``
+bounds abs(offset_x), and the y limit bounds abs(offset_y). The y limit is
+``POSITION_Y``, or ``POSITION_X`` while ``POSITION_Y`` is 0, so software that
+writes only the old field sees release 1.2's behaviour. The APB side forms the
+y limit and sends it in the configuration request word (payload bits 54 to
+47, free until now), and every copy of the limits (the core's configuration,
+the search control's next and current job and the fit's input) carries it
+beside the x limit. Release 1.3 is built as a functional ECO on release 1.2's
+routed database (see *Release 1.3 ECO*).
+
 Units
 -----
 

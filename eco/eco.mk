@@ -18,7 +18,7 @@ PATCH_RTL_FILES = $(PATCH_SOURCE)/rtl/spm_pkg.sv $(filter-out %/spm_pkg.sv,$(pat
 # The patched synthesis and every later stage depend on the RTL patch alone, not on the bench's
 PATCH_SYNTH_KEY := $(call spm_key,eco/rtl.patch $(SPM_RTL_FILES) $(SPM_SDC_FILE) flow/synth_keep.tcl,$(SPM_TOOLS); echo $(SPM_DONT_USE_SYNTH); $(call spm_settings,floorplan))
 PATCH_PLAN_KEY := $(call spm_key,eco/patch_compare.tcl eco/compare_models.v eco/patch_plan.py eco/siblings.txt,echo $(PATCH_SYNTH_KEY) $(CLEAN_KEY))
-PATCH_KEY := $(call spm_key,eco/patch_apply.tcl eco/margin.tcl eco/patch_repair.tcl flow/rules.tcl flow/checks.tcl flow/eco_extract.tcl checks/clock_gate_enables.tcl,echo $(PATCH_PLAN_KEY) $(PATCH_CORES))
+PATCH_KEY := $(call spm_key,eco/patch_apply.tcl eco/patch_place.tcl eco/margin.tcl eco/patch_repair.tcl flow/rules.tcl flow/checks.tcl flow/eco_extract.tcl checks/clock_gate_enables.tcl,echo $(PATCH_PLAN_KEY) $(PATCH_CORES))
 PATCH_ROUTE_KEY := $(call spm_key,eco/patch_route.tcl flow/eco_route.tcl flow/trunk.tcl checks/load.tcl,echo $(PATCH_KEY))
 PATCH_FINAL_KEY := $(call spm_key,flow/eco_clean.tcl eco/patch_timing.tcl checks/load.tcl,echo $(PATCH_ROUTE_KEY))
 

@@ -6,14 +6,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set flow_dir $::env(SPM_ROOT)/flow
 source [file join $flow_dir rules.tcl]
 source [file join $flow_dir checks.tcl]
+source $::env(SPM_ROOT)/eco/patch_place.tcl
 set block [ord::get_db_block]
 set started [clock seconds]
-
-# Start cells and their places
-set start [dict create]
-foreach inst [$block getInsts] {
-  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
-}
 
 # Margin on the release's worst setup path, in place
 source $::env(SPM_ROOT)/eco/margin.tcl
@@ -320,36 +315,7 @@ foreach inst $added {
 }
 
 # Legalize the new cells alone, with the padding rule
-set locked {}
-foreach inst [$block getInsts] {
-  if { $inst ni $added && [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-spm_rules_apply_padding
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Start cells must keep their masters' footprints and places
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $start $name] } {
-    continue
-  }
-  lassign [dict get $start $name] master status location
-  if { [$inst getLocation] != $location } {
-    utl::warn FLW 1127 "Start cell $name moved from $location to [$inst getLocation]."
-    incr moved
-  }
-}
-if { $moved > 0 } {
-  utl::error FLW 1128 "$moved start cells moved in the patch's placement."
-}
+patch_legalize $added
 
 # Records of the patch
 set stream [open $::env(RESULTS_DIR)/patch_cells.txt w]

@@ -5,6 +5,7 @@ load_design 6_0_patched.odb 6_1_fill.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set flow_dir $::env(SPM_ROOT)/flow
 source [file join $flow_dir rules.tcl]
+source $::env(SPM_ROOT)/eco/patch_place.tcl
 set block [ord::get_db_block]
 set started [clock seconds]
 
@@ -85,19 +86,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 1132 "Repair buffers added: [llength $buffers]"
-set locked {}
-foreach inst [$block getInsts] {
-  if { $inst ni $buffers && [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-spm_rules_apply_padding
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+patch_legalize $buffers
 report_worst_slack -max
 report_worst_slack -min
 
