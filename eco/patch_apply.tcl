@@ -228,33 +228,40 @@ proc patch_loads { net } {
   }
   return $count
 }
+
+# Nets go by name here, since a net or cell destroyed in one round can still
+# be named by another candidate, and a stale handle crashes the session.
 set swept {}
-set candidates $freed
+set candidates [lsort -unique [lmap net $freed { $net getName }]]
 while { [llength $candidates] > 0 } {
   set next_candidates {}
-  foreach net $candidates {
-    if { [patch_loads $net] > 0 || [$net getSigType] in {POWER GROUND CLOCK} } {
+  foreach name $candidates {
+    set net [$block findNet $name]
+    if { $net == "NULL" || [patch_loads $net] > 0 || [$net getSigType] in {POWER GROUND CLOCK} } {
       continue
     }
+    set drivers {}
     foreach iterm [$net getITerms] {
-      if { ![$iterm isOutputSignal] } {
-        continue
+      if { [$iterm isOutputSignal] } {
+        lappend drivers [$iterm getInst]
       }
-      set inst [$iterm getInst]
+    }
+    foreach inst $drivers {
       if { [spm_rules_kind [$inst getMaster]] in {flop clock_gate macro} } {
         continue
       }
       foreach input [$inst getITerms] {
         if { [$input isInputSignal] && [$input getNet] != "NULL" } {
-          lappend next_candidates [$input getNet]
+          lappend next_candidates [[$input getNet] getName]
           dict set touched [[$input getNet] getName] 1
         }
       }
       lappend swept [$inst getName]
       odb::dbInst_destroy $inst
     }
-    if { [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
-      dict unset touched [$net getName]
+    set net [$block findNet $name]
+    if { $net != "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+      dict unset touched $name
       odb::dbNet_destroy $net
     }
   }
