@@ -607,3 +607,40 @@ cells, of which 12,974 are registers, and the routed database holds 50,371
 instances. Hold repair at global route added 558 buffers with its 10 ps
 margin, and the ECO on the routed wires 8 buffers, one resized cell and one
 swap to a faster threshold flavour.
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 is made on release 1.2's routed database, whose placement it
+keeps. The frozen design (``rtl/``, ``design.json`` and the base flow's
+scripts) still builds release 1.2's database, byte for byte. The change is a
+patch in ``eco/`` that ``make patch-source`` applies to a copy of the RTL,
+model and bench, and the release flow's synthesis of that copy is the
+reference that the ECO's sign-off proves the layout against.
+
+A proof of the two RTL versions register by register (yosys ``equiv_make``
+on register outputs and ports, then ``equiv_simple`` and ``equiv_induct``)
+finds 19 registers whose next state changes: ``apb_prdata`` bits 0, 1 and 8 to
+15 (the ``ID`` constant and ``POSITION_Y``'s read-back), bits 47 to 54 of the
+crossing's held request word, and ``fit.measure_status[0]``. The patched
+synthesis adds 48 registers, the six copies of the 8-bit y limit. It has
+47,792 cells against release 1.2's 47,193, since ABC maps the whole design
+again, but the patch itself is smaller. The plan copies each changed or new
+register's fan-in cone from the patched netlist and stops at every net whose
+cone has the same structure as a net of the routed database:
+
+=======================================  ======
+Patch                                    Count
+=======================================  ======
+Registers added                          48
+Gates added (copied cones)               271
+Routed nets reused as cone inputs        225
+Register inputs reconnected              19
+Release gates swept, left without load   126
+=======================================  ======
+
+Each new flop takes the leaf clock net and scan enable of its sibling bit of
+the x limit, and enters that bit's scan chain right after it. Before the
+patch, eight threshold swaps on release 1.2's worst setup cone raise its
+slack at SS from +0.56 ps to +40.38 ps (run record *Setup margin on release
+1.2's worst cone*).
