@@ -48,6 +48,53 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Buffer the patch's loads on release drivers
+# The plan reuses release nets as inputs of its cones, and one AOI21x1 took 34
+# new loads that way (365 ps of slew at SS against 320 ps). repair_design does
+# not size a dont_touch driver, and the new loads' wires are not routed yet, so
+# a buffer near the new loads drives them wherever a release cell gained four
+# or more.
+set added_set [dict create]
+foreach name $added_names {
+  dict set added_set $name 1
+}
+set load_buffers 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND CLOCK} } {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [$iterm isInputSignal] && [dict exists $added_set [[$iterm getInst] getName]] } {
+      if { [[$iterm getMTerm] getSigType] == "CLOCK" } {
+        set loads {}
+        break
+      }
+      lappend loads $iterm
+    }
+  }
+  if { $driver == "" || [dict exists $added_set [[$driver getInst] getName]] || [llength $loads] < 4 } {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    incr x [expr { ([$box xMin] + [$box xMax]) / 2 / [llength $loads] }]
+    incr y [expr { ([$box yMin] + [$box yMax]) / 2 / [llength $loads] }]
+  }
+  set pins [lmap iterm $loads { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name patch_load_buffer -net_name patch_load_net
+  utl::info FLW 1138 "Buffered [llength $loads] patch loads of [$net getName], driven by [[$driver getInst] getName]"
+  incr load_buffers
+}
+utl::info FLW 1139 "Load buffers added: $load_buffers"
+
 # Repair slew and load of the new nets, then setup
 repair_design
 if { [sta::worst_slack_cmd max] < 0 } {

@@ -39,8 +39,16 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
-puts [format "patch timing: %s %s setup %.1f ps, hold %.1f ps" $::env(TIMING_CORNER) $::env(TIMING_MODE) $setup $hold]
+set slew [sta::max_slew_violation_count]
+set load [sta::max_capacitance_violation_count]
+puts [format "patch timing: %s %s setup %.1f ps, hold %.1f ps, %d pins over the slew limit, %d over the load limit" \
+  $::env(TIMING_CORNER) $::env(TIMING_MODE) $setup $hold $slew $load]
 if { $setup < 0 || $hold < 0 } {
   puts "patch timing: FAIL, negative slack at $::env(TIMING_CORNER) in $::env(TIMING_MODE)"
+  exit 1
+}
+if { $slew > 0 || $load > 0 } {
+  report_check_types -max_slew -max_capacitance -violators
+  puts "patch timing: FAIL, slew or load over the limit at $::env(TIMING_CORNER) in $::env(TIMING_MODE)"
   exit 1
 }
