@@ -238,3 +238,23 @@ slow corner unless a row says otherwise.
      - 0 router markers; 0 DRC beyond stock; 3 trunk shapes (one M4 step)
      - 8,853 cells, 50,371 instances
      - *Release 1.2*, *Clock trunks routed first*
+   * - Threshold swaps on release 1.2's worst setup cone, timed alone
+     - release 1.2's database, script at 7bf17f9
+     - timing only
+     - +40.38
+     - 0
+     - +3.66 fast
+     - not routed again
+     - not checked
+     - 8 cells swapped to SLVT
+     - *Setup margin on release 1.2's worst cone*
+   * - Release 1.3 ECO, first sign-off
+     - base at 982e4f0, ECO at 2023ca1
+     - sign-off
+     - +40.29
+     - 0
+     - +3.7 fast
+     - 0
+     - 0 router markers; 0 DRC beyond stock; 13 pins over the slew limit; 3 trunk shapes (one M4 step)
+     - 8,885 cells, 50,587 instances
+     - *Release 1.3*
