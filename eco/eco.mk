@@ -4,11 +4,15 @@
 # applied to a copy of the RTL, model and bench under $(PATCH_DIR)/source.
 PATCH_DIR = $(BUILD_DIR)/patch
 PATCH_SOURCE = $(PATCH_DIR)/source
+
+# The ECO's stamps stand apart from the base's, since the base's synthesis
+# clears every stamp in its folder and make may build the patched copy first.
+PATCH_STAMPS = $(PATCH_DIR)/stamps
 PATCH_FILES = eco/rtl.patch $(wildcard eco/model.patch eco/bench.patch)
 PATCH_COPIED = rtl model tb tests/test_model.py
 
 PATCH_SOURCE_KEY := $(call spm_key,$(PATCH_FILES) $(SPM_RTL_FILES) model/spm_model.py tb/spm_tb.sv tb/spm_tb_pkg.sv tests/test_model.py,echo $(PATCH_COPIED))
-PATCH_SOURCE_STAMP = $(STAMPS)/patch_source-$(PATCH_SOURCE_KEY)
+PATCH_SOURCE_STAMP = $(PATCH_STAMPS)/patch_source-$(PATCH_SOURCE_KEY)
 
 PATCH_CORES ?= 8
 PATCH_RESULTS = $(BUILD_DIR)/results/asap7/spm/patch
@@ -22,11 +26,11 @@ PATCH_KEY := $(call spm_key,eco/patch_apply.tcl eco/patch_place.tcl eco/margin.t
 PATCH_ROUTE_KEY := $(call spm_key,eco/patch_route.tcl flow/eco_route.tcl flow/trunk.tcl checks/load.tcl,echo $(PATCH_KEY))
 PATCH_FINAL_KEY := $(call spm_key,flow/eco_clean.tcl eco/patch_timing.tcl checks/load.tcl,echo $(PATCH_ROUTE_KEY))
 
-PATCH_SYNTH_STAMP = $(STAMPS)/patch_synth-$(PATCH_SYNTH_KEY)
-PATCH_PLAN_STAMP = $(STAMPS)/patch_plan-$(PATCH_PLAN_KEY)
-PATCH_STAMP = $(STAMPS)/patch-$(PATCH_KEY)
-PATCH_ROUTE_STAMP = $(STAMPS)/patch_route-$(PATCH_ROUTE_KEY)
-PATCH_FINAL_STAMP = $(STAMPS)/patch_final-$(PATCH_FINAL_KEY)
+PATCH_SYNTH_STAMP = $(PATCH_STAMPS)/patch_synth-$(PATCH_SYNTH_KEY)
+PATCH_PLAN_STAMP = $(PATCH_STAMPS)/patch_plan-$(PATCH_PLAN_KEY)
+PATCH_STAMP = $(PATCH_STAMPS)/patch-$(PATCH_KEY)
+PATCH_ROUTE_STAMP = $(PATCH_STAMPS)/patch_route-$(PATCH_ROUTE_KEY)
+PATCH_FINAL_STAMP = $(PATCH_STAMPS)/patch_final-$(PATCH_FINAL_KEY)
 
 PATCH_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(SPM_ROOT)/flow/config.mk \
@@ -46,8 +50,8 @@ patch: $(PATCH_FINAL_STAMP)
 
 # Patched copy
 $(PATCH_SOURCE_STAMP):
-	@mkdir -p $(STAMPS)
-	rm -f $(STAMPS)/patch_source-*
+	@mkdir -p $(PATCH_STAMPS)
+	rm -f $(PATCH_STAMPS)/patch_source-*
 	rm -rf $(PATCH_SOURCE)
 	mkdir -p $(PATCH_SOURCE)/tests
 	cp -r rtl model tb $(PATCH_SOURCE)/
@@ -64,7 +68,7 @@ test-patch: patch-source $(VENV)/ready
 
 # Synthesis of the patched copy with the release flow's synthesis
 $(PATCH_SYNTH_STAMP): $(PATCH_SOURCE_STAMP)
-	rm -f $(STAMPS)/patch_synth-* $(STAMPS)/patch_plan-* $(STAMPS)/patch-* $(STAMPS)/patch_route-* $(STAMPS)/patch_final-*
+	rm -f $(PATCH_STAMPS)/patch_synth-* $(PATCH_STAMPS)/patch_plan-* $(PATCH_STAMPS)/patch-* $(PATCH_STAMPS)/patch_route-* $(PATCH_STAMPS)/patch_final-*
 	rm -rf $(PATCH_DIR)/synth
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SPM_ROOT)/flow/config.mk \
 		WORK_HOME=$(PATCH_DIR)/synth FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
@@ -77,7 +81,7 @@ $(PATCH_SYNTH_STAMP): $(PATCH_SOURCE_STAMP)
 PATCH_LIBERTY = $(filter-out %DFFHQNV2X% %DFFHQNH2V2X% %DFFHQNV4X% %SRAM%,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_*.lib*)) \
 	$(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 $(PATCH_PLAN_STAMP): $(PATCH_SYNTH_STAMP) $(CLEAN_STAMP)
-	rm -f $(STAMPS)/patch_plan-* $(STAMPS)/patch-* $(STAMPS)/patch_route-* $(STAMPS)/patch_final-*
+	rm -f $(PATCH_STAMPS)/patch_plan-* $(PATCH_STAMPS)/patch-* $(PATCH_STAMPS)/patch_route-* $(PATCH_STAMPS)/patch_final-*
 	rm -rf $(PATCH_DIR)/compare
 	mkdir -p $(PATCH_DIR)/compare
 	set -o pipefail; RELEASE_ROOT=$(SPM_ROOT) PATCHED_ROOT=$(PATCH_SOURCE) COMPARE_MODELS=$(SPM_ROOT)/eco/compare_models.v \
@@ -90,7 +94,7 @@ $(PATCH_PLAN_STAMP): $(PATCH_SYNTH_STAMP) $(CLEAN_STAMP)
 
 # Patch, legalize, extract in a session of its own, and repair
 $(PATCH_STAMP): $(PATCH_PLAN_STAMP)
-	rm -f $(STAMPS)/patch-* $(STAMPS)/patch_route-* $(STAMPS)/patch_final-*
+	rm -f $(PATCH_STAMPS)/patch-* $(PATCH_STAMPS)/patch_route-* $(PATCH_STAMPS)/patch_final-*
 	rm -rf $(PATCH_RESULTS) $(BUILD_DIR)/logs/asap7/spm/patch $(BUILD_DIR)/reports/asap7/spm/patch $(BUILD_DIR)/objects/asap7/spm/patch
 	mkdir -p $(PATCH_RESULTS) $(BUILD_DIR)/logs/asap7/spm/patch
 	cp $(BUILD_DIR)/results/asap7/spm/clean/6_final.odb $(PATCH_RESULTS)/6_0_start.odb
@@ -106,7 +110,7 @@ $(PATCH_STAMP): $(PATCH_PLAN_STAMP)
 
 # Route of the patched nets with the trunks held
 $(PATCH_ROUTE_STAMP): $(PATCH_STAMP)
-	rm -f $(STAMPS)/patch_route-* $(STAMPS)/patch_final-*
+	rm -f $(PATCH_STAMPS)/patch_route-* $(PATCH_STAMPS)/patch_final-*
 	rm -f $(PATCH_RESULTS)/6_1_fill.odb
 	SPM_ROOT=$(SPM_ROOT) $(PATCH_ORFS) FLOW_VARIANT=patch run RUN_SCRIPT=$(SPM_ROOT)/eco/patch_route.tcl RUN_LOG_NAME_STEM=6_0_patch_route
 	test -s $(PATCH_RESULTS)/6_1_fill.odb
@@ -114,7 +118,7 @@ $(PATCH_ROUTE_STAMP): $(PATCH_STAMP)
 
 # Last route with every wire ordinary, timing at SS and FF, then the final database, netlist and GDS
 $(PATCH_FINAL_STAMP): $(PATCH_ROUTE_STAMP)
-	rm -f $(STAMPS)/patch_final-*
+	rm -f $(PATCH_STAMPS)/patch_final-*
 	rm -rf $(PATCH_FINAL) $(BUILD_DIR)/logs/asap7/spm/patch_final $(BUILD_DIR)/reports/asap7/spm/patch_final $(BUILD_DIR)/objects/asap7/spm/patch_final
 	mkdir -p $(PATCH_FINAL) $(BUILD_DIR)/logs/asap7/spm/patch_final
 	cp $(PATCH_RESULTS)/6_1_fill.odb $(PATCH_FINAL)/6_0_eco.odb
