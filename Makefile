@@ -90,13 +90,16 @@ picture: place
 
 # Sign-off of release 1.3: the base flow, the functional ECO on its routed database,
 # the sign-off command on the ECO's configuration and the own checks on its database.
-# Both parts always run, and the target fails when either does. SIGNOFF OPEN (exit 0) lists its misses in signoff/pending.
+# Both parts always run, side by side, and the target fails when either does.
+# SIGNOFF OPEN (exit 0) lists its misses in signoff/pending.
 signoff: patch
 	mkdir -p build/signoff
 	status=0; \
+	$(MAKE) --no-print-directory patch-checks > build/signoff/patch_checks.log 2>&1 & checks=$$!; \
 	signoff run $(PATCH_CONFIG) -j 8 --out build/signoff/spm_eco 2>&1 | tee build/signoff/spm_eco.log || status=1; \
 	grep -q "^SIGNOFF PASS" build/signoff/spm_eco.log || status=1; \
-	$(MAKE) --no-print-directory patch-checks || status=1; \
+	wait $$checks || status=1; \
+	cat build/signoff/patch_checks.log; \
 	exit $$status
 
 # Sign-off of release 1.2, the frozen base, on its own configuration
