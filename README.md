@@ -11,23 +11,26 @@ the slow corner (0.63 V, 100 C) with 20 SRAM macros.
 
 ![Routed layout](runs/spm_routed.png)
 
-**Status: `SIGNOFF PASS` from the sign-off command under the release bars,
-but not signed off with the rules report clean.** Release 1.2 is commit
-`3d5d19d`. Its `make signoff` built the routed database, its ECO, a last
-route and the GDS in a build folder that started empty in the same sequence
-of runs, and the sign-off command judged that database in both modes. Every
-check of the command passes: timing and hold at every corner, clock and port
-skew, routing, DRC, LVS, equivalence, the gate-level bench, the grid, IR drop
-and the electrical checks (`SIGNOFF PASS spm: 28 passed`), and so do the
+**Status: release 1.2 is the signed-off release. Release 1.3 is built but
+its release run has not ended.** Release 1.3 gives each axis its own
+position limit, as a functional ECO on release 1.2's routed database
+(`eco/`, `signoff/spm_eco.toml`). Its bench, coverage and mutants pass on the
+patched copy (`make test`). Its release build from an empty folder has not yet
+reached the ECO's sign-off run, so no figure of release 1.3's layout stands
+here, and every figure below comes from release 1.2.
+
+Release 1.2 is commit `3d5d19d`. Its `make signoff` built the routed
+database, its ECO, a last route and the GDS in a build folder that started
+empty, and the sign-off command judged that database in both modes. Every
+check of the command passed (`SIGNOFF PASS spm: 28 passed`), and so did the
 release bars (`signoff run --release`). One of the project's own sign-off
-checks misses: the rules report finds one 0.12 um M4 step of one clock trunk
-net outside pin access (3 shapes, the wire and its two via landings), so
-`make signoff` fails and the block is not signed off with the rules report
-clean. The trunk spacing, now measured on the wires, is met. That item stands
-in `signoff/pending` with its figure and cause, after five attempts, and
-stays listed. The figures below come from the release 1.2 run (record
-`runs/release_1_2.rst`). Commits after `3d5d19d` change documents and one
-comment in `flow/eco_clean.tcl`.
+checks missed: the rules report finds one 0.12 um M4 step of one clock trunk
+net outside pin access (3 shapes, the wire and its two via landings), so the
+block is not signed off with the rules report clean. That item stands in
+`signoff/pending` with its figure and cause, after five attempts, and stays
+listed (record `runs/release_1_2.rst`). Commits after `3d5d19d` add the
+release 1.3 ECO and its documents, and leave `rtl/`, `design.json` and the
+base flow's scripts as released.
 
 Release 1.1 (commit `aef933c`) passed the same release bars with 221 trunk
 pieces (229 counted with the wire patches that its report missed). Release
@@ -121,6 +124,14 @@ comparison passed on the new RTL in the release run. A later change to `rtl/`
 needs a reason from a report, a review finding or a failing test, named in its
 commit and here.
 
+Release 1.3's change, separate x and y position limits, is not made in
+`rtl/`. `rtl/`, `design.json` and the base flow's scripts stay as released
+in 1.2, so that `make` rebuilds release 1.2's database. The change is
+`eco/rtl.patch`, with `eco/model.patch` and `eco/bench.patch` for the model
+and the bench, which `make patch-source` applies to a copy in
+`build/spm/patch/source`. The ECO's configuration (`signoff/spm_eco.toml`,
+design description `eco/design.json`) judges the layout against that copy.
+
 ## Using the repository
 
 You need these tools on the path: `signoff` (the sign-off command, which is the
@@ -130,26 +141,30 @@ Verilog, KLayout and Python 3 with `venv`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the reference model's tests, the COLUMNS sweep and the own checks' failing cases |
+| `make test` | The test command: sign-off's lock, design, bench, coverage and mutants checks on release 1.2's configuration and on the ECO's patched copy, both reference models' tests, the COLUMNS sweep and the own checks' failing cases |
 | `make place` | Synthesis, floorplan, placement and scan stitching into `build/spm` |
 | `make ci-flow` | The flow through detailed placement with its checks, `signoff --early` and the floorplan targets, as CI runs it |
-| `make eco` | The whole flow to the routed database, its ECO, the last route and the GDS (`build/spm/eco.odb`, `eco.gds`, `eco.def`, `eco.v`, `eco.spef`) |
-| `make signoff` | `make eco`, then the full sign-off run in both modes and the own sign-off checks (`tests/signoff_checks.sh`); it fails unless both pass |
-| `make signoff-checks` | The own sign-off checks alone |
-| `make views` | The hand-off views in `build/spm/views`: GDS, abstract, netlist, and plain SDC of both modes, Liberty, SPEF and the earliest outputs at SS, TT and FF |
+| `make eco` | Release 1.2's whole flow to its routed database, ECO, last route and GDS (`build/spm/eco.odb`, `eco.gds`, `eco.def`, `eco.v`, `eco.spef`) |
+| `make patch-source` | The patched copy of the RTL, model and bench in `build/spm/patch/source` |
+| `make patch` | `make eco`, then release 1.3's ECO on that database (`build/spm/patch.odb`, `patch.gds`, `patch.def`, `patch.v`, `patch.spef`, `patch_scan_chains.tsv`) |
+| `make signoff` | `make patch`, then the sign-off run of `signoff/spm_eco.toml` in both modes and the own checks on the ECO's database (`make patch-checks`); it fails unless both pass |
+| `make signoff-base` | `make eco`, then release 1.2's sign-off run of `signoff/spm.toml` and its own checks |
+| `make signoff-checks` | The own checks on the ECO's database alone |
+| `make views` | The hand-off views of the ECO's database in `build/spm/views`: GDS, abstract, netlist, and plain SDC of both modes, Liberty, SPEF and the earliest outputs at SS, TT and FF |
 | `make views-readback` | The views read back against the routed database, with a faulty copy of the views that must fail |
 | `make formal` | Proofs of the register crossing, with the crossing before its fix that must fail |
 | `make formal-mutants` | Equivalence proofs of the two surviving mutants, with two changes that must fail |
-| `make scan-shift`, `make four-state` | The scan shift and four-state simulations alone, each with its broken copy |
-| `make picture`, `make routed-picture` | The placed and routed pictures in `runs/` |
+| `make scan-shift`, `make four-state` | The scan shift and four-state simulations of release 1.2's database alone, each with its broken copy |
+| `make picture`, `make routed-picture` | The placed and the ECO's routed picture in `runs/` |
 
 `make test` ends with a line `tests: N passed, M failed`. `.ci/run` runs
-`make test` and `make ci-flow`. The flow runs its OpenROAD steps at 6 threads
-and detailed routing at 12 (`NUM_CORES`, `ROUTE_CORES`); results repeat
-exactly at these counts. `make eco` takes about three hours on 15
-cores and about 30 GB of memory at its peak, most of it in the trunk pass
-(about 30 minutes), detailed routing, the ECO and the last route (about 25
-minutes each), and the sign-off run about 17 minutes more.
+`make test` and `make ci-flow`. The base flow runs its OpenROAD steps at 6
+threads and detailed routing at 12 (`NUM_CORES`, `ROUTE_CORES`), and the ECO
+at 8 (`PATCH_CORES`); results repeat exactly at these counts. In the release
+1.3 build from an empty folder, `make eco` took about 4.5 hours on 15 cores
+and about 27 GB of memory at its peak, most of it in global routing, the trunk
+pass, detailed routing, the ECO and the last route. Each detailed route needs
+about 25 GB, so two of them cannot run side by side on a 48 GB machine.
 
 ## Documents
 
