@@ -161,9 +161,9 @@ Verilog, KLayout and Python 3 with `venv`.
 `make test` and `make ci-flow`. The base flow runs its OpenROAD steps at 6
 threads and detailed routing at 12 (`NUM_CORES`, `ROUTE_CORES`), and the ECO
 at 8 (`PATCH_CORES`); results repeat exactly at these counts. In the release
-1.3 build from an empty folder, `make eco` took about 4.5 hours on 15 cores
-and about 27 GB of memory at its peak, most of it in global routing, the trunk
-pass, detailed routing, the ECO and the last route. Each detailed route needs
+1.3 build from an empty folder, `make eco` took about 5.5 hours on 15 cores
+and about 27 GB of memory at its peak, most of it in the last route (79
+minutes), the trunk pass (74), the ECO (61) and detailed routing (51). Each detailed route needs
 about 25 GB, so two of them cannot run side by side on a 48 GB machine.
 
 ## Documents
