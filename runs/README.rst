@@ -258,3 +258,13 @@ slow corner unless a row says otherwise.
      - 0 router markers; 0 DRC beyond stock; 13 pins over the slew limit; 3 trunk shapes (one M4 step)
      - 8,885 cells, 50,587 instances
      - *Release 1.3*
+   * - Release 1.3 build, base sign-off
+     - 95ad253, restarted at 94f3d91
+     - sign-off of the base
+     - +0.56
+     - 0
+     - +3.7 fast
+     - 0
+     - 0 router markers; 0 DRC beyond stock
+     - 8,853 cells, 50,371 instances
+     - *Release 1.3*
