@@ -17,7 +17,9 @@ position limit, as a functional ECO on release 1.2's routed database
 (`eco/`, `signoff/spm_eco.toml`). Its bench, coverage and mutants pass on the
 patched copy (`make test`). Its release build from an empty folder has not yet
 reached the ECO's sign-off run, so no figure of release 1.3's layout stands
-here, and every figure below comes from release 1.2.
+here, and every figure below comes from release 1.2. In that build the base
+rebuilt release 1.2's database and signed off with release 1.2's figures
+(`SIGNOFF PASS spm: 29 passed`, record `runs/release_1_3.rst`).
 
 Release 1.2 is commit `3d5d19d`. Its `make signoff` built the routed
 database, its ECO, a last route and the GDS in a build folder that started
