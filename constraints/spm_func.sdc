@@ -129,7 +129,9 @@ set_false_path -hold -from [get_ports rst_core_n]
 set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
 
 # APB reset
-# presetn is asynchronous and reaches only the first stage of its own spm_reset_sync, bounded likewise.
+# presetn is asynchronous and enters two synchronizers, the first stage of its own spm_reset_sync on
+# pclk and the first stage of the register crossing's synchronizer of the pin on clk_core. The bound
+# covers both entries, one clk_core period as for rst_core_n.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports presetn]
 # No clock, no hold check.
 set_false_path -hold -from [get_ports presetn]

@@ -185,6 +185,8 @@ module spm
   logic [15:0] capture_lines_written;
   logic        capture_frame_start;
   logic [15:0] capture_frame_line;
+  logic [10:0] capture_frame_width;
+  logic [10:0] capture_frame_height;
 
   spm_capture capture (
     .clk_core              (clk_core),
@@ -205,6 +207,8 @@ module spm
     .capture_lines_written (capture_lines_written),
     .capture_frame_start   (capture_frame_start),
     .capture_frame_line    (capture_frame_line),
+    .capture_frame_width   (capture_frame_width),
+    .capture_frame_height  (capture_frame_height),
     .event_frame_start     (event_frame_start),
     .event_line_size       (event_line_size),
     .event_frame_size      (event_frame_size),
@@ -219,6 +223,8 @@ module spm
   logic        list_write_last;
   logic        list_retire;
   logic        list_retire_half;
+  logic [1:0]  port_list_closed;
+  logic [1:0]  port_list_holding;
 
   spm_cmd_in cmd_in (
     .clk_core            (clk_core),
@@ -234,6 +240,8 @@ module spm
     .list_write_last     (list_write_last),
     .list_retire         (list_retire),
     .list_retire_half    (list_retire_half),
+    .port_list_closed    (port_list_closed),
+    .port_list_holding   (port_list_holding),
     .event_list_overflow (event_list_overflow)
   );
 
@@ -282,12 +290,14 @@ module spm
     .clk_core              (clk_core),
     .core_reset_n          (core_reset_n),
     .scan_enable           (scan_en),
-    .config_width          (config_width),
-    .config_height         (config_height),
     .capture_line          (capture_line),
     .capture_lines_written (capture_lines_written),
     .capture_frame_start   (capture_frame_start),
     .capture_frame_line    (capture_frame_line),
+    .capture_frame_width   (capture_frame_width),
+    .capture_frame_height  (capture_frame_height),
+    .port_list_closed      (port_list_closed),
+    .port_list_holding     (port_list_holding),
     .list_write_valid      (list_write_valid),
     .list_write_ready      (list_write_ready),
     .list_write_address    (list_write_address),

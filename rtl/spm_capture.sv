@@ -31,6 +31,8 @@ module spm_capture
   output logic [15:0] capture_lines_written,
   output logic        capture_frame_start,
   output logic [15:0] capture_frame_line,
+  output logic [10:0] capture_frame_width,
+  output logic [10:0] capture_frame_height,
 
   // events and live state
   output logic        event_frame_start,
@@ -65,7 +67,8 @@ module spm_capture
 
   // size limits
   // A frame keeps the size that the core holds at its start, so a SIZE write during a frame applies
-  // from the next one and the ended frame is still judged by its own size.
+  // from the next one and the ended frame is still judged by its own size. The sequencer takes the
+  // same size with the frame start, for the entries of that frame.
   logic [8:0]  width_beats;
   logic [8:0]  width_beats_last;
   logic [10:0] height_last;
@@ -296,8 +299,11 @@ module spm_capture
     .gated_clk   (progress_clock)
   );
 
+  // W is a multiple of 8, so the beat count gives it whole.
   always_ff @(posedge progress_clock) begin
     capture_frame_line <= pending_line;
+    capture_frame_width <= {width_beats, 2'b00};
+    capture_frame_height <= height_last + 11'd1;
   end
 
   always_ff @(posedge clk_core) begin

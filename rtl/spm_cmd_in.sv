@@ -23,6 +23,10 @@ module spm_cmd_in
   input  logic        list_retire,
   input  logic        list_retire_half,
 
+  // half status at the port
+  output logic [1:0]  port_list_closed,
+  output logic [1:0]  port_list_holding,
+
   // events
   output logic        event_list_overflow
 );
@@ -86,6 +90,13 @@ module spm_cmd_in
         port_index <= port_index + 7'd1;
       end
     end
+  end
+
+  // A half is closed from the edge that accepts its last command until its retire, and holds commands
+  // from the edge that accepts its first one.
+  for (genvar h = 0; h < 2; h++) begin : status
+    assign port_list_closed[h] = half_in_use[h];
+    assign port_list_holding[h] = half_in_use[h] | ((port_half == 1'(h)) & (port_index != 7'd0));
   end
 
   // skid buffer

@@ -7,15 +7,17 @@ module spm_sequencer
   input  logic         core_reset_n,
   input  logic         scan_enable,
 
-  // configuration
-  input  logic [10:0]  config_width,
-  input  logic [10:0]  config_height,
-
   // capture progress
   input  logic [15:0]  capture_line,
   input  logic [15:0]  capture_lines_written,
   input  logic         capture_frame_start,
   input  logic [15:0]  capture_frame_line,
+  input  logic [10:0]  capture_frame_width,
+  input  logic [10:0]  capture_frame_height,
+
+  // half status at the command port
+  input  logic [1:0]   port_list_closed,
+  input  logic [1:0]   port_list_holding,
 
   // command list writes
   input  logic         list_write_valid,
@@ -65,15 +67,7 @@ module spm_sequencer
 );
 
   localparam int CREDIT_BITS = $clog2(MEASURE_DEPTH + 1);
-
-  // size limits
-  logic [11:0] width_margin;
-  logic [11:0] height_margin;
-
-  always_ff @(posedge clk_core) begin
-    width_margin <= {1'b0, config_width} - 12'd12;
-    height_margin <= {1'b0, config_height} - 12'd12;
-  end
+  localparam int FRAME_START_DELAY = 4;
 
   // list writes
   logic fetch_request;
@@ -87,38 +81,80 @@ module spm_sequencer
   assign close_fire = write_fire & list_write_last;
 
   // half states
-  logic [1:0]  half_written;
   logic [1:0]  half_closed;
   logic [1:0]  half_assigned;
   logic [1:0]  half_missed;
   logic [1:0]  half_frame_ended;
   logic [7:0]  half_count      [2];
   logic [15:0] half_first_line [2];
+  logic [15:0] half_end_written [2];
+  logic [11:0] half_width_margin [2];
+  logic [11:0] half_height_margin [2];
+  logic [10:0] half_height [2];
   logic [1:0]  half_closing;
   logic [1:0]  half_assigning;
   logic [1:0]  half_missing;
+  logic [1:0]  half_ending;
   logic [1:0]  half_clearing;
   logic [1:0]  half_expired;
   logic [1:0]  half_fetched;
 
-  // A list that closes in the cycle of a frame start counts as closed before it.
+  // port status at the frame start
+  // The capture reports a frame start four edges after the pixel port took the frame's first beat, and
+  // the command port's status of each half is delayed by as many edges. A frame start therefore sees
+  // the commands accepted up to the edge of its first beat, that edge included, however long their
+  // list writes wait. A retire clears the half in every stage, as it does at the port.
+  logic [1:0] retire_mask;
+  logic [1:0] closed_delay  [FRAME_START_DELAY];
+  logic [1:0] holding_delay [FRAME_START_DELAY];
+  logic [1:0] closed_at_start;
+  logic [1:0] holding_at_start;
+
+  assign retire_mask = ~({1'b0, list_retire} << list_retire_half);
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      for (int d = 0; d < FRAME_START_DELAY; d++) begin
+        closed_delay[d] <= '0;
+        holding_delay[d] <= '0;
+      end
+    end else begin
+      closed_delay[0] <= port_list_closed & retire_mask;
+      holding_delay[0] <= port_list_holding & retire_mask;
+      for (int d = 1; d < FRAME_START_DELAY; d++) begin
+        closed_delay[d] <= closed_delay[d-1] & retire_mask;
+        holding_delay[d] <= holding_delay[d-1] & retire_mask;
+      end
+    end
+  end
+
+  assign closed_at_start = closed_delay[FRAME_START_DELAY-1];
+  assign holding_at_start = holding_delay[FRAME_START_DELAY-1];
+
+  // A half takes the first frame that starts after its list closed at the port, with that frame's
+  // first line and size, and keeps the lines written when the frame ends.
   for (genvar h = 0; h < 2; h++) begin : half
     logic half_clock;
 
     assign half_closing[h] = close_fire & (write_half == 1'(h));
-    assign half_assigning[h] = capture_frame_start & (half_closed[h] | half_closing[h]) & !half_assigned[h] & !half_missed[h];
-    assign half_missing[h] = capture_frame_start & (half_written[h] | (write_fire & (write_half == 1'(h)))) & !half_closed[h] & !half_closing[h];
+    assign half_assigning[h] = capture_frame_start & closed_at_start[h] & !half_assigned[h] & !half_missed[h];
+    assign half_missing[h] = capture_frame_start & holding_at_start[h] & !closed_at_start[h];
+    assign half_ending[h] = capture_frame_start & half_assigned[h] & !half_frame_ended[h];
     assign half_clearing[h] = list_retire & (list_retire_half == 1'(h));
 
     spm_clock_gate half_gate (
       .clk         (clk_core),
-      .enable      (half_closing[h] | half_assigning[h]),
+      .enable      (half_closing[h] | half_assigning[h] | half_ending[h]),
       .scan_enable (scan_enable),
       .gated_clk   (half_clock)
     );
 
     logic [7:0]  count;
     logic [15:0] first;
+    logic [15:0] end_written;
+    logic [11:0] width_margin;
+    logic [11:0] height_margin;
+    logic [10:0] height;
 
     always_ff @(posedge half_clock) begin
       if (half_closing[h]) begin
@@ -126,11 +162,21 @@ module spm_sequencer
       end
       if (half_assigning[h]) begin
         first <= capture_frame_line;
+        width_margin <= {1'b0, capture_frame_width} - 12'd12;
+        height_margin <= {1'b0, capture_frame_height} - 12'd12;
+        height <= capture_frame_height;
+      end
+      if (half_ending[h]) begin
+        end_written <= capture_lines_written;
       end
     end
 
     assign half_count[h] = count;
     assign half_first_line[h] = first;
+    assign half_end_written[h] = end_written;
+    assign half_width_margin[h] = width_margin;
+    assign half_height_margin[h] = height_margin;
+    assign half_height[h] = height;
 
     // The ring-line compare wraps after 2^15 lines, so a half stalled that long would read its windows as
     // present again. Mark the half expired once the capture is 2,079 lines past its first line, which
@@ -151,21 +197,16 @@ module spm_sequencer
 
     always_ff @(posedge clk_core) begin
       if (!core_reset_n) begin
-        half_written[h] <= 1'b0;
         half_closed[h] <= 1'b0;
         half_assigned[h] <= 1'b0;
         half_missed[h] <= 1'b0;
         half_frame_ended[h] <= 1'b0;
       end else if (half_clearing[h]) begin
-        half_written[h] <= 1'b0;
         half_closed[h] <= 1'b0;
         half_assigned[h] <= 1'b0;
         half_missed[h] <= 1'b0;
         half_frame_ended[h] <= 1'b0;
       end else begin
-        if (write_fire & (write_half == 1'(h))) begin
-          half_written[h] <= 1'b1;
-        end
         if (half_closing[h]) begin
           half_closed[h] <= 1'b1;
         end
@@ -175,7 +216,7 @@ module spm_sequencer
         if (half_missing[h]) begin
           half_missed[h] <= 1'b1;
         end
-        if (capture_frame_start & half_assigned[h]) begin
+        if (half_ending[h]) begin
           half_frame_ended[h] <= 1'b1;
         end
       end
@@ -354,10 +395,12 @@ module spm_sequencer
   logic        unsorted;
   logic [10:0] previous_y;
   logic [11:0] y_after;
+  logic [10:0] frame_height;
 
   assign y_after = {1'b0, entry_y} + 12'd20;
+  assign frame_height = half_height[entry_half];
 
-  // Recompute while the entry waits, so a job takes the size that holds when it is issued.
+  // The window stages run while the entry waits, on the size of the entry's frame.
   spm_clock_gate window_gate (
     .clk         (clk_core),
     .enable      (entry_valid & !job_valid),
@@ -366,11 +409,11 @@ module spm_sequencer
   );
 
   always_ff @(posedge window_clock) begin
-    line_after_window <= (y_after > {1'b0, config_height}) ? {1'b0, config_height} : y_after;
+    line_after_window <= (y_after > {1'b0, frame_height}) ? {1'b0, frame_height} : y_after;
     overwrite_offset <= (entry_y < 11'd4) ? 12'd32 : {1'b0, entry_y} + 12'd28;
     top_offset <= {1'b0, entry_y} - 12'd4;
-    right_room <= width_margin - {2'b0, entry_x};
-    bottom_room <= height_margin - {1'b0, entry_y};
+    right_room <= half_width_margin[entry_half] - {2'b0, entry_x};
+    bottom_room <= half_height_margin[entry_half] - {1'b0, entry_y};
     unsorted <= (entry_index != 7'd0) & (entry_y < previous_y);
   end
 
@@ -408,6 +451,8 @@ module spm_sequencer
   logic        slot_clock;
 
   // The target is one past the last line needed, so the line is written once the count reaches it.
+  // Once the entry's frame has ended, only the lines written up to its end count.
+  logic [15:0] lines_counted;
   logic        line_written;
   logic        window_gone;
   logic        frame_over;
@@ -416,9 +461,10 @@ module spm_sequencer
   logic        lose_now;
   logic        immediate;
 
-  assign line_written = (capture_lines_written - written_target) < 16'h8000;
-  assign window_gone = ((capture_line - overwrite_line) < 16'h8000) | half_expired[entry_half];
   assign frame_over = half_frame_ended[entry_half];
+  assign lines_counted = frame_over ? half_end_written[entry_half] : capture_lines_written;
+  assign line_written = (lines_counted - written_target) < 16'h8000;
+  assign window_gone = ((capture_line - overwrite_line) < 16'h8000) | half_expired[entry_half];
   assign lose_now = line_written ? window_gone : frame_over;
   assign immediate = entry_ready & slot_idle & !desc_valid & (entry_missed | lose_now);
   assign issue = entry_ready & (slot_idle | slot_push) & credit_free & !entry_missed & line_written & !window_gone;

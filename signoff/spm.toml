@@ -53,14 +53,14 @@ scheme = "reset"
 from = ["rst_core_n"]
 to = ["core_reset.first_stage_n"]
 modes = ["func"]
-reason = "core reset pin, asserted asynchronously and released through the reset synchronizer; scan_mode bypasses it in test"
+reason = "core reset pin, sampled for assertion and for release by the two-flop reset synchronizer of its own domain, so that the reset reaches the core only at a clk_core edge; scan_mode bypasses the synchronizer in test"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["apb_reset.first_stage_n", "register_crossing.source_pin_sync.first_stage"]
 modes = ["func"]
-reason = "APB reset pin, asserted asynchronously and released through the reset synchronizer; scan_mode bypasses it in test. The register crossing's core half also watches the pin through a two-flop synchronizer on clk_core, so that it serves no request before the pclk side has taken its reset"
+reason = "APB reset pin, sampled for assertion and for release by the two-flop reset synchronizer of pclk, and entering clk_core through the register crossing's second two-flop synchronizer of the pin, so that the core half serves no request before the pclk side has taken its reset; scan_mode bypasses the pclk synchronizer in test"
 
 [[crossing]]
 scheme = "qualified"
