@@ -313,8 +313,8 @@ The interface document asks for no order between the two pins, at power-up
 or later, because the core half of the register crossing watches ``presetn``
 through a synchronizer of its own and serves no request while that pin is
 low. The release database has this change (RTL of commit 446d733). While the
-core is in reset, or its configuration has not yet been sent again, an APB
-access that needs the core ends with ``apb_pslverr``.
+core is in reset, or has not yet received its configuration since that reset,
+an APB access that needs the core ends with ``apb_pslverr``.
 
 Scan
 ----

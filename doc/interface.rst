@@ -64,6 +64,8 @@ A reset of ``presetn`` alone has this effect:
   is abandoned. The core keeps running with its old configuration until the pclk
   side has sent the reset values, which it does by itself after reset.
   Searches in progress continue.
+- After ``presetn`` alone a *core* access waits until the reset values have
+  reached the core, and is then served.
 - Template staging registers are cleared. A template word whose transfer was in
   progress is either written completely or not at all.
 
@@ -363,11 +365,11 @@ The pclk side leaves its own reset at the second ``pclk`` edge after
 is taken at the edge after them, so it ends one or two wait states later than
 this section states.
 
-While the core is in reset, or its configuration has not yet been sent again,
-a *core* access ends with ``apb_pslverr`` = 1 and read data 0, and writes
-nothing. The one exception is a configuration in flight across a very short
-core reset (see *Register crossing after a reset*). The pclk side knows the
-core's state only from ``SYNC.CORE_READY``, which it samples in the setup
+While the core is in reset, or has not yet received its configuration since
+that reset, a *core* access ends with ``apb_pslverr`` = 1 and read data 0, and
+writes nothing. The one exception is a configuration in flight across a very
+short core reset (see *Register crossing after a reset*). The pclk side knows
+the core's state only from ``SYNC.CORE_READY``, which it samples in the setup
 phase. The number of wait states depends on that sample, and within a row of
 the table it is free.
 
