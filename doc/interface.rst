@@ -152,12 +152,13 @@ last 32 lines. Within a frame the capture also counts the frame line 0 to H-1.
 - A line counts as written when its word W/8-1 is in its bank.
 - A line that ends (at the next line or frame start) before W pixels is counted
   as written all the same, its missing words keep old contents, and the sticky
-  bit ``LINE_SIZE`` is set. Beats past W in a line are dropped and also set
-  ``LINE_SIZE``.
+  bit ``LINE_SIZE`` is set. A word that gets only its first beat is not
+  written. Beats past W in a line are dropped and also set ``LINE_SIZE``.
 - Lines past H in a frame are dropped, take no ring line, and set
   ``FRAME_SIZE``. A frame that ends with fewer than H lines sets
-  ``FRAME_SIZE``. A frame is judged by the width and height that the core
-  holds when the frame starts.
+  ``FRAME_SIZE``. A frame that ``CTRL.ENABLE`` = 0 cuts short, by a write or by
+  ``presetn``, does not set ``FRAME_SIZE``. A frame is judged by the width and
+  height that the core holds when the frame starts.
 - Valid beats before the first frame start after reset or enable are dropped.
 - While ``CTRL.ENABLE`` is 0 every beat is dropped, and frame starts are not
   seen. After enable the capture starts at the next frame start. Writing 1 to
