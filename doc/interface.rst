@@ -201,21 +201,26 @@ for the next frame while the block searches the current one.
 
 - After a core reset half 0 is the open half, and it is empty.
 - Commands fill the open half in order. A command with ``last`` = 1 closes it.
-  A half is assigned to the first frame that starts after it closed. A list
-  whose ``last`` is accepted at the same ``clk_core`` edge as the first beat
-  of a frame counts as closed before that frame start, and is assigned to that
-  frame.
+  A half is assigned to the first frame that starts after it closed.
+- A command and a frame start are ordered by the ``clk_core`` edges at which
+  the command and the frame's first beat were accepted at their ports. A
+  command accepted at the same edge as the first beat counts as accepted
+  before that frame start, so a list whose ``last`` is accepted there is
+  assigned to that frame.
 - After 128 commands without ``last`` the half closes at 128 and the sticky bit
   ``LIST_OVERFLOW`` is set. The block then accepts and discards every further
-  command up to and including the next one with ``last`` = 1. Discarded
-  commands produce no result. The command after that starts the next list.
+  command up to and including the next one with ``last`` = 1. It accepts them
+  as they come, also while the other half is not yet open to the command
+  port. Discarded commands produce no result. The command after that starts
+  the next list.
 - When a half closes, the other half becomes the open half. It opens to the
   command port once every entry in it has its result. Until then ``cmd_ready``
   is 0.
 - At a frame start an open half that holds at least one command is not assigned
-  to that frame. It stays open until its ``last`` arrives, and then each of its
-  commands gets a ``FRAME_MISSED`` result, in order. An open half that is still
-  empty at a frame start stays open, and its list goes to a later frame.
+  to that frame, and ``FRAME_MISSED`` is set at that frame start. The half
+  stays open until its ``last`` arrives, and then each of its commands gets a
+  ``FRAME_MISSED`` result, in order. An open half that is still empty at a
+  frame start stays open, and its list goes to a later frame.
 - A half that is still being searched when the next frame starts goes on being
   searched. An entry is retired as ``WINDOW_LOST`` only when its window is
   really overwritten (see *Window rules*).
