@@ -222,8 +222,7 @@ for the next frame while the block searches the current one.
   ``FRAME_MISSED`` result, in order. An open half that is still empty at a
   frame start stays open, and its list goes to a later frame.
 - A half that is still being searched when the next frame starts goes on being
-  searched. An entry is retired as ``WINDOW_LOST`` only when its window is
-  really overwritten (see *Window rules*).
+  searched, and its entries get ``WINDOW_LOST`` only under the *Window rules*.
 - A list whose ``last`` is accepted while the other half is still being
   searched waits for the next frame start after it closed, which may be one
   frame later than the host intended. The host sees this as ``cmd_ready`` held
@@ -236,12 +235,15 @@ Window rules
 ~~~~~~~~~~~~
 
 Let g0 be the ring line of frame line 0 of the frame that a half is assigned
-to. An entry at y needs frame lines y-4 to y+19, clipped to 0 and H-1.
+to, and H the height of that frame. An entry at y needs frame lines y-4 to
+y+19, clipped to 0 and H-1.
 
 - The search of the entry starts once ring line g0 + min(y+19, H-1) is
   written.
-- If a new frame starts before that line is written, the entry gets
-  ``WINDOW_LOST``.
+- Only lines written in the half's frame count. If that frame ends before the
+  line is written, at the next frame start or where ``CTRL.ENABLE`` = 0 cuts it
+  short, the entry gets ``WINDOW_LOST``, also once a later frame has written
+  that ring line.
 - If the capture starts writing ring line g0 + min(max(y-4, 0), H-1) + 32,
   which overwrites the first line that the entry needs, before the entry's search has
   read its last window line, the entry gets ``WINDOW_LOST``. An entry whose
@@ -249,10 +251,10 @@ to. An entry at y needs frame lines y-4 to y+19, clipped to 0 and H-1.
   Close to this boundary either outcome can occur, and the order between the
   capture's line start and the search's last read is free.
 - An entry whose y is smaller than the y of the entry before it in the same half
-  sets the sticky bit ``LIST_UNSORTED``. It is searched all the same if its
-  window is still in the ring. The entry's unsorted bit is decided when it is
-  written, and is reported in every result of the entry, ``WINDOW_LOST`` and
-  ``FRAME_MISSED`` included.
+  sets the sticky bit ``LIST_UNSORTED`` when the sequencer reaches it. It is
+  searched all the same if its window is still in the ring. The entry's
+  unsorted bit is decided when it is written, and is reported in every result
+  of the entry, ``WINDOW_LOST`` and ``FRAME_MISSED`` included.
 
 Entries whose windows complete on the same line must all be searched within
 the 8 line times (2,048 cycles at W = 1,024) before the ring overwrites them.
@@ -298,7 +300,8 @@ Status   Name                 Meaning
 1        ``POSITION_ERROR``   found, but an offset exceeds its axis's limit
 2        ``MISSING``          minimum SAD above the missing threshold, or no
                               offset of the search lies inside the frame
-3        ``WINDOW_LOST``      the window was overwritten or never completed
+3        ``WINDOW_LOST``      the window was overwritten or never completed in
+                              its frame
 4        ``FRAME_MISSED``     the list was still open at its frame start
 =======  ===================  ===================================================
 
