@@ -340,8 +340,8 @@ and sums abs(Y - level) over the 256 pixels. The sum fits 16 bits.
   therefore gets one limit for both axes, as in release 1.2. A y limit of 0
   needs ``POSITION_X`` = 0 as well.
 
-The search and fit of an entry use the configuration (thresholds, size) that
-the core holds when the entry's search starts.
+The search and fit of an entry use the thresholds that the core holds when the
+entry's search starts, and the W and H of the entry's frame.
 
 Templates
 ---------
