@@ -367,8 +367,9 @@ The APB3 slave has a 12-bit byte address and 32-bit data. Accesses are
 word-aligned. A register marked *local* completes without wait states. A
 register marked *core* is served by the core over a request and acknowledge
 crossing, and ``apb_pready`` stays low until the acknowledge returns (typically
-8 to 12 ``pclk`` cycles). An address that is not listed reads 0, ignores writes
-and does not set ``apb_pslverr``. Bits outside a register's fields read 0.
+8 to 12 ``pclk`` cycles). An address that is not listed reads 0, ignores writes,
+does not set ``apb_pslverr`` and completes without wait states. Bits outside a
+register's fields read 0.
 The pclk side leaves its own reset at the second ``pclk`` edge after
 ``presetn`` rises. An access whose setup phase ends at one of those two edges
 is taken at the edge after them, so it ends one or two wait states later than
@@ -391,14 +392,18 @@ the table it is free.
 
 The core clears its ready level at the clearing edge of its reset, one
 ``clk_core`` edge after it enters reset, and ``CORE_READY`` is that level
-through a two-flop synchronizer in ``pclk``. The three wait states come from
-these steps. A ``pclk`` edge can fall between the entry into reset and the
-clearing edge, and each synchronizer stage takes one more edge.
-Through the same synchronizer ``CORE_READY`` rises only two ``pclk`` edges
-after the core has received its configuration again, and until then a *core*
-access still ends with ``apb_pslverr``. A *core* access that is already waiting
-when the core enters reset ends within as many wait states after the entry as
-the second row allows, with the outcome given in *Configuration transfer*.
+through a two-flop synchronizer in ``pclk``. Each synchronizer stage and the
+``apb_pready`` register take one ``pclk`` edge, so an access whose setup phase
+falls between the entry into reset and the clearing edge has the three wait
+states of the second row. Through the same synchronizer ``CORE_READY`` rises
+only two ``pclk`` edges after the core has received its configuration again,
+and until then a *core* access still ends with ``apb_pslverr``.
+
+A *core* access that is already waiting when the core enters reset ends within
+four wait states after the entry, with the outcome given in *Configuration
+transfer*. Where a ``pclk`` edge falls between the entry and the clearing edge,
+that edge is a wait state as well, and the access completes at the fifth
+``pclk`` edge after the entry.
 
 =======  ===================  ====  =====  ==================================================
 Offset   Name                 Kind  Reset  Fields
