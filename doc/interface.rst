@@ -422,7 +422,7 @@ Offset   Name                 Kind  Reset  Fields
 0x030    ``TEMPLATE_WRITE``   WO    core   [7:0] template number, [8] half (0 rows 0 to 7,
                                            1 rows 8 to 15); reads 0
 0x040    ``STATUS``           RW1C  core   sticky bits, write 1 to clear (see below)
-0x044    ``RESULT_COUNT``     RO    core   results produced since core reset, 32 bits
+0x044    ``RESULT_COUNT``     RO    core   results since core reset, 32 bits
 0x048    ``ERROR_COUNT``      RO    core   ``POSITION_ERROR`` results
 0x04C    ``MISSING_COUNT``    RO    core   ``MISSING`` results
 0x050    ``LOST_COUNT``       RO    core   ``WINDOW_LOST`` and ``FRAME_MISSED`` results
@@ -430,8 +430,10 @@ Offset   Name                 Kind  Reset  Fields
 0x400    ``LOG[0..255]``      RO    core   result log entry i at 0x400 + 4 i
 =======  ===================  ====  =====  ==================================================
 
-All counters wrap at 2^32. A read returns the value before an update in the
-same cycle.
+All counters wrap at 2^32. ``RESULT_COUNT``, ``ERROR_COUNT``, ``MISSING_COUNT``
+and ``LOST_COUNT`` count a result when it enters the result queue, whether or
+not the result port has passed it on, and step two ``clk_core`` cycles after
+that entry. A read returns the value before an update in the same cycle.
 
 ``STATUS`` bits: [0] ``LIST_UNSORTED``, [1] ``LIST_OVERFLOW``, [2] ``LINE_SIZE``,
 [3] ``FRAME_SIZE``, [4] ``FRAME_MISSED``. A sticky bit that is set in the cycle
