@@ -439,7 +439,9 @@ that entry. A read returns the value before an update in the same cycle.
 [3] ``FRAME_SIZE``, [4] ``FRAME_MISSED``. A sticky bit that is set in the cycle
 of a write of 1 that clears it stays 1. Bits [8] ``CAPTURING`` (a frame start
 has been seen since enable) and [9] ``SEARCHING`` are live and not cleared by a
-write.
+write. ``SEARCHING`` is 1 while a search is issued or reads its window lines,
+and 0 while the next entry waits for its window or for space in the result
+queue.
 
 ``SYNC.CONFIG_SYNCED`` is 1 when the core holds the values that ``CTRL``,
 ``SIZE`` and ``THRESHOLD`` read back. ``SYNC.CORE_READY`` is 1 when the core is
