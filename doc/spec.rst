@@ -193,9 +193,9 @@ open, and the RTL follows it.
   capture starts ring line g0 + max(y-4, 0) + 32 before the entry's search has
   read its last window line. Here g0 is the ring line of frame line 0 of the
   frame that the half is assigned to.
-- A 129th command without ``last`` closes the half at 128 and sets
-  ``LIST_OVERFLOW``. Every further command up to and including the next one
-  with ``last`` is accepted and discarded, with no result.
+- After 128 commands without ``last`` the half closes at 128 and
+  ``LIST_OVERFLOW`` is set. Every further command up to and including the next
+  one with ``last`` is accepted and discarded, with no result.
 - Reset assertion is synchronized as well as release, so that every port
   changes only at a clock edge (see *Resets*).
 - Among equal SADs the minimum follows the tie rule above.
