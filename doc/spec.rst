@@ -188,11 +188,11 @@ open, and the RTL follows it.
   goes to a later frame. Only an open half that holds at least one command is
   skipped, and its commands then get ``FRAME_MISSED``.
 - Ring lines count on across frames. A half that is still being searched when
-  the next frame starts goes on being searched, and an entry gets
-  ``WINDOW_LOST`` only when its window is really overwritten, that is when the
-  capture starts ring line g0 + max(y-4, 0) + 32 before the entry's search has
-  read its last window line. Here g0 is the ring line of frame line 0 of the
-  frame that the half is assigned to.
+  the next frame starts goes on being searched, and an entry whose window
+  completed in its frame gets ``WINDOW_LOST`` only when its window is really
+  overwritten, that is when the capture starts ring line g0 + max(y-4, 0) + 32
+  before the entry's search has read its last window line. Here g0 is the ring
+  line of frame line 0 of the frame that the half is assigned to.
 - After 128 commands without ``last`` the half closes at 128 and
   ``LIST_OVERFLOW`` is set. Every further command up to and including the next
   one with ``last`` is accepted and discarded, with no result.
@@ -202,9 +202,12 @@ open, and the RTL follows it.
 
 Two further rules are needed for the RTL and are stated here.
 
-- A list whose ``last`` is accepted at the same ``clk_core`` edge as the first
-  beat of a frame counts as closed before that frame start, and it is assigned
-  to that frame.
+- A command and a frame start are ordered by the ``clk_core`` edges at which
+  the command and the frame's first beat were accepted at their ports, with
+  the same edge counting as before the frame start. The frame start reaches
+  the sequencer through the capture's pipeline and a command through the skid
+  buffer, so the sequencer orders the two by their port edges, not by the
+  cycle in which each reaches it.
 - The unsorted bit of an entry is decided when the entry is written, from the
   y of the entry before it in the same half. It is reported in every result
   of the entry, ``FRAME_MISSED`` and ``WINDOW_LOST`` included.
@@ -285,13 +288,14 @@ access on the crossing                 configuration goes first, so an access is
                                        the new configuration in the core
 Core reset and a software access in    The access ends with ``apb_pslverr``. A template
 flight                                 write in it is done completely or not at all
-A half closing and a frame start in    The half counts as closed first and is assigned to
-the same cycle                         that frame
+A list's ``last`` and a frame's        The list counts as closed first and is assigned to
+first beat accepted at the same edge   that frame
 A frame start while a half is still    The half goes on being searched. The next closed
 being searched                         half is assigned to the new frame with its own base
                                        line, and its search starts when the current half is
                                        done. Entries whose windows are overwritten in the
-                                       meantime get ``WINDOW_LOST``
+                                       meantime, or did not complete in their frame, get
+                                       ``WINDOW_LOST``
 The capture's line start and the       The order is free. Close to this boundary the entry
 search's last read of an entry's       is either searched or gets ``WINDOW_LOST``
 first line
