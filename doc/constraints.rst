@@ -116,8 +116,8 @@ Paths                                Bound   Reason
 ===================================  ======  ================================================
 ``pclk`` to ``clk_core``             1000    Held data of ``spm_cdc_handshake`` settles before the core can use it, one cycle after the request leaves ``spm_sync``
 ``clk_core`` to ``pclk``             1000    Acknowledge, response and status cross back the same way, and one ``clk_core`` period is the shorter of the two
-``rst_core_n`` (func)                1000    Asynchronous, reaches only the first stage of its ``spm_reset_sync``
-``presetn`` (func)                   1000    Asynchronous, reaches only the first stage of its ``spm_reset_sync``
+``rst_core_n`` (func)                1000    Asynchronous, reaches only the first stage of its ``spm_reset_sync``, which samples it for assertion as well as release
+``presetn`` (func)                   1000    Asynchronous. The bound covers the pin's two synchronizer inputs, the first stage of its ``spm_reset_sync`` in ``pclk`` and the first stage of the register crossing's pin synchronizer in ``clk_core``, which both sample it for assertion as well as release
 ===================================  ======  ================================================
 
 The SDC names ports and clocks only, so no exception can lose its object when
