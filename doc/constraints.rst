@@ -118,11 +118,14 @@ Paths                                Bound   Reason
 ``clk_core`` to ``pclk``             1000    Acknowledge, response and status cross back the same way, and one ``clk_core`` period is the shorter of the two
 ``rst_core_n`` (func)                1000    Asynchronous, reaches only the first stage of its ``spm_reset_sync``, which samples it for assertion as well as release
 ``presetn`` (func)                   1000    Asynchronous. The bound covers the pin's two synchronizer inputs, the first stage of its ``spm_reset_sync`` in ``pclk`` and the first stage of the register crossing's pin synchronizer in ``clk_core``, which both sample it for assertion as well as release
+``presetn`` (shift)                  3000    The tester's 2000 and 1000 for the net into the register crossing's pin synchronizer, which ``scan_mode`` does not bypass
 ===================================  ======  ================================================
 
-The SDC names ports and clocks only, so no exception can lose its object when
-the flow renames or rebuffers an inner pin. In shift mode the resets are
-synchronous tester inputs, because ``scan_mode`` bypasses the synchronizers.
+The functional SDC names ports and clocks only, so no exception can lose its
+object when the flow renames or rebuffers an inner pin. In shift mode the
+resets are synchronous tester inputs, because ``scan_mode`` bypasses the reset
+synchronizers, and the bound on ``presetn`` names the input pins of the pin
+synchronizer's first stage.
 
 Note that OpenSTA passes no clock edge through an ICG cell whose test enable
 is held at 1. In a session of your own, the registers behind clock gates are
