@@ -255,6 +255,33 @@ The view's insertion counts
 rising-edge sinks, and the skew check counts every flop and SRAM clock pin,
 the falling-edge ones half a period back.
 
+Every SRAM input is launched by a falling-edge register beside its macro, so
+two groups of ``clk_core`` paths have half a period. The paths from
+rising-edge registers into the SRAM input registers have the high phase, and
+the paths from those registers into the SRAM inputs have the low phase.
+Sign-off times them with a duty cycle of 50% at the ``clk_core`` pin (a
+``create_clock`` without a waveform), and the propagated clock carries the
+tree's own difference between rising and falling delays. ``pclk`` has no
+falling-edge registers.
+
+A high phase that is shorter than half the period by d takes d from the setup
+slack of the paths into the SRAM input registers, and a low phase shorter by
+d takes d from the setup slack of the paths into the SRAM inputs. The hold
+checks of the same paths lose d only from the other phase, and they have
+about half a period of margin (Irkut-SPM specification, *Timing budget*).
+Let S_in be the worst setup slack of the paths into the SRAM input registers
+and S_out that of the paths into the SRAM inputs, both in the functional mode
+at SS. The block then takes a high phase at the pin from
+500 ps - S_in to 500 ps + S_out, on top of the 30 ps of setup uncertainty,
+which is a duty cycle from (500 - S_in) / 10 to (500 + S_out) / 10 percent.
+
+The release 1.2 sign-off run does not report S_in and S_out on their own. Its
+worst setup endpoint in the functional mode at SS, +0.56 ps on a rising-edge
+path, bounds both from below, so sign-off covers a distortion of 0.56 ps
+either way, a duty cycle of 50% within 0.06%. In shift mode the worst setup
+endpoint at SS is +702.8 ps, which covers a high phase of 4,297 to 5,703 ps
+of the 10 ns period (S).
+
 Port budgets
 ------------
 
