@@ -64,6 +64,8 @@ A reset of ``presetn`` alone has this effect:
   is abandoned. The core keeps running with its old configuration until the pclk
   side has sent the reset values, which it does by itself after reset.
   Searches in progress continue.
+- After ``presetn`` alone a *core* access waits until the reset values have
+  reached the core, and is then served.
 - Template staging registers are cleared. A template word whose transfer was in
   progress is either written completely or not at all.
 
@@ -150,12 +152,13 @@ last 32 lines. Within a frame the capture also counts the frame line 0 to H-1.
 - A line counts as written when its word W/8-1 is in its bank.
 - A line that ends (at the next line or frame start) before W pixels is counted
   as written all the same, its missing words keep old contents, and the sticky
-  bit ``LINE_SIZE`` is set. Beats past W in a line are dropped and also set
-  ``LINE_SIZE``.
+  bit ``LINE_SIZE`` is set. A word that gets only its first beat is not
+  written. Beats past W in a line are dropped and also set ``LINE_SIZE``.
 - Lines past H in a frame are dropped, take no ring line, and set
   ``FRAME_SIZE``. A frame that ends with fewer than H lines sets
-  ``FRAME_SIZE``. A frame is judged by the width and height that the core
-  holds when the frame starts.
+  ``FRAME_SIZE``. A frame that ``CTRL.ENABLE`` = 0 cuts short, by a write or by
+  ``presetn``, does not set ``FRAME_SIZE``. A frame is judged by the width and
+  height that the core holds when the frame starts.
 - Valid beats before the first frame start after reset or enable are dropped.
 - While ``CTRL.ENABLE`` is 0 every beat is dropped, and frame starts are not
   seen. After enable the capture starts at the next frame start. Writing 1 to
@@ -198,24 +201,28 @@ for the next frame while the block searches the current one.
 
 - After a core reset half 0 is the open half, and it is empty.
 - Commands fill the open half in order. A command with ``last`` = 1 closes it.
-  A half is assigned to the first frame that starts after it closed. A list
-  whose ``last`` is accepted at the same ``clk_core`` edge as the first beat
-  of a frame counts as closed before that frame start, and is assigned to that
-  frame.
+  A half is assigned to the first frame that starts after it closed.
+- A command and a frame start are ordered by the ``clk_core`` edges at which
+  the command and the frame's first beat were accepted at their ports. A
+  command accepted at the same edge as the first beat counts as accepted
+  before that frame start, so a list whose ``last`` is accepted there is
+  assigned to that frame.
 - After 128 commands without ``last`` the half closes at 128 and the sticky bit
   ``LIST_OVERFLOW`` is set. The block then accepts and discards every further
-  command up to and including the next one with ``last`` = 1. Discarded
-  commands produce no result. The command after that starts the next list.
+  command up to and including the next one with ``last`` = 1. It accepts them
+  as they come, also while the other half is not yet open to the command
+  port. Discarded commands produce no result. The command after that starts
+  the next list.
 - When a half closes, the other half becomes the open half. It opens to the
   command port once every entry in it has its result. Until then ``cmd_ready``
   is 0.
 - At a frame start an open half that holds at least one command is not assigned
-  to that frame. It stays open until its ``last`` arrives, and then each of its
-  commands gets a ``FRAME_MISSED`` result, in order. An open half that is still
-  empty at a frame start stays open, and its list goes to a later frame.
+  to that frame, and ``FRAME_MISSED`` is set at that frame start. The half
+  stays open until its ``last`` arrives, and then each of its commands gets a
+  ``FRAME_MISSED`` result, in order. An open half that is still empty at a
+  frame start stays open, and its list goes to a later frame.
 - A half that is still being searched when the next frame starts goes on being
-  searched. An entry is retired as ``WINDOW_LOST`` only when its window is
-  really overwritten (see *Window rules*).
+  searched, and its entries get ``WINDOW_LOST`` only under the *Window rules*.
 - A list whose ``last`` is accepted while the other half is still being
   searched waits for the next frame start after it closed, which may be one
   frame later than the host intended. The host sees this as ``cmd_ready`` held
@@ -228,12 +235,15 @@ Window rules
 ~~~~~~~~~~~~
 
 Let g0 be the ring line of frame line 0 of the frame that a half is assigned
-to. An entry at y needs frame lines y-4 to y+19, clipped to 0 and H-1.
+to, and H the height of that frame. An entry at y needs frame lines y-4 to
+y+19, clipped to 0 and H-1.
 
 - The search of the entry starts once ring line g0 + min(y+19, H-1) is
   written.
-- If a new frame starts before that line is written, the entry gets
-  ``WINDOW_LOST``.
+- Only lines written in the half's frame count. If that frame ends before the
+  line is written, at the next frame start or where ``CTRL.ENABLE`` = 0 cuts it
+  short, the entry gets ``WINDOW_LOST``, also once a later frame has written
+  that ring line.
 - If the capture starts writing ring line g0 + min(max(y-4, 0), H-1) + 32,
   which overwrites the first line that the entry needs, before the entry's search has
   read its last window line, the entry gets ``WINDOW_LOST``. An entry whose
@@ -241,10 +251,10 @@ to. An entry at y needs frame lines y-4 to y+19, clipped to 0 and H-1.
   Close to this boundary either outcome can occur, and the order between the
   capture's line start and the search's last read is free.
 - An entry whose y is smaller than the y of the entry before it in the same half
-  sets the sticky bit ``LIST_UNSORTED``. It is searched all the same if its
-  window is still in the ring. The entry's unsorted bit is decided when it is
-  written, and is reported in every result of the entry, ``WINDOW_LOST`` and
-  ``FRAME_MISSED`` included.
+  sets the sticky bit ``LIST_UNSORTED`` when the sequencer reaches it. It is
+  searched all the same if its window is still in the ring. The entry's
+  unsorted bit is decided when it is written, and is reported in every result
+  of the entry, ``WINDOW_LOST`` and ``FRAME_MISSED`` included.
 
 Entries whose windows complete on the same line must all be searched within
 the 8 line times (2,048 cycles at W = 1,024) before the ring overwrites them.
@@ -290,7 +300,8 @@ Status   Name                 Meaning
 1        ``POSITION_ERROR``   found, but an offset exceeds its axis's limit
 2        ``MISSING``          minimum SAD above the missing threshold, or no
                               offset of the search lies inside the frame
-3        ``WINDOW_LOST``      the window was overwritten or never completed
+3        ``WINDOW_LOST``      the window was overwritten or never completed in
+                              its frame
 4        ``FRAME_MISSED``     the list was still open at its frame start
 =======  ===================  ===================================================
 
@@ -329,8 +340,8 @@ and sums abs(Y - level) over the 256 pixels. The sum fits 16 bits.
   therefore gets one limit for both axes, as in release 1.2. A y limit of 0
   needs ``POSITION_X`` = 0 as well.
 
-The search and fit of an entry use the configuration (thresholds, size) that
-the core holds when the entry's search starts.
+The search and fit of an entry use the thresholds that the core holds when the
+entry's search starts, and the W and H of the entry's frame.
 
 Templates
 ---------
@@ -356,18 +367,19 @@ The APB3 slave has a 12-bit byte address and 32-bit data. Accesses are
 word-aligned. A register marked *local* completes without wait states. A
 register marked *core* is served by the core over a request and acknowledge
 crossing, and ``apb_pready`` stays low until the acknowledge returns (typically
-8 to 12 ``pclk`` cycles). An address that is not listed reads 0, ignores writes
-and does not set ``apb_pslverr``. Bits outside a register's fields read 0.
+8 to 12 ``pclk`` cycles). An address that is not listed reads 0, ignores writes,
+does not set ``apb_pslverr`` and completes without wait states. Bits outside a
+register's fields read 0.
 The pclk side leaves its own reset at the second ``pclk`` edge after
 ``presetn`` rises. An access whose setup phase ends at one of those two edges
 is taken at the edge after them, so it ends one or two wait states later than
 this section states.
 
-While the core is in reset, or its configuration has not yet been sent again,
-a *core* access ends with ``apb_pslverr`` = 1 and read data 0, and writes
-nothing. The one exception is a configuration in flight across a very short
-core reset (see *Register crossing after a reset*). The pclk side knows the
-core's state only from ``SYNC.CORE_READY``, which it samples in the setup
+While the core is in reset, or has not yet received its configuration since
+that reset, a *core* access ends with ``apb_pslverr`` = 1 and read data 0, and
+writes nothing. The one exception is a configuration in flight across a very
+short core reset (see *Register crossing after a reset*). The pclk side knows
+the core's state only from ``SYNC.CORE_READY``, which it samples in the setup
 phase. The number of wait states depends on that sample, and within a row of
 the table it is free.
 
@@ -380,14 +392,18 @@ the table it is free.
 
 The core clears its ready level at the clearing edge of its reset, one
 ``clk_core`` edge after it enters reset, and ``CORE_READY`` is that level
-through a two-flop synchronizer in ``pclk``. The three wait states come from
-these steps. A ``pclk`` edge can fall between the entry into reset and the
-clearing edge, and each synchronizer stage takes one more edge.
-Through the same synchronizer ``CORE_READY`` rises only two ``pclk`` edges
-after the core has received its configuration again, and until then a *core*
-access still ends with ``apb_pslverr``. A *core* access that is already waiting
-when the core enters reset ends within as many wait states after the entry as
-the second row allows, with the outcome given in *Configuration transfer*.
+through a two-flop synchronizer in ``pclk``. Each synchronizer stage and the
+``apb_pready`` register take one ``pclk`` edge, so an access whose setup phase
+falls between the entry into reset and the clearing edge has the three wait
+states of the second row. Through the same synchronizer ``CORE_READY`` rises
+only two ``pclk`` edges after the core has received its configuration again,
+and until then a *core* access still ends with ``apb_pslverr``.
+
+A *core* access that is already waiting when the core enters reset ends within
+four wait states after the entry, with the outcome given in *Configuration
+transfer*. Where a ``pclk`` edge falls between the entry and the clearing edge,
+that edge is a wait state as well, and the access completes at the fifth
+``pclk`` edge after the entry.
 
 =======  ===================  ====  =====  ==================================================
 Offset   Name                 Kind  Reset  Fields
@@ -406,7 +422,7 @@ Offset   Name                 Kind  Reset  Fields
 0x030    ``TEMPLATE_WRITE``   WO    core   [7:0] template number, [8] half (0 rows 0 to 7,
                                            1 rows 8 to 15); reads 0
 0x040    ``STATUS``           RW1C  core   sticky bits, write 1 to clear (see below)
-0x044    ``RESULT_COUNT``     RO    core   results produced since core reset, 32 bits
+0x044    ``RESULT_COUNT``     RO    core   results since core reset, 32 bits
 0x048    ``ERROR_COUNT``      RO    core   ``POSITION_ERROR`` results
 0x04C    ``MISSING_COUNT``    RO    core   ``MISSING`` results
 0x050    ``LOST_COUNT``       RO    core   ``WINDOW_LOST`` and ``FRAME_MISSED`` results
@@ -414,14 +430,18 @@ Offset   Name                 Kind  Reset  Fields
 0x400    ``LOG[0..255]``      RO    core   result log entry i at 0x400 + 4 i
 =======  ===================  ====  =====  ==================================================
 
-All counters wrap at 2^32. A read returns the value before an update in the
-same cycle.
+All counters wrap at 2^32. ``RESULT_COUNT``, ``ERROR_COUNT``, ``MISSING_COUNT``
+and ``LOST_COUNT`` count a result when it enters the result queue, whether or
+not the result port has passed it on, and step two ``clk_core`` cycles after
+that entry. A read returns the value before an update in the same cycle.
 
 ``STATUS`` bits: [0] ``LIST_UNSORTED``, [1] ``LIST_OVERFLOW``, [2] ``LINE_SIZE``,
 [3] ``FRAME_SIZE``, [4] ``FRAME_MISSED``. A sticky bit that is set in the cycle
 of a write of 1 that clears it stays 1. Bits [8] ``CAPTURING`` (a frame start
 has been seen since enable) and [9] ``SEARCHING`` are live and not cleared by a
-write.
+write. ``SEARCHING`` is 1 while a search is issued or reads its window lines,
+and 0 while the next entry waits for its window or for space in the result
+queue.
 
 ``SYNC.CONFIG_SYNCED`` is 1 when the core holds the values that ``CTRL``,
 ``SIZE`` and ``THRESHOLD`` read back. ``SYNC.CORE_READY`` is 1 when the core is
