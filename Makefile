@@ -3,10 +3,9 @@
 SHELL := /bin/bash
 BUILD ?= build/spm
 SIGNOFF_CONFIG := signoff/spm.toml
-PATCH_CONFIG := signoff/spm_eco.toml
 VENV := build/venv
 
-.PHONY: all test test-bench test-model test-columns test-checks ci-flow early check-floorplan picture scan-shift four-state formal formal-mutants signoff signoff-base signoff-checks routed-picture views views-readback
+.PHONY: all test test-bench test-model test-columns test-checks ci-flow early check-floorplan picture scan-shift four-state formal formal-mutants signoff signoff-checks routed-picture views views-readback
 
 all: place
 
@@ -88,58 +87,47 @@ picture: place
 	BOXES=$(BUILD)/place.boxes DATABASE=$(BUILD)/place.odb openroad -exit -no_init scripts/layout_boxes.tcl
 	BOXES=$(BUILD)/place.boxes PICTURE=runs/spm_placed.png klayout -zz -r scripts/layout_picture.py
 
-# Sign-off of release 1.3: the base flow, the functional ECO on its routed database,
-# the sign-off command on the ECO's configuration and the own checks on its database.
+# Sign-off: the flow to GDS with its ECO, the sign-off command in both modes and the own checks
 # Both parts always run, side by side, and the target fails when either does.
 # SIGNOFF OPEN (exit 0) lists its misses in signoff/pending.
-signoff: patch
+signoff: eco
 	mkdir -p build/signoff
 	status=0; \
-	$(MAKE) --no-print-directory patch-checks > build/signoff/patch_checks.log 2>&1 & checks=$$!; \
-	signoff run $(PATCH_CONFIG) -j 8 --out build/signoff/spm_eco 2>&1 | tee build/signoff/spm_eco.log || status=1; \
-	grep -q "^SIGNOFF PASS" build/signoff/spm_eco.log || status=1; \
-	wait $$checks || status=1; \
-	cat build/signoff/patch_checks.log; \
-	exit $$status
-
-# Sign-off of release 1.2, the frozen base, on its own configuration
-signoff-base: eco
-	mkdir -p build/signoff
-	status=0; \
+	tests/signoff_checks.sh $(BUILD) > build/signoff/signoff_checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/spm 2>&1 | tee build/signoff/spm.log || status=1; \
 	grep -q "^SIGNOFF PASS" build/signoff/spm.log || status=1; \
-	tests/signoff_checks.sh $(BUILD) || status=1; \
+	wait $$checks || status=1; \
+	cat build/signoff/signoff_checks.log; \
 	exit $$status
 
-# Own checks on the ECO's database alone
-signoff-checks: patch
-	$(MAKE) --no-print-directory patch-checks
+# Own checks on the final database alone
+signoff-checks: eco
+	tests/signoff_checks.sh $(BUILD)
 
-# Hand-off views of the ECO's database: GDS, abstract, netlist, constraints, and Liberty and parasitics at each corner
+# Hand-off views: GDS, abstract, netlist, constraints, and Liberty and parasitics at each corner
 VIEWS ?= $(BUILD)/views
-views: patch
-	DATABASE=$(BUILD)/patch.odb NETLIST=$(BUILD)/patch.v GDS=$(BUILD)/patch.gds VIEWS=$(VIEWS) \
+views: eco
+	DATABASE=$(BUILD)/eco.odb NETLIST=$(BUILD)/eco.v GDS=$(BUILD)/eco.gds VIEWS=$(VIEWS) \
 		openroad -exit -no_init -threads 4 flow/views.tcl
 
 # Views read back against the routed database, a faulty copy of the views, and a route across the abstract
 # The faulty copy has a pin moved, an SDC that sources a file and a supply as an input pin, and is expected to fail.
 views-readback: views
-	VIEWS=$(VIEWS) DEF=$(BUILD)/patch.def DATABASE=$(BUILD)/patch.odb READBACK=$(VIEWS)_readback \
+	VIEWS=$(VIEWS) DEF=$(BUILD)/eco.def DATABASE=$(BUILD)/eco.odb READBACK=$(VIEWS)_readback \
 		openroad -exit -no_init -threads 4 scripts/views_readback.tcl
 	VIEWS=$(VIEWS) OUTPUT=$(VIEWS)_readback/faulty openroad -exit -no_init scripts/views_fault.tcl
-	! ONLY=files VIEWS=$(VIEWS)_readback/faulty DEF=$(BUILD)/patch.def READBACK=$(VIEWS)_readback/fault \
+	! ONLY=files VIEWS=$(VIEWS)_readback/faulty DEF=$(BUILD)/eco.def READBACK=$(VIEWS)_readback/fault \
 		openroad -exit -no_init -threads 4 scripts/views_readback.tcl > $(VIEWS)_readback/fault.log 2>&1
 	grep -q "FAIL pin pix_valid" $(VIEWS)_readback/fault.log
 	grep -q "FAIL sdc spm_func_SS.sdc line [0-9]*: source" $(VIEWS)_readback/fault.log
 	grep -q "FAIL liberty spm_SS.lib: VDD is an input pin" $(VIEWS)_readback/fault.log
 	@echo "views read-back: moved pin, sourced SDC file and supply input pin found as they should"
-	LEF=$(VIEWS)/spm.lef DEF=$(BUILD)/patch.def OUTPUT=$(VIEWS)_readback/probe \
+	LEF=$(VIEWS)/spm.lef DEF=$(BUILD)/eco.def OUTPUT=$(VIEWS)_readback/probe \
 		openroad -exit -no_init -threads 4 scripts/views_route_probe.tcl
 
-# Routed layout picture of the ECO's database for the records
-routed-picture: patch
-	QT_QPA_PLATFORM=offscreen DATABASE=$(BUILD)/patch.odb PICTURE=runs/spm_routed.png PICTURE_WIDTH=500 \
+# Routed layout picture for the records
+routed-picture: eco
+	QT_QPA_PLATFORM=offscreen DATABASE=$(BUILD)/eco.odb PICTURE=runs/spm_routed.png PICTURE_WIDTH=500 \
 		openroad -exit -no_init scripts/routed_picture.tcl
 
 include flow/flow.mk
-include eco/eco.mk

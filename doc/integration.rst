@@ -280,7 +280,7 @@ worst setup endpoint in the functional mode at SS, +0.56 ps on a rising-edge
 path, bounds both from below, so sign-off covers a distortion of 0.56 ps
 either way, a duty cycle of 50% within 0.06%. In shift mode the worst setup
 endpoint at SS is +702.8 ps, which covers a high phase of 4,297 to 5,703 ps
-of the 10 ns period (S).
+of the 10 ns period.
 
 Port budgets
 ------------

@@ -25,11 +25,6 @@ step() {
 
 step signoff signoff run signoff/spm.toml --only lock,design,bench,coverage,mutants --out build/signoff/test -j 8
 step model "$PYTHON" -m pytest -q tests/test_model.py
-
-# Release 1.3, on the patched copy of the RTL, model and bench
-step patch_source make --no-print-directory patch-source
-step patch_signoff signoff run signoff/spm_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/test_patch -j 8
-step patch_model "$PYTHON" -m pytest -q build/spm/patch/source/tests/test_model.py
 step columns tests/columns_sweep.sh
 step checks tests/own_checks.sh
 
