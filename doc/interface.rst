@@ -296,8 +296,8 @@ Bits       Field         Meaning
 =======  ===================  ===================================================
 Status   Name                 Meaning
 =======  ===================  ===================================================
-0        ``OK``               found within both position limits
-1        ``POSITION_ERROR``   found, but an offset exceeds its axis's limit
+0        ``OK``               found within the position threshold
+1        ``POSITION_ERROR``   found, but an offset exceeds the position threshold
 2        ``MISSING``          minimum SAD above the missing threshold, or no
                               offset of the search lies inside the frame
 3        ``WINDOW_LOST``      the window was overwritten or never completed in
@@ -332,13 +332,8 @@ and sums abs(Y - level) over the 256 pixels. The sum fits 16 bits.
   from zero.
 - offset_x = 16 dx + fraction_x, and offset_y alike. Both lie within -72 to +72.
 - The status is ``MISSING`` if no offset is valid or the minimum SAD exceeds
-  ``THRESHOLD.MISSING``. Otherwise it is ``POSITION_ERROR`` if abs(offset_x)
-  exceeds ``THRESHOLD.POSITION_X`` or abs(offset_y) exceeds the y limit, and
-  ``OK`` otherwise.
-- The y limit is ``THRESHOLD.POSITION_Y`` where that field is not 0, and
-  ``THRESHOLD.POSITION_X`` where it is 0. Software that writes only the x field
-  therefore gets one limit for both axes, as in release 1.2. A y limit of 0
-  needs ``POSITION_X`` = 0 as well.
+  ``THRESHOLD.MISSING``. Otherwise it is ``POSITION_ERROR`` if abs(offset_x) or
+  abs(offset_y) exceeds ``THRESHOLD.POSITION``, and ``OK`` otherwise.
 
 The search and fit of an entry use the thresholds that the core holds when the
 entry's search starts, and the W and H of the entry's frame.
@@ -408,11 +403,10 @@ that edge is a wait state as well, and the access completes at the fifth
 =======  ===================  ====  =====  ==================================================
 Offset   Name                 Kind  Reset  Fields
 =======  ===================  ====  =====  ==================================================
-0x000    ``ID``               RO    local  0x5350_4D02
+0x000    ``ID``               RO    local  0x5350_4D01
 0x004    ``CTRL``             RW    local  [0] ENABLE, reset 0
 0x008    ``SIZE``             RW    local  [10:0] WIDTH, reset 1,024; [26:16] HEIGHT, reset 768
-0x00C    ``THRESHOLD``        RW    local  [7:0] POSITION_X in 1/16 pixel, reset 8;
-                                           [15:8] POSITION_Y in 1/16 pixel, reset 0;
+0x00C    ``THRESHOLD``        RW    local  [7:0] POSITION in 1/16 pixel, reset 8;
                                            [31:16] MISSING, reset 0x2000
 0x010    ``SYNC``             RO    local  [0] CONFIG_SYNCED, [1] CORE_READY
 0x020    ``TEMPLATE_DATA0``   RW    local  template half bits [31:0], reset 0
