@@ -59,16 +59,6 @@ access that needs the core (template writes, status, counters, log reads)
 crosses to ``clk_core`` as one request and acknowledge, and the configuration
 crosses the same way.
 
-Release 1.3 gives each axis its own position limit. ``THRESHOLD.POSITION_X``
-bounds abs(offset_x), and the y limit bounds abs(offset_y). The y limit is
-``POSITION_Y``, or ``POSITION_X`` while ``POSITION_Y`` is 0, so software that
-writes only the old field sees release 1.2's behaviour. The APB side forms the
-y limit and sends it in the configuration request word (payload bits 54 to
-47, free until now), and every copy of the limits (the core's configuration,
-the search control's next and current job and the fit's input) carries it
-beside the x limit. Release 1.3 is built as a functional ECO on release 1.2's
-routed database (see *Release 1.3 ECO*).
-
 Units
 -----
 
@@ -615,36 +605,10 @@ swap to a faster threshold flavour.
 Release 1.3 ECO
 ---------------
 
-Release 1.3 is made on release 1.2's routed database, whose placement it
-keeps. The frozen design (``rtl/``, ``design.json`` and the base flow's
-scripts) still builds release 1.2's database, byte for byte. The change is a
-patch in ``eco/`` that ``make patch-source`` applies to a copy of the RTL,
-model and bench, and the release flow's synthesis of that copy is the
-reference that the ECO's sign-off proves the layout against.
-
-A proof of the two RTL versions register by register (yosys ``equiv_make``
-on register outputs and ports, then ``equiv_simple`` and ``equiv_induct``)
-finds 19 registers whose next state changes: ``apb_prdata`` bits 0, 1 and 8 to
-15 (the ``ID`` constant and ``POSITION_Y``'s read-back), bits 47 to 54 of the
-crossing's held request word, and ``fit.measure_status[0]``. The patched
-synthesis adds 48 registers, the six copies of the 8-bit y limit. It has
-47,792 cells against release 1.2's 47,193, since ABC maps the whole design
-again, but the patch itself is smaller. The plan copies each changed or new
-register's fan-in cone from the patched netlist and stops at every net whose
-cone has the same structure as a net of the routed database:
-
-=======================================  ======
-Patch                                    Count
-=======================================  ======
-Registers added                          48
-Gates added (copied cones)               271
-Routed nets reused as cone inputs        225
-Register inputs reconnected              19
-Release gates swept, left without load   126
-=======================================  ======
-
-Each new flop takes the leaf clock net and scan enable of its sibling bit of
-the x limit, and enters that bit's scan chain right after it. Before the
-patch, eight threshold swaps on release 1.2's worst setup cone raise its
-slack at SS from +0.56 ps to +40.38 ps (run record *Setup margin on release
-1.2's worst cone*).
+Release 1.3, which gives the x and y offsets separate position limits, was
+made as a functional ECO on release 1.2's routed database. It is deferred and
+not signed off, and the block that ``rtl/`` builds does not contain it. Its
+scripts, its RTL, model and bench patches and its design description are in
+``eco/``, and its sign-off configuration is ``signoff/spm_eco.toml``. They run
+at commit 9481613, where ``make signoff`` builds release 1.2's database and
+then the patch. The current build and CI do not run them.
