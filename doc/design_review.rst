@@ -92,7 +92,9 @@ directed and ring_wrap). ``test_model`` is the reference model's own test file.
        still read enabled. ``presetn`` alone gives the mirror case.
      - serious
      - After either reset the pclk side sends the whole configuration again.
-       Until then core accesses end with ``apb_pslverr``, and
+       After a core reset, core accesses end with ``apb_pslverr`` until the
+       core has received it. After ``presetn`` alone a core access waits
+       until the reset values have reached the core and is then served.
        ``SYNC.CONFIG_SYNCED`` shows when both copies agree.
      - resets_alone run (each reset alone in mid traffic, an access in the first
        cycle after it, thresholds in use checked against the registers).
@@ -149,7 +151,7 @@ directed and ring_wrap). ``test_model`` is the reference model's own test file.
      - serious
      - Ring lines count on across frames. A half goes on being searched past
        the next frame start, and an entry is lost only when its window is
-       overwritten.
+       overwritten or did not complete in its half's frame.
      - edges run (y = 750 in a 768-line frame, the next frame at once).
    * - R15
      - The 10 um west strip keeps 8 um of row beside the banks after the halo.
@@ -310,9 +312,11 @@ directed and ring_wrap). ``test_model`` is the reference model's own test file.
        enters reset waits up to 3 cycles, while the interface said one wait
        state in every case.
      - minor
-     - The interface gives the wait states of each case with the bound of 3
-       that the clearing edge and the two-flop synchronizer set. The RTL is
-       unchanged.
+     - The interface gives the wait states of each case. A new access that
+       starts after the core enters reset takes the second row's 1 to 3,
+       which the clearing edge and the two-flop synchronizer set. An access
+       already waiting when the core enters reset takes up to four. The RTL
+       is unchanged.
      - Testbench runs registers and reset_sweep, with a limit below the RTL's
        that must fail (``tests/own_checks.sh``).
    * - R30
