@@ -354,6 +354,35 @@ directed and ring_wrap). ``test_model`` is the reference model's own test file.
        between two trunks.
      - Rules report on the routed database of release 1.2 (run record
        *Clock trunks routed first*).
+   * - R33
+     - A command accepted one to four ``clk_core`` edges after a frame's
+       first beat was ordered before that frame start. The frame start
+       reached the sequencer five edges after the pixel port, and a command
+       one edge after its acceptance.
+     - serious
+     - The sequencer delays each half's status at the command port by the
+       frame start's four edges, so a frame start sees the commands accepted
+       up to the edge of its first beat, that edge included.
+     - bench run ``frame_order``
+   * - R34
+     - An entry whose window never completed in its frame was measured with
+       the next frame's lines. The written-line count runs on across frames,
+       so once the next frame had written the entry's last ring line the
+       window read as complete.
+     - serious
+     - Each half keeps the lines written at its frame's end. Once that frame
+       has ended only those lines complete a window, and an entry whose
+       window is still incomplete gets ``WINDOW_LOST``.
+     - bench run ``window_frame``
+   * - R35
+     - A pending entry was searched with the live ``SIZE``. After a ``SIZE``
+       write between frames, an entry of the earlier frame took the new W
+       and H for its window's last line and its exclusions.
+     - serious
+     - Each half keeps the width and height of its frame, which the capture
+       hands over with the frame start, for the window clip and the
+       exclusions.
+     - bench run ``frame_size``
 
 Release 1.3 change review
 -------------------------
