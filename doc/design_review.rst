@@ -387,6 +387,8 @@ directed and ring_wrap). ``test_model`` is the reference model's own test file.
 Release 1.3 change review
 -------------------------
 
+Release 1.3's change is deferred, and its scripts run at commit 9481613.
+
 The change of release 1.3, separate x and y position limits made as a
 functional ECO on release 1.2's routed database, was reviewed once before it
 was built. The function showed no fault: both limits travel in one
