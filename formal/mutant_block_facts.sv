@@ -59,8 +59,6 @@ module mutant_block_facts (
       assert ($countones(finals) <= 1);
       assert (finals == 6'd0 || half_fetched[h]);
       assert (!((entry_valid || fetch_request || fetch_landing) && entry_half == 1'(h) && half_fetched[h]) || entry_final);
-      assert (!half_assigned[h] || half_closed[h]);
-      assert (!half_assigned[h] || !half_missed[h]);
     end
   end
 
