@@ -155,6 +155,13 @@ module spm_tb;
     int pattern_width;
     int pattern_height;
     int pattern_line_period;
+    int symbol_template;
+    int symbol_x;
+    int symbol_y;
+    int symbol_foreground;
+    int symbol_background;
+    longint start_edge;
+    int pause_line;
     bit from_case;
     bit filler;
   } frame_plan_t;
@@ -183,6 +190,9 @@ module spm_tb;
   bit core_hold = 0;
   bit apb_hold = 0;
   int frame_hold = 0;
+  int command_guard = GUARD;
+  bit line_pause = 0;
+  bit pixel_paused = 0;
   bit frame_start_pending = 0;
   bit power_up_traffic = 0;
   bit pixel_busy = 0;
@@ -206,6 +216,7 @@ module spm_tb;
     int draw_foreground;
     int draw_background;
     int band;
+    longint at_edge;
   } command_item_t;
 
   typedef struct {
@@ -256,6 +267,7 @@ module spm_tb;
   bit command_in_flight = 0;
   int command_idle = 0;
   longint last_command_edge = -1000;
+  longint accepted_edge [int];
 
   // result port
   int ready_percent = 100;
@@ -323,6 +335,7 @@ module spm_tb;
 
   // symbol lists
   int next_tag = 1;
+  int watch_tag = -1;
 
   // checks named by the edge cases
   bit solid_check = 0;
@@ -436,6 +449,13 @@ module spm_tb;
       plan.pattern_width = 0;
       plan.pattern_height = 0;
       plan.pattern_line_period = 7;
+      plan.symbol_template = -1;
+      plan.symbol_x = 0;
+      plan.symbol_y = 0;
+      plan.symbol_foreground = 0;
+      plan.symbol_background = 0;
+      plan.start_edge = -1;
+      plan.pause_line = -1;
       plan.from_case = 0;
       plan.filler = 0;
       return plan;
@@ -475,6 +495,7 @@ module spm_tb;
       entry.half = lists[open_list].half;
       entry.unsorted = lists[open_list].count > 0 && command.y < lists[open_list].last_y;
       entry.accept_edge = edge_number;
+      accepted_edge[command.tag] = edge_number;
       if (entry.unsorted) add_sticky(STATUS_LIST_UNSORTED);
       lists[open_list].count++;
       lists[open_list].last_y = command.y;
@@ -489,6 +510,26 @@ module spm_tb;
         lists[open_list].closed = 1;
         open_half = 1 - open_half;
         open_list = -1;
+      end
+    endfunction
+
+    // Assign every closed list to the frame
+    static function automatic void assign_lists(input int number);
+      for (int i = 0; i < lists.size(); i++)
+        if (lists[i].closed && !lists[i].missed && lists[i].frame < 0) begin
+          lists[i].frame = number;
+          if (frames[number].image < 0) fail($sformatf("list %0d went to filler frame %0d", i, number));
+        end
+    endfunction
+
+    // Order the lists against a frame start once the commands of its edge are in, since a command
+    // accepted at the edge of the first beat counts as accepted before the frame start. A list closed
+    // at that edge joins the frame after its image was made, so its symbols are not drawn in it.
+    static function automatic void frame_start_lists(input int number);
+      assign_lists(number);
+      if (open_list >= 0 && lists[open_list].count > 0 && !lists[open_list].missed) begin
+        lists[open_list].missed = 1;
+        add_sticky(STATUS_FRAME_MISSED);
       end
     endfunction
 
@@ -576,6 +617,11 @@ module spm_tb;
         end
       end
 
+      // symbol of the plan itself, drawn whether or not a list uses it
+      if (plan.symbol_template >= 0)
+        paint_symbol(slot, 16 * plan.symbol_x, 16 * plan.symbol_y, plan.symbol_template,
+                     plan.symbol_foreground, plan.symbol_background, pixels, lines);
+
       // pixels from levels
       for (int i = 0; i < lines; i++)
         for (int j = 0; j < pixels; j++) begin
@@ -643,16 +689,8 @@ module spm_tb;
       seen_frames_total++;
       capturing_expected = 1;
 
-      // lists that this frame serves
-      for (int i = 0; i < lists.size(); i++)
-        if (lists[i].closed && !lists[i].missed && lists[i].frame < 0) begin
-          lists[i].frame = number;
-          if (plan.filler) fail($sformatf("list %0d went to filler frame %0d", i, number));
-        end
-      if (open_list >= 0 && lists[open_list].count > 0) begin
-        lists[open_list].missed = 1;
-        add_sticky(STATUS_FRAME_MISSED);
-      end
+      // lists closed before this edge, whose symbols the image holds
+      assign_lists(number);
 
       generate_image(plan, frame.slot, number);
       return number;
@@ -692,6 +730,7 @@ module spm_tb;
       item.draw_foreground = foreground;
       item.draw_background = background;
       item.band = -1;
+      item.at_edge = -1;
       return item;
     endfunction
 
@@ -734,14 +773,17 @@ module spm_tb;
       bit have_expected = 0;
       logic [63:0] lost_word;
 
+      // The counters and the log follow every result taken, so that a wrong result fails once
+      count_result(word);
       if (expected.size() == 0) begin
         fail($sformatf("result with no command outstanding: %s", describe(word)));
         return;
       end
       entry = expected.pop_front();
       list = lists[entry.list_number];
-      if (verbose) note($sformatf("result %s, drawn at %0d/16, %0d/16", describe(word), entry.item.draw_dx16,
-                                  entry.item.draw_dy16));
+      if (verbose || entry.command.tag == watch_tag)
+        note($sformatf("result %s, drawn at %0d/16, %0d/16", describe(word), entry.item.draw_dx16,
+                       entry.item.draw_dy16));
       lost_word = result_word(entry.command, unmeasured(WINDOW_LOST), entry.unsorted, entry.index,
                               entry.half);
       results_checked++;
@@ -752,7 +794,6 @@ module spm_tb;
         if (word !== missed_word)
           fail($sformatf("frame-missed entry: expected %s, got %s", describe(missed_word),
                          describe(word)));
-        else count_result(word);
         return;
       end
       if (list.frame < 0) begin
@@ -781,13 +822,16 @@ module spm_tb;
         if (word !== lost_word)
           fail($sformatf("window never completed before the next frame: expected %s, got %s",
                          describe(lost_word), describe(word)));
-        else count_result(word);
         return;
       end
 
-      // measurements under each configuration and template the core may have used
+      // Measurements under each threshold setting and template the core may have used. The size is
+      // always the one that the entry's frame started with.
       for (int e = 0; e < epochs.size() && !matched; e++) begin
+        config_t settings = epochs[e].settings;
         if (!settings_candidate(e, complete, offered)) continue;
+        settings.width = frame.width;
+        settings.height = frame.height;
         for (int variant = 0; variant < 2 && !matched; variant++) begin
           logic [15:0] rows [16];
           logic [63:0] candidate;
@@ -795,8 +839,7 @@ module spm_tb;
           for (int r = 0; r < 16; r++)
             rows[r] = variant == 0 ? template_rows[entry.command.template_number][r]
                                    : template_old_rows[entry.command.template_number][r];
-          candidate = result_word(entry.command, measure(frame.slot, entry.command, rows,
-                                                         epochs[e].settings),
+          candidate = result_word(entry.command, measure(frame.slot, entry.command, rows, settings),
                                   entry.unsorted, entry.index, entry.half);
           if (!have_expected) begin
             first_expected = candidate;
@@ -809,10 +852,8 @@ module spm_tb;
         fail($sformatf("bench frame store too short for tag %0d", entry.command.tag));
       if (matched) begin
         results_measured++;
-        count_result(word);
       end else if (lost_allowed && word === lost_word) begin
         results_lost++;
-        count_result(word);
       end else begin
         fail($sformatf("result mismatch for tag %0d (frame %0d, x %0d, y %0d, template %0d)%s: expected %s, got %s",
                        entry.command.tag, list.frame, entry.command.x, entry.command.y,
@@ -2646,10 +2687,12 @@ module spm_tb;
       idle_pixels();
     end
 
-    // keep command transfers away from the frame start
+    // Keep command transfers away from the frame start, unless a test places them near it. A
+    // planned start edge holds the first beat until that edge.
     frame_start_pending = 1;
-    while (!power_up_traffic && (frame_hold > 0 || core_hold || apb_hold || cmd_valid ||
-           bench::next_edge() - last_command_edge <= GUARD)) begin
+    while (!power_up_traffic && (frame_hold > 0 || core_hold || apb_hold ||
+           (command_guard > 0 && (cmd_valid || bench::next_edge() - last_command_edge <= command_guard)) ||
+           (plan.start_edge >= 0 && bench::next_edge() + 1 < plan.start_edge))) begin
       @(negedge clk_core);
       idle_pixels();
     end
@@ -2668,6 +2711,16 @@ module spm_tb;
       if (line == plan.short_line) pixels = plan.short_pixels;
       if (line == plan.long_line) pixels = plan.long_pixels;
       beats = pixels / 4;
+
+      // hold before a line while the test changes the configuration
+      if (line == plan.pause_line) begin
+        pixel_paused = 1;
+        while (line_pause) begin
+          @(negedge clk_core);
+          idle_pixels();
+        end
+        pixel_paused = 0;
+      end
 
       for (int beat = 0; beat < beats; beat++) begin
         if (!(line == 0 && beat == 0)) @(negedge clk_core);
@@ -2728,7 +2781,9 @@ module spm_tb;
       if (!command_in_flight) begin
         command_idle++;
         if (command_queue.size() > 0 && command_idle > command_queue[0].gap &&
-            !frame_start_pending && bench::next_edge() - last_frame_start_edge > GUARD &&
+            bench::next_edge() >= command_queue[0].at_edge &&
+            (command_guard == 0 ||
+             (!frame_start_pending && bench::next_edge() - last_frame_start_edge > command_guard)) &&
             (command_queue[0].eager || cmd_ready === 1'b1)) begin
           command_current = command_queue.pop_front();
           command_in_flight = 1;
@@ -2874,6 +2929,8 @@ module spm_tb;
       command_idle = 0;
       last_command_edge = edge_number;
     end
+    if (frames.size() > 0 && frames[frames.size() - 1].start_edge == edge_number)
+      bench::frame_start_lists(frames.size() - 1);
 
     // result offer and transfer, judged once reset has acted
     if (!core_reset_seen) begin
@@ -3045,19 +3102,16 @@ module spm_tb;
     join_none
 
     bench::power_up();
-    case (test_name)
-      "workload": bench::test_workload();
-      "traffic": bench::test_traffic();
-      "lists": bench::test_lists();
-      "edges": bench::test_edges();
-      "resets_alone": bench::test_resets_alone();
-      "resets_random": bench::test_resets_random();
-      "reset_sweep": bench::test_reset_sweep();
-      "registers": bench::test_registers();
-      "directed": bench::test_directed();
-      "ring_wrap": bench::test_ring_wrap();
-      default: bench::fail($sformatf("unknown test %0s", test_name));
-    endcase
+
+    // A run may name several tests, separated by commas, which run one after the other
+    begin
+      int first = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          run_test(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+    end
 
     bench::note($sformatf("%0d results checked, %0d measured, %0d window lost, %0d commands accepted",
                    results_checked, results_measured, results_lost, commands_accepted));
@@ -3069,6 +3123,23 @@ module spm_tb;
     else $display("BENCH FAIL");
     $finish;
   end
+
+  // Run one test of the run's list
+  task automatic run_test(input string name);
+    case (name)
+      "workload": bench::test_workload();
+      "traffic": bench::test_traffic();
+      "lists": bench::test_lists();
+      "edges": bench::test_edges();
+      "resets_alone": bench::test_resets_alone();
+      "resets_random": bench::test_resets_random();
+      "reset_sweep": bench::test_reset_sweep();
+      "registers": bench::test_registers();
+      "directed": bench::test_directed();
+      "ring_wrap": bench::test_ring_wrap();
+      default: bench::fail($sformatf("unknown test %0s", name));
+    endcase
+  endtask
 
   // watchdog
   initial begin
