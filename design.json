@@ -70,7 +70,7 @@
       "+test=resets_random +seed=2 +power_up=core_first +verilator+rand+reset+2 +verilator+seed+8",
       "+test=reset_sweep +power_up=apb_first +verilator+rand+reset+2 +verilator+seed+9",
       "+test=registers +power_up=core_first +verilator+rand+reset+2 +verilator+seed+27",
-      "+test=directed +power_up=same_cycle +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=directed,frame_order +power_up=same_cycle +verilator+rand+reset+2 +verilator+seed+11",
       "+test=ring_wrap +power_up=overlap +verilator+rand+reset+2 +verilator+seed+12"
     ],
     "timescale": "1ns/1ps"

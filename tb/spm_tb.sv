@@ -2634,6 +2634,113 @@ module spm_tb;
       check_core_registers(4);
     endtask
 
+    // One list placed around the first beat of frame A, then frame B about 300 cycles after A.
+    // Kind 0 is one command with last at the offset, kind 1 a command without last at the offset
+    // and its last 100 cycles later, kind 2 a first command at first_offset and its last at the
+    // offset. Offsets count edges from A's first beat.
+    static task automatic order_trial(input int kind, input int offset, input int first_offset,
+                                      input int width, input int height, ref int covered [int]);
+      longint start = next_edge() + 64;
+      int number = frames.size();
+      int first_list = lists.size();
+      frame_plan_t plan_a = plain_frame(width, height, 0, 0);
+      frame_plan_t plan_b = plain_frame(width, height, 0, 300);
+      command_item_t first;
+      command_item_t last;
+      longint first_edge;
+      longint last_edge;
+      int outcome;
+      int rule;
+      string names [4] = '{"frame A", "frame B", "FRAME_MISSED", "no frame"};
+
+      // commands at planned edges, offered whatever cmd_ready shows
+      last = make_item(0, 0, random_range(0, 7), random_range(150, 210), random_range(15, 50),
+                       random_range(0, 3), 1, next_tag);
+      next_tag++;
+      last.at_edge = start + offset;
+      last.eager = 1;
+      if (kind != 0) begin
+        first = make_item(0, 0, random_range(0, 7), random_range(150, 210), random_range(15, 50),
+                          random_range(0, 3), 0, next_tag);
+        next_tag++;
+        first.at_edge = start + (kind == 1 ? offset : first_offset);
+        first.eager = 1;
+        if (kind == 1) last.at_edge = start + offset + 100;
+        command_queue.push_back(first);
+      end
+      command_queue.push_back(last);
+
+      // two frames whose luma levels differ, so a search on the wrong one shows
+      plan_a.start_edge = start;
+      plan_a.base_level = 40;
+      plan_b.base_level = 100;
+      frame_queue.push_back(plan_a);
+      frame_queue.push_back(plan_b);
+      wait_frames_driven(5000);
+      wait_results(5000);
+
+      // the edges reached, and the frame that the rule gives for them
+      if (frames.size() < number + 2 || frames[number].start_edge != start) begin
+        fail($sformatf("frame A did not start at the planned edge %0d", start));
+        return;
+      end
+      last_edge = accepted_edge[decode_command(last.word).tag] - start;
+      first_edge = kind == 0 ? last_edge : accepted_edge[decode_command(first.word).tag] - start;
+      if (last_edge != last.at_edge - start || (kind != 0 && first_edge != first.at_edge - start))
+        note($sformatf("order: commands planned at edges %0d and %0d were accepted at %0d and %0d",
+                       kind == 0 ? offset : first.at_edge - start, last.at_edge - start, first_edge, last_edge));
+      if (first_edge <= 0 && last_edge > 0) rule = 2;
+      else if (last_edge <= 0) rule = 0;
+      else rule = 1;
+      if (lists[first_list].missed) outcome = 2;
+      else if (lists[first_list].frame == number) outcome = 0;
+      else if (lists[first_list].frame == number + 1) outcome = 1;
+      else outcome = 3;
+      if (kind == 0) covered[last_edge] = 1;
+      note($sformatf("order: case %0d, first command at edge %0d, last at edge %0d: %0s", kind, first_edge,
+                     last_edge, names[rule]));
+      if (outcome != rule || lists.size() != first_list + 1)
+        fail($sformatf("bench list model gave %0s for a list of edges %0d to %0d", names[outcome], first_edge,
+                       last_edge));
+    endtask
+
+    // Lists closed or opened at the edges around a frame's first beat
+    static task automatic test_frame_order();
+      int width = 16;
+      int height = 16;
+      int sweep [20] = '{-3, -2, -1, 0, 1, 2, 3, 4, 5, 6, 8, 12, 16, 24, 32, 48, 63, 64, 100, 200};
+      int covered [int];
+
+      configure(width, height, RESET_POSITION, RESET_MISSING);
+      for (int t = 0; t < 8; t++) write_random_template(t);
+      ready_percent = 100;
+      command_guard = 0;
+
+      // cases (a) to (c) as the defect report gives them, then the sweeps
+      note("order: last at edge 2, a first command at edge 2, a list open before edge 0 closed at edge 2");
+      order_trial(0, 2, 0, width, height, covered);
+      order_trial(1, 2, 0, width, height, covered);
+      order_trial(2, 2, -3, width, height, covered);
+
+      // one command with last, swept from before the first beat to past the frame's end
+      note("order: one command with last, swept around the first beat");
+      foreach (sweep[i]) order_trial(0, sweep[i], 0, width, height, covered);
+      check_core_registers(4);
+      for (int k = 0; k <= 4; k++)
+        if (!covered.exists(k)) fail($sformatf("no list closed at edge %0d of a frame start", k));
+
+      // a first command without last just after the first beat, and its last 100 cycles later
+      note("order: a first command at edges 0 to 4, its last 100 cycles later");
+      for (int k = 0; k <= 4; k++) order_trial(1, k, 0, width, height, covered);
+      check_core_registers(4);
+
+      // a list open before the first beat whose last comes at edges 0 to 5
+      note("order: a list opened before the first beat, closed at edges 0 to 5");
+      for (int k = 0; k <= 5; k++) order_trial(2, k, -1 - k % 3, width, height, covered);
+      check_core_registers(4);
+      command_guard = GUARD;
+    endtask
+
     static function automatic void parse_pixels(input string line, input int row, input int width);
       int position = 0;
       int column = 0;
@@ -3137,6 +3244,7 @@ module spm_tb;
       "registers": bench::test_registers();
       "directed": bench::test_directed();
       "ring_wrap": bench::test_ring_wrap();
+      "frame_order": bench::test_frame_order();
       default: bench::fail($sformatf("unknown test %0s", name));
     endcase
   endtask
