@@ -2634,6 +2634,13 @@ module spm_tb;
       check_core_registers(4);
     endtask
 
+    // Wait until the pixel driver holds before the line that its plan pauses at
+    static task automatic wait_pixel_paused(input int timeout_cycles);
+      longint limit = next_edge() + timeout_cycles;
+      while (!pixel_paused && next_edge() < limit) @(negedge clk_core);
+      if (!pixel_paused) fail("the frame never reached its pause line");
+    endtask
+
     // One list placed around the first beat of frame A, then frame B about 300 cycles after A.
     // Kind 0 is one command with last at the offset, kind 1 a command without last at the offset
     // and its last 100 cycles later, kind 2 a first command at first_offset and its last at the
@@ -2739,6 +2746,82 @@ module spm_tb;
       for (int k = 0; k <= 5; k++) order_trial(2, k, -1 - k % 3, width, height, covered);
       check_core_registers(4);
       command_guard = GUARD;
+    endtask
+
+    // Windows that their frame never completed: a short frame, and a frame cut by ENABLE = 0
+    static task automatic test_window_end();
+      int width = 32;
+      int height = 40;
+      int number;
+      int lost_before;
+      command_item_t items[$];
+      frame_plan_t plan;
+
+      configure(width, height, RESET_POSITION, RESET_MISSING);
+      for (int t = 0; t < 8; t++) write_random_template(t);
+      ready_percent = 100;
+
+      // Frame A ends after frame line 19, and frame B's slow lines take the ring lines of A's
+      // lines 20 and 21 while the first three entries are searched
+      note("window: frame of 20 of 40 lines, the next frame 10 cycles later");
+      items.delete();
+      items.push_back(random_symbol(8, 0, 8, 1, 0));
+      items.push_back(random_symbol(8, 0, 8, 1, 0));
+      items.push_back(random_symbol(4, 0, 8, 1, 0));
+      items.push_back(random_symbol(8, 1, 8, 1, 0));
+      items.push_back(random_symbol(4, 2, 8, 1, 0));
+      set_last(items);
+      push_list(items);
+      wait_commands_sent(2000);
+      lost_before = count_lost;
+      frame_queue.push_back(plain_frame(width, 20, 0, 10));
+      frame_queue.push_back(plain_frame(width, 6, 300, 10));
+      wait_frames_driven(20000);
+      wait_results(20000);
+      note($sformatf("window: %0d of 5 entries lost", count_lost - lost_before));
+      if (count_lost - lost_before != 2)
+        fail($sformatf("%0d entries lost after a 20-line frame, expected the 2 at y 1 and 2",
+                       count_lost - lost_before));
+      check_core_registers(5);
+      clear_status();
+
+      // ENABLE = 0 after frame line 27 while five entries at y 8 are searched, and the frame
+      // after enable writes the ring lines that the entries at y 9 and 10 wait for
+      note("window: frame cut by ENABLE = 0 after frame line 27");
+      items.delete();
+      for (int k = 0; k < 5; k++) items.push_back(random_symbol(2 + 4 * k, 8, 8, 1, 0));
+      items.push_back(random_symbol(8, 9, 8, 1, 0));
+      items.push_back(random_symbol(12, 10, 8, 1, 0));
+      items.push_back(random_symbol(4, 14, 8, 1, 0));
+      set_last(items);
+      push_list(items);
+      wait_commands_sent(2000);
+      lost_before = count_lost;
+      plan = plain_frame(width, height, 0, 10);
+      plan.pause_line = 28;
+      line_pause = 1;
+      frame_queue.push_back(plan);
+      wait_pixel_paused(5000);
+      number = frames.size() - 1;
+      apb_write(ADDRESS_CTRL, 32'h0);
+      wait_config_synced();
+      // The cut frame's lines stop here, and whether it sets FRAME_SIZE is left open
+      frames[number].stopped = 1;
+      sticky_unknown[STATUS_FRAME_SIZE] = 1;
+      note($sformatf("window: capture disabled after %0d lines", frames[number].lines_captured));
+      if (frames[number].lines_captured != 28) fail("the frame was not held at its line 28");
+      line_pause = 0;
+      wait_frames_driven(20000);
+      apb_write(ADDRESS_CTRL, 32'h1);
+      wait_config_synced();
+      frame_queue.push_back(plain_frame(width, 8, 300, 10));
+      wait_frames_driven(20000);
+      wait_results(20000);
+      note($sformatf("window: %0d of 8 entries lost", count_lost - lost_before));
+      if (count_lost - lost_before != 3)
+        fail($sformatf("%0d entries lost after the cut at line 28, expected the 3 at y 9, 10 and 14",
+                       count_lost - lost_before));
+      check_core_registers(8);
     endtask
 
     static function automatic void parse_pixels(input string line, input int row, input int width);
@@ -3245,6 +3328,7 @@ module spm_tb;
       "directed": bench::test_directed();
       "ring_wrap": bench::test_ring_wrap();
       "frame_order": bench::test_frame_order();
+      "window_end": bench::test_window_end();
       default: bench::fail($sformatf("unknown test %0s", name));
     endcase
   endtask
