@@ -2824,6 +2824,110 @@ module spm_tb;
       check_core_registers(8);
     endtask
 
+    // A SIZE write that reaches the core while the entries of a frame still wait
+    static task automatic size_during_frame(input int width, input int height, input int new_width,
+                                            input int new_height, ref command_item_t items[$]);
+      int number = frames.size();
+      push_list(items);
+      wait_commands_sent(2000);
+      frame_queue.push_back(plain_frame(width, height, 40, 10));
+      wait_frame_started(number, 5000);
+      repeat (60) @(negedge clk_core);
+      apb_write(ADDRESS_SIZE, {5'd0, 11'(new_height), 5'd0, 11'(new_width)});
+      wait_config_synced();
+      note($sformatf("size: %0dx%0d reached the core after %0d lines of a %0dx%0d frame", new_width, new_height,
+                     frames[number].lines_captured, width, height));
+      if (frames[number].lines_captured >= 19) fail("the size write came after the first window completed");
+      // The next frame starts late, so that every entry is searched before its window goes
+      frame_queue.push_back(plain_frame(new_width, new_height, 0, 1500));
+      wait_frames_driven(20000);
+      wait_results(20000);
+      check_core_registers(items.size());
+    endtask
+
+    // Pending entries keep their frame's size when SIZE changes under them
+    static task automatic test_frame_size();
+      command_item_t items[$];
+      frame_plan_t plan;
+      command_item_t item;
+
+      // presetn alone returns SIZE to 1,024 x 768 while an entry near the right edge of a
+      // 32-pixel frame waits behind a full result queue
+      note("size: presetn alone under an entry of a 32 x 24 frame");
+      configure(64, 24, 255, 16'hFFFF);
+      for (int t = 0; t < 8; t++) write_random_template(t);
+      ready_percent = 100;
+      for (int f = 0; f < 3; f++) begin
+        plan = plain_frame(64, 24, 8, 10);
+        plan.symbol_template = 0;
+        plan.symbol_x = 20;
+        plan.symbol_y = 4;
+        plan.symbol_foreground = 255;
+        plan.symbol_background = 0;
+        frame_queue.push_back(plan);
+      end
+      wait_frames_driven(20000);
+      configure(32, 24, 255, 16'hFFFF);
+      ready_hold_low = 1;
+      items.delete();
+      for (int k = 0; k < 120; k++) begin
+        item = make_item(k % 9, k / 24, k % 8, 200, 30, k % 4, 0, next_tag);
+        next_tag++;
+        item.drawn = 0;
+        items.push_back(item);
+      end
+      item = make_item(16, 4, 0, 255, 0, 0, 1, next_tag);
+      watch_tag = next_tag;
+      next_tag++;
+      item.drawn = 0;
+      items.push_back(item);
+      push_list(items);
+      wait_commands_sent(5000);
+      plan = plain_frame(32, 24, 8, 10);
+      plan.symbol_template = 0;
+      plan.symbol_x = 20;
+      plan.symbol_y = 4;
+      plan.symbol_foreground = 255;
+      plan.symbol_background = 0;
+      frame_queue.push_back(plan);
+      wait_frames_driven(20000);
+      repeat (500) @(negedge clk_core);
+      pulse_apb_reset(RESET_CYCLES * PCLK_PERIOD_NS);
+      recover(0, 0, 0, 0, 0);
+      ready_hold_low = 0;
+      wait_results(60000);
+      watch_tag = -1;
+      check_core_registers(4);
+
+      // SIZE made smaller while a 64 x 48 frame streams
+      note("size: 64 x 48 frame, SIZE 48 x 40 written during it");
+      configure(64, 48, RESET_POSITION, RESET_MISSING);
+      items.delete();
+      items.push_back(make_item(33, 3, 1, 198, 18, 0, 0, next_tag));
+      items.push_back(random_symbol(20, 10, 8, 1, 0));
+      items.push_back(random_symbol(44, 16, 8, 1, 0));
+      items.push_back(random_symbol(10, 26, 8, 1, 0));
+      items.push_back(random_symbol(40, 30, 8, 1, 0));
+      next_tag++;
+      // Drawn 10/16 pixel left, so the minimum's right neighbour lies in the frame but past 48
+      items[0].draw_dx16 = -10;
+      items[0].draw_dy16 = random_range(-5, 5);
+      set_last(items);
+      size_during_frame(64, 48, 48, 40, items);
+
+      // SIZE made larger while a 48 x 32 frame streams
+      note("size: 48 x 32 frame, SIZE 64 x 48 written during it");
+      configure(48, 32, RESET_POSITION, RESET_MISSING);
+      items.delete();
+      items.push_back(random_symbol(33, 4, 8, 1, 0));
+      items[0].draw_dx16 = -10;
+      items.push_back(random_symbol(30, 10, 8, 1, 0));
+      items.push_back(random_symbol(20, 14, 8, 1, 0));
+      items.push_back(random_symbol(8, 16, 8, 1, 0));
+      set_last(items);
+      size_during_frame(48, 32, 64, 48, items);
+    endtask
+
     static function automatic void parse_pixels(input string line, input int row, input int width);
       int position = 0;
       int column = 0;
@@ -3329,6 +3433,7 @@ module spm_tb;
       "ring_wrap": bench::test_ring_wrap();
       "frame_order": bench::test_frame_order();
       "window_end": bench::test_window_end();
+      "frame_size": bench::test_frame_size();
       default: bench::fail($sformatf("unknown test %0s", name));
     endcase
   endtask
