@@ -155,6 +155,13 @@ module spm_tb;
     int pattern_width;
     int pattern_height;
     int pattern_line_period;
+    int symbol_template;
+    int symbol_x;
+    int symbol_y;
+    int symbol_foreground;
+    int symbol_background;
+    longint start_edge;
+    int pause_line;
     bit from_case;
     bit filler;
   } frame_plan_t;
@@ -183,6 +190,9 @@ module spm_tb;
   bit core_hold = 0;
   bit apb_hold = 0;
   int frame_hold = 0;
+  int command_guard = GUARD;
+  bit line_pause = 0;
+  bit pixel_paused = 0;
   bit frame_start_pending = 0;
   bit power_up_traffic = 0;
   bit pixel_busy = 0;
@@ -206,6 +216,7 @@ module spm_tb;
     int draw_foreground;
     int draw_background;
     int band;
+    longint at_edge;
   } command_item_t;
 
   typedef struct {
@@ -256,6 +267,7 @@ module spm_tb;
   bit command_in_flight = 0;
   int command_idle = 0;
   longint last_command_edge = -1000;
+  longint accepted_edge [int];
 
   // result port
   int ready_percent = 100;
@@ -323,6 +335,7 @@ module spm_tb;
 
   // symbol lists
   int next_tag = 1;
+  int watch_tag = -1;
 
   // checks named by the edge cases
   bit solid_check = 0;
@@ -436,6 +449,13 @@ module spm_tb;
       plan.pattern_width = 0;
       plan.pattern_height = 0;
       plan.pattern_line_period = 7;
+      plan.symbol_template = -1;
+      plan.symbol_x = 0;
+      plan.symbol_y = 0;
+      plan.symbol_foreground = 0;
+      plan.symbol_background = 0;
+      plan.start_edge = -1;
+      plan.pause_line = -1;
       plan.from_case = 0;
       plan.filler = 0;
       return plan;
@@ -475,6 +495,7 @@ module spm_tb;
       entry.half = lists[open_list].half;
       entry.unsorted = lists[open_list].count > 0 && command.y < lists[open_list].last_y;
       entry.accept_edge = edge_number;
+      accepted_edge[command.tag] = edge_number;
       if (entry.unsorted) add_sticky(STATUS_LIST_UNSORTED);
       lists[open_list].count++;
       lists[open_list].last_y = command.y;
@@ -489,6 +510,26 @@ module spm_tb;
         lists[open_list].closed = 1;
         open_half = 1 - open_half;
         open_list = -1;
+      end
+    endfunction
+
+    // Assign every closed list to the frame
+    static function automatic void assign_lists(input int number);
+      for (int i = 0; i < lists.size(); i++)
+        if (lists[i].closed && !lists[i].missed && lists[i].frame < 0) begin
+          lists[i].frame = number;
+          if (frames[number].image < 0) fail($sformatf("list %0d went to filler frame %0d", i, number));
+        end
+    endfunction
+
+    // Order the lists against a frame start once the commands of its edge are in, since a command
+    // accepted at the edge of the first beat counts as accepted before the frame start. A list closed
+    // at that edge joins the frame after its image was made, so its symbols are not drawn in it.
+    static function automatic void frame_start_lists(input int number);
+      assign_lists(number);
+      if (open_list >= 0 && lists[open_list].count > 0 && !lists[open_list].missed) begin
+        lists[open_list].missed = 1;
+        add_sticky(STATUS_FRAME_MISSED);
       end
     endfunction
 
@@ -576,6 +617,11 @@ module spm_tb;
         end
       end
 
+      // symbol of the plan itself, drawn whether or not a list uses it
+      if (plan.symbol_template >= 0)
+        paint_symbol(slot, 16 * plan.symbol_x, 16 * plan.symbol_y, plan.symbol_template,
+                     plan.symbol_foreground, plan.symbol_background, pixels, lines);
+
       // pixels from levels
       for (int i = 0; i < lines; i++)
         for (int j = 0; j < pixels; j++) begin
@@ -643,16 +689,8 @@ module spm_tb;
       seen_frames_total++;
       capturing_expected = 1;
 
-      // lists that this frame serves
-      for (int i = 0; i < lists.size(); i++)
-        if (lists[i].closed && !lists[i].missed && lists[i].frame < 0) begin
-          lists[i].frame = number;
-          if (plan.filler) fail($sformatf("list %0d went to filler frame %0d", i, number));
-        end
-      if (open_list >= 0 && lists[open_list].count > 0) begin
-        lists[open_list].missed = 1;
-        add_sticky(STATUS_FRAME_MISSED);
-      end
+      // lists closed before this edge, whose symbols the image holds
+      assign_lists(number);
 
       generate_image(plan, frame.slot, number);
       return number;
@@ -692,6 +730,7 @@ module spm_tb;
       item.draw_foreground = foreground;
       item.draw_background = background;
       item.band = -1;
+      item.at_edge = -1;
       return item;
     endfunction
 
@@ -734,14 +773,17 @@ module spm_tb;
       bit have_expected = 0;
       logic [63:0] lost_word;
 
+      // The counters and the log follow every result taken, so that a wrong result fails once
+      count_result(word);
       if (expected.size() == 0) begin
         fail($sformatf("result with no command outstanding: %s", describe(word)));
         return;
       end
       entry = expected.pop_front();
       list = lists[entry.list_number];
-      if (verbose) note($sformatf("result %s, drawn at %0d/16, %0d/16", describe(word), entry.item.draw_dx16,
-                                  entry.item.draw_dy16));
+      if (verbose || entry.command.tag == watch_tag)
+        note($sformatf("result %s, drawn at %0d/16, %0d/16", describe(word), entry.item.draw_dx16,
+                       entry.item.draw_dy16));
       lost_word = result_word(entry.command, unmeasured(WINDOW_LOST), entry.unsorted, entry.index,
                               entry.half);
       results_checked++;
@@ -752,7 +794,6 @@ module spm_tb;
         if (word !== missed_word)
           fail($sformatf("frame-missed entry: expected %s, got %s", describe(missed_word),
                          describe(word)));
-        else count_result(word);
         return;
       end
       if (list.frame < 0) begin
@@ -781,13 +822,16 @@ module spm_tb;
         if (word !== lost_word)
           fail($sformatf("window never completed before the next frame: expected %s, got %s",
                          describe(lost_word), describe(word)));
-        else count_result(word);
         return;
       end
 
-      // measurements under each configuration and template the core may have used
+      // Measurements under each threshold setting and template the core may have used. The size is
+      // always the one that the entry's frame started with.
       for (int e = 0; e < epochs.size() && !matched; e++) begin
+        config_t settings = epochs[e].settings;
         if (!settings_candidate(e, complete, offered)) continue;
+        settings.width = frame.width;
+        settings.height = frame.height;
         for (int variant = 0; variant < 2 && !matched; variant++) begin
           logic [15:0] rows [16];
           logic [63:0] candidate;
@@ -795,8 +839,7 @@ module spm_tb;
           for (int r = 0; r < 16; r++)
             rows[r] = variant == 0 ? template_rows[entry.command.template_number][r]
                                    : template_old_rows[entry.command.template_number][r];
-          candidate = result_word(entry.command, measure(frame.slot, entry.command, rows,
-                                                         epochs[e].settings),
+          candidate = result_word(entry.command, measure(frame.slot, entry.command, rows, settings),
                                   entry.unsorted, entry.index, entry.half);
           if (!have_expected) begin
             first_expected = candidate;
@@ -809,10 +852,8 @@ module spm_tb;
         fail($sformatf("bench frame store too short for tag %0d", entry.command.tag));
       if (matched) begin
         results_measured++;
-        count_result(word);
       end else if (lost_allowed && word === lost_word) begin
         results_lost++;
-        count_result(word);
       end else begin
         fail($sformatf("result mismatch for tag %0d (frame %0d, x %0d, y %0d, template %0d)%s: expected %s, got %s",
                        entry.command.tag, list.frame, entry.command.x, entry.command.y,
@@ -2593,6 +2634,300 @@ module spm_tb;
       check_core_registers(4);
     endtask
 
+    // Wait until the pixel driver holds before the line that its plan pauses at
+    static task automatic wait_pixel_paused(input int timeout_cycles);
+      longint limit = next_edge() + timeout_cycles;
+      while (!pixel_paused && next_edge() < limit) @(negedge clk_core);
+      if (!pixel_paused) fail("the frame never reached its pause line");
+    endtask
+
+    // One list placed around the first beat of frame A, then frame B about 300 cycles after A.
+    // Kind 0 is one command with last at the offset, kind 1 a command without last at the offset
+    // and its last 100 cycles later, kind 2 a first command at first_offset and its last at the
+    // offset. Offsets count edges from A's first beat.
+    static task automatic order_trial(input int kind, input int offset, input int first_offset,
+                                      input int width, input int height, ref int covered [int]);
+      longint start = next_edge() + 64;
+      int number = frames.size();
+      int first_list = lists.size();
+      frame_plan_t plan_a = plain_frame(width, height, 0, 0);
+      frame_plan_t plan_b = plain_frame(width, height, 0, 300);
+      command_item_t first;
+      command_item_t last;
+      longint first_edge;
+      longint last_edge;
+      int outcome;
+      int rule;
+      string names [4] = '{"frame A", "frame B", "FRAME_MISSED", "no frame"};
+
+      // commands at planned edges, offered whatever cmd_ready shows
+      last = make_item(0, 0, random_range(0, 7), random_range(150, 210), random_range(15, 50),
+                       random_range(0, 3), 1, next_tag);
+      next_tag++;
+      last.at_edge = start + offset;
+      last.eager = 1;
+      if (kind != 0) begin
+        first = make_item(0, 0, random_range(0, 7), random_range(150, 210), random_range(15, 50),
+                          random_range(0, 3), 0, next_tag);
+        next_tag++;
+        first.at_edge = start + (kind == 1 ? offset : first_offset);
+        first.eager = 1;
+        if (kind == 1) last.at_edge = start + offset + 100;
+        command_queue.push_back(first);
+      end
+      command_queue.push_back(last);
+
+      // two frames whose luma levels differ, so a search on the wrong one shows
+      plan_a.start_edge = start;
+      plan_a.base_level = 40;
+      plan_b.base_level = 100;
+      frame_queue.push_back(plan_a);
+      frame_queue.push_back(plan_b);
+      wait_frames_driven(5000);
+      wait_results(5000);
+
+      // the edges reached, and the frame that the rule gives for them
+      if (frames.size() < number + 2 || frames[number].start_edge != start) begin
+        fail($sformatf("frame A did not start at the planned edge %0d", start));
+        return;
+      end
+      last_edge = accepted_edge[decode_command(last.word).tag] - start;
+      first_edge = kind == 0 ? last_edge : accepted_edge[decode_command(first.word).tag] - start;
+      if (last_edge != last.at_edge - start || (kind != 0 && first_edge != first.at_edge - start))
+        note($sformatf("order: commands planned at edges %0d and %0d were accepted at %0d and %0d",
+                       kind == 0 ? offset : first.at_edge - start, last.at_edge - start, first_edge, last_edge));
+      if (first_edge <= 0 && last_edge > 0) rule = 2;
+      else if (last_edge <= 0) rule = 0;
+      else rule = 1;
+      if (lists[first_list].missed) outcome = 2;
+      else if (lists[first_list].frame == number) outcome = 0;
+      else if (lists[first_list].frame == number + 1) outcome = 1;
+      else outcome = 3;
+      if (kind == 0) covered[last_edge] = 1;
+      note($sformatf("order: case %0d, first command at edge %0d, last at edge %0d: %0s", kind, first_edge,
+                     last_edge, names[rule]));
+      if (outcome != rule || lists.size() != first_list + 1)
+        fail($sformatf("bench list model gave %0s for a list of edges %0d to %0d", names[outcome], first_edge,
+                       last_edge));
+    endtask
+
+    // Lists closed or opened at the edges around a frame's first beat
+    static task automatic test_frame_order();
+      int width = 16;
+      int height = 16;
+      int sweep [20] = '{-3, -2, -1, 0, 1, 2, 3, 4, 5, 6, 8, 12, 16, 24, 32, 48, 63, 64, 100, 200};
+      int covered [int];
+
+      configure(width, height, RESET_POSITION, RESET_MISSING);
+      for (int t = 0; t < 8; t++) write_random_template(t);
+      ready_percent = 100;
+      command_guard = 0;
+
+      // cases (a) to (c) as the defect report gives them, then the sweeps
+      note("order: last at edge 2, a first command at edge 2, a list open before edge 0 closed at edge 2");
+      order_trial(0, 2, 0, width, height, covered);
+      order_trial(1, 2, 0, width, height, covered);
+      order_trial(2, 2, -3, width, height, covered);
+
+      // one command with last, swept from before the first beat to past the frame's end
+      note("order: one command with last, swept around the first beat");
+      foreach (sweep[i]) order_trial(0, sweep[i], 0, width, height, covered);
+      check_core_registers(4);
+      for (int k = 0; k <= 4; k++)
+        if (!covered.exists(k)) fail($sformatf("no list closed at edge %0d of a frame start", k));
+
+      // a first command without last just after the first beat, and its last 100 cycles later
+      note("order: a first command at edges 0 to 4, its last 100 cycles later");
+      for (int k = 0; k <= 4; k++) order_trial(1, k, 0, width, height, covered);
+      check_core_registers(4);
+
+      // a list open before the first beat whose last comes at edges 0 to 5
+      note("order: a list opened before the first beat, closed at edges 0 to 5");
+      for (int k = 0; k <= 5; k++) order_trial(2, k, -1 - k % 3, width, height, covered);
+      check_core_registers(4);
+      command_guard = GUARD;
+    endtask
+
+    // Windows that their frame never completed: a short frame, and a frame cut by ENABLE = 0
+    static task automatic test_window_end();
+      int width = 32;
+      int height = 40;
+      int number;
+      int lost_before;
+      command_item_t items[$];
+      frame_plan_t plan;
+
+      configure(width, height, RESET_POSITION, RESET_MISSING);
+      for (int t = 0; t < 8; t++) write_random_template(t);
+      ready_percent = 100;
+
+      // Frame A ends after frame line 19, and frame B's slow lines take the ring lines of A's
+      // lines 20 and 21 while the first three entries are searched
+      note("window: frame of 20 of 40 lines, the next frame 10 cycles later");
+      items.delete();
+      items.push_back(random_symbol(8, 0, 8, 1, 0));
+      items.push_back(random_symbol(8, 0, 8, 1, 0));
+      items.push_back(random_symbol(4, 0, 8, 1, 0));
+      items.push_back(random_symbol(8, 1, 8, 1, 0));
+      items.push_back(random_symbol(4, 2, 8, 1, 0));
+      set_last(items);
+      push_list(items);
+      wait_commands_sent(2000);
+      lost_before = count_lost;
+      frame_queue.push_back(plain_frame(width, 20, 0, 10));
+      frame_queue.push_back(plain_frame(width, 6, 300, 10));
+      wait_frames_driven(20000);
+      wait_results(20000);
+      note($sformatf("window: %0d of 5 entries lost", count_lost - lost_before));
+      if (count_lost - lost_before != 2)
+        fail($sformatf("%0d entries lost after a 20-line frame, expected the 2 at y 1 and 2",
+                       count_lost - lost_before));
+      check_core_registers(5);
+      clear_status();
+
+      // ENABLE = 0 after frame line 27 while five entries at y 8 are searched, and the frame
+      // after enable writes the ring lines that the entries at y 9 and 10 wait for
+      note("window: frame cut by ENABLE = 0 after frame line 27");
+      items.delete();
+      for (int k = 0; k < 5; k++) items.push_back(random_symbol(2 + 4 * k, 8, 8, 1, 0));
+      items.push_back(random_symbol(8, 9, 8, 1, 0));
+      items.push_back(random_symbol(12, 10, 8, 1, 0));
+      items.push_back(random_symbol(4, 14, 8, 1, 0));
+      set_last(items);
+      push_list(items);
+      wait_commands_sent(2000);
+      lost_before = count_lost;
+      plan = plain_frame(width, height, 0, 10);
+      plan.pause_line = 28;
+      line_pause = 1;
+      frame_queue.push_back(plan);
+      wait_pixel_paused(5000);
+      number = frames.size() - 1;
+      apb_write(ADDRESS_CTRL, 32'h0);
+      wait_config_synced();
+      // The cut frame's lines stop here, and whether it sets FRAME_SIZE is left open
+      frames[number].stopped = 1;
+      sticky_unknown[STATUS_FRAME_SIZE] = 1;
+      note($sformatf("window: capture disabled after %0d lines", frames[number].lines_captured));
+      if (frames[number].lines_captured != 28) fail("the frame was not held at its line 28");
+      line_pause = 0;
+      wait_frames_driven(20000);
+      apb_write(ADDRESS_CTRL, 32'h1);
+      wait_config_synced();
+      frame_queue.push_back(plain_frame(width, 8, 300, 10));
+      wait_frames_driven(20000);
+      wait_results(20000);
+      note($sformatf("window: %0d of 8 entries lost", count_lost - lost_before));
+      if (count_lost - lost_before != 3)
+        fail($sformatf("%0d entries lost after the cut at line 28, expected the 3 at y 9, 10 and 14",
+                       count_lost - lost_before));
+      check_core_registers(8);
+    endtask
+
+    // A SIZE write that reaches the core while the entries of a frame still wait
+    static task automatic size_during_frame(input int width, input int height, input int new_width,
+                                            input int new_height, ref command_item_t items[$]);
+      int number = frames.size();
+      push_list(items);
+      wait_commands_sent(2000);
+      frame_queue.push_back(plain_frame(width, height, 40, 10));
+      wait_frame_started(number, 5000);
+      repeat (60) @(negedge clk_core);
+      apb_write(ADDRESS_SIZE, {5'd0, 11'(new_height), 5'd0, 11'(new_width)});
+      wait_config_synced();
+      note($sformatf("size: %0dx%0d reached the core after %0d lines of a %0dx%0d frame", new_width, new_height,
+                     frames[number].lines_captured, width, height));
+      if (frames[number].lines_captured >= 19) fail("the size write came after the first window completed");
+      // The next frame starts late, so that every entry is searched before its window goes
+      frame_queue.push_back(plain_frame(new_width, new_height, 0, 1500));
+      wait_frames_driven(20000);
+      wait_results(20000);
+      check_core_registers(items.size());
+    endtask
+
+    // Pending entries keep their frame's size when SIZE changes under them
+    static task automatic test_frame_size();
+      command_item_t items[$];
+      frame_plan_t plan;
+      command_item_t item;
+
+      // presetn alone returns SIZE to 1,024 x 768 while an entry near the right edge of a
+      // 32-pixel frame waits behind a full result queue
+      note("size: presetn alone under an entry of a 32 x 24 frame");
+      configure(64, 24, 255, 16'hFFFF);
+      for (int t = 0; t < 8; t++) write_random_template(t);
+      ready_percent = 100;
+      for (int f = 0; f < 3; f++) begin
+        plan = plain_frame(64, 24, 8, 10);
+        plan.symbol_template = 0;
+        plan.symbol_x = 20;
+        plan.symbol_y = 4;
+        plan.symbol_foreground = 255;
+        plan.symbol_background = 0;
+        frame_queue.push_back(plan);
+      end
+      wait_frames_driven(20000);
+      configure(32, 24, 255, 16'hFFFF);
+      ready_hold_low = 1;
+      items.delete();
+      for (int k = 0; k < 120; k++) begin
+        item = make_item(k % 9, k / 24, k % 8, 200, 30, k % 4, 0, next_tag);
+        next_tag++;
+        item.drawn = 0;
+        items.push_back(item);
+      end
+      item = make_item(16, 4, 0, 255, 0, 0, 1, next_tag);
+      watch_tag = next_tag;
+      next_tag++;
+      item.drawn = 0;
+      items.push_back(item);
+      push_list(items);
+      wait_commands_sent(5000);
+      plan = plain_frame(32, 24, 8, 10);
+      plan.symbol_template = 0;
+      plan.symbol_x = 20;
+      plan.symbol_y = 4;
+      plan.symbol_foreground = 255;
+      plan.symbol_background = 0;
+      frame_queue.push_back(plan);
+      wait_frames_driven(20000);
+      repeat (500) @(negedge clk_core);
+      pulse_apb_reset(RESET_CYCLES * PCLK_PERIOD_NS);
+      recover(0, 0, 0, 0, 0);
+      ready_hold_low = 0;
+      wait_results(60000);
+      watch_tag = -1;
+      check_core_registers(4);
+
+      // SIZE made smaller while a 64 x 48 frame streams
+      note("size: 64 x 48 frame, SIZE 48 x 40 written during it");
+      configure(64, 48, RESET_POSITION, RESET_MISSING);
+      items.delete();
+      items.push_back(make_item(33, 3, 1, 198, 18, 0, 0, next_tag));
+      items.push_back(random_symbol(20, 10, 8, 1, 0));
+      items.push_back(random_symbol(44, 16, 8, 1, 0));
+      items.push_back(random_symbol(10, 26, 8, 1, 0));
+      items.push_back(random_symbol(40, 30, 8, 1, 0));
+      next_tag++;
+      // Drawn 10/16 pixel left, so the minimum's right neighbour lies in the frame but past 48
+      items[0].draw_dx16 = -10;
+      items[0].draw_dy16 = random_range(-5, 5);
+      set_last(items);
+      size_during_frame(64, 48, 48, 40, items);
+
+      // SIZE made larger while a 48 x 32 frame streams
+      note("size: 48 x 32 frame, SIZE 64 x 48 written during it");
+      configure(48, 32, RESET_POSITION, RESET_MISSING);
+      items.delete();
+      items.push_back(random_symbol(33, 4, 8, 1, 0));
+      items[0].draw_dx16 = -10;
+      items.push_back(random_symbol(30, 10, 8, 1, 0));
+      items.push_back(random_symbol(20, 14, 8, 1, 0));
+      items.push_back(random_symbol(8, 16, 8, 1, 0));
+      set_last(items);
+      size_during_frame(48, 32, 64, 48, items);
+    endtask
+
     static function automatic void parse_pixels(input string line, input int row, input int width);
       int position = 0;
       int column = 0;
@@ -2646,10 +2981,12 @@ module spm_tb;
       idle_pixels();
     end
 
-    // keep command transfers away from the frame start
+    // Keep command transfers away from the frame start, unless a test places them near it. A
+    // planned start edge holds the first beat until that edge.
     frame_start_pending = 1;
-    while (!power_up_traffic && (frame_hold > 0 || core_hold || apb_hold || cmd_valid ||
-           bench::next_edge() - last_command_edge <= GUARD)) begin
+    while (!power_up_traffic && (frame_hold > 0 || core_hold || apb_hold ||
+           (command_guard > 0 && (cmd_valid || bench::next_edge() - last_command_edge <= command_guard)) ||
+           (plan.start_edge >= 0 && bench::next_edge() + 1 < plan.start_edge))) begin
       @(negedge clk_core);
       idle_pixels();
     end
@@ -2668,6 +3005,16 @@ module spm_tb;
       if (line == plan.short_line) pixels = plan.short_pixels;
       if (line == plan.long_line) pixels = plan.long_pixels;
       beats = pixels / 4;
+
+      // hold before a line while the test changes the configuration
+      if (line == plan.pause_line) begin
+        pixel_paused = 1;
+        while (line_pause) begin
+          @(negedge clk_core);
+          idle_pixels();
+        end
+        pixel_paused = 0;
+      end
 
       for (int beat = 0; beat < beats; beat++) begin
         if (!(line == 0 && beat == 0)) @(negedge clk_core);
@@ -2728,7 +3075,9 @@ module spm_tb;
       if (!command_in_flight) begin
         command_idle++;
         if (command_queue.size() > 0 && command_idle > command_queue[0].gap &&
-            !frame_start_pending && bench::next_edge() - last_frame_start_edge > GUARD &&
+            bench::next_edge() >= command_queue[0].at_edge &&
+            (command_guard == 0 ||
+             (!frame_start_pending && bench::next_edge() - last_frame_start_edge > command_guard)) &&
             (command_queue[0].eager || cmd_ready === 1'b1)) begin
           command_current = command_queue.pop_front();
           command_in_flight = 1;
@@ -2874,6 +3223,8 @@ module spm_tb;
       command_idle = 0;
       last_command_edge = edge_number;
     end
+    if (frames.size() > 0 && frames[frames.size() - 1].start_edge == edge_number)
+      bench::frame_start_lists(frames.size() - 1);
 
     // result offer and transfer, judged once reset has acted
     if (!core_reset_seen) begin
@@ -3045,19 +3396,16 @@ module spm_tb;
     join_none
 
     bench::power_up();
-    case (test_name)
-      "workload": bench::test_workload();
-      "traffic": bench::test_traffic();
-      "lists": bench::test_lists();
-      "edges": bench::test_edges();
-      "resets_alone": bench::test_resets_alone();
-      "resets_random": bench::test_resets_random();
-      "reset_sweep": bench::test_reset_sweep();
-      "registers": bench::test_registers();
-      "directed": bench::test_directed();
-      "ring_wrap": bench::test_ring_wrap();
-      default: bench::fail($sformatf("unknown test %0s", test_name));
-    endcase
+
+    // A run may name several tests, separated by commas, which run one after the other
+    begin
+      int first = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          run_test(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+    end
 
     bench::note($sformatf("%0d results checked, %0d measured, %0d window lost, %0d commands accepted",
                    results_checked, results_measured, results_lost, commands_accepted));
@@ -3069,6 +3417,26 @@ module spm_tb;
     else $display("BENCH FAIL");
     $finish;
   end
+
+  // Run one test of the run's list
+  task automatic run_test(input string name);
+    case (name)
+      "workload": bench::test_workload();
+      "traffic": bench::test_traffic();
+      "lists": bench::test_lists();
+      "edges": bench::test_edges();
+      "resets_alone": bench::test_resets_alone();
+      "resets_random": bench::test_resets_random();
+      "reset_sweep": bench::test_reset_sweep();
+      "registers": bench::test_registers();
+      "directed": bench::test_directed();
+      "ring_wrap": bench::test_ring_wrap();
+      "frame_order": bench::test_frame_order();
+      "window_end": bench::test_window_end();
+      "frame_size": bench::test_frame_size();
+      default: bench::fail($sformatf("unknown test %0s", name));
+    endcase
+  endtask
 
   // watchdog
   initial begin
