@@ -10,7 +10,9 @@ runs and proofs on the design.
 
 The testbench runs are named as in the testbench's own guide (workload,
 traffic, lists, edges, resets_alone, resets_random, reset_sweep, registers,
-directed and ring_wrap). ``test_model`` is the reference model's own test file.
+directed and ring_wrap), and so are the tests frame_order, window_end and
+frame_size, which run after directed, edges and traffic in their runs.
+``test_model`` is the reference model's own test file.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +365,7 @@ directed and ring_wrap). ``test_model`` is the reference model's own test file.
      - The sequencer delays each half's status at the command port by the
        frame start's four edges, so a frame start sees the commands accepted
        up to the edge of its first beat, that edge included.
-     - bench run ``frame_order``
+     - bench test ``frame_order``
    * - R34
      - An entry whose window never completed in its frame was measured with
        the next frame's lines. The written-line count runs on across frames,
@@ -373,7 +375,7 @@ directed and ring_wrap). ``test_model`` is the reference model's own test file.
      - Each half keeps the lines written at its frame's end. Once that frame
        has ended only those lines complete a window, and an entry whose
        window is still incomplete gets ``WINDOW_LOST``.
-     - bench run ``window_frame``
+     - bench test ``window_end``
    * - R35
      - A pending entry was searched with the live ``SIZE``. After a ``SIZE``
        write between frames, an entry of the earlier frame took the new W
@@ -382,7 +384,7 @@ directed and ring_wrap). ``test_model`` is the reference model's own test file.
      - Each half keeps the width and height of its frame, which the capture
        hands over with the frame start, for the window clip and the
        exclusions.
-     - bench run ``frame_size``
+     - bench test ``frame_size``
 
 Release 1.3 change review
 -------------------------

@@ -11,15 +11,23 @@ the slow corner (0.63 V, 100 C) with 20 SRAM macros.
 
 ![Routed layout](runs/spm_routed.png)
 
-**Status: release 1.2 is the signed-off release. Release 1.3 is built but
-its release run has not ended.** Release 1.3 gives each axis its own
-position limit, as a functional ECO on release 1.2's routed database
-(`eco/`, `signoff/spm_eco.toml`). Its bench, coverage and mutants pass on the
-patched copy (`make test`). Its release build from an empty folder has not yet
-reached the ECO's sign-off run, so no figure of release 1.3's layout stands
-here, and every figure below comes from release 1.2. In that build the base
-rebuilt release 1.2's database and signed off with release 1.2's figures
-(`SIGNOFF PASS spm: 29 passed`, record `runs/release_1_3.rst`).
+**Status: release 1.2 is the signed-off release. The RTL on this branch
+mends three defects of release 1.2's sequencer, and its layout is not yet
+signed off.** Release 1.2 gives wrong results for legal input in three
+cases, each now covered by a bench run that fails on release 1.2's RTL.
+
+| Defect in release 1.2 | Mend | Bench test |
+|---|---|---|
+| A command accepted one to four edges after a frame's first beat was ordered before that frame start, so its list was searched on the wrong frame or came back as `FRAME_MISSED` | Each half's status at the command port is delayed by the four edges that a frame start takes to reach the sequencer | `frame_order` |
+| An entry whose window never completed in its frame was measured with the next frame's lines | Each half keeps the lines written when its frame ended, and only those complete its windows | `window_end` |
+| A pending entry was searched and excluded with the size held when its search started | Each half keeps the width and height of its frame, which the capture hands over with the frame start | `frame_size` |
+
+The mends are commit `494b01d`. The layout of the mended RTL is a new run of
+the whole flow (`make signoff` from an empty build folder), which takes about
+six hours on this machine and has not ended, so no layout figure of the
+mended RTL stands here. Every layout figure below is release 1.2's, from its
+release run at commit `3d5d19d`. The bench, coverage and mutants figures come
+from the mended RTL.
 
 Release 1.2 is commit `3d5d19d`. Its `make signoff` built the routed
 database, its ECO, a last route and the GDS in a build folder that started
@@ -30,9 +38,13 @@ checks missed: the rules report finds one 0.12 um M4 step of one clock trunk
 net outside pin access (3 shapes, the wire and its two via landings), so the
 block is not signed off with the rules report clean. That item stands in
 `signoff/pending` with its figure and cause, after five attempts, and stays
-listed (record `runs/release_1_2.rst`). Commits after `3d5d19d` add the
-release 1.3 ECO and its documents, and leave `rtl/`, `design.json` and the
-base flow's scripts as released.
+listed (record `runs/release_1_2.rst`).
+
+Release 1.3, separate x and y position limits as a functional ECO on release
+1.2's routed database, is deferred and not signed off. Its patches and
+scripts stay in `eco/` with `signoff/spm_eco.toml`, outside the build and CI,
+and they run at commit `9481613`, where `make signoff` builds release 1.2's
+database and then the patch (record `runs/release_1_3.rst`).
 
 Release 1.1 (commit `aef933c`) passed the same release bars with 221 trunk
 pieces (229 counted with the wire patches that its report missed). Release
@@ -126,13 +138,10 @@ comparison passed on the new RTL in the release run. A later change to `rtl/`
 needs a reason from a report, a review finding or a failing test, named in its
 commit and here.
 
-Release 1.3's change, separate x and y position limits, is not made in
-`rtl/`. `rtl/`, `design.json` and the base flow's scripts stay as released
-in 1.2, so that `make` rebuilds release 1.2's database. The change is
-`eco/rtl.patch`, with `eco/model.patch` and `eco/bench.patch` for the model
-and the bench, which `make patch-source` applies to a copy in
-`build/spm/patch/source`. The ECO's configuration (`signoff/spm_eco.toml`,
-design description `eco/design.json`) judges the layout against that copy.
+The RTL changed again at commit `494b01d`, for the three sequencer defects
+in the table above, each shown by a bench run that fails on the RTL before
+it. The bench, coverage and mutants checks pass on the new RTL (`make test`).
+Equivalence, the gate-level bench and the RTL comparison wait for its layout.
 
 ## Using the repository
 
@@ -143,30 +152,27 @@ Verilog, KLayout and Python 3 with `venv`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: sign-off's lock, design, bench, coverage and mutants checks on release 1.2's configuration and on the ECO's patched copy, both reference models' tests, the COLUMNS sweep and the own checks' failing cases |
+| `make test` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the reference model's tests, the COLUMNS sweep and the own checks' failing cases |
 | `make place` | Synthesis, floorplan, placement and scan stitching into `build/spm` |
 | `make ci-flow` | The flow through detailed placement with its checks, `signoff --early` and the floorplan targets, as CI runs it |
-| `make eco` | Release 1.2's whole flow to its routed database, ECO, last route and GDS (`build/spm/eco.odb`, `eco.gds`, `eco.def`, `eco.v`, `eco.spef`) |
-| `make patch-source` | The patched copy of the RTL, model and bench in `build/spm/patch/source` |
-| `make patch` | `make eco`, then release 1.3's ECO on that database (`build/spm/patch.odb`, `patch.gds`, `patch.def`, `patch.v`, `patch.spef`, `patch_scan_chains.tsv`) |
-| `make signoff` | `make patch`, then the sign-off run of `signoff/spm_eco.toml` in both modes and the own checks on the ECO's database (`make patch-checks`); it fails unless both pass |
-| `make signoff-base` | `make eco`, then release 1.2's sign-off run of `signoff/spm.toml` and its own checks |
-| `make signoff-checks` | The own checks on the ECO's database alone |
-| `make views` | The hand-off views of the ECO's database in `build/spm/views`: GDS, abstract, netlist, and plain SDC of both modes, Liberty, SPEF and the earliest outputs at SS, TT and FF |
+| `make eco` | The whole flow to the routed database, its ECO, the last route and the GDS (`build/spm/eco.odb`, `eco.gds`, `eco.def`, `eco.v`, `eco.spef`) |
+| `make signoff` | `make eco`, then the full sign-off run in both modes and, beside it, the own sign-off checks (`tests/signoff_checks.sh`); it fails unless both pass |
+| `make signoff-checks` | The own sign-off checks alone |
+| `make views` | The hand-off views in `build/spm/views`: GDS, abstract, netlist, and plain SDC of both modes, Liberty, SPEF and the earliest outputs at SS, TT and FF |
 | `make views-readback` | The views read back against the routed database, with a faulty copy of the views that must fail |
 | `make formal` | Proofs of the register crossing, with the crossing before its fix that must fail |
-| `make formal-mutants` | Equivalence proofs of the two surviving mutants, with two changes that must fail |
-| `make scan-shift`, `make four-state` | The scan shift and four-state simulations of release 1.2's database alone, each with its broken copy |
-| `make picture`, `make routed-picture` | The placed and the ECO's routed picture in `runs/` |
+| `make formal-mutants` | Equivalence proofs of two surviving mutants, with two changes that must fail |
+| `make scan-shift`, `make four-state` | The scan shift and four-state simulations of the final database alone, each with its broken copy |
+| `make picture`, `make routed-picture` | The placed and routed pictures in `runs/` |
 
 `make test` ends with a line `tests: N passed, M failed`. `.ci/run` runs
-`make test` and `make ci-flow`. The base flow runs its OpenROAD steps at 6
-threads and detailed routing at 12 (`NUM_CORES`, `ROUTE_CORES`), and the ECO
-at 8 (`PATCH_CORES`); results repeat exactly at these counts. In the release
-1.3 build from an empty folder, `make eco` took about 5.5 hours on 15 cores
-and about 27 GB of memory at its peak, most of it in the last route (79
-minutes), the trunk pass (74), the ECO (61) and detailed routing (51). Each detailed route needs
-about 25 GB, so two of them cannot run side by side on a 48 GB machine.
+`make test` and `make ci-flow`. The flow runs its OpenROAD steps at 6
+threads and detailed routing at 12 (`NUM_CORES`, `ROUTE_CORES`), and results
+repeat exactly at these counts. From an empty folder, `make eco` of release
+1.2's RTL took about 5.5 hours on 15 cores and about 27 GB of memory at its
+peak, most of it in the last route (79 minutes), the trunk pass (74), the ECO
+(61) and detailed routing (51). Each detailed route needs about 25 GB, so two
+of them cannot run side by side on a 48 GB machine.
 
 ## Documents
 
