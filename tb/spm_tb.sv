@@ -2748,7 +2748,7 @@ module spm_tb;
       command_guard = GUARD;
     endtask
 
-    // Windows that their frame never completed: a short frame, and a frame cut by ENABLE = 0
+    // Windows that their frame never completed: short frames, and a frame cut by ENABLE = 0
     static task automatic test_window_end();
       int width = 32;
       int height = 40;
@@ -2784,6 +2784,10 @@ module spm_tb;
                        count_lost - lost_before));
       check_core_registers(5);
       clear_status();
+
+      // The list of each of the next two trials fills the other half
+      held_trial(width);
+      held_trial(width);
 
       // ENABLE = 0 after frame line 27 while five entries at y 8 are searched, and the frame
       // after enable writes the ring lines that the entries at y 9 and 10 wait for
@@ -2822,6 +2826,49 @@ module spm_tb;
         fail($sformatf("%0d entries lost after the cut at line 28, expected the 3 at y 9, 10 and 14",
                        count_lost - lost_before));
       check_core_registers(8);
+    endtask
+
+    // Frame A ends after frame line 19 while res_ready holds the entries at y 0 back, and frames
+    // B and C start before the sequencer reaches the entries at y 1 and 2. Frame B writes the ring
+    // lines of A's lines 20 and 21, and all 28 lines stay short of the entries' overwrite line.
+    static task automatic held_trial(input int width);
+      localparam int HELD = 24;
+      command_item_t items[$];
+      int lost_before;
+      int results_before;
+      logic [31:0] value;
+
+      note($sformatf("window: half %0d, frame of 20 of 40 lines, then two frames of 4 lines with res_ready low",
+                     open_half));
+      items.delete();
+      for (int k = 0; k < HELD; k++) items.push_back(random_symbol(random_range(0, width - 16), 0, 8, 1, 0));
+      items.push_back(random_symbol(8, 1, 8, 1, 0));
+      items.push_back(random_symbol(4, 2, 8, 1, 0));
+      set_last(items);
+      push_list(items);
+      wait_commands_sent(2000);
+      lost_before = count_lost;
+      results_before = count_results;
+      ready_hold_low = 1;
+      frame_queue.push_back(plain_frame(width, 20, 0, 10));
+      frame_queue.push_back(plain_frame(width, 4, 0, 10));
+      frame_queue.push_back(plain_frame(width, 4, 0, 10));
+      wait_frames_driven(20000);
+
+      // RESULT_COUNT counts results as they enter the queue, so it shows how far the sequencer got
+      apb_read(ADDRESS_RESULT_COUNT, value);
+      note($sformatf("window: %0d results queued after frame C", value - results_before));
+      if (value - results_before >= HELD)
+        fail($sformatf("%0d results queued after frame C, so the entries at y 1 and 2 may have been reached before it",
+                       value - results_before));
+      ready_hold_low = 0;
+      wait_results(20000);
+      note($sformatf("window: %0d of %0d entries lost", count_lost - lost_before, HELD + 2));
+      if (count_lost - lost_before != 2)
+        fail($sformatf("%0d entries lost after frames B and C, expected the 2 at y 1 and 2",
+                       count_lost - lost_before));
+      check_core_registers(4);
+      clear_status();
     endtask
 
     // A SIZE write that reaches the core while the entries of a frame still wait
