@@ -2748,14 +2748,12 @@ module spm_tb;
       command_guard = GUARD;
     endtask
 
-    // Windows that their frame never completed: short frames, and a frame cut by ENABLE = 0
+    // Windows that their frame never completed: short frames, and frames cut by ENABLE = 0 or presetn
     static task automatic test_window_end();
       int width = 32;
       int height = 40;
-      int number;
       int lost_before;
       command_item_t items[$];
-      frame_plan_t plan;
 
       configure(width, height, RESET_POSITION, RESET_MISSING);
       for (int t = 0; t < 8; t++) write_random_template(t);
@@ -2789,43 +2787,9 @@ module spm_tb;
       held_trial(width);
       held_trial(width);
 
-      // ENABLE = 0 after frame line 27 while five entries at y 8 are searched, and the frame
-      // after enable writes the ring lines that the entries at y 9 and 10 wait for
-      note("window: frame cut by ENABLE = 0 after frame line 27");
-      items.delete();
-      for (int k = 0; k < 5; k++) items.push_back(random_symbol(2 + 4 * k, 8, 8, 1, 0));
-      items.push_back(random_symbol(8, 9, 8, 1, 0));
-      items.push_back(random_symbol(12, 10, 8, 1, 0));
-      items.push_back(random_symbol(4, 14, 8, 1, 0));
-      set_last(items);
-      push_list(items);
-      wait_commands_sent(2000);
-      lost_before = count_lost;
-      plan = plain_frame(width, height, 0, 10);
-      plan.pause_line = 28;
-      line_pause = 1;
-      frame_queue.push_back(plan);
-      wait_pixel_paused(5000);
-      number = frames.size() - 1;
-      apb_write(ADDRESS_CTRL, 32'h0);
-      wait_config_synced();
-      // The cut frame's lines stop here, and whether it sets FRAME_SIZE is left open
-      frames[number].stopped = 1;
-      sticky_unknown[STATUS_FRAME_SIZE] = 1;
-      note($sformatf("window: capture disabled after %0d lines", frames[number].lines_captured));
-      if (frames[number].lines_captured != 28) fail("the frame was not held at its line 28");
-      line_pause = 0;
-      wait_frames_driven(20000);
-      apb_write(ADDRESS_CTRL, 32'h1);
-      wait_config_synced();
-      frame_queue.push_back(plain_frame(width, 8, 300, 10));
-      wait_frames_driven(20000);
-      wait_results(20000);
-      note($sformatf("window: %0d of 8 entries lost", count_lost - lost_before));
-      if (count_lost - lost_before != 3)
-        fail($sformatf("%0d entries lost after the cut at line 28, expected the 3 at y 9, 10 and 14",
-                       count_lost - lost_before));
-      check_core_registers(8);
+      // Frames cut after frame line 27 by ENABLE = 0 and by presetn alone
+      cut_trial(0, width, height);
+      cut_trial(1, width, height);
     endtask
 
     // Frame A ends after frame line 19 while res_ready holds the entries at y 0 back, and frames
@@ -2869,6 +2833,64 @@ module spm_tb;
                        count_lost - lost_before));
       check_core_registers(4);
       clear_status();
+    endtask
+
+    // Cut a frame after its line 27 by an ENABLE = 0 write or by presetn alone, while five entries at
+    // y 8 are searched. The frame after enable writes the ring lines that the entries at y 9 and 10
+    // wait for, and the cut frame must not set FRAME_SIZE.
+    static task automatic cut_trial(input bit by_reset, input int width, input int height);
+      string cause = by_reset ? "presetn" : "ENABLE = 0";
+      command_item_t items[$];
+      frame_plan_t plan;
+      int number;
+      int lost_before;
+
+      note($sformatf("window: frame cut by %0s after frame line 27", cause));
+      items.delete();
+      for (int k = 0; k < 5; k++) items.push_back(random_symbol(2 + 4 * k, 8, 8, 1, 0));
+      items.push_back(random_symbol(8, 9, 8, 1, 0));
+      items.push_back(random_symbol(12, 10, 8, 1, 0));
+      items.push_back(random_symbol(4, 14, 8, 1, 0));
+      set_last(items);
+      push_list(items);
+      wait_commands_sent(2000);
+      lost_before = count_lost;
+      plan = plain_frame(width, height, 0, 10);
+      plan.pause_line = 28;
+      line_pause = 1;
+      frame_queue.push_back(plan);
+      wait_pixel_paused(5000);
+      number = frames.size() - 1;
+      if (frames[number].lines_captured != 28) fail("the frame was not held at its line 28");
+
+      // The previous frame ended short, so its FRAME_SIZE is cleared before the cut
+      clear_status();
+      if (by_reset) pulse_apb_reset(RESET_CYCLES * PCLK_PERIOD_NS);
+      else apb_write(ADDRESS_CTRL, 32'h0);
+
+      // The core takes ENABLE = 0 after this edge, and the frame stays held between lines until then
+      frames[number].end_edge = next_edge();
+      frames[number].stopped = 1;
+      if (by_reset) recover(0, 0, 0, 0, 0);
+      else wait_config_synced();
+      note($sformatf("window: capture stopped by %0s after %0d lines", cause, frames[number].lines_captured));
+
+      // rest of the cut frame, then a frame after enable
+      line_pause = 0;
+      wait_frames_driven(20000);
+      configure(width, height, RESET_POSITION, RESET_MISSING);
+
+      // No line was open at the cut and no frame while SIZE was written again, so both size bits are known
+      sticky_unknown[STATUS_LINE_SIZE] = 0;
+      sticky_unknown[STATUS_FRAME_SIZE] = 0;
+      frame_queue.push_back(plain_frame(width, 8, 300, 10));
+      wait_frames_driven(20000);
+      wait_results(20000);
+      note($sformatf("window: %0d of 8 entries lost", count_lost - lost_before));
+      if (count_lost - lost_before != 3)
+        fail($sformatf("%0d entries lost after the cut by %0s, expected the 3 at y 9, 10 and 14",
+                       count_lost - lost_before, cause));
+      check_core_registers(8);
     endtask
 
     // A SIZE write that reaches the core while the entries of a frame still wait
