@@ -12,7 +12,9 @@ module spm_tb;
   // three configuration transfers of 6 pclk cycles may go ahead of an access that itself takes 12.
   localparam int ACCESS_WAIT_LIMIT = 64;
   // Wait states of a core access that ends with apb_pslverr, counted from the later of its setup
-  // phase and the core's entry into reset. +error_wait_limit=N sets another limit.
+  // phase and the core's entry into reset. An access already waiting at the entry may take one
+  // more, at a pclk edge between the entry and the clearing edge. +error_wait_limit=N sets the
+  // limit of an access that starts after the entry.
   localparam int ERROR_WAIT_LIMIT = 3;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
   localparam real NEVER_NS = 1.0e15;
@@ -317,10 +319,11 @@ module spm_tb;
   bit transfer_open = 0;
   transfer_t transfer;
   int transfer_late_waits = 0;
+  bit transfer_waiting_at_entry = 0;
   bit transfer_unready = 0;
-  realtime last_pclk_edge_time = 0;
   transfer_t unready_accesses[$];
   int error_waits_seen [int];
+  int entry_error_waits_seen [int];
   int error_accesses = 0;
   int unready_judged = 0;
 
@@ -945,6 +948,12 @@ module spm_tb;
       core_entry_settled = config_settled;
       config_settled = 0;
       unready_accesses.delete();
+
+      // An access waiting now counts its wait states from the entry
+      if (transfer_open) begin
+        transfer_late_waits = 0;
+        transfer_waiting_at_entry = 1;
+      end
     endfunction
 
     // Judge one APB transfer at the edge that completes it
@@ -955,13 +964,21 @@ module spm_tb;
       // outcome of every error
       if (error) begin
         error_accesses++;
-        if (error_waits_seen.exists(transfer_late_waits)) error_waits_seen[transfer_late_waits]++;
-        else error_waits_seen[transfer_late_waits] = 1;
         if (!core) fail($sformatf("%0s, a local register, ended with pslverr", name));
         if (!transfer.write && read_data !== '0) fail($sformatf("%0s ended with pslverr and data %08h", name, read_data));
-        if (transfer_late_waits > error_wait_limit)
-          fail($sformatf("%0s ended with pslverr after %0d wait states, %0d of them after the core entered reset, over the limit of %0d",
-                         name, transfer.waits, transfer_late_waits, error_wait_limit));
+        if (transfer_waiting_at_entry) begin
+          if (entry_error_waits_seen.exists(transfer_late_waits)) entry_error_waits_seen[transfer_late_waits]++;
+          else entry_error_waits_seen[transfer_late_waits] = 1;
+          if (transfer_late_waits > error_wait_limit + 1)
+            fail($sformatf("%0s, waiting when the core entered reset, ended with pslverr after %0d wait states, %0d of them after the entry, over the limit of %0d",
+                           name, transfer.waits, transfer_late_waits, error_wait_limit + 1));
+        end else begin
+          if (error_waits_seen.exists(transfer_late_waits)) error_waits_seen[transfer_late_waits]++;
+          else error_waits_seen[transfer_late_waits] = 1;
+          if (transfer_late_waits > error_wait_limit)
+            fail($sformatf("%0s, started after the core entered reset, ended with pslverr after %0d wait states, over the limit of %0d",
+                           name, transfer_late_waits, error_wait_limit));
+        end
       end
 
       // core accesses in the core's reset, and those that a later SYNC read judges
@@ -3351,7 +3368,7 @@ module spm_tb;
           bench::finish_transfer(apb_prdata, apb_pslverr === 1'b1);
         end else begin
           transfer.waits++;
-          if (last_pclk_edge_time > core_entry_time) transfer_late_waits++;
+          transfer_late_waits++;
         end
       end
     end
@@ -3365,6 +3382,7 @@ module spm_tb;
       // The pclk side leaves its own reset two edges after presetn rises
       transfer.clean = $realtime > apb_release_time + 2.0 * PCLK_PERIOD_NS;
       transfer_late_waits = 0;
+      transfer_waiting_at_entry = 0;
       // From the clearing edge until the core can serve again it holds no configuration, and with
       // no configuration in flight none reaches it before CORE_READY falls two edges later. Between
       // its entry into reset and the clearing edge it still holds one, and a configuration in
@@ -3373,7 +3391,6 @@ module spm_tb;
                           ($realtime < core_ready_time ||
                            (core_entry_settled && $realtime <= core_clear_time + 2.0 * PCLK_PERIOD_NS));
     end
-    last_pclk_edge_time = $realtime;
   end
 
   always @(posedge presetn) apb_release_time = $realtime;
@@ -3479,8 +3496,10 @@ module spm_tb;
     bench::note($sformatf("%0d results checked, %0d measured, %0d window lost, %0d commands accepted",
                    results_checked, results_measured, results_lost, commands_accepted));
     bench::note($sformatf("longest APB access %0d wait states", apb_longest_wait));
-    bench::note($sformatf("%0d accesses ended with pslverr, wait states after the core's entry into reset: %0s; %0d core accesses judged unready",
-                   error_accesses, bench::describe_counts(error_waits_seen), unready_judged));
+    bench::note($sformatf("%0d accesses ended with pslverr. Wait states after the core's entry into reset of those waiting at it: %0s. Wait states of those started after it: %0s",
+                   error_accesses, bench::describe_counts(entry_error_waits_seen),
+                   bench::describe_counts(error_waits_seen)));
+    bench::note($sformatf("%0d core accesses judged unready", unready_judged));
     if (results_checked == 0 && test_name != "registers") bench::fail("no result checked");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

@@ -47,12 +47,16 @@ expect fail "utilization target missed" utilization_low floorplan_check tests/ca
 # Symbol cycles against a bound made too tight
 expect fail "exceeds" columns_tight tests/columns_sweep.sh --margin -1 --columns 1
 
-# Wait states of core accesses that end with pslverr, at the interface's limit and at one below it
-registers_run="+test=registers +power_up=core_first +verilator+rand+reset+2 +verilator+seed+27"
+# Wait states of core accesses that end with pslverr, at the interface's limits and at one below them
+sweep_run="+test=reset_sweep +power_up=apb_first +verilator+rand+reset+2 +verilator+seed+9"
 # shellcheck disable=SC2086
-expect pass "judged unready" error_waits tests/bench_run.sh $registers_run
+expect pass "judged unready" error_waits tests/bench_run.sh $sweep_run
 # shellcheck disable=SC2086
-expect fail "over the limit of 2" error_waits_tight tests/bench_run.sh $registers_run +error_wait_limit=2
+expect fail "waiting when the core entered reset, ended with pslverr after 4 wait states" error_waits_tight_waiting \
+    tests/bench_run.sh $sweep_run +error_wait_limit=2
+# shellcheck disable=SC2086
+expect fail "started after the core entered reset, ended with pslverr after 3 wait states" error_waits_tight_started \
+    tests/bench_run.sh $sweep_run +error_wait_limit=2
 
 echo "own checks: $failures unexpected"
 [ "$failures" -eq 0 ]
