@@ -12,7 +12,9 @@ module spm_tb;
   // three configuration transfers of 6 pclk cycles may go ahead of an access that itself takes 12.
   localparam int ACCESS_WAIT_LIMIT = 64;
   // Wait states of a core access that ends with apb_pslverr, counted from the later of its setup
-  // phase and the core's entry into reset. +error_wait_limit=N sets another limit.
+  // phase and the core's entry into reset. An access already waiting at the entry may take one
+  // more, at a pclk edge between the entry and the clearing edge. +error_wait_limit=N sets the
+  // limit of an access that starts after the entry.
   localparam int ERROR_WAIT_LIMIT = 3;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
   localparam real NEVER_NS = 1.0e15;
@@ -317,10 +319,11 @@ module spm_tb;
   bit transfer_open = 0;
   transfer_t transfer;
   int transfer_late_waits = 0;
+  bit transfer_waiting_at_entry = 0;
   bit transfer_unready = 0;
-  realtime last_pclk_edge_time = 0;
   transfer_t unready_accesses[$];
   int error_waits_seen [int];
+  int entry_error_waits_seen [int];
   int error_accesses = 0;
   int unready_judged = 0;
 
@@ -945,6 +948,12 @@ module spm_tb;
       core_entry_settled = config_settled;
       config_settled = 0;
       unready_accesses.delete();
+
+      // An access waiting now counts its wait states from the entry
+      if (transfer_open) begin
+        transfer_late_waits = 0;
+        transfer_waiting_at_entry = 1;
+      end
     endfunction
 
     // Judge one APB transfer at the edge that completes it
@@ -955,13 +964,21 @@ module spm_tb;
       // outcome of every error
       if (error) begin
         error_accesses++;
-        if (error_waits_seen.exists(transfer_late_waits)) error_waits_seen[transfer_late_waits]++;
-        else error_waits_seen[transfer_late_waits] = 1;
         if (!core) fail($sformatf("%0s, a local register, ended with pslverr", name));
         if (!transfer.write && read_data !== '0) fail($sformatf("%0s ended with pslverr and data %08h", name, read_data));
-        if (transfer_late_waits > error_wait_limit)
-          fail($sformatf("%0s ended with pslverr after %0d wait states, %0d of them after the core entered reset, over the limit of %0d",
-                         name, transfer.waits, transfer_late_waits, error_wait_limit));
+        if (transfer_waiting_at_entry) begin
+          if (entry_error_waits_seen.exists(transfer_late_waits)) entry_error_waits_seen[transfer_late_waits]++;
+          else entry_error_waits_seen[transfer_late_waits] = 1;
+          if (transfer_late_waits > error_wait_limit + 1)
+            fail($sformatf("%0s, waiting when the core entered reset, ended with pslverr after %0d wait states, %0d of them after the entry, over the limit of %0d",
+                           name, transfer.waits, transfer_late_waits, error_wait_limit + 1));
+        end else begin
+          if (error_waits_seen.exists(transfer_late_waits)) error_waits_seen[transfer_late_waits]++;
+          else error_waits_seen[transfer_late_waits] = 1;
+          if (transfer_late_waits > error_wait_limit)
+            fail($sformatf("%0s, started after the core entered reset, ended with pslverr after %0d wait states, over the limit of %0d",
+                           name, transfer_late_waits, error_wait_limit));
+        end
       end
 
       // core accesses in the core's reset, and those that a later SYNC read judges
@@ -2748,14 +2765,12 @@ module spm_tb;
       command_guard = GUARD;
     endtask
 
-    // Windows that their frame never completed: a short frame, and a frame cut by ENABLE = 0
+    // Windows that their frame never completed: short frames, and frames cut by ENABLE = 0 or presetn
     static task automatic test_window_end();
       int width = 32;
       int height = 40;
-      int number;
       int lost_before;
       command_item_t items[$];
-      frame_plan_t plan;
 
       configure(width, height, RESET_POSITION, RESET_MISSING);
       for (int t = 0; t < 8; t++) write_random_template(t);
@@ -2785,9 +2800,69 @@ module spm_tb;
       check_core_registers(5);
       clear_status();
 
-      // ENABLE = 0 after frame line 27 while five entries at y 8 are searched, and the frame
-      // after enable writes the ring lines that the entries at y 9 and 10 wait for
-      note("window: frame cut by ENABLE = 0 after frame line 27");
+      // The list of each of the next two trials fills the other half
+      held_trial(width);
+      held_trial(width);
+
+      // Frames cut after frame line 27 by ENABLE = 0 and by presetn alone
+      cut_trial(0, width, height);
+      cut_trial(1, width, height);
+    endtask
+
+    // Frame A ends after frame line 19 while res_ready holds the entries at y 0 back, and frames
+    // B and C start before the sequencer reaches the entries at y 1 and 2. Frame B writes the ring
+    // lines of A's lines 20 and 21, and all 28 lines stay short of the entries' overwrite line.
+    static task automatic held_trial(input int width);
+      localparam int HELD = 24;
+      command_item_t items[$];
+      int lost_before;
+      int results_before;
+      logic [31:0] value;
+
+      note($sformatf("window: half %0d, frame of 20 of 40 lines, then two frames of 4 lines with res_ready low",
+                     open_half));
+      items.delete();
+      for (int k = 0; k < HELD; k++) items.push_back(random_symbol(random_range(0, width - 16), 0, 8, 1, 0));
+      items.push_back(random_symbol(8, 1, 8, 1, 0));
+      items.push_back(random_symbol(4, 2, 8, 1, 0));
+      set_last(items);
+      push_list(items);
+      wait_commands_sent(2000);
+      lost_before = count_lost;
+      results_before = count_results;
+      ready_hold_low = 1;
+      frame_queue.push_back(plain_frame(width, 20, 0, 10));
+      frame_queue.push_back(plain_frame(width, 4, 0, 10));
+      frame_queue.push_back(plain_frame(width, 4, 0, 10));
+      wait_frames_driven(20000);
+
+      // RESULT_COUNT counts results as they enter the queue, so it shows how far the sequencer got
+      apb_read(ADDRESS_RESULT_COUNT, value);
+      note($sformatf("window: %0d results queued after frame C", value - results_before));
+      if (value - results_before >= HELD)
+        fail($sformatf("%0d results queued after frame C, so the entries at y 1 and 2 may have been reached before it",
+                       value - results_before));
+      ready_hold_low = 0;
+      wait_results(20000);
+      note($sformatf("window: %0d of %0d entries lost", count_lost - lost_before, HELD + 2));
+      if (count_lost - lost_before != 2)
+        fail($sformatf("%0d entries lost after frames B and C, expected the 2 at y 1 and 2",
+                       count_lost - lost_before));
+      check_core_registers(4);
+      clear_status();
+    endtask
+
+    // Cut a frame after its line 27 by an ENABLE = 0 write or by presetn alone, while five entries at
+    // y 8 are searched. The frame after enable writes the ring lines that the entries at y 9 and 10
+    // wait for, and the cut frame must not set FRAME_SIZE.
+    static task automatic cut_trial(input bit by_reset, input int width, input int height);
+      string cause = by_reset ? "presetn" : "ENABLE = 0";
+      command_item_t items[$];
+      frame_plan_t plan;
+      int number;
+      int lost_before;
+
+      note($sformatf("window: frame cut by %0s after frame line 27", cause));
       items.delete();
       for (int k = 0; k < 5; k++) items.push_back(random_symbol(2 + 4 * k, 8, 8, 1, 0));
       items.push_back(random_symbol(8, 9, 8, 1, 0));
@@ -2803,24 +2878,35 @@ module spm_tb;
       frame_queue.push_back(plan);
       wait_pixel_paused(5000);
       number = frames.size() - 1;
-      apb_write(ADDRESS_CTRL, 32'h0);
-      wait_config_synced();
-      // The cut frame's lines stop here, and whether it sets FRAME_SIZE is left open
-      frames[number].stopped = 1;
-      sticky_unknown[STATUS_FRAME_SIZE] = 1;
-      note($sformatf("window: capture disabled after %0d lines", frames[number].lines_captured));
       if (frames[number].lines_captured != 28) fail("the frame was not held at its line 28");
+
+      // The previous frame ended short, so its FRAME_SIZE is cleared before the cut
+      clear_status();
+      if (by_reset) pulse_apb_reset(RESET_CYCLES * PCLK_PERIOD_NS);
+      else apb_write(ADDRESS_CTRL, 32'h0);
+
+      // The core takes ENABLE = 0 after this edge, and the frame stays held between lines until then
+      frames[number].end_edge = next_edge();
+      frames[number].stopped = 1;
+      if (by_reset) recover(0, 0, 0, 0, 0);
+      else wait_config_synced();
+      note($sformatf("window: capture stopped by %0s after %0d lines", cause, frames[number].lines_captured));
+
+      // rest of the cut frame, then a frame after enable
       line_pause = 0;
       wait_frames_driven(20000);
-      apb_write(ADDRESS_CTRL, 32'h1);
-      wait_config_synced();
+      configure(width, height, RESET_POSITION, RESET_MISSING);
+
+      // No line was open at the cut and no frame while SIZE was written again, so both size bits are known
+      sticky_unknown[STATUS_LINE_SIZE] = 0;
+      sticky_unknown[STATUS_FRAME_SIZE] = 0;
       frame_queue.push_back(plain_frame(width, 8, 300, 10));
       wait_frames_driven(20000);
       wait_results(20000);
       note($sformatf("window: %0d of 8 entries lost", count_lost - lost_before));
       if (count_lost - lost_before != 3)
-        fail($sformatf("%0d entries lost after the cut at line 28, expected the 3 at y 9, 10 and 14",
-                       count_lost - lost_before));
+        fail($sformatf("%0d entries lost after the cut by %0s, expected the 3 at y 9, 10 and 14",
+                       count_lost - lost_before, cause));
       check_core_registers(8);
     endtask
 
@@ -3282,7 +3368,7 @@ module spm_tb;
           bench::finish_transfer(apb_prdata, apb_pslverr === 1'b1);
         end else begin
           transfer.waits++;
-          if (last_pclk_edge_time > core_entry_time) transfer_late_waits++;
+          transfer_late_waits++;
         end
       end
     end
@@ -3296,6 +3382,7 @@ module spm_tb;
       // The pclk side leaves its own reset two edges after presetn rises
       transfer.clean = $realtime > apb_release_time + 2.0 * PCLK_PERIOD_NS;
       transfer_late_waits = 0;
+      transfer_waiting_at_entry = 0;
       // From the clearing edge until the core can serve again it holds no configuration, and with
       // no configuration in flight none reaches it before CORE_READY falls two edges later. Between
       // its entry into reset and the clearing edge it still holds one, and a configuration in
@@ -3304,7 +3391,6 @@ module spm_tb;
                           ($realtime < core_ready_time ||
                            (core_entry_settled && $realtime <= core_clear_time + 2.0 * PCLK_PERIOD_NS));
     end
-    last_pclk_edge_time = $realtime;
   end
 
   always @(posedge presetn) apb_release_time = $realtime;
@@ -3410,8 +3496,10 @@ module spm_tb;
     bench::note($sformatf("%0d results checked, %0d measured, %0d window lost, %0d commands accepted",
                    results_checked, results_measured, results_lost, commands_accepted));
     bench::note($sformatf("longest APB access %0d wait states", apb_longest_wait));
-    bench::note($sformatf("%0d accesses ended with pslverr, wait states after the core's entry into reset: %0s; %0d core accesses judged unready",
-                   error_accesses, bench::describe_counts(error_waits_seen), unready_judged));
+    bench::note($sformatf("%0d accesses ended with pslverr. Wait states after the core's entry into reset of those waiting at it: %0s. Wait states of those started after it: %0s",
+                   error_accesses, bench::describe_counts(entry_error_waits_seen),
+                   bench::describe_counts(error_waits_seen)));
+    bench::note($sformatf("%0d core accesses judged unready", unready_judged));
     if (results_checked == 0 && test_name != "registers") bench::fail("no result checked");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
