@@ -54,6 +54,10 @@ routes (`runs/trunk_preroute.rst`).
 
 ## Targets and results
 
+The layout rows are release 1.2's, from its release run at commit `3d5d19d`.
+The testbench, coverage and mutants rows are the mended RTL's, from
+`make test` at the commit that this README belongs to.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock `clk_core` | 1.0 ns at SS | setup worst slack +0.56 ps (func, `search_control.outstanding[26]` to `stream_template[1]`), TNS 0 | `signoff run` |
@@ -70,9 +74,9 @@ routes (`runs/trunk_preroute.rst`).
 | Power | recorded | 115.9 mW at TT on the workload, 97.5 mW of it the SRAMs' stated power (estimate) | `signoff run` |
 | Manufacturability rules | clean rules report | padding, reserved tracks and the measured trunk spacing clean; one 0.12 um M4 step (3 shapes) of one trunk net outside pin access | `checks/rules_report.tcl` |
 | Routing and DRC | clean | 0 router markers; DRC deck clean beyond the stock block's classes; LVS clean | `signoff run` |
-| Testbench | every run passes | 12 of 12 runs on RTL, and on both netlists | `signoff run` |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | `signoff run`, in CI |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; both survivors proved equivalent | `signoff run`, `make formal-mutants` |
+| Testbench | every run passes | 12 of 12 runs on the mended RTL, with the tests `frame_order`, `window_end` and `frame_size` in them; release 1.2's 12 runs also passed on both of its netlists | `signoff run` |
+| Coverage | 90% of lines and branches | 99.6% of lines (1,021 of 1,025), 99.3% of branches (402 of 405) | `signoff run`, in CI |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; both survivors proved equivalent | `signoff run`, in CI, and `make formal-mutants` |
 
 ## What is closed and what is open
 
@@ -102,6 +106,17 @@ access in the interface. Release 1.2 routes the 378 trunk nets alone after
 global routing and holds their wires through the detailed route and the ECO,
 and the rules report measures the trunk spacing on the wires (review rows R31
 and R32).
+
+Open: the layout of the mended RTL. Its run of the whole flow from an empty
+build folder had reached the detailed route's trunk pass when this README was
+written, with no global-route overflow and +0.7 ps of setup slack at SS after
+the repair at global route (record `runs/frame_handling.rst`). Until it ends
+and the sign-off command passes on it, the block built from this branch is
+not signed off, equivalence, the gate-level bench and the RTL comparison have
+not run on the mended RTL, and `doc/integration.rst` gives the duty cycle that
+`clk_core` needs from release 1.2's worst setup endpoint, which bounds the
+half-cycle paths from below. `scripts/half_cycle_slack.tcl` reports the slack
+of those paths themselves on the routed database.
 
 Open, in `signoff/pending`:
 
