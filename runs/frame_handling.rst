@@ -79,6 +79,29 @@ The twelve runs pass on the mended RTL, and each new test also passes on
 twelve further seeds and power-up orders, all of which fail on release 1.2's
 RTL. Coverage on the mended RTL is 99.6% of lines and 99.3% of branches.
 
+The first mutants run on the mended RTL left one new survivor in each half,
+the one that reads ``half_frame_ended[h]`` as 0 in ``half_ending``, which takes
+the lines written again at every later frame start. ``window_end`` now holds
+a half's entries across two more frame starts, and the entries whose last
+window line only the second frame wrote must get ``WINDOW_LOST``. A copy of the
+RTL without the term fails it with "window never completed before the next
+frame: expected ... status 3, got ... status 2". ``window_end`` also cuts a
+frame once by an ``CTRL.ENABLE`` = 0 write and once by ``presetn`` alone, and
+expects ``WINDOW_LOST`` and no ``FRAME_SIZE``.
+
+==========================  ============  ============
+Mutants caught              First run     Now
+==========================  ============  ============
+All                         28 of 30      29 of 30
+Control                     18 of 20      19 of 20
+==========================  ============  ============
+
+The two survivors left are those of release 1.2, in ``window_gone`` and in the
+job hand-over, and ``make formal-mutants`` proves both equivalent on the
+mended RTL. The ``window_gone`` miter cuts the command port, so each half's
+port status is a free input there, and the two block facts that rested on it
+(an assigned half is closed, and never missed) are no longer claimed.
+
 Synthesis
 ---------
 
