@@ -115,3 +115,32 @@ Figure                             Release 1.2  Mended RTL
 Synthesized standard cells         47,193       47,699
 SRAM macros                        20           20
 =================================  ===========  ===========
+
+Layout run
+----------
+
+The mended RTL is laid out by ``make signoff`` from an empty build folder,
+with the flow of release 1.2 unchanged. The stages below had ended when this
+record was written, and the run went on with the ECO's route of its 22 nets.
+
+==================  =======  ============================================================
+Stage               Minutes  Result
+==================  =======  ============================================================
+Synthesis           4        47,699 standard cells and 20 macros
+Floorplan           7
+Placement           18
+Clock tree          15       setup +2.4 ps at SS after repair, equivalence passed
+Global route        25       0 overflow, setup +0.7 ps at SS and hold -30.7 ps at FF
+                             before the ECO
+Trunk passes        83       535 trunk nets, five passes, rules report passed
+Detailed route      50       0 violations after the trunk-held route
+Final report        12       setup +31.8 ps, hold -15.2 ps (TNS -22.3 ps) before the ECO
+ECO                 running  9 hold buffers and 12 cells added, 0 resized,
+                             113 clock gates with 0 enable misses
+==================  =======  ============================================================
+
+Release 1.2 had 378 trunk nets. The mended netlist's clock tree has 535,
+which the trunk passes route alone first as before. The last route, timing,
+fill and GDS follow the ECO, and then the sign-off run. None of their figures
+stand here yet, and neither equivalence on the final netlist, the gate-level
+bench nor the RTL comparison has run on the mended RTL.

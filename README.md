@@ -108,9 +108,10 @@ and the rules report measures the trunk spacing on the wires (review rows R31
 and R32).
 
 Open: the layout of the mended RTL. Its run of the whole flow from an empty
-build folder had reached the detailed route's trunk pass when this README was
-written, with no global-route overflow and +0.7 ps of setup slack at SS after
-the repair at global route (record `runs/frame_handling.rst`). Until it ends
+build folder had passed the detailed route with no violation and was in its
+ECO when this README was written. Before the ECO, setup at SS was +31.8 ps and
+hold -15.2 ps, which the ECO repairs with 9 hold buffers (record
+`runs/frame_handling.rst`). Until it ends
 and the sign-off command passes on it, the block built from this branch is
 not signed off, equivalence, the gate-level bench and the RTL comparison have
 not run on the mended RTL, and `doc/integration.rst` gives the duty cycle that
