@@ -268,3 +268,13 @@ slow corner unless a row says otherwise.
      - 0 router markers; 0 DRC beyond stock
      - 8,853 cells, 50,371 instances
      - *Release 1.3*
+   * - Mended sequencer, ``make signoff`` from an empty folder
+     - RTL of 494b01d, flow of release 1.2
+     - ECO (final report before it)
+     - +31.8
+     - 0
+     - -15.2 fast, before the ECO's 9 hold buffers
+     - 0
+     - 0 router violations
+     - 47,699 cells (synthesis)
+     - *Frame handling in the sequencer*
