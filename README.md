@@ -9,12 +9,12 @@ to 1/16 pixel, and reports the measured offset with a position-error or
 missing-symbol flag. The block is one flat level, `spm`, closed on ASAP7 at
 the slow corner (0.63 V, 100 C) with 20 SRAM macros.
 
-![Routed layout](runs/spm_routed.png)
+![Routed layout of release 1.2](runs/spm_routed.png)
 
 **Status: release 1.2 is the signed-off release. The RTL on this branch
 mends three defects of release 1.2's sequencer, and its layout is not yet
 signed off.** Release 1.2 gives wrong results for legal input in three
-cases, each now covered by a bench run that fails on release 1.2's RTL.
+cases, each now covered by a bench test that fails on release 1.2's RTL.
 
 | Defect in release 1.2 | Mend | Bench test |
 |---|---|---|
@@ -24,10 +24,11 @@ cases, each now covered by a bench run that fails on release 1.2's RTL.
 
 The mends are commit `494b01d`. The layout of the mended RTL is a new run of
 the whole flow (`make signoff` from an empty build folder), which takes about
-six hours on this machine and has not ended, so no layout figure of the
-mended RTL stands here. Every layout figure below is release 1.2's, from its
-release run at commit `3d5d19d`. The bench, coverage and mutants figures come
-from the mended RTL.
+six hours on this machine and has not ended, so no signed-off layout figure
+of the mended RTL stands here. Its figures so far are in the record
+`runs/frame_handling.rst`. Every layout figure below, and the picture above,
+is release 1.2's, from its release run at commit `3d5d19d`. The bench,
+coverage and mutants figures come from the mended RTL.
 
 Release 1.2 is commit `3d5d19d`. Its `make signoff` built the routed
 database, its ECO, a last route and the GDS in a build folder that started
@@ -55,8 +56,9 @@ routes (`runs/trunk_preroute.rst`).
 ## Targets and results
 
 The layout rows are release 1.2's, from its release run at commit `3d5d19d`.
-The testbench, coverage and mutants rows are the mended RTL's, from
-`make test` at the commit that this README belongs to.
+The testbench, coverage and mutants rows are the mended RTL's, from the
+sign-off command's bench, coverage and mutants checks at commit `6a4e9ee`,
+whose RTL and bench later commits leave unchanged.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
