@@ -138,7 +138,7 @@ obstructions, and needs `-allow_congestion` to plan over the block. The
 detailed route then crosses on the reserved tracks with no marker
 (`runs/views_readback.rst`).
 
-Setup at SS is +0.56 ps on a sequencer path (`search_control.outstanding[26]`
+In release 1.2, setup at SS is +0.56 ps on a sequencer path (`search_control.outstanding[26]`
 to `stream_template[1]`), where release 1.1 had +22.9 ps on a bank address.
 The margin is met but thin. Hold at FF on the command inputs is +10.8 ps at
 the thinnest (`cmd_data[3]`) and +20.9 ps on `cmd_data[6]`, whose hold repair
