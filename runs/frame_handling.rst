@@ -142,5 +142,10 @@ ECO                 running  9 hold buffers and 12 cells added, 0 resized,
 Release 1.2 had 378 trunk nets. The mended netlist's clock tree has 535,
 which the trunk passes route alone first as before. The last route, timing,
 fill and GDS follow the ECO, and then the sign-off run. None of their figures
-stand here yet, and neither equivalence on the final netlist, the gate-level
-bench nor the RTL comparison has run on the mended RTL.
+stand here yet. The flow's equivalence check of the clock tree database
+against the synthesized netlist passed (``PASS  equiv  6 of 6 items``). The
+sign-off command's gate-level bench, run with ``-D stage=cts_named --only
+gatesim`` beside the ECO, passed all twelve runs on the synthesized and on the
+clock tree netlist (``PASS  gatesim  24 of 24 items passed, 779 s``). The
+gate-level bench on the final netlist, equivalence of the final netlist and
+the RTL comparison have not run on the mended RTL.

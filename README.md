@@ -113,13 +113,14 @@ Open: the layout of the mended RTL. Its run of the whole flow from an empty
 build folder had passed the detailed route with no violation and was in its
 ECO when this README was written. Before the ECO, setup at SS was +31.8 ps and
 hold -15.2 ps at FF, against which the ECO inserted 9 hold buffers (record
-`runs/frame_handling.rst`). Until it ends
-and the sign-off command passes on it, the block built from this branch is
-not signed off, equivalence, the gate-level bench and the RTL comparison have
-not run on the mended RTL, and `doc/integration.rst` gives the duty cycle that
-`clk_core` needs from release 1.2's worst setup endpoint, which bounds the
-half-cycle paths from below. `scripts/half_cycle_slack.tcl` reports the slack
-of those paths themselves on the routed database.
+`runs/frame_handling.rst`). Until the run ends and the sign-off command passes
+on it, the block built from this branch is not signed off. Equivalence and
+the gate-level bench have run on the mended RTL's netlists only up to the
+clock tree database, and the RTL comparison not at all.
+`doc/integration.rst` gives the duty cycle that `clk_core` needs from release
+1.2's worst setup endpoint, which bounds the half-cycle paths from below.
+`scripts/half_cycle_slack.tcl` reports the slack of those paths themselves on
+a routed database.
 
 Open, in `signoff/pending`:
 
@@ -159,7 +160,8 @@ commit and here.
 The RTL changed again at commit `494b01d`, for the three sequencer defects
 in the table above, each shown by a bench run that fails on the RTL before
 it. The bench, coverage and mutants checks pass on the new RTL (`make test`).
-Equivalence, the gate-level bench and the RTL comparison wait for its layout.
+Equivalence and the gate-level bench passed on its synthesized and clock tree
+netlists, and the rest of sign-off waits for its layout.
 
 ## Using the repository
 
