@@ -270,7 +270,7 @@ slow corner unless a row says otherwise.
      - *Release 1.3*
    * - Mended sequencer, ``make signoff`` from an empty folder
      - RTL of 494b01d, flow of release 1.2
-     - ECO (final report before it)
+     - ECO done, last route running (figures from the final report before the ECO)
      - +31.8
      - 0
      - -15.2 fast, before the ECO's 9 hold buffers

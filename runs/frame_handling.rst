@@ -121,7 +121,8 @@ Layout run
 
 The mended RTL is laid out by ``make signoff`` from an empty build folder,
 with the flow of release 1.2 unchanged. The stages below had ended when this
-record was written, and the run went on with the ECO's route of its 22 nets.
+record was written, and the run went on with the last route, in which every
+wire is ordinary.
 
 ==================  =======  ============================================================
 Stage               Minutes  Result
@@ -135,13 +136,15 @@ Global route        25       0 overflow, setup +0.7 ps at SS and hold -30.7 ps a
 Trunk passes        83       535 trunk nets, five passes, rules report passed
 Detailed route      50       0 violations after the trunk-held route
 Final report        12       setup +31.8 ps, hold -15.2 ps (TNS -22.3 ps) before the ECO
-ECO                 running  9 hold buffers and 12 cells added, 0 resized,
-                             113 clock gates with 0 enable misses
+ECO                 35       9 hold buffers and 12 cells added, 0 resized,
+                             113 clock gates with 0 enable misses,
+                             22 nets routed again
 ==================  =======  ============================================================
 
 Release 1.2 had 378 trunk nets. The mended netlist's clock tree has 535,
 which the trunk passes route alone first as before. The last route, timing,
-fill and GDS follow the ECO, and then the sign-off run. None of their figures
+fill and GDS follow the ECO, and then the sign-off run in both modes with the
+own checks beside it. None of their figures
 stand here yet. The flow's equivalence check of the clock tree database
 against the synthesized netlist passed (``PASS  equiv  6 of 6 items``). The
 sign-off command's gate-level bench, run with ``-D stage=cts_named --only

@@ -110,8 +110,8 @@ and the rules report measures the trunk spacing on the wires (review rows R31
 and R32).
 
 Open: the layout of the mended RTL. Its run of the whole flow from an empty
-build folder had passed the detailed route with no violation and was in its
-ECO when this README was written. Before the ECO, setup at SS was +31.8 ps and
+build folder had passed the detailed route with no violation and the ECO,
+and was in its last route when this README was written. Before the ECO, setup at SS was +31.8 ps and
 hold -15.2 ps at FF, against which the ECO inserted 9 hold buffers (record
 `runs/frame_handling.rst`). Until the run ends and the sign-off command passes
 on it, the block built from this branch is not signed off. Equivalence and
