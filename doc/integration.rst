@@ -249,6 +249,9 @@ pclk        TT      100.9 to 137.2     131.5
 pclk        FF      83.3 to 117.0      107.0
 ==========  ======  =================  ==============  ===========
 
+The table comes from release 1.2's views. The views of the mended RTL's
+database have not been written.
+
 Source: insertion R, mean arrival S, skew from the project's skew check in the
 same database. The skew is within the specification's 80 ps at every corner.
 The view's insertion counts
@@ -275,12 +278,24 @@ at SS. The block then takes a high phase at the pin from
 500 ps - S_in to 500 ps + S_out, on top of the 30 ps of setup uncertainty,
 which is a duty cycle from (500 - S_in) / 10 to (500 + S_out) / 10 percent.
 
-The release 1.2 sign-off run does not report S_in and S_out on their own. Its
-worst setup endpoint in the functional mode at SS, +0.56 ps on a rising-edge
-path, bounds both from below, so sign-off covers a distortion of 0.56 ps
-either way, a duty cycle of 50% within 0.06%. In shift mode the worst setup
-endpoint at SS is +702.8 ps, which covers a high phase of 4,297 to 5,703 ps
-of the 10 ns period.
+``scripts/half_cycle_slack.tcl`` reports both on the routed database of the
+mended RTL after its clock ECO, with the sign-off command's SS parasitics of
+that database:
+
+=======  ========  ==========================================================================
+Figure   Slack     Worst path
+=======  ========  ==========================================================================
+S_in     41.7 ps   ``capture.capture_write_bank[0]`` to ``line_banks.gen_bank[3].sram.address_fall[3]``
+S_out    56.9 ps   ``line_banks.gen_bank[2].sram.address_fall[5]`` to the macro's ``addr_in[5]``
+=======  ========  ==========================================================================
+
+The block therefore takes a high phase of 458.3 ps to 556.9 ps at the
+``clk_core`` pin, a duty cycle of 45.8% to 55.7%. Keep the distortion of the
+clock that you deliver within 41 ps either way. The sign-off command's timing
+of that database passes at every corner in both modes, but the database is
+not signed off as a whole (see the README). In shift mode the worst setup
+slack at SS is 691 ps of the 10 ns period, on a path that is not a half-cycle
+path, so the shift clock's duty cycle may lie between 43% and 57% at least.
 
 Port budgets
 ------------
