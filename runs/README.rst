@@ -270,11 +270,21 @@ slow corner unless a row says otherwise.
      - *Release 1.3*
    * - Mended sequencer, ``make signoff`` from an empty folder
      - RTL of 494b01d, flow of release 1.2
-     - ECO done, last route running (figures from the final report before the ECO)
+     - last route and sign-off run; clock slew at TT and own skew check failed
      - +31.8
      - 0
-     - -15.2 fast, before the ECO's 9 hold buffers
+     - +3.6 fast
      - 0
-     - 0 router violations
-     - 47,699 cells (synthesis)
+     - 0 router violations, DRC clean
+     - 9,049.5
+     - *Frame handling in the sequencer*
+   * - Mended sequencer, clock ECO stage and ``signoff run --record``
+     - 24b99e5
+     - SIGNOFF PASS; own skew check 80.2 ps at FF and one trunk piece open
+     - +31.8
+     - 0
+     - +3.8 fast
+     - 0
+     - 0 router violations, DRC clean
+     - 9,049.5
      - *Frame handling in the sequencer*

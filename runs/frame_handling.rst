@@ -5,7 +5,7 @@ Release 1.2's RTL gives wrong results for legal input in three cases, all in
 the sequencer's handling of frame starts. Commit ``494b01d`` mends them, and
 the mended RTL is laid out by a new run of the whole flow from an empty build
 folder. This record gives the causes, the mends, the bench runs before and
-after, and how far the layout run has come.
+after, the layout run, its first sign-off run and the clock ECO that followed.
 
 Causes and mends
 ----------------
@@ -142,13 +142,111 @@ ECO                 35       9 hold buffers and 12 cells added, 0 resized,
 ==================  =======  ============================================================
 
 Release 1.2 had 378 trunk nets. The mended netlist's clock tree has 535,
-which the trunk passes route alone first as before. The last route, timing,
-fill and GDS follow the ECO, and then the sign-off run in both modes with the
-own checks beside it. None of their figures
-stand here yet. The flow's equivalence check of the clock tree database
-against the synthesized netlist passed (``PASS  equiv  6 of 6 items``). The
-sign-off command's gate-level bench, run with ``-D stage=cts_named --only
-gatesim`` beside the ECO, passed all twelve runs on the synthesized and on the
-clock tree netlist (``PASS  gatesim  24 of 24 items passed, 779 s``). The
-gate-level bench on the final netlist, equivalence of the final netlist and
-the RTL comparison have not run on the mended RTL.
+which the trunk passes route alone first as before. The flow's equivalence
+check of the clock tree database against the synthesized netlist passed
+(``PASS  equiv  6 of 6 items``), and the sign-off command's gate-level bench,
+run with ``-D stage=cts_named --only gatesim`` beside the ECO, passed all
+twelve runs on the synthesized and the clock tree netlists.
+
+The last route, with every wire ordinary, took 71 minutes and ended with 0
+violations. Timing, fill and GDS followed, and then the sign-off run in both
+modes with the own checks beside it.
+
+First sign-off run
+------------------
+
+The sign-off command passed 26 checks, the gate-level bench on the final
+netlist, equivalence, the RTL comparison, DRC, LVS, the grid and IR drop among
+them, and failed two::
+
+    FAIL  clocks       14 of 16 items passed, 986 s
+          fail slew/func/TT: 62.843 ps (at most 60), template_store.lower.write_data_fall[77]$_DFF_N_/CLK; 2 of 13076 pins over
+    FAIL  record       17 of 19 items passed, 0 s
+          fail cell_area_um2: 9049.5, recorded as 8852.6 (within 177)
+          fail setup_slack_ns: 0.031805, recorded as 0.000558 (within 0.02)
+    SIGNOFF FAIL spm (not signed off): 26 passed; failed: clocks, record
+
+The record holds release 1.2's figures, and the mended RTL's larger netlist
+and its better setup slack moved them, so the figures are recorded again.
+Two of the project's own checks failed::
+
+    check: SS clk_core 12733 sinks, latency 305.0 to 414.3 ps, skew 89.2 ps late and 75.6 ps early (limit 80) MISS
+    check: TT clk_core 12733 sinks, latency 229.7 to 328.2 ps, skew 84.3 ps late and 71.3 ps early (limit 80) MISS
+    check: FF clk_core 12733 sinks, latency 186.5 to 283.0 ps, skew 85.6 ps late and 73.1 ps early (limit 80) MISS
+    rules: trunk: clknet_0_sad_slice\[9\].sad_row.gen_word\[1\].word_clock has M3 (137.160 177.606) (137.178 180.558) outside pin access
+
+*Clock slew.* The clock tree put two input registers of the lower template
+store on ``clknet_leaf_175_clk_core_regs``, whose other five sinks stand in a
+slice channel 22 um east. The route reached them over a detour on M2 and M3
+of about 60 um, with 3.7 kohm and 16.8 fF in the sign-off extraction, so
+their clock pins saw 62.8 ps at TT while the leaf buffer's output had 13.3 ps.
+
+*Skew.* The latest sinks are the 256 registers of
+``search_control.next_template`` under the trunk net
+``clknet_1_0_0_search_control.next_clock``. That net runs 46 um on M5 and M6
+from its buffer to 13 leaf buffers, with 4.4 kohm and 20.4 fF, and reaches
+their inputs 76 ps after its driver at SS with a slew of about 240 ps. The
+other half of the same gate's tree is 60 to 70 ps earlier. Release 1.2's
+tree had no such net and 70.2 ps of skew at SS.
+
+Clock ECO
+---------
+
+A new stage after the last route, ``flow/eco_clock.tcl``, mends both where
+the routed wires allow it:
+
+- Every clock buffer whose sinks all lie more than 68 ps after the domain's
+  earliest sink at SS, TT or FF, and none within 15 ps of it, is swapped to
+  its SLVT flavour in place. The cell keeps its footprint and wires, and the
+  earliest sink does not move. Fourteen buffers were swapped: the trunk
+  buffer and eleven leaf buffers of ``search_control.next_clock``,
+  ``clkbuf_leaf_110_clk_core_regs`` and ``clock_balance_buffer4907``.
+- Every register or SRAM clock pin over 55 ps at TT moves to the nearest leaf
+  under the same clock gate, and the two leaf nets are routed again. Both
+  template store registers moved to ``clknet_leaf_200_clk_core_regs``, 6 um
+  away, which clocks their neighbour bits.
+- After the route the stage extracts the wires again and stops if a sink is
+  over 60 ps at TT.
+
+Two other swaps were tried only in a timing session on the first run's
+database and parasitics, not in the flow. Swapping the upstream buffers that
+the other half of the gate's tree shares made that half the domain's earliest
+and gave -0.2 ps of hold at FF. Slowing the earliest groups to RVT broke hold
+on their scan inputs (-9.4 ps at FF). The stage does neither. The same
+session gave 72.2, 73.8 and 80.2 ps of skew at SS, TT and FF for the
+fourteen swaps alone, so FF was expected to stay at the limit. The detailed route of the stage reroutes the whole
+block, as the last route does.
+
+After the clock ECO
+-------------------
+
+The stage took 69 minutes, 60 of them in the detailed route, which ended with
+0 violations. Its own check after the route found no sink over 60 ps at TT.
+``signoff run signoff/spm.toml --record`` then passed every check on the
+database (``SIGNOFF PASS spm: 27 passed``) and wrote the figures to
+``runs/signoff.csv``. Beside it, ``tests/signoff_checks.sh`` passed twelve
+checks and failed two::
+
+    check: FF clk_core 12733 sinks, latency 186.5 to 277.6 ps, skew 80.2 ps late and 69.0 ps early (limit 80) MISS
+    rules: trunk: clknet_0_sad_slice\[9\].sad_row.gen_word\[1\].word_clock has M3 (137.160 177.606) (137.178 180.558) outside pin access
+
+==================================  ===============  ===============
+Figure                              Last route       Clock ECO
+==================================  ===============  ===============
+Clock slew at sinks, TT             62.8 ps, 2 over  49.3 ps, 0 over
+``clk_core`` skew, SS               89.2 ps          72.2 ps
+``clk_core`` skew, TT               84.3 ps          73.8 ps
+``clk_core`` skew, FF               85.6 ps          80.2 ps
+Setup, SS                           +31.8 ps         +31.8 ps
+Hold, FF                            +3.6 ps          +3.8 ps
+SLVT share                          5.31%            5.33%
+Sign-off command                    FAIL (clocks)    PASS
+==================================  ===============  ===============
+
+Both misses stand in ``signoff/pending``. The FF skew needs the trunk net
+``clknet_1_0_0_search_control.next_clock`` shorter or split, which is work
+for the clock tree stage and a new run of the whole flow. The release bars
+were not run, since an item is open, and the hand-off views were not written
+from this database. ``scripts/half_cycle_slack.tcl`` on it, with the sign-off
+SS parasitics, gives S_in +41.7 ps and S_out +56.9 ps, which the integration
+notes turn into the duty cycle that ``clk_core`` needs.

@@ -9,12 +9,13 @@ to 1/16 pixel, and reports the measured offset with a position-error or
 missing-symbol flag. The block is one flat level, `spm`, closed on ASAP7 at
 the slow corner (0.63 V, 100 C) with 20 SRAM macros.
 
-![Routed layout of release 1.2](runs/spm_routed.png)
+![Routed layout of the mended RTL after its clock ECO](runs/spm_routed.png)
 
-**Status: release 1.2 is the signed-off release. The RTL on this branch
-mends three defects of release 1.2's sequencer, and its layout is not yet
-signed off.** Release 1.2 gives wrong results for legal input in three
-cases, each now covered by a bench test that fails on release 1.2's RTL.
+**Status: the RTL on this branch mends three defects of release 1.2's
+sequencer. Its layout passes the sign-off command (`SIGNOFF PASS spm: 27
+passed`), but not the project's own skew check, so it is not signed off.**
+Release 1.2 gives wrong results for legal input in three cases, each now
+covered by a bench test that fails on release 1.2's RTL.
 
 | Defect in release 1.2 | Mend | Bench test |
 |---|---|---|
@@ -22,61 +23,52 @@ cases, each now covered by a bench test that fails on release 1.2's RTL.
 | An entry whose window never completed in its frame was measured with the next frame's lines | Each half keeps the lines written when its frame ended, and only those complete its windows | `window_end` |
 | A pending entry was searched and excluded with the size held when its search started | Each half keeps the width and height of its frame, which the capture hands over with the frame start | `frame_size` |
 
-The mends are commit `494b01d`. The layout of the mended RTL is a new run of
-the whole flow (`make signoff` from an empty build folder), which takes about
-six hours on this machine and has not ended, so no signed-off layout figure
-of the mended RTL stands here. Its figures so far are in the record
-`runs/frame_handling.rst`. Every layout figure below, and the picture above,
-is release 1.2's, from its release run at commit `3d5d19d`. The bench,
-coverage and mutants figures come from the mended RTL.
+The mends are commit `494b01d`. Their layout was built by `make signoff` from
+an empty build folder, through the ECO and the last route, and then by a new
+clock ECO stage (commit `24b99e5`) that swaps the late clock buffers to SLVT
+and moves two sinks whose clock slew was over sign-off's limit. The sign-off
+command then passed every check on that database in both modes, and its
+figures are recorded in `runs/signoff.csv`. Two of the project's own checks
+miss. The `clk_core` skew is 80.2 ps at FF against 80 (72.2 at SS and 73.8 at
+TT), and the rules report finds one M3 piece of one clock trunk net outside
+pin access. Both stand in `signoff/pending` with their cause, and the record
+`runs/frame_handling.rst` gives the run. The release bars (`signoff run
+--release`) were not run on this database, since an item is open.
 
-Release 1.2 is commit `3d5d19d`. Its `make signoff` built the routed
-database, its ECO, a last route and the GDS in a build folder that started
-empty, and the sign-off command judged that database in both modes. Every
-check of the command passed (`SIGNOFF PASS spm: 28 passed`), and so did the
-release bars (`signoff run --release`). One of the project's own sign-off
-checks missed: the rules report finds one 0.12 um M4 step of one clock trunk
-net outside pin access (3 shapes, the wire and its two via landings), so the
-block is not signed off with the rules report clean. That item stands in
-`signoff/pending` with its figure and cause, after five attempts, and stays
-listed (record `runs/release_1_2.rst`).
-
-Release 1.3, separate x and y position limits as a functional ECO on release
-1.2's routed database, is deferred and not signed off. Its patches and
-scripts stay in `eco/` with `signoff/spm_eco.toml`, outside the build and CI,
-and they run at commit `9481613`, where `make signoff` builds release 1.2's
-database and then the patch (record `runs/release_1_3.rst`).
-
-Release 1.1 (commit `aef933c`) passed the same release bars with 221 trunk
-pieces (229 counted with the wire patches that its report missed). Release
-1.0 (commit `2b4a79e`) passed them with 219. Release 1.2 routes the clock
-trunk nets alone before every other net and holds their wires while the rest
-routes (`runs/trunk_preroute.rst`).
+Release 1.2 (commit `3d5d19d`) is the last signed-off release. It passed the
+sign-off command and the release bars, with its rules report finding one
+0.12 um M4 trunk step (record `runs/release_1_2.rst`). Release 1.3, separate
+x and y position limits as a functional ECO on release 1.2's routed database,
+is deferred. Its patches and scripts stay in `eco/` with
+`signoff/spm_eco.toml`, outside the build and CI, and they run at commit
+`9481613` (record `runs/release_1_3.rst`). Releases 1.1 (`aef933c`) and 1.0
+(`2b4a79e`) passed the same release bars.
 
 ## Targets and results
 
-The layout rows are release 1.2's, from its release run at commit `3d5d19d`.
-The testbench, coverage and mutants rows are the mended RTL's, from the
-sign-off command's bench, coverage and mutants checks at commit `6a4e9ee`,
-whose RTL and bench later commits leave unchanged.
+Every row is the mended RTL's, from `make signoff` up to the clock ECO stage
+and the sign-off run `signoff run signoff/spm.toml --record` on its database,
+with `tests/signoff_checks.sh` beside it, at the stage inputs of commit
+`24b99e5`. The bench, coverage and mutants rows come from the same run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 1.0 ns at SS | setup worst slack +0.56 ps (func, `search_control.outstanding[26]` to `stream_template[1]`), TNS 0 | `signoff run` |
-| Hold | no negative slack at any corner | +3.7 ps at FF, +9.5 ps at TT, +18.4 ps at SS, in both modes | `signoff run` |
-| Clock slew | sign-off's limit, 60 ps at TT | 40.2 ps at most | `signoff run` |
-| Skew | 80 ps per domain | `clk_core` 70.2 ps at SS, 54.7 at TT, 47.7 at FF; `pclk` 33.1 ps at most | `tests/signoff_checks.sh` |
-| Port registers | sign-off's limit, 50 ps from the mean arrival | 28.2 ps at SS, 19.3 at TT, 15.3 at FF | `signoff run` |
+| Clock `clk_core` | 1.0 ns at SS | setup worst slack +31.8 ps (func, `sad_sum.map_sad[5]` to `sad_sum.left_group[8]`), TNS 0 | `signoff run` |
+| Hold | no negative slack at any corner | +3.8 ps at FF, +11.3 ps at TT, +18.3 ps at SS in func; +3.8, +4.3 and +8.5 ps in shift | `signoff run` |
+| Clock slew | sign-off's limit, 60 ps at TT | 49.3 ps at most | `signoff run` |
+| Skew | 80 ps per domain | `clk_core` 72.2 ps at SS, 73.8 at TT, **80.2 at FF**; `pclk` 32.3 ps at most | `tests/signoff_checks.sh` |
+| Port registers | sign-off's limit, 50 ps from the mean arrival | 40.3 ps at SS, 22.2 at TT, 13.6 at FF | `signoff run` |
+| Duty cycle of `clk_core` | stated in the integration notes | high phase 458.3 to 556.9 ps (S_in 41.7 ps, S_out 56.9 ps) | `scripts/half_cycle_slack.tcl` |
 | Symbol cycles | 216/COLUMNS + 30 at most | 216 at COLUMNS = 1 | bench `workload` |
-| Instances | about 50,000 | 50,371 standard cells without filler and taps (47,193 synthesized) | `signoff run` |
-| Utilization | 52% | 53.43% routed | `signoff run` |
-| Outline | 3:2 height to width, 46,300 to 48,200 um2 | die 177.228 x 265.950 um, 1.5006, 47,134 um2 | `signoff run` |
-| SLVT share | at most 35% of cells | 6.00% (3,024 of 50,371) | `checks/slvt_share.tcl` |
+| Instances | about 50,000 | 52,534 standard cells without filler and taps (47,699 synthesized) | `checks/slvt_share.tcl` |
+| Utilization | 52% | 51.86% at the floorplan, 53.72% routed | `checks/utilization.tcl` |
+| Outline | 3:2 height to width, 46,300 to 48,200 um2 | die 177.498 x 266.220 um, 1.4998, 47,254 um2 | `signoff run` |
+| SLVT share | at most 35% of cells | 5.33% (2,802 of 52,534) | `checks/slvt_share.tcl` |
 | Static IR drop | 3% per rail | 1.79% on VDD, 0.99% on VSS (estimate, SRAMs at the stated power) | `signoff run` |
-| Power | recorded | 115.9 mW at TT on the workload, 97.5 mW of it the SRAMs' stated power (estimate) | `signoff run` |
-| Manufacturability rules | clean rules report | padding, reserved tracks and the measured trunk spacing clean; one 0.12 um M4 step (3 shapes) of one trunk net outside pin access | `checks/rules_report.tcl` |
+| Power | recorded | 116.1 mW at TT on the workload (estimate) | `signoff run` |
+| Manufacturability rules | clean rules report | padding, reserved tracks and the measured trunk spacing clean; **one M3 piece of 2.95 um of one trunk net outside pin access** | `checks/rules_report.tcl` |
 | Routing and DRC | clean | 0 router markers; DRC deck clean beyond the stock block's classes; LVS clean | `signoff run` |
-| Testbench | every run passes | 12 of 12 runs on the mended RTL, with the tests `frame_order`, `window_end` and `frame_size` in them; release 1.2's 12 runs also passed on both of its netlists | `signoff run` |
+| Testbench | every run passes | 12 of 12 runs on the RTL and on the final netlist, with the tests `frame_order`, `window_end` and `frame_size` in them | `signoff run` |
 | Coverage | 90% of lines and branches | 99.6% of lines (1,021 of 1,025), 99.3% of branches (402 of 405) | `signoff run`, in CI |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; both survivors proved equivalent | `signoff run`, in CI, and `make formal-mutants` |
 
@@ -85,67 +77,39 @@ whose RTL and bench later commits leave unchanged.
 Closed: the specification and interface (`doc/`), the reference model
 (`model/`), the RTL of every unit, the self-checking testbench with its
 twelve runs, the constraints of both modes, and the flow from RTL to a routed
-database, its ECO and GDS with the manufacturability rules in force. The die
-is 3:2 at 52% utilization of the frozen netlist, and stacked banks stand
-apart by the gap that their pins need, so detailed routing converges at the
-flow's default iteration limit with no marker. Hold passes at every corner
-in both modes after the ECO's repair on the extracted wires, every scan input
-keeps its port buffer, and the ECO repairs slew on the routed wires. The
-register crossing is correct for either reset order and for either reset
-alone (review rows R21 and R22, `make formal`). Nine scan chains are stitched,
-and the scan shift simulation through every chain and the four-state reset
-simulation pass. The hand-off views build with `make views` and are read back
-with `make views-readback` (`doc/integration.rst`).
-
-Closed since the first full pass: the bank markers, hold at FF, the scan
-port buffers, the 3:2 die, the power-up reset order and the two mutants. The
-clock skew closed at the third attempt, once global routing no longer sent
-the trunk nets round the bank field (`runs/pad_track_blocks.rst`). Release
-1.1 added plain SDC and supply pins to the hand-off views, the earliest output
-of each interface at each corner, an ECO that stops on a clock gate enable
-miss or a slew miss it cannot size away, and the wait states of a refused core
-access in the interface. Release 1.2 routes the 378 trunk nets alone after
-global routing and holds their wires through the detailed route and the ECO,
-and the rules report measures the trunk spacing on the wires (review rows R31
-and R32).
-
-Open: the layout of the mended RTL. Its run of the whole flow from an empty
-build folder had passed the detailed route with no violation and the ECO,
-and was in its last route when this README was written. Before the ECO, setup at SS was +31.8 ps and
-hold -15.2 ps at FF, against which the ECO inserted 9 hold buffers (record
-`runs/frame_handling.rst`). Until the run ends and the sign-off command passes
-on it, the block built from this branch is not signed off. Equivalence and
-the gate-level bench have run on the mended RTL's netlists only up to the
-clock tree database, and the RTL comparison not at all.
-`doc/integration.rst` gives the duty cycle that `clk_core` needs from release
-1.2's worst setup endpoint, which bounds the half-cycle paths from below.
-`scripts/half_cycle_slack.tcl` reports the slack of those paths themselves on
-a routed database.
+database, its ECO, the last route, the clock ECO and GDS with the
+manufacturability rules in force. The die is 3:2 at 52% utilization of the
+frozen netlist. Hold passes at every corner in both modes. The register
+crossing is correct for either reset order and for either reset alone (review
+rows R21 and R22, `make formal`). Nine scan chains are stitched, and the scan
+shift simulation through every chain and the four-state reset simulation pass
+on the final database. Equivalence, the RTL comparison and the gate-level
+bench pass on the mended RTL's final netlist.
 
 Open, in `signoff/pending`:
 
-- The rules report finds one M4 step of 0.12 um with its two via landings on
-  the trunk net `clknet_0_sad_slice[4].sad_row.gen_word[1].word_clock`
-  outside pin access, against 221 pieces in release 1.1 and 219 in release
-  1.0. The trunk pre-route leaves none, and the route and the held ECO keep
-  it so. The last route, in which every wire is ordinary, mends 65 corner and
-  end-of-line spacing markers that the router does not check against held
-  wiring, and it moved this net's M4 away from another trunk there. Five
-  attempts have not closed it, and it stays listed.
+- The `clk_core` skew at FF is 80.2 ps against 80. The trunk net
+  `clknet_1_0_0_search_control.next_clock` runs 46 um on M5 and M6 with
+  4.4 kohm and reaches its 13 leaf buffers about 76 ps after its driver at SS,
+  so the registers of `search_control.next_template` are the domain's latest.
+  The clock ECO's SLVT swaps took the skew at SS from 89.2 to 72.2 ps and at
+  FF from 85.6 to 80.2 ps. The cure lies in the clock tree stage, which has
+  not run again.
+- The rules report finds one M3 piece of 2.95 um on the trunk net
+  `clknet_0_sad_slice[9].sad_row.gen_word[1].word_clock` outside pin access.
+  The trunk pre-route leaves none, and the last route with every wire
+  ordinary moves it there, as it moved one M4 step in release 1.2.
 
-Open outside sign-off: a top-level global router sees no capacity on the
-abstract's reserved M6 and M7 tracks, because it widens the block's
-obstructions, and needs `-allow_congestion` to plan over the block. The
-detailed route then crosses on the reserved tracks with no marker
-(`runs/views_readback.rst`).
+Open outside sign-off: the hand-off views (`make views`, `make
+views-readback`) have not been written from the mended RTL's database, and
+the clock table of `doc/integration.rst` is release 1.2's. A top-level global
+router sees no capacity on the abstract's reserved M6 and M7 tracks, because
+it widens the block's obstructions, and needs `-allow_congestion` to plan over
+the block (`runs/views_readback.rst`).
 
-In release 1.2, setup at SS is +0.56 ps on a sequencer path (`search_control.outstanding[26]`
-to `stream_template[1]`), where release 1.1 had +22.9 ps on a bank address.
-The margin is met but thin. Hold at FF on the command inputs is +10.8 ps at
-the thinnest (`cmd_data[3]`) and +20.9 ps on `cmd_data[6]`, whose hold repair
-must make up the about 40 ps by which `cmd_in.skid[0]` is clocked after the
-port registers' mean arrival. The thinnest hold of the block is +3.7 ps inside
-the core.
+Hold at FF is +3.8 ps at the thinnest, on a scan input inside a slice, and
++3.6 ps was the thinnest before the clock ECO, on `cmd_data[9]`. The margin is
+met but thin.
 
 ## RTL freeze
 
@@ -160,8 +124,8 @@ commit and here.
 The RTL changed again at commit `494b01d`, for the three sequencer defects
 in the table above, each shown by a bench run that fails on the RTL before
 it. The bench, coverage and mutants checks pass on the new RTL (`make test`).
-Equivalence and the gate-level bench passed on its synthesized and clock tree
-netlists, and the rest of sign-off waits for its layout.
+Equivalence, the RTL comparison and the gate-level bench passed on its final
+netlist in the sign-off run of its layout.
 
 ## Using the repository
 
@@ -175,7 +139,7 @@ Verilog, KLayout and Python 3 with `venv`.
 | `make test` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the reference model's tests, the COLUMNS sweep and the own checks' failing cases |
 | `make place` | Synthesis, floorplan, placement and scan stitching into `build/spm` |
 | `make ci-flow` | The flow through detailed placement with its checks, `signoff --early` and the floorplan targets, as CI runs it |
-| `make eco` | The whole flow to the routed database, its ECO, the last route and the GDS (`build/spm/eco.odb`, `eco.gds`, `eco.def`, `eco.v`, `eco.spef`) |
+| `make eco` | The whole flow to the routed database, its ECO, the last route, the clock ECO and the GDS (`build/spm/eco.odb`, `eco.gds`, `eco.def`, `eco.v`, `eco.spef`) |
 | `make signoff` | `make eco`, then the full sign-off run in both modes and, beside it, the own sign-off checks (`tests/signoff_checks.sh`); it fails unless both pass |
 | `make signoff-checks` | The own sign-off checks alone |
 | `make views` | The hand-off views in `build/spm/views`: GDS, abstract, netlist, and plain SDC of both modes, Liberty, SPEF and the earliest outputs at SS, TT and FF |
