@@ -497,6 +497,9 @@ double spacing holds. The rules report measures that spacing on the wires.
 The router checks no corner or end-of-line spacing between a wire and fixed
 wiring, so after the ECO a last route with every wire ordinary mends those
 markers. In release 1.2 it moved one trunk net's M4 out of its access cells.
+A clock ECO after the last route swaps clock buffers whose sinks are all late
+to SLVT in place, and moves a clock sink whose slew is over sign-off's limit
+to the nearest leaf under the same clock gate.
 
 The grid uses M1 and M2 rails, M5 straps, and M8 and M9 straps, with the
 block's supply pins on M9. M6 and M7 carry only via stacks, placed off the
