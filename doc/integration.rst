@@ -250,7 +250,8 @@ pclk        FF      83.3 to 117.0      107.0
 ==========  ======  =================  ==============  ===========
 
 The table comes from release 1.2's views. The views of the mended RTL's
-database have not been written.
+database were written and read back, and the table has not been renewed
+from them.
 
 Source: insertion R, mean arrival S, skew from the project's skew check in the
 same database. The skew is within the specification's 80 ps at every corner.

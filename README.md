@@ -100,9 +100,10 @@ Open, in `signoff/pending`:
   The trunk pre-route leaves none, and the last route with every wire
   ordinary moves it there, as it moved one M4 step in release 1.2.
 
-Open outside sign-off: the hand-off views (`make views`, `make
-views-readback`) have not been written from the mended RTL's database, and
-the clock table of `doc/integration.rst` is release 1.2's. A top-level global
+Open outside sign-off: `make views` and `make views-readback` ran on the
+mended RTL's database after the sign-off run and passed, with the faulty copy
+failing as it should, but the clock table of `doc/integration.rst` still
+gives release 1.2's views. A top-level global
 router sees no capacity on the abstract's reserved M6 and M7 tracks, because
 it widens the block's obstructions, and needs `-allow_congestion` to plan over
 the block (`runs/views_readback.rst`).
