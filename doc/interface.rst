@@ -244,10 +244,10 @@ y+19, clipped to 0 and H-1.
   line is written, at the next frame start or where ``CTRL.ENABLE`` = 0 cuts it
   short, the entry gets ``WINDOW_LOST``, also once a later frame has written
   that ring line.
-- If the capture starts writing ring line g0 + min(max(y-4, 0), H-1) + 32,
-  which overwrites the first line that the entry needs, before the entry's search has
-  read its last window line, the entry gets ``WINDOW_LOST``. An entry whose
-  window is gone when the sequencer reaches it gets ``WINDOW_LOST`` at once.
+- If the capture starts writing ring line g0 + max(y-4, 0) + 32 before the
+  entry's search has read its last window line, the entry gets
+  ``WINDOW_LOST``. An entry whose window is gone when the sequencer reaches it
+  gets ``WINDOW_LOST`` at once.
   Close to this boundary either outcome can occur, and the order between the
   capture's line start and the search's last read is free.
 - An entry whose y is smaller than the y of the entry before it in the same half
