@@ -7,6 +7,14 @@
 # clock gate are lifted at the gate first, then what is still early at its leaf
 # buffer or gate.
 
+# The estimate right after insert_buffer left the new nets' loads with the old
+# net's slew. A timing update between two estimates clears it.
+proc spm_balance_estimate {} {
+  estimate_parasitics -placement
+  sta::find_timing
+  estimate_parasitics -placement
+}
+
 # Shorten leaf nets that stretch too far
 # The tree builder left a few leaf nets about 90 um long, whose flops saw more
 # clock slew at the typical corner than the specification allows. A leaf buffer
@@ -66,6 +74,93 @@ proc spm_balance_short_leaves { limit cell } {
     }
   }
   return [list $moved $buffered]
+}
+
+# Split slow trunk nets
+# The tree builder left a few trunk nets that spread over 90 um or more with a
+# dozen leaf buffers on them. Their estimated slew at the loads reached 136 ps,
+# and the router made the worst of them twice as slow again (240 ps, 76 ps of
+# wire at SS), so its registers came out 47 ps later than the balancing saw. A
+# slow net's loads are halved along the longer side of their box, and each half
+# gets a buffer at its centre, so that both halves keep the same number of
+# stages. New nets are judged again in the next pass.
+proc spm_balance_trunk_slew { net } {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    foreach edge {rise fall} {
+      set slew [get_property $pin slew_max_$edge]
+      if { [string is double -strict $slew] && $slew > $worst } {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+proc spm_balance_pin_centre { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc spm_balance_split_trunks { limit cell passes } {
+  set inserted 0
+  for { set pass 1 } { $pass <= $passes } { incr pass } {
+    spm_balance_estimate
+    set slow {}
+    foreach net [spm_rules_trunk_nets] {
+      set driver ""
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm getIoType] == "OUTPUT" } {
+          set driver $iterm
+        } elseif { [$iterm getIoType] == "INPUT" } {
+          lappend loads $iterm
+        }
+      }
+      if { $driver == "" || [llength $loads] < 2 } {
+        continue
+      }
+      set slew [spm_balance_trunk_slew $net]
+      if { $slew > $limit } {
+        lappend slow [list $net $loads $slew]
+      }
+    }
+    utl::info FLW 1160 [format "Trunk pass %d: %d nets over %.0f ps, %d buffers so far" $pass [llength $slow] $limit $inserted]
+    if { ![llength $slow] } {
+      return $inserted
+    }
+    foreach entry $slow {
+      lassign $entry net loads slew
+      set points {}
+      foreach iterm $loads {
+        lappend points [list {*}[spm_balance_pin_centre $iterm] $iterm]
+      }
+      set xs [lmap point $points { lindex $point 0 }]
+      set ys [lmap point $points { lindex $point 1 }]
+      set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+      set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+      set points [lsort -integer -index [expr { $width >= $height ? 0 : 1 }] $points]
+      set middle [expr { [llength $points] / 2 }]
+      utl::info FLW 1161 [format "%s: %d loads over %.1f x %.1f um, slew %.1f ps, split %d and %d" [$net getName] \
+        [llength $points] [ord::dbu_to_microns $width] [ord::dbu_to_microns $height] $slew $middle [expr { [llength $points] - $middle }]]
+      foreach half [list [lrange $points 0 [expr { $middle - 1 }]] [lrange $points $middle end]] {
+        set x [expr { round([tcl::mathfunc::double [expr [join [lmap point $half { lindex $point 0 }] +]]] / [llength $half]) }]
+        set y [expr { round([tcl::mathfunc::double [expr [join [lmap point $half { lindex $point 1 }] +]]] / [llength $half]) }]
+        set pins [lmap point $half { set iterm [lindex $point 2]; get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }]
+        insert_buffer -buffer_cell $cell -load_pins $pins -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name clock_trunk_buffer -net_name clock_trunk_net
+        incr inserted
+      }
+    }
+  }
+  spm_balance_estimate
+  foreach net [spm_rules_trunk_nets] {
+    set slew [spm_balance_trunk_slew $net]
+    if { $slew > $limit } {
+      utl::warn FLW 1162 [format "%s: slew %.1f ps after %d passes" [$net getName] $slew $passes]
+    }
+  }
+  return $inserted
 }
 
 # Clock input of the cell that drives a net
@@ -138,7 +233,7 @@ proc spm_balance_clock { clock window buffer_cell } {
   set ceiling ""
   foreach { gate passes } { 1 2 0 4 } {
     for { set pass 1 } { $pass <= $passes } { incr pass } {
-      estimate_parasitics -placement
+      spm_balance_estimate
       lassign [spm_balance_groups $clock $gate] groups inputs
       set earliest [tcl::mathfunc::min {*}[lmap entry [dict values $groups] { lindex $entry 0 }]]
       set latest [tcl::mathfunc::max {*}[lmap entry [dict values $groups] { lindex $entry 1 }]]
@@ -170,7 +265,7 @@ proc spm_balance_clock { clock window buffer_cell } {
   }
 
   # Report the spread that the lifts leave
-  estimate_parasitics -placement
+  spm_balance_estimate
   lassign [spm_balance_groups $clock 0] groups inputs
   set earliest [tcl::mathfunc::min {*}[lmap entry [dict values $groups] { lindex $entry 0 }]]
   set latest [tcl::mathfunc::max {*}[lmap entry [dict values $groups] { lindex $entry 1 }]]

@@ -82,6 +82,10 @@ read_sdc $::env(SPM_SDC)
 source [file join $flow_dir clock_balance.tcl]
 spm_rules_apply_padding
 
+# Split trunk nets slower than 60 ps at SS
+set inserted [spm_balance_split_trunks 60 BUFx16f_ASAP7_75t_L 4]
+utl::info FLW 1163 "Slow trunk nets: $inserted buffers inserted."
+
 # Shorten leaf nets longer than 50 um
 lassign [spm_balance_short_leaves 50 BUFx4_ASAP7_75t_L] moved buffered
 utl::info FLW 996 "Long leaf nets: $moved leaf buffers moved to their loads, $buffered gate outputs buffered."

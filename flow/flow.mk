@@ -33,7 +33,7 @@ SPM_TOOLS = openroad -version; yosys -V; echo $(FLOW_HOME) $(NUM_CORES)
 
 # config.mk lists its settings in flow order, one group a stage, so a stage's
 # key covers the groups up to its own and a later setting redoes no earlier stage.
-SPM_ROUTE_STAMPS = $(STAMPS)/cts-* $(STAMPS)/global_route-* $(STAMPS)/trunk-* $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/eco-* $(STAMPS)/clean-* $(STAMPS)/clock-*
+SPM_ROUTE_STAMPS = $(STAMPS)/cts-* $(STAMPS)/global_route-* $(STAMPS)/trunk-* $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/eco-* $(STAMPS)/clean-*
 SPM_LATER_STAMPS = $(STAMPS)/floorplan-* $(STAMPS)/global_place-* $(STAMPS)/place-* $(SPM_ROUTE_STAMPS)
 
 spm_settings = sed -n '1,/^\# $(1)$$/p' flow/config.mk
@@ -47,9 +47,8 @@ GLOBAL_ROUTE_KEY := $(call spm_key,flow/route_start.tcl flow/route_checks.tcl fl
 TRUNK_KEY := $(call spm_key,flow/trunk_route.tcl flow/trunk_group.tcl flow/trunk.tcl checks/load.tcl,echo $(GLOBAL_ROUTE_KEY) $(ROUTE_CORES))
 ROUTE_KEY := $(call spm_key,flow/route.tcl flow/trunk.tcl flow/route_end.tcl,echo $(TRUNK_KEY); $(call spm_settings,final))
 FINAL_KEY := $(call spm_key,flow/final_start.tcl flow/config.mk,echo $(ROUTE_KEY))
-ECO_KEY := $(call spm_key,flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl checks/load.tcl flow/net_names.tcl flow/trunk.tcl checks/clock_gate_enables.tcl,echo $(FINAL_KEY))
+ECO_KEY := $(call spm_key,flow/eco.tcl flow/eco_guide.tcl flow/eco_route.tcl flow/eco_extract.tcl checks/load.tcl flow/net_names.tcl flow/trunk.tcl checks/clock_gate_enables.tcl,echo $(FINAL_KEY))
 CLEAN_KEY := $(call spm_key,flow/eco_clean.tcl flow/checks.tcl,echo $(ECO_KEY))
-CLOCK_KEY := $(call spm_key,flow/eco_clock.tcl flow/eco_clock_lists.tcl flow/eco_guide.tcl flow/eco_extract.tcl flow/rules.tcl flow/checks.tcl checks/load.tcl,echo $(CLEAN_KEY))
 
 SYNTH_STAMP = $(STAMPS)/synth-$(SYNTH_KEY)
 SDC_CHECK_STAMP = $(STAMPS)/sdc_check-$(SDC_CHECK_KEY)
@@ -63,7 +62,6 @@ ROUTE_STAMP = $(STAMPS)/route-$(ROUTE_KEY)
 FINAL_STAMP = $(STAMPS)/final-$(FINAL_KEY)
 ECO_STAMP = $(STAMPS)/eco-$(ECO_KEY)
 CLEAN_STAMP = $(STAMPS)/clean-$(CLEAN_KEY)
-CLOCK_STAMP = $(STAMPS)/clock-$(CLOCK_KEY)
 
 .PHONY: synth floorplan global_place place cts global_route trunk route final eco flow_keys
 
@@ -76,11 +74,11 @@ global_route: $(GLOBAL_ROUTE_STAMP)
 trunk: $(TRUNK_STAMP)
 route: $(ROUTE_STAMP)
 final: $(FINAL_STAMP)
-eco: $(CLOCK_STAMP)
+eco: $(CLEAN_STAMP)
 
 flow_keys:
 	@echo "synth $(SYNTH_KEY) floorplan $(FLOORPLAN_KEY) place $(PLACE_KEY) cts $(CTS_KEY)"
-	@echo "global_route $(GLOBAL_ROUTE_KEY) trunk $(TRUNK_KEY) route $(ROUTE_KEY) final $(FINAL_KEY) eco $(ECO_KEY) clean $(CLEAN_KEY) clock $(CLOCK_KEY)"
+	@echo "global_route $(GLOBAL_ROUTE_KEY) trunk $(TRUNK_KEY) route $(ROUTE_KEY) final $(FINAL_KEY) eco $(ECO_KEY) clean $(CLEAN_KEY)"
 
 # Synthesis at the slow corner
 $(SYNTH_STAMP):
@@ -135,14 +133,14 @@ $(CTS_STAMP): $(PLACE_STAMP)
 
 # Global route with repair, and the congestion map
 $(GLOBAL_ROUTE_STAMP): $(CTS_STAMP)
-	rm -f $(STAMPS)/global_route-* $(STAMPS)/trunk-* $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/eco-* $(STAMPS)/clean-* $(STAMPS)/clock-*
+	rm -f $(STAMPS)/global_route-* $(STAMPS)/trunk-* $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/eco-* $(STAMPS)/clean-*
 	$(ORFS) DONT_USE_CELLS="$(SPM_DONT_USE)" do-5_1_grt
 	ln -sf results/asap7/spm/base/5_1_grt.odb $(BUILD_DIR)/global_route.odb
 	touch $@
 
 # Clock trunks routed alone, before any other signal net
 $(TRUNK_STAMP): $(GLOBAL_ROUTE_STAMP)
-	rm -f $(STAMPS)/trunk-* $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/eco-* $(STAMPS)/clean-* $(STAMPS)/clock-*
+	rm -f $(STAMPS)/trunk-* $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/eco-* $(STAMPS)/clean-*
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(SPM_DONT_USE)" \
 		run RUN_SCRIPT=$(SPM_ROOT)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_1_trunk
 	test -s $(BUILD_DIR)/results/asap7/spm/base/5_1_trunk.odb
@@ -151,7 +149,7 @@ $(TRUNK_STAMP): $(GLOBAL_ROUTE_STAMP)
 
 # Detailed route of the other nets around the held trunks, and fillers
 $(ROUTE_STAMP): $(TRUNK_STAMP)
-	rm -f $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/eco-* $(STAMPS)/clean-* $(STAMPS)/clock-*
+	rm -f $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/eco-* $(STAMPS)/clean-*
 	rm -f $(BUILD_DIR)/results/asap7/spm/base/5_2_route.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(SPM_DONT_USE)" \
 		run RUN_SCRIPT=$(SPM_ROOT)/flow/route.tcl RUN_LOG_NAME_STEM=5_2_route
@@ -163,7 +161,7 @@ $(ROUTE_STAMP): $(TRUNK_STAMP)
 # Final database, DEF, netlist and GDS
 # The final report writes the database and the DEF before it extracts parasitics.
 $(FINAL_STAMP): $(ROUTE_STAMP)
-	rm -f $(STAMPS)/final-* $(STAMPS)/eco-* $(STAMPS)/clean-* $(STAMPS)/clock-*
+	rm -f $(STAMPS)/final-* $(STAMPS)/eco-* $(STAMPS)/clean-*
 	$(ORFS) DONT_USE_CELLS="$(SPM_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) DONT_USE_CELLS="$(SPM_DONT_USE)" do-gds
 	ln -sf results/asap7/spm/base/6_final.odb $(BUILD_DIR)/final.odb
@@ -176,7 +174,7 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 ECO_BASE = $(BUILD_DIR)/results/asap7/spm/base
 ECO_RESULTS = $(BUILD_DIR)/results/asap7/spm/eco
 $(ECO_STAMP): $(FINAL_STAMP)
-	rm -f $(STAMPS)/eco-* $(STAMPS)/clean-* $(STAMPS)/clock-*
+	rm -f $(STAMPS)/eco-* $(STAMPS)/clean-*
 	rm -rf $(ECO_RESULTS) $(BUILD_DIR)/logs/asap7/spm/eco $(BUILD_DIR)/reports/asap7/spm/eco $(BUILD_DIR)/objects/asap7/spm/eco
 	mkdir -p $(ECO_RESULTS) $(BUILD_DIR)/logs/asap7/spm/eco
 	cp $(ECO_BASE)/6_1_fill.odb $(ECO_RESULTS)/6_0_routed.odb
@@ -198,7 +196,7 @@ $(ECO_STAMP): $(FINAL_STAMP)
 # its final database, DEF, netlist and GDS under the same names
 CLEAN_RESULTS = $(BUILD_DIR)/results/asap7/spm/clean
 $(CLEAN_STAMP): $(ECO_STAMP)
-	rm -f $(STAMPS)/clean-* $(STAMPS)/clock-*
+	rm -f $(STAMPS)/clean-*
 	rm -rf $(CLEAN_RESULTS) $(BUILD_DIR)/logs/asap7/spm/clean $(BUILD_DIR)/reports/asap7/spm/clean $(BUILD_DIR)/objects/asap7/spm/clean
 	mkdir -p $(CLEAN_RESULTS) $(BUILD_DIR)/logs/asap7/spm/clean
 	cp $(ECO_RESULTS)/6_1_fill.odb $(CLEAN_RESULTS)/6_0_eco.odb
@@ -213,25 +211,4 @@ $(CLEAN_STAMP): $(ECO_STAMP)
 	ln -sf results/asap7/spm/clean/6_final.v $(BUILD_DIR)/eco.v
 	ln -sf results/asap7/spm/clean/6_final.gds $(BUILD_DIR)/eco.gds
 	ln -sf results/asap7/spm/clean/6_final.spef $(BUILD_DIR)/eco.spef
-	touch $@
-
-# Clock ECO on the last route: late clock buffers swapped to SLVT, slow sinks
-# moved to a nearer leaf, then its final database, DEF, netlist and GDS
-CLOCK_RESULTS = $(BUILD_DIR)/results/asap7/spm/clock
-$(CLOCK_STAMP): $(CLEAN_STAMP)
-	rm -f $(STAMPS)/clock-*
-	rm -rf $(CLOCK_RESULTS) $(BUILD_DIR)/logs/asap7/spm/clock $(BUILD_DIR)/reports/asap7/spm/clock $(BUILD_DIR)/objects/asap7/spm/clock
-	mkdir -p $(CLOCK_RESULTS) $(BUILD_DIR)/logs/asap7/spm/clock
-	cp $(CLEAN_RESULTS)/6_1_fill.odb $(CLOCK_RESULTS)/6_0_clean.odb
-	cp $(CLEAN_RESULTS)/6_1_fill.sdc $(CLOCK_RESULTS)/6_1_fill.sdc
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=clock DONT_USE_CELLS="$(SPM_DONT_USE)" \
-		run RUN_SCRIPT=$(SPM_ROOT)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=6_0_clock
-	test -s $(CLOCK_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=clock DONT_USE_CELLS="$(SPM_DONT_USE)" do-6_report
-	$(ORFS) FLOW_VARIANT=clock DONT_USE_CELLS="$(SPM_DONT_USE)" do-gds
-	ln -sf results/asap7/spm/clock/6_final.odb $(BUILD_DIR)/eco.odb
-	ln -sf results/asap7/spm/clock/6_final.def $(BUILD_DIR)/eco.def
-	ln -sf results/asap7/spm/clock/6_final.v $(BUILD_DIR)/eco.v
-	ln -sf results/asap7/spm/clock/6_final.gds $(BUILD_DIR)/eco.gds
-	ln -sf results/asap7/spm/clock/6_final.spef $(BUILD_DIR)/eco.spef
 	touch $@
