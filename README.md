@@ -35,14 +35,15 @@ pin access. Both stand in `signoff/pending` with their cause, and the record
 `runs/frame_handling.rst` gives the run. The release bars (`signoff run
 --release`) were not run on this database, since an item is open.
 
-Release 1.2 (commit `3d5d19d`) is the last signed-off release. It passed the
-sign-off command and the release bars, with its rules report finding one
-0.12 um M4 trunk step (record `runs/release_1_2.rst`). Release 1.3, separate
-x and y position limits as a functional ECO on release 1.2's routed database,
-is deferred. Its patches and scripts stay in `eco/` with
-`signoff/spm_eco.toml`, outside the build and CI, and they run at commit
-`9481613` (record `runs/release_1_3.rst`). Releases 1.1 (`aef933c`) and 1.0
-(`2b4a79e`) passed the same release bars.
+No release of the block has been signed off. Release 1.2 (commit `3d5d19d`)
+passed the sign-off command and its release bars, but its rules report found
+one 0.12 um M4 step of a clock trunk net, which stood in `signoff/pending`
+(record `runs/release_1_2.rst`). Releases 1.1 (`aef933c`) and 1.0 (`2b4a79e`)
+passed the same release bars with 221 and 219 trunk pieces in their rules
+reports, and were not signed off either. Release 1.3, separate x and y position limits as a functional ECO on
+release 1.2's routed database, is deferred. Its patches and scripts stay in
+`eco/` with `signoff/spm_eco.toml`, outside the build and CI, and they run at
+commit `9481613` (record `runs/release_1_3.rst`).
 
 ## Targets and results
 
