@@ -48,7 +48,7 @@ TRUNK_KEY := $(call spm_key,flow/trunk_route.tcl flow/trunk_group.tcl flow/trunk
 ROUTE_KEY := $(call spm_key,flow/route.tcl flow/trunk.tcl flow/route_end.tcl,echo $(TRUNK_KEY); $(call spm_settings,final))
 FINAL_KEY := $(call spm_key,flow/final_start.tcl flow/config.mk,echo $(ROUTE_KEY))
 ECO_KEY := $(call spm_key,flow/eco.tcl flow/eco_guide.tcl flow/eco_route.tcl flow/eco_extract.tcl checks/load.tcl flow/net_names.tcl flow/trunk.tcl checks/clock_gate_enables.tcl,echo $(FINAL_KEY))
-CLEAN_KEY := $(call spm_key,flow/eco_clean.tcl flow/checks.tcl,echo $(ECO_KEY))
+CLEAN_KEY := $(call spm_key,flow/eco_clean.tcl flow/eco_clean_route.tcl flow/eco_guide.tcl checks/load.tcl flow/checks.tcl,echo $(ECO_KEY))
 
 SYNTH_STAMP = $(STAMPS)/synth-$(SYNTH_KEY)
 SDC_CHECK_STAMP = $(STAMPS)/sdc_check-$(SDC_CHECK_KEY)
