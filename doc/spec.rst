@@ -480,15 +480,21 @@ gives every trunk net, from the root to the clock gates and leaf buffers, a
 double-spacing rule and the layers M5 and M6 before routing. A hand-built trunk
 is not used, because it leaves gated branches unbalanced. Clock gates are
 coarse, about 60 in all, one for each register group such as a slice's row
-register or an accumulator row. The SRAM clock pins hang on the register tree,
+register or an accumulator row. Before the balancing, every trunk net whose estimated
+slew at a load exceeds 60 ps at SS is split. Its loads are halved along the
+longer side of their box, each half under a ``BUFx16f`` at its centre, since
+the router builds such a net slower still than its estimate and its registers
+would come out late. The SRAM clock pins hang on the register tree,
 and skew over every domain's flops and SRAM clock pins stays within 80 ps.
-In the release 1.2 run ``clk_core`` skew is 70.2 ps at SS, 54.7 ps at TT and
-47.7 ps at FF, and ``pclk`` has 33.1 ps at most. The grid's padded M6 lines
+In the delivered layout (commit 24b99e5, built before the split and with
+the clock ECO stage) ``clk_core`` skew is 72.2 ps at SS, 73.8 ps at TT and
+80.2 ps at FF, over the 80 ps at FF, and ``pclk`` has 32.3 ps at most. The grid's padded M6 lines
 are blocked only after global routing, since blocking them before took the
 trunks' capacity and sent trunk nets round the bank field or onto M4.
 
 The trunk nets are routed before any other signal net. After global routing
-a detailed-routing pass takes the 378 trunk nets alone, up to M6, with M2 to
+a detailed-routing pass takes the trunk nets alone (535 in the delivered
+layout), up to M6, with M2 to
 M4 blocked outside their pin access. Their wires are then held as fixed
 wiring while the other nets route, in the detailed route and in the ECO. A
 fixed wire gets only the layer's spacing from the router, so each held M5
@@ -496,10 +502,10 @@ and M6 shape carries an obstruction one spacing wider on each side, and the
 double spacing holds. The rules report measures that spacing on the wires.
 The router checks no corner or end-of-line spacing between a wire and fixed
 wiring, so after the ECO a last route with every wire ordinary mends those
-markers. In release 1.2 it moved one trunk net's M4 out of its access cells.
-A clock ECO after the last route swaps clock buffers whose sinks are all late
-to SLVT in place, and moves a clock sink whose slew is over sign-off's limit
-to the nearest leaf under the same clock gate.
+markers. In the delivered layout it moved one trunk net's M3 out of its
+access cells.
+A clock ECO stage after the last route, which swapped late clock buffers to
+SLVT, is not part of the flow. Its scripts run at commit 24b99e5.
 
 The grid uses M1 and M2 rails, M5 straps, and M8 and M9 straps, with the
 block's supply pins on M9. M6 and M7 carry only via stacks, placed off the
@@ -536,8 +542,8 @@ lie on the M8 strap's middle M6 track. Each such M6 line holds a pad at every
 M5 strap of its net, 34 across the die. The grid has 171 padded lines, one
 every six periods, and each of them is blocked across the die after global
 routing. A
-trunk on M6 then meets no pad, crosses an M5 strap on any of the other 868 of
-the 1,039 middle tracks, and finds a free middle track within one period
+trunk on M6 then meets no pad, crosses an M5 strap on any of the other 869 of
+the 1,040 middle tracks, and finds a free middle track within one period
 (256 nm) of any point, which is less than half a routing cell (570 nm).
 
 The earlier grids left the trunks no such track. Release 1.0's grid (M8
@@ -599,11 +605,10 @@ and repair about 5,000, which gives about 50,000 instances. The first
 synthesis counts the cells at each COLUMNS, the first placement gives the
 growth, and COLUMNS is set within 1 to 4 to come nearest 50,000 instances.
 
-The rule chose COLUMNS = 1. In the release 1.2 run synthesis gave 47,193
-cells, of which 12,974 are registers, and the routed database holds 50,371
-instances. Hold repair at global route added 558 buffers with its 10 ps
-margin, and the ECO on the routed wires 8 buffers, one resized cell and one
-swap to a faster threshold flavour.
+The rule chose COLUMNS = 1. In the delivered layout (commit 24b99e5)
+synthesis gave 47,699 cells and the routed database holds 52,534 instances.
+The ECO on the routed wires added 12 cells, nine of them hold buffers,
+and the clock ECO stage swapped 14 clock buffers to SLVT.
 
 Release 1.3 ECO
 ---------------
