@@ -2,27 +2,37 @@ Irkut-SPM integration notes
 ===========================
 
 ``spm`` is the symbology position monitor of one display head, a flat ASAP7
-block of about 51,000 cells and 20 SRAM macros that runs ``clk_core`` at
+block of about 52,500 cells and 20 SRAM macros that runs ``clk_core`` at
 1.0 GHz and APB on ``pclk`` at 100 MHz. You place it as a hard macro. These
 notes give you what you need for that: the views, the outline, the pins, the
 supply and the reserved tracks, the clocks and port budgets, the resets, the
-scan chains and the IR drop. The sign-off command passes the block under its
-release bars. One of the project's own checks, the clock trunk rule, is open,
-and the README lists it.
+scan chains and the IR drop. The block is not signed off. The sign-off
+command passes the delivered database, but two of the project's own checks
+are open on it, the ``clk_core`` skew at FF and the clock trunk rule, and the
+README lists them. Its release bars were not run.
 
-Every figure below comes from the release 1.2 run, ``make signoff`` of commit
-3d5d19d in a build folder that started empty (database ``build/spm/eco.odb``), or from
-the views that ``make views`` wrote from that database. A mark after each
-table or paragraph names its source:
+The delivered database is the layout of the mended sequencer (RTL of commit
+494b01d) that ``make signoff`` built at the stage inputs of commit 24b99e5,
+through the last route and the clock ECO stage (``build/spm/eco.odb``).
+Its views were written and read back, and the read-back passed, but not every
+figure of it was recorded. Each table or paragraph ends with a mark that
+names its source:
 
 ====  ===========================================================================
 Mark  Source
 ====  ===========================================================================
-R     the read-back of that run's views, ``scripts/views_readback.tcl``
-V     ``make views`` and ``make views-readback`` on that database (run record
-      *Hand-off views read back*)
-S     the sign-off run of that database (``signoff run``, both modes)
-C     the scan chain list of that run, written by ``flow/scan_chains.tcl``
+F     the floorplan database of the delivered layout. Synthesis, floorplan and
+      placement have had the same stage inputs from commit 24b99e5 to this
+      commit, and the figures were read from the floorplan of a later build
+      with them.
+S     the sign-off run of the delivered database (``signoff run``, both modes)
+K     the project's skew check on the delivered database
+C     the scan chain list of the delivered layout, written by
+      ``flow/scan_chains.tcl``
+V     ``make views`` and ``make views-readback`` on the delivered database
+      (run record *Hand-off views read back*)
+R12   the read-back of release 1.2's views (commit 3d5d19d), which has not
+      been renewed from the delivered database
 P     the project's scripts and constraints named in the text
 ====  ===========================================================================
 
@@ -77,7 +87,7 @@ kit's Liberty at its corner: 0.63 V at SS, 0.70 V at TT and 0.77 V at FF, with
 ``write_timing_model`` writes one clock-to-output arc for each output, from
 its latest path, and has no option for early arcs. The view therefore
 overstates the earliest output by up to 113 ps at SS, 81 ps at TT and 62 ps
-at FF (R). Use the earliest arrivals below for hold at the block's outputs,
+at FF (R12). Use the earliest arrivals below for hold at the block's outputs,
 or time the block flat with ``spm.v`` and the SPEF. Each figure is the
 earliest arrival over every port of the interface, from the clock edge at
 the block's clock pin, with 5 fF on each output and without uncertainty or
@@ -92,8 +102,9 @@ Result, ``res_data`` and ``res_valid``     clk_core  350.6    268.8    220.8    
 APB, every ``apb_*`` output                pclk      238.5    175.1    138.3    ``apb_prdata[29]``
 =========================================  ========  =======  =======  =======  ===================
 
-Source: V. ``res_data[54]`` and ``res_data[63]`` are driven by tie cells and
-have no timing path.
+Source: R12, from release 1.2's ``spm_output_early.txt``. The delivered
+database's own file was written but not recorded. ``res_data[54]`` and
+``res_data[63]`` are driven by tie cells and have no timing path.
 
 Outline
 -------
@@ -103,12 +114,12 @@ The origin of the abstract is the lower left corner of the die.
 =====================  ==========================================================
 Item                   Value
 =====================  ==========================================================
-Die                    177.228 x 265.950 um, 47,133.8 um2
-Height to width        1.5006
-Core                   (2.160, 2.160) to (175.068, 263.790) um
+Die                    177.498 x 266.220 um, 47,253.5 um2
+Height to width        1.4998
+Core                   (2.160, 2.160) to (175.338, 264.060) um
 =====================  ==========================================================
 
-Source: R. The specification's outline is a height to width between 1.4925
+Source: F. The specification's outline is a height to width between 1.4925
 and 1.5075 and an area between 46,300 and 48,200 um2.
 
 Pins
@@ -117,9 +128,9 @@ Pins
 Signal pins sit on two edges. West pins are on M4, 0.200 um deep and 0.024 um
 wide, at centre pitches of 1.104 to 1.152 um. South pins are on M5, 0.024 um
 wide and 0.200 um deep, on the free M5 tracks between the straps and the
-macros at the south edge, at centre pitches of 1.056 to 21.840 um. The abstract
-gives every position, and the read-back found all 338 pins of the abstract on
-the same layer, edge and position as in the DEF.
+macros at the south edge, at centre pitches of 1.056 to 21.792 um. The abstract
+gives every position, and the read-back of the delivered views found all 338
+pins of the abstract on the same layer, edge and position as in the DEF (V).
 
 The west edge follows the display pipeline's interface list in
 ``flow/west_pins.txt``, north to south. Buses run from bit 0 down.
@@ -127,18 +138,18 @@ The west edge follows the display pipeline's interface list in
 =======================  ====  ===========================
 West, north to south     Pins  Centres, y (um)
 =======================  ====  ===========================
-``pix_frame_start``      1     263.244
-``pix_line_start``       1     262.092
-``pix_valid``            1     260.988
-``pix_data[0:95]``       96    259.884 to 153.180
-``clk_core``             1     152.076
-``rst_core_n``           1     150.924
-``cmd_valid``            1     149.820
-``cmd_ready``            1     148.716
-``cmd_data[0:63]``       64    147.564 to 76.812
-``res_valid``            1     75.708
-``res_ready``            1     74.556
-``res_data[0:63]``       64    73.452 to 2.700
+``pix_frame_start``      1     263.484
+``pix_line_start``       1     262.332
+``pix_valid``            1     261.228
+``pix_data[0:95]``       96    260.124 to 153.324
+``clk_core``             1     152.220
+``rst_core_n``           1     151.068
+``cmd_valid``            1     149.964
+``cmd_ready``            1     148.812
+``cmd_data[0:63]``       64    147.708 to 76.908
+``res_valid``            1     75.756
+``res_ready``            1     74.652
+``res_data[0:63]``       64    73.500 to 2.700
 =======================  ====  ===========================
 
 ``flow/pins.tcl`` places the south pins in the order of the port names, with
@@ -147,23 +158,23 @@ bus bits in index order from west to east.
 =======================  ====  ===========================
 South, west to east      Pins  Centres, x (um)
 =======================  ====  ===========================
-``apb_paddr``            12    2.892 to 15.804
-``apb_penable``          1     16.860
-``apb_prdata``           32    18.156 to 66.876
-``apb_pready``           1     67.932
-``apb_psel``             1     69.228
-``apb_pslverr``          1     70.284
-``apb_pwdata``           32    71.388 to 107.964
-``apb_pwrite``           1     109.020
-``pclk``                 1     110.316
-``presetn``              1     132.156
-``scan_en``              1     133.404
-``scan_in``              9     134.508 to 143.964
-``scan_mode``            1     145.068
-``scan_out``             9     146.316 to 155.580
+``apb_paddr``            12    2.892 to 15.852
+``apb_penable``          1     16.908
+``apb_prdata``           32    18.204 to 67.020
+``apb_pready``           1     68.076
+``apb_psel``             1     69.372
+``apb_pslverr``          1     70.476
+``apb_pwdata``           32    71.724 to 108.204
+``apb_pwrite``           1     109.308
+``pclk``                 1     110.556
+``presetn``              1     132.348
+``scan_en``              1     133.644
+``scan_in``              9     134.748 to 144.204
+``scan_mode``            1     145.308
+``scan_out``             9     146.604 to 155.868
 =======================  ====  ===========================
 
-Source: R.
+Source: F.
 
 Supply
 ------
@@ -179,17 +190,17 @@ Net      Layer  Direction   Count   Width   Pitch        Position
 =======  =====  ==========  ======  ======  ===========  ======================
 VDD      M9     vertical    17      1.600   10.240       left edges x 9.040 to
                                                          172.880, y 2.151 to
-                                                         263.799
+                                                         264.069
 VSS      M9     vertical    17      1.600   10.240       left edges x 3.920 to
                                                          167.760, y 2.151 to
-                                                         263.799
+                                                         264.069
 VDD      M8     horizontal  85      0.256   3.072        lower edges y 3.856
                                                          to 261.904
 VSS      M8     horizontal  86      0.256   3.072        lower edges y 2.320
                                                          to 263.440
 =======  =====  ==========  ======  ======  ===========  ======================
 
-Sizes in um. Source: R.
+Sizes in um. Source: F.
 
 Reserved tracks
 ---------------
@@ -201,12 +212,12 @@ indices count from the die's origin.
 ======  ==========  =======  ============  =======  =========  ==============
 Layer   Direction   Pitch    First track   Period   Reserved   Open band
 ======  ==========  =======  ============  =======  =========  ==============
-M6      horizontal  0.064    y 0.016       0.256    1039       0.048 each side
-M7      vertical    0.064    x 0.016       0.256    693        0.048 each side
+M6      horizontal  0.064    y 0.016       0.256    1040       0.048 each side
+M7      vertical    0.064    x 0.016       0.256    694        0.048 each side
 ======  ==========  =======  ============  =======  =========  ==============
 
 Sizes in um. The reserved tracks are indices 0, 4, 8 and so on of each layer.
-Source: R, derived by ``flow/rules.tcl`` from the database's track grid and
+Source: F, derived by ``flow/rules.tcl`` from the database's track grid and
 the technology LEF.
 
 Place the block so that its M6 and M7 tracks fall on yours. Its first track
@@ -237,27 +248,37 @@ to the clock pins of the sequential cells, rising edge, without derate. The
 views carry it as ``min_clock_tree_path`` and ``max_clock_tree_path``. The
 mean arrival is the one that the port budgets count from.
 
-==========  ======  =================  ==============  ===========
-Clock       Corner  Insertion (ps)     Mean arrival    Skew (ps)
+==========  ======  =================  ==============
+Clock       Corner  Insertion (ps)     Mean arrival
                     min to max         (ps)
-==========  ======  =================  ==============  ===========
-clk_core    SS      229.1 to 314.8     307.1           70.2
-clk_core    TT      179.3 to 245.0     231.5           54.7
-clk_core    FF      150.9 to 207.3     190.7           47.7
-pclk        SS      132.3 to 175.3     176.8           33.1 at most
+==========  ======  =================  ==============
+clk_core    SS      229.1 to 314.8     307.1
+clk_core    TT      179.3 to 245.0     231.5
+clk_core    FF      150.9 to 207.3     190.7
+pclk        SS      132.3 to 175.3     176.8
 pclk        TT      100.9 to 137.2     131.5
 pclk        FF      83.3 to 117.0      107.0
-==========  ======  =================  ==============  ===========
+==========  ======  =================  ==============
 
-The table comes from release 1.2's views. The views of the mended RTL's
-database were written and read back, and the table has not been renewed
-from them.
+Source: R12 for insertion and mean arrival. These are release 1.2's figures.
+The read-back of the delivered database's views compared the insertion with
+flat timing and passed, but its figures were not recorded. The view's
+insertion counts rising-edge sinks.
 
-Source: insertion R, mean arrival S, skew from the project's skew check in the
-same database. The skew is within the specification's 80 ps at every corner.
-The view's insertion counts
-rising-edge sinks, and the skew check counts every flop and SRAM clock pin,
-the falling-edge ones half a period back.
+The skew of the delivered database counts every flop and SRAM clock pin, the
+falling-edge ones half a period back. It exceeds the specification's 80 ps
+at FF.
+
+==========  ======  ===========
+Clock       Corner  Skew (ps)
+==========  ======  ===========
+clk_core    SS      72.2
+clk_core    TT      73.8
+clk_core    FF      80.2
+pclk        all     32.3 at most
+==========  ======  ===========
+
+Source: K.
 
 Every SRAM input is launched by a falling-edge register beside its macro, so
 two groups of ``clk_core`` paths have half a period. The paths from
@@ -279,9 +300,8 @@ at SS. The block then takes a high phase at the pin from
 500 ps - S_in to 500 ps + S_out, on top of the 30 ps of setup uncertainty,
 which is a duty cycle from (500 - S_in) / 10 to (500 + S_out) / 10 percent.
 
-``scripts/half_cycle_slack.tcl`` reports both on the routed database of the
-mended RTL after its clock ECO, with the sign-off command's SS parasitics of
-that database:
+``scripts/half_cycle_slack.tcl`` reports both on the delivered database,
+with the sign-off command's SS parasitics of that database:
 
 =======  ========  ==========================================================================
 Figure   Slack     Worst path
@@ -304,7 +324,8 @@ Port budgets
 The port budgets count from the mean clock arrival of the block's registers,
 not from the clock pin. An input delay of 400 ps on the pixel tap therefore
 means data at the pin 400 ps after the clock reaches the block's registers on
-average, that is 707 ps after the edge at ``clk_core`` at SS. Every minimum
+average, that is 707 ps after the edge at ``clk_core`` at SS with release
+1.2's mean arrival of 307.1 ps. Every minimum
 delay is 0, every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output
 carries 5 fF. The Irkut-SPM constraints and layout rules document explains
 each figure.
@@ -326,7 +347,8 @@ APB, every ``apb_*`` input                   in      4,500     +4,785.4    +7.9
 APB, every ``apb_*`` output                  out     4,500     +5,229.9    +33.6
 ===========================================  ======  ========  ==========  =========
 
-Source: R (budgets P, ``constraints/spm_func.sdc``). ``res_ready`` drives the
+Source: R12 for the slacks, which have not been read from the delivered
+database's views (budgets P, ``constraints/spm_func.sdc``). ``res_ready`` drives the
 load enable of the result registers directly, so its margin is the smallest on
 the west edge.
 
@@ -355,7 +377,7 @@ Reset           Domain    Minimum length                                Alone, i
 The interface document asks for no order between the two pins, at power-up
 or later, because the core half of the register crossing watches ``presetn``
 through a synchronizer of its own and serves no request while that pin is
-low. The release database has this change (RTL of commit 446d733). While the
+low. The delivered database has this change. While the
 core is in reset, or has not yet received its configuration since that reset,
 an APB access that needs the core ends with ``apb_pslverr``.
 
@@ -370,14 +392,14 @@ inverse of the last flop's state.
 =================================  ==========  =====  ==================
 Ports                              Clock       Flops  Falling-edge flops
 =================================  ==========  =====  ==================
-``scan_in[0]``, ``scan_out[0]``    clk_core    1576   296
-``scan_in[1]``, ``scan_out[1]``    clk_core    1576   96
-``scan_in[2]``, ``scan_out[2]``    clk_core    1577   37
-``scan_in[3]``, ``scan_out[3]``    clk_core    1576   257
-``scan_in[4]``, ``scan_out[4]``    clk_core    1576   165
-``scan_in[5]``, ``scan_out[5]``    clk_core    1576   140
-``scan_in[6]``, ``scan_out[6]``    clk_core    1576   240
-``scan_in[7]``, ``scan_out[7]``    clk_core    1576   340
+``scan_in[0]``, ``scan_out[0]``    clk_core    1589   304
+``scan_in[1]``, ``scan_out[1]``    clk_core    1589   115
+``scan_in[2]``, ``scan_out[2]``    clk_core    1589   37
+``scan_in[3]``, ``scan_out[3]``    clk_core    1589   240
+``scan_in[4]``, ``scan_out[4]``    clk_core    1589   161
+``scan_in[5]``, ``scan_out[5]``    clk_core    1589   153
+``scan_in[6]``, ``scan_out[6]``    clk_core    1589   231
+``scan_in[7]``, ``scan_out[7]``    clk_core    1588   330
 ``scan_in[8]``, ``scan_out[8]``    pclk        361    0
 =================================  ==========  =====  ==================
 
@@ -386,8 +408,8 @@ Source: C. The two reset synchronizers stay off the chains.
 IR drop
 -------
 
-The sign-off run measured a static drop of 1.79% (12.50 mV) on VDD and 0.99%
-(6.92 mV) on VSS, with ideal supplies on the 17 M9 pins of each net (S). The
+The sign-off run measured a static drop of 1.79% on VDD and 0.99% on VSS,
+with ideal supplies on the 17 M9 pins of each net (S). The
 chip's budget is 3% per rail, and the drops of the levels add, so the block
 uses 60% of the budget on VDD and 33% on VSS. Your grid may then drop up to
 1.21% on VDD and 2.01% on VSS between the bumps and the block's M9 pins. The
@@ -399,14 +421,14 @@ Typical-only SRAM views
 
 The SRAMs' Liberty has one typical view, which every corner uses. The SDC
 derates it by 10%. These figures rest on it and are estimates: every timing
-path through an SRAM, the block's power of 115.9 mW at TT (97.5 mW of it the
-SRAMs' stated power), and the IR drop above. The port arcs and the insertion
+path through an SRAM, the block's power of 116.1 mW at TT (S), and the IR
+drop above. The port arcs and the insertion
 delay of the timing views do not pass through an SRAM.
 
 What was run
 ------------
 
-``flow/views.tcl`` wrote the views from the release run's database, and
+``flow/views.tcl`` wrote the views from the delivered database, and
 ``scripts/views_readback.tcl`` read them back at SS, TT and FF. It compares
 setup, hold and clock-to-output at a sample of each interface's ports and the
 insertion delay with flat timing, and every pin and obstruction of the
