@@ -288,3 +288,13 @@ slow corner unless a row says otherwise.
      - 0 router violations, DRC clean
      - 9,049.5
      - *Frame handling in the sequencer*
+   * - Split of slow trunk nets in the clock tree stage, ``make signoff`` from an empty folder
+     - 5e11efa, last route at 8363618
+     - last route, 0 violations in its third try after two DRT-1231 stops
+     - +19.7 (ECO final report)
+     - 0
+     - not read
+     - 0
+     - 0 router violations
+     - not read
+     - *Trunk nets split in the clock tree stage*

@@ -9,11 +9,13 @@ to 1/16 pixel, and reports the measured offset with a position-error or
 missing-symbol flag. The block is one flat level, `spm`, closed on ASAP7 at
 the slow corner (0.63 V, 100 C) with 20 SRAM macros.
 
-![Routed layout of the mended RTL after its clock ECO](runs/spm_routed.png)
+![Routed layout of the mended RTL, commit 24b99e5, after its clock ECO](runs/spm_routed.png)
 
-**Status: the RTL on this branch mends three defects of release 1.2's
-sequencer. Its layout passes the sign-off command (`SIGNOFF PASS spm: 27
-passed`), but not the project's own skew check, so it is not signed off.**
+**Status: not signed off. The RTL on this branch mends three defects of
+release 1.2's sequencer. The last finished layout of it (commit `24b99e5`)
+passes the sign-off command (`SIGNOFF PASS spm: 27 passed`), but its
+`clk_core` skew at FF is 80.2 ps against 80. The clock tree stage's mend for
+that skew (commit `5e11efa`) has not yet been laid out to the end.**
 Release 1.2 gives wrong results for legal input in three cases, each now
 covered by a bench test that fails on release 1.2's RTL.
 
@@ -23,25 +25,38 @@ covered by a bench test that fails on release 1.2's RTL.
 | An entry whose window never completed in its frame was measured with the next frame's lines | Each half keeps the lines written when its frame ended, and only those complete its windows | `window_end` |
 | A pending entry was searched and excluded with the size held when its search started | Each half keeps the width and height of its frame, which the capture hands over with the frame start | `frame_size` |
 
-The mends are commit `494b01d`. Their layout was built by `make signoff` from
-an empty build folder, through the ECO and the last route, and then by a new
-clock ECO stage (commit `24b99e5`) that swaps the late clock buffers to SLVT
-and moves two sinks whose clock slew was over sign-off's limit. The sign-off
-command then passed every check on that database in both modes, and its
-figures are recorded in `runs/signoff.csv`. Two of the project's own checks
-miss. The `clk_core` skew is 80.2 ps at FF against 80 (72.2 at SS and 73.8 at
-TT), and the rules report finds one M3 piece of one clock trunk net outside
-pin access. Both stand in `signoff/pending` with their cause, and the record
-`runs/frame_handling.rst` gives the run. The release bars (`signoff run
---release`) were not run on this database, since an item is open.
+The mends are commit `494b01d`. The last finished layout of them was built
+by `make signoff` at the stage inputs of commit `24b99e5`, where the flow
+ends with a clock ECO stage after the last route. That stage swapped the late
+clock buffers to SLVT and moved two sinks whose clock slew was over
+sign-off's limit. The sign-off command then passed every check on that
+database in both modes, and its figures are recorded in `runs/signoff.csv`.
+Two of the project's own checks miss. The `clk_core` skew is 80.2 ps at FF
+against 80 (72.2 at SS and 73.8 at TT), and the rules report finds one M3
+piece of one clock trunk net outside pin access. Both stand in
+`signoff/pending` with their cause (record `runs/frame_handling.rst`). The
+release bars (`signoff run --release`) were not run on that database, since
+an item is open.
+
+The flow on this branch has no clock ECO stage. Its clock tree stage splits
+every clock trunk net whose estimated slew exceeds 60 ps at SS, the cause of
+the skew miss (record `runs/trunk_split.rst`). A layout of the mended RTL
+with it (commits `5e11efa` and `8363618`) has been routed to the end. On its
+ECO database the skew check gives 62.0, 54.5 and 49.4 ps at SS, TT and FF.
+Its last route ended with 0 violations in its third try, after two stops with
+DRT-1231 on pins inside `sad_slice[7]`. Its sign-off run and own checks have
+not been recorded, so the figures below stay those of commit `24b99e5`. The clock ECO stage's scripts,
+`flow/eco_clock.tcl` and `flow/eco_clock_lists.tcl`, stay in the tree outside
+the build and CI, and `make signoff` runs them at commit `24b99e5`.
 
 No release of the block has been signed off. Release 1.2 (commit `3d5d19d`)
 passed the sign-off command and its release bars, but its rules report found
 one 0.12 um M4 step of a clock trunk net, which stood in `signoff/pending`
 (record `runs/release_1_2.rst`). Releases 1.1 (`aef933c`) and 1.0 (`2b4a79e`)
 passed the same release bars with 221 and 219 trunk pieces in their rules
-reports, and were not signed off either. Release 1.3, separate x and y position limits as a functional ECO on
-release 1.2's routed database, is deferred. Its patches and scripts stay in
+reports, and were not signed off either. Release 1.3, separate x and y
+position limits as a functional ECO on release 1.2's routed database, is
+deferred. Its patches and scripts stay in
 `eco/` with `signoff/spm_eco.toml`, outside the build and CI, and they run at
 commit `9481613` (record `runs/release_1_3.rst`).
 
@@ -78,8 +93,8 @@ with `tests/signoff_checks.sh` beside it, at the stage inputs of commit
 Closed: the specification and interface (`doc/`), the reference model
 (`model/`), the RTL of every unit, the self-checking testbench with its
 twelve runs, the constraints of both modes, and the flow from RTL to a routed
-database, its ECO, the last route, the clock ECO and GDS with the
-manufacturability rules in force. The die is 3:2 at 52% utilization of the
+database, its ECO, the last route and GDS with the manufacturability rules
+in force. The die is 3:2 at 52% utilization of the
 frozen netlist. Hold passes at every corner in both modes. The register
 crossing is correct for either reset order and for either reset alone (review
 rows R21 and R22, `make formal`). Nine scan chains are stitched, and the scan
@@ -89,22 +104,23 @@ bench pass on the mended RTL's final netlist.
 
 Open, in `signoff/pending`:
 
-- The `clk_core` skew at FF is 80.2 ps against 80. The trunk net
-  `clknet_1_0_0_search_control.next_clock` runs 46 um on M5 and M6 with
-  4.4 kohm and reaches its 13 leaf buffers about 76 ps after its driver at SS,
-  so the registers of `search_control.next_template` are the domain's latest.
-  The clock ECO's SLVT swaps took the skew at SS from 89.2 to 72.2 ps and at
-  FF from 85.6 to 80.2 ps. The cure lies in the clock tree stage, which has
-  not run again.
+- The `clk_core` skew at FF is 80.2 ps against 80 on the database of commit
+  `24b99e5`. The trunk net `clknet_1_0_0_search_control.next_clock` ran
+  46 um on M5 and M6 with 4.4 kohm and reached its 13 leaf buffers about
+  76 ps after its driver at SS, so the registers of
+  `search_control.next_template` were the domain's latest. The clock tree
+  stage's split of slow trunk nets mends the cause, and the layout with it
+  has not been signed off (see above).
 - The rules report finds one M3 piece of 2.95 um on the trunk net
   `clknet_0_sad_slice[9].sad_row.gen_word[1].word_clock` outside pin access.
   The trunk pre-route leaves none, and the last route with every wire
   ordinary moves it there, as it moved one M4 step in release 1.2.
 
-Open outside sign-off: `make views` and `make views-readback` ran on the
-mended RTL's database after the sign-off run and passed, with the faulty copy
-failing as it should, but the clock table of `doc/integration.rst` still
-gives release 1.2's views. A top-level global
+Open outside sign-off: the integration notes give the floorplan, pins,
+supply, scan chains and the sign-off figures of the layout of commit
+`24b99e5`, but its clock insertion, port slacks and earliest outputs were
+not recorded when its views were read back, so those tables still come from
+release 1.2's views. A top-level global
 router sees no capacity on the abstract's reserved M6 and M7 tracks, because
 it widens the block's obstructions, and needs `-allow_congestion` to plan over
 the block (`runs/views_readback.rst`).
@@ -141,7 +157,7 @@ Verilog, KLayout and Python 3 with `venv`.
 | `make test` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the reference model's tests, the COLUMNS sweep and the own checks' failing cases |
 | `make place` | Synthesis, floorplan, placement and scan stitching into `build/spm` |
 | `make ci-flow` | The flow through detailed placement with its checks, `signoff --early` and the floorplan targets, as CI runs it |
-| `make eco` | The whole flow to the routed database, its ECO, the last route, the clock ECO and the GDS (`build/spm/eco.odb`, `eco.gds`, `eco.def`, `eco.v`, `eco.spef`) |
+| `make eco` | The whole flow to the routed database, its ECO, the last route and the GDS (`build/spm/eco.odb`, `eco.gds`, `eco.def`, `eco.v`, `eco.spef`) |
 | `make signoff` | `make eco`, then the full sign-off run in both modes and, beside it, the own sign-off checks (`tests/signoff_checks.sh`); it fails unless both pass |
 | `make signoff-checks` | The own sign-off checks alone |
 | `make views` | The hand-off views in `build/spm/views`: GDS, abstract, netlist, and plain SDC of both modes, Liberty, SPEF and the earliest outputs at SS, TT and FF |
