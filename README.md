@@ -9,13 +9,13 @@ to 1/16 pixel, and reports the measured offset with a position-error or
 missing-symbol flag. The block is one flat level, `spm`, closed on ASAP7 at
 the slow corner (0.63 V, 100 C) with 20 SRAM macros.
 
-![Routed layout of the mended RTL, commit 24b99e5, after its clock ECO](runs/spm_routed.png)
+![Routed layout of the mended RTL at commit 8363618](runs/spm_routed.png)
 
 **Status: not signed off. The RTL on this branch mends three defects of
-release 1.2's sequencer. The last finished layout of it (commit `24b99e5`)
-passes the sign-off command (`SIGNOFF PASS spm: 27 passed`), but its
-`clk_core` skew at FF is 80.2 ps against 80. The clock tree stage's mend for
-that skew (commit `5e11efa`) has not yet been laid out to the end.**
+release 1.2's sequencer. Its layout at commit `8363618` passes the sign-off
+command (`SIGNOFF PASS spm: 27 passed`) and every own check but the rules
+report, which finds one M3 piece of one clock trunk net outside pin
+access.**
 Release 1.2 gives wrong results for legal input in three cases, each now
 covered by a bench test that fails on release 1.2's RTL.
 
@@ -25,29 +25,18 @@ covered by a bench test that fails on release 1.2's RTL.
 | An entry whose window never completed in its frame was measured with the next frame's lines | Each half keeps the lines written when its frame ended, and only those complete its windows | `window_end` |
 | A pending entry was searched and excluded with the size held when its search started | Each half keeps the width and height of its frame, which the capture hands over with the frame start | `frame_size` |
 
-The mends are commit `494b01d`. The last finished layout of them was built
-by `make signoff` at the stage inputs of commit `24b99e5`, where the flow
-ends with a clock ECO stage after the last route. That stage swapped the late
-clock buffers to SLVT and moved two sinks whose clock slew was over
-sign-off's limit. The sign-off command then passed every check on that
-database in both modes, and its figures are recorded in `runs/signoff.csv`.
-Two of the project's own checks miss. The `clk_core` skew is 80.2 ps at FF
-against 80 (72.2 at SS and 73.8 at TT), and the rules report finds one M3
-piece of one clock trunk net outside pin access. Both stand in
-`signoff/pending` with their cause (record `runs/frame_handling.rst`). The
-release bars (`signoff run --release`) were not run on that database, since
-an item is open.
-
-The flow on this branch has no clock ECO stage. Its clock tree stage splits
-every clock trunk net whose estimated slew exceeds 60 ps at SS, the cause of
-the skew miss (record `runs/trunk_split.rst`). A layout of the mended RTL
-with it (commits `5e11efa` and `8363618`) has been routed to the end. On its
-ECO database the skew check gives 62.0, 54.5 and 49.4 ps at SS, TT and FF.
-Its last route ended with 0 violations in its third try, after two stops with
-DRT-1231 on pins inside `sad_slice[7]`. Its sign-off run and own checks have
-not been recorded, so the figures below stay those of commit `24b99e5`. The clock ECO stage's scripts,
-`flow/eco_clock.tcl` and `flow/eco_clock_lists.tcl`, stay in the tree outside
-the build and CI, and `make signoff` runs them at commit `24b99e5`.
+The mends are commit `494b01d`. Their layout was built by `make signoff` at
+commit `8363618` from an empty build folder, and the sign-off run and the own
+checks ran beside each other on its database. The clock tree stage splits
+every clock trunk net whose estimated slew exceeds 60 ps at SS, which mends
+the `clk_core` skew of 80.2 ps at FF that the layout of commit `24b99e5`
+missed (record `runs/trunk_split.rst`). The skew is now 62.0 ps at SS, 54.3
+at TT and 49.2 at FF, without a clock ECO. The flow has no clock ECO stage.
+Its scripts, `flow/eco_clock.tcl` and `flow/eco_clock_lists.tcl`, stay in the
+tree outside the build and CI, and `make signoff` runs them at commit
+`24b99e5`. The rules report's one trunk piece stands in `signoff/pending`
+with its cause. The release bars (`signoff run --release`) were not run,
+since an item is open.
 
 No release of the block has been signed off. Release 1.2 (commit `3d5d19d`)
 passed the sign-off command and its release bars, but its rules report found
@@ -62,30 +51,31 @@ commit `9481613` (record `runs/release_1_3.rst`).
 
 ## Targets and results
 
-Every row is the mended RTL's, from `make signoff` up to the clock ECO stage
-and the sign-off run `signoff run signoff/spm.toml --record` on its database,
-with `tests/signoff_checks.sh` beside it, at the stage inputs of commit
-`24b99e5`. The bench, coverage and mutants rows come from the same run.
+Every row comes from `make signoff` at commit `8363618` from an empty build
+folder, with the sign-off run `signoff run signoff/spm.toml --record` and
+`tests/signoff_checks.sh` beside it, or from `scripts/half_cycle_slack.tcl`
+on the same database. The bench, coverage and mutants rows come from the
+same run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 1.0 ns at SS | setup worst slack +31.8 ps (func, `sad_sum.map_sad[5]` to `sad_sum.left_group[8]`), TNS 0 | `signoff run` |
-| Hold | no negative slack at any corner | +3.8 ps at FF, +11.3 ps at TT, +18.3 ps at SS in func; +3.8, +4.3 and +8.5 ps in shift | `signoff run` |
-| Clock slew | sign-off's limit, 60 ps at TT | 49.3 ps at most | `signoff run` |
-| Skew | 80 ps per domain | `clk_core` 72.2 ps at SS, 73.8 at TT, **80.2 at FF**; `pclk` 32.3 ps at most | `tests/signoff_checks.sh` |
-| Port registers | sign-off's limit, 50 ps from the mean arrival | 40.3 ps at SS, 22.2 at TT, 13.6 at FF | `signoff run` |
-| Duty cycle of `clk_core` | stated in the integration notes | high phase 458.3 to 556.9 ps (S_in 41.7 ps, S_out 56.9 ps) | `scripts/half_cycle_slack.tcl` |
+| Clock `clk_core` | 1.0 ns at SS | setup worst slack +19.7 ps (func, `sad_sum.map_sad[126]` to `sad_sum.right_group[16]`), TNS 0 | `signoff run` |
+| Hold | no negative slack at any corner | +5.4 ps at FF, +8.8 ps at TT, +9.1 ps at SS, in both modes | `signoff run` |
+| Clock slew | sign-off's limit, 60 ps at TT | 50.6 ps at most | `signoff run` |
+| Skew | 80 ps per domain | `clk_core` 62.0 ps at SS, 54.3 at TT, 49.2 at FF; `pclk` 33.8 ps at most | `tests/signoff_checks.sh` |
+| Port registers | sign-off's limit, 50 ps from the mean arrival | 28.2 ps at SS, 12.6 at TT, 9.5 at FF | `signoff run` |
+| Duty cycle of `clk_core` | stated in the integration notes | high phase 464.0 to 596.5 ps (S_in 36.0 ps, S_out 96.5 ps) | `scripts/half_cycle_slack.tcl` |
 | Symbol cycles | 216/COLUMNS + 30 at most | 216 at COLUMNS = 1 | bench `workload` |
-| Instances | about 50,000 | 52,534 standard cells without filler and taps (47,699 synthesized) | `checks/slvt_share.tcl` |
-| Utilization | 52% | 51.86% at the floorplan, 53.72% routed | `checks/utilization.tcl` |
+| Instances | about 50,000 | 51,737 standard cells without filler and taps (47,699 synthesized) | `checks/slvt_share.tcl` |
+| Utilization | 52% | 51.86% at the floorplan, 53.60% routed | `checks/utilization.tcl` |
 | Outline | 3:2 height to width, 46,300 to 48,200 um2 | die 177.498 x 266.220 um, 1.4998, 47,254 um2 | `signoff run` |
-| SLVT share | at most 35% of cells | 5.33% (2,802 of 52,534) | `checks/slvt_share.tcl` |
+| SLVT share | at most 35% of cells | 5.37% (2,780 of 51,737) | `checks/slvt_share.tcl` |
 | Static IR drop | 3% per rail | 1.79% on VDD, 0.99% on VSS (estimate, SRAMs at the stated power) | `signoff run` |
-| Power | recorded | 116.1 mW at TT on the workload (estimate) | `signoff run` |
-| Manufacturability rules | clean rules report | padding, reserved tracks and the measured trunk spacing clean; **one M3 piece of 2.95 um of one trunk net outside pin access** | `checks/rules_report.tcl` |
+| Power | recorded | 116.7 mW at TT on the workload (estimate) | `signoff run` |
+| Manufacturability rules | clean rules report | padding, reserved tracks and the measured trunk spacing clean; **one M3 piece of 4.68 um of one trunk net outside pin access** | `checks/rules_report.tcl` |
 | Routing and DRC | clean | 0 router markers; DRC deck clean beyond the stock block's classes; LVS clean | `signoff run` |
 | Testbench | every run passes | 12 of 12 runs on the RTL and on the final netlist, with the tests `frame_order`, `window_end` and `frame_size` in them | `signoff run` |
-| Coverage | 90% of lines and branches | 99.6% of lines (1,021 of 1,025), 99.3% of branches (402 of 405) | `signoff run`, in CI |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | `signoff run`, in CI |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; both survivors proved equivalent | `signoff run`, in CI, and `make formal-mutants` |
 
 ## What is closed and what is open
@@ -100,34 +90,26 @@ crossing is correct for either reset order and for either reset alone (review
 rows R21 and R22, `make formal`). Nine scan chains are stitched, and the scan
 shift simulation through every chain and the four-state reset simulation pass
 on the final database. Equivalence, the RTL comparison and the gate-level
-bench pass on the mended RTL's final netlist.
+bench pass on the mended RTL's final netlist. The `clk_core` and `pclk` skew
+is within 80 ps at every corner. `make views` and `make views-readback` pass
+on the database, with the faulty copy failing as it should.
 
-Open, in `signoff/pending`:
+Open, in `signoff/pending`: the rules report finds one M3 piece of 4.68 um
+on the trunk net `clknet_2_3_0_clk_core_regs` outside pin access. The trunk
+pre-route leaves none, and the last route with every wire ordinary moves it
+there, as it moved one piece in each layout since release 1.2.
 
-- The `clk_core` skew at FF is 80.2 ps against 80 on the database of commit
-  `24b99e5`. The trunk net `clknet_1_0_0_search_control.next_clock` ran
-  46 um on M5 and M6 with 4.4 kohm and reached its 13 leaf buffers about
-  76 ps after its driver at SS, so the registers of
-  `search_control.next_template` were the domain's latest. The clock tree
-  stage's split of slow trunk nets mends the cause, and the layout with it
-  has not been signed off (see above).
-- The rules report finds one M3 piece of 2.95 um on the trunk net
-  `clknet_0_sad_slice[9].sad_row.gen_word[1].word_clock` outside pin access.
-  The trunk pre-route leaves none, and the last route with every wire
-  ordinary moves it there, as it moved one M4 step in release 1.2.
+Open outside sign-off: a top-level global router sees no capacity on the
+abstract's reserved M6 and M7 tracks, because it widens the block's
+obstructions, and needs `-allow_congestion` to plan over the block
+(`runs/views_readback.rst`). The last route stopped twice with DRT-1231 on
+register pins inside `sad_slice[7]`, where the slice's word clock trunks take
+M2 to M4 beside them, and ended with 0 violations in its third try after
+routing both pins' nets again. Each try spends 34 minutes in two iterations
+that change no wire.
 
-Open outside sign-off: the integration notes give the floorplan, pins,
-supply, scan chains and the sign-off figures of the layout of commit
-`24b99e5`, but its clock insertion, port slacks and earliest outputs were
-not recorded when its views were read back, so those tables still come from
-release 1.2's views. A top-level global
-router sees no capacity on the abstract's reserved M6 and M7 tracks, because
-it widens the block's obstructions, and needs `-allow_congestion` to plan over
-the block (`runs/views_readback.rst`).
-
-Hold at FF is +3.8 ps at the thinnest, on a scan input inside a slice, and
-+3.6 ps was the thinnest before the clock ECO, on `cmd_data[9]`. The margin is
-met but thin.
+Hold at FF is +5.4 ps at the thinnest, from the template stream into a
+slice. The margin is met but thin.
 
 ## RTL freeze
 
@@ -170,10 +152,11 @@ Verilog, KLayout and Python 3 with `venv`.
 `make test` ends with a line `tests: N passed, M failed`. `.ci/run` runs
 `make test` and `make ci-flow`. The flow runs its OpenROAD steps at 6
 threads and detailed routing at 12 (`NUM_CORES`, `ROUTE_CORES`), and results
-repeat exactly at these counts. From an empty folder, `make eco` of release
-1.2's RTL took about 5.5 hours on 15 cores and about 27 GB of memory at its
-peak, most of it in the last route (79 minutes), the trunk pass (74), the ECO
-(61) and detailed routing (51). Each detailed route needs about 25 GB, so two
+repeat exactly at these counts. From an empty folder, `make eco` at commit
+`8363618` needs about 4.2 hours on 15 cores and about 28 GB of memory at its
+peak: 2.2 hours up to the ECO, with the trunk pass (39 minutes), the detailed
+route (24) and the ECO (20), and then the last route (108 minutes in three
+tries). Each detailed route needs about 25 GB, so two
 of them cannot run side by side on a 48 GB machine.
 
 ## Documents
