@@ -2,37 +2,30 @@ Irkut-SPM integration notes
 ===========================
 
 ``spm`` is the symbology position monitor of one display head, a flat ASAP7
-block of about 52,500 cells and 20 SRAM macros that runs ``clk_core`` at
+block of about 51,700 cells and 20 SRAM macros that runs ``clk_core`` at
 1.0 GHz and APB on ``pclk`` at 100 MHz. You place it as a hard macro. These
 notes give you what you need for that: the views, the outline, the pins, the
 supply and the reserved tracks, the clocks and port budgets, the resets, the
 scan chains and the IR drop. The block is not signed off. The sign-off
-command passes the delivered database, but two of the project's own checks
-are open on it, the ``clk_core`` skew at FF and the clock trunk rule, and the
-README lists them. Its release bars were not run.
+command passes the delivered database, but one of the project's own checks,
+the clock trunk rule, is open on it, and the README lists it. Its release
+bars were not run.
 
-The delivered database is the layout of the mended sequencer (RTL of commit
-494b01d) that ``make signoff`` built at the stage inputs of commit 24b99e5,
-through the last route and the clock ECO stage (``build/spm/eco.odb``).
-Its views were written and read back, and the read-back passed, but not every
-figure of it was recorded. Each table or paragraph ends with a mark that
-names its source:
+The delivered database is the layout of the mended sequencer that
+``make signoff`` built at commit 8363618 from an empty build folder
+(``build/spm/eco.odb``). Every figure below comes from that run or from the
+views that ``make views`` wrote from its database. A mark after each table or
+paragraph names its source:
 
 ====  ===========================================================================
 Mark  Source
 ====  ===========================================================================
-F     the floorplan database of the delivered layout. Synthesis, floorplan and
-      placement have had the same stage inputs from commit 24b99e5 to this
-      commit, and the figures were read from the floorplan of a later build
-      with them.
-S     the sign-off run of the delivered database (``signoff run``, both modes)
-K     the project's skew check on the delivered database
-C     the scan chain list of the delivered layout, written by
-      ``flow/scan_chains.tcl``
-V     ``make views`` and ``make views-readback`` on the delivered database
-      (run record *Hand-off views read back*)
-R12   the read-back of release 1.2's views (commit 3d5d19d), which has not
-      been renewed from the delivered database
+R     the read-back of that run's views, ``scripts/views_readback.tcl``
+V     ``make views`` and ``make views-readback`` on that database (run record
+      *Hand-off views read back*)
+S     the sign-off run of that database (``signoff run``, both modes)
+K     the project's skew check on that database
+C     the scan chain list of that run, written by ``flow/scan_chains.tcl``
 P     the project's scripts and constraints named in the text
 ====  ===========================================================================
 
@@ -86,8 +79,8 @@ kit's Liberty at its corner: 0.63 V at SS, 0.70 V at TT and 0.77 V at FF, with
 
 ``write_timing_model`` writes one clock-to-output arc for each output, from
 its latest path, and has no option for early arcs. The view therefore
-overstates the earliest output by up to 113 ps at SS, 81 ps at TT and 62 ps
-at FF (R12). Use the earliest arrivals below for hold at the block's outputs,
+overstates the earliest output by up to 107 ps at SS, 71 ps at TT and 49 ps
+at FF (R). Use the earliest arrivals below for hold at the block's outputs,
 or time the block flat with ``spm.v`` and the SPEF. Each figure is the
 earliest arrival over every port of the interface, from the clock edge at
 the block's clock pin, with 5 fF on each output and without uncertainty or
@@ -97,13 +90,12 @@ table to ``spm_output_early.txt``.
 =========================================  ========  =======  =======  =======  ===================
 Output interface                           Clock     SS (ps)  TT (ps)  FF (ps)  Earliest port
 =========================================  ========  =======  =======  =======  ===================
-Command, ``cmd_ready``                     clk_core  470.6    349.6    279.6    ``cmd_ready``
-Result, ``res_data`` and ``res_valid``     clk_core  350.6    268.8    220.8    ``res_data[19]``
-APB, every ``apb_*`` output                pclk      238.5    175.1    138.3    ``apb_prdata[29]``
+Command, ``cmd_ready``                     clk_core  511.0    379.2    304.6    ``cmd_ready``
+Result, ``res_data`` and ``res_valid``     clk_core  399.5    302.1    245.2    ``res_data[12]``
+APB, every ``apb_*`` output                pclk      241.8    177.7    140.3    ``apb_prdata[17]``
 =========================================  ========  =======  =======  =======  ===================
 
-Source: R12, from release 1.2's ``spm_output_early.txt``. The delivered
-database's own file was written but not recorded. ``res_data[54]`` and
+Source: V. ``res_data[54]`` and
 ``res_data[63]`` are driven by tie cells and have no timing path.
 
 Outline
@@ -119,7 +111,7 @@ Height to width        1.4998
 Core                   (2.160, 2.160) to (175.338, 264.060) um
 =====================  ==========================================================
 
-Source: F. The specification's outline is a height to width between 1.4925
+Source: R. The specification's outline is a height to width between 1.4925
 and 1.5075 and an area between 46,300 and 48,200 um2.
 
 Pins
@@ -130,7 +122,7 @@ wide, at centre pitches of 1.104 to 1.152 um. South pins are on M5, 0.024 um
 wide and 0.200 um deep, on the free M5 tracks between the straps and the
 macros at the south edge, at centre pitches of 1.056 to 21.792 um. The abstract
 gives every position, and the read-back of the delivered views found all 338
-pins of the abstract on the same layer, edge and position as in the DEF (V).
+pins of the abstract on the same layer, edge and position as in the DEF.
 
 The west edge follows the display pipeline's interface list in
 ``flow/west_pins.txt``, north to south. Buses run from bit 0 down.
@@ -174,7 +166,7 @@ South, west to east      Pins  Centres, x (um)
 ``scan_out``             9     146.604 to 155.868
 =======================  ====  ===========================
 
-Source: F.
+Source: R.
 
 Supply
 ------
@@ -200,7 +192,7 @@ VSS      M8     horizontal  86      0.256   3.072        lower edges y 2.320
                                                          to 263.440
 =======  =====  ==========  ======  ======  ===========  ======================
 
-Sizes in um. Source: F.
+Sizes in um. Source: R.
 
 Reserved tracks
 ---------------
@@ -217,7 +209,7 @@ M7      vertical    0.064    x 0.016       0.256    694        0.048 each side
 ======  ==========  =======  ============  =======  =========  ==============
 
 Sizes in um. The reserved tracks are indices 0, 4, 8 and so on of each layer.
-Source: F, derived by ``flow/rules.tcl`` from the database's track grid and
+Source: R, derived by ``flow/rules.tcl`` from the database's track grid and
 the technology LEF.
 
 Place the block so that its M6 and M7 tracks fall on yours. Its first track
@@ -248,37 +240,22 @@ to the clock pins of the sequential cells, rising edge, without derate. The
 views carry it as ``min_clock_tree_path`` and ``max_clock_tree_path``. The
 mean arrival is the one that the port budgets count from.
 
-==========  ======  =================  ==============
-Clock       Corner  Insertion (ps)     Mean arrival
+==========  ======  =================  ==============  ===========
+Clock       Corner  Insertion (ps)     Mean arrival    Skew (ps)
                     min to max         (ps)
-==========  ======  =================  ==============
-clk_core    SS      229.1 to 314.8     307.1
-clk_core    TT      179.3 to 245.0     231.5
-clk_core    FF      150.9 to 207.3     190.7
-pclk        SS      132.3 to 175.3     176.8
-pclk        TT      100.9 to 137.2     131.5
-pclk        FF      83.3 to 117.0      107.0
-==========  ======  =================  ==============
+==========  ======  =================  ==============  ===========
+clk_core    SS      267.1 to 370.4     360.2           62.0
+clk_core    TT      207.8 to 287.6     268.8           54.3
+clk_core    FF      175.0 to 240.5     218.8           49.2
+pclk        SS      131.7 to 174.9     175.6           33.8
+pclk        TT      100.0 to 137.3     130.8           30.8
+pclk        FF      82.3 to 117.3      106.5           30.0
+==========  ======  =================  ==============  ===========
 
-Source: R12 for insertion and mean arrival. These are release 1.2's figures.
-The read-back of the delivered database's views compared the insertion with
-flat timing and passed, but its figures were not recorded. The view's
-insertion counts rising-edge sinks.
-
-The skew of the delivered database counts every flop and SRAM clock pin, the
-falling-edge ones half a period back. It exceeds the specification's 80 ps
-at FF.
-
-==========  ======  ===========
-Clock       Corner  Skew (ps)
-==========  ======  ===========
-clk_core    SS      72.2
-clk_core    TT      73.8
-clk_core    FF      80.2
-pclk        all     32.3 at most
-==========  ======  ===========
-
-Source: K.
+Source: insertion R, mean arrival S, skew K. The skew is within the
+specification's 80 ps at every corner. The view's insertion counts
+rising-edge sinks, and the skew check counts every flop and SRAM clock pin,
+the falling-edge ones half a period back.
 
 Every SRAM input is launched by a falling-edge register beside its macro, so
 two groups of ``clk_core`` paths have half a period. The paths from
@@ -306,16 +283,16 @@ with the sign-off command's SS parasitics of that database:
 =======  ========  ==========================================================================
 Figure   Slack     Worst path
 =======  ========  ==========================================================================
-S_in     41.7 ps   ``capture.capture_write_bank[0]`` to ``line_banks.gen_bank[3].sram.address_fall[3]``
-S_out    56.9 ps   ``line_banks.gen_bank[2].sram.address_fall[5]`` to the macro's ``addr_in[5]``
+S_in     36.0 ps   ``capture.capture_write_bank[3]`` to ``line_banks.gen_bank[1].sram.address_fall[7]``
+S_out    96.5 ps   ``line_banks.gen_bank[0].sram.address_fall[1]`` to the macro's ``addr_in[1]``
 =======  ========  ==========================================================================
 
-The block therefore takes a high phase of 458.3 ps to 556.9 ps at the
-``clk_core`` pin, a duty cycle of 45.8% to 55.7%. Keep the distortion of the
-clock that you deliver within 41 ps either way. The sign-off command's timing
+The block therefore takes a high phase of 464.0 ps to 596.5 ps at the
+``clk_core`` pin, a duty cycle of 46.4% to 59.6%. Keep the distortion of the
+clock that you deliver within 36 ps either way. The sign-off command's timing
 of that database passes at every corner in both modes, but the database is
 not signed off as a whole (see the README). In shift mode the worst setup
-slack at SS is 691 ps of the 10 ns period, on a path that is not a half-cycle
+slack at SS is 692 ps of the 10 ns period, on a path that is not a half-cycle
 path, so the shift clock's duty cycle may lie between 43% and 57% at least.
 
 Port budgets
@@ -324,31 +301,30 @@ Port budgets
 The port budgets count from the mean clock arrival of the block's registers,
 not from the clock pin. An input delay of 400 ps on the pixel tap therefore
 means data at the pin 400 ps after the clock reaches the block's registers on
-average, that is 707 ps after the edge at ``clk_core`` at SS with release
-1.2's mean arrival of 307.1 ps. Every minimum
+average, that is 760 ps after the edge at ``clk_core`` at SS. Every minimum
 delay is 0, every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output
 carries 5 fF. The Irkut-SPM constraints and layout rules document explains
 each figure.
 
 The slack is the worst of each interface with the shipped functional SDC,
-setup at SS and hold at FF. The command inputs keep 10.8 ps of hold margin at
-FF, so give them a minimum input delay of at least 0 ps.
+setup at SS and hold at FF. The pixel tap keeps 13.5 ps and the command
+inputs 14.3 ps of hold margin at FF, so give them a minimum input delay of
+at least 0 ps.
 
 ===========================================  ======  ========  ==========  =========
 Ports                                        Dir     Budget    Setup SS    Hold FF
                                                      (ps)      (ps)        (ps)
 ===========================================  ======  ========  ==========  =========
-Pixel tap, ``pix_*``                         in      400       +284.2      +13.2
-Command, ``cmd_data`` and ``cmd_valid``      in      500       +68.3       +10.8
-Command, ``cmd_ready``                       out     500       +177.9      +93.8
-Result, ``res_ready``                        in      550       +43.1       +20.1
-Result, ``res_data`` and ``res_valid``       out     550       +170.7      +37.1
-APB, every ``apb_*`` input                   in      4,500     +4,785.4    +7.9
-APB, every ``apb_*`` output                  out     4,500     +5,229.9    +33.6
+Pixel tap, ``pix_*``                         in      400       +295.9      +13.5
+Command, ``cmd_data`` and ``cmd_valid``      in      500       +60.3       +14.3
+Command, ``cmd_ready``                       out     500       +227.7      +92.4
+Result, ``res_ready``                        in      550       +49.6       +18.2
+Result, ``res_data`` and ``res_valid``       out     550       +180.6      +34.9
+APB, every ``apb_*`` input                   in      4,500     +4,763.5    +11.5
+APB, every ``apb_*`` output                  out     4,500     +5,275.6    +35.7
 ===========================================  ======  ========  ==========  =========
 
-Source: R12 for the slacks, which have not been read from the delivered
-database's views (budgets P, ``constraints/spm_func.sdc``). ``res_ready`` drives the
+Source: R (budgets P, ``constraints/spm_func.sdc``). ``res_ready`` drives the
 load enable of the result registers directly, so its margin is the smallest on
 the west edge.
 
@@ -408,8 +384,8 @@ Source: C. The two reset synchronizers stay off the chains.
 IR drop
 -------
 
-The sign-off run measured a static drop of 1.79% on VDD and 0.99% on VSS,
-with ideal supplies on the 17 M9 pins of each net (S). The
+The sign-off run measured a static drop of 1.79% (12.50 mV) on VDD and 0.99%
+(6.92 mV) on VSS, with ideal supplies on the 17 M9 pins of each net (S). The
 chip's budget is 3% per rail, and the drops of the levels add, so the block
 uses 60% of the budget on VDD and 33% on VSS. Your grid may then drop up to
 1.21% on VDD and 2.01% on VSS between the bumps and the block's M9 pins. The
@@ -421,8 +397,8 @@ Typical-only SRAM views
 
 The SRAMs' Liberty has one typical view, which every corner uses. The SDC
 derates it by 10%. These figures rest on it and are estimates: every timing
-path through an SRAM, the block's power of 116.1 mW at TT (S), and the IR
-drop above. The port arcs and the insertion
+path through an SRAM, the block's power of 116.7 mW at TT (97.5 mW of it the
+SRAMs' stated power, S), and the IR drop above. The port arcs and the insertion
 delay of the timing views do not pass through an SRAM.
 
 What was run
