@@ -486,14 +486,13 @@ longer side of their box, each half under a ``BUFx16f`` at its centre, since
 the router builds such a net slower still than its estimate and its registers
 would come out late. The SRAM clock pins hang on the register tree,
 and skew over every domain's flops and SRAM clock pins stays within 80 ps.
-In the delivered layout (commit 24b99e5, built before the split and with
-the clock ECO stage) ``clk_core`` skew is 72.2 ps at SS, 73.8 ps at TT and
-80.2 ps at FF, over the 80 ps at FF, and ``pclk`` has 32.3 ps at most. The grid's padded M6 lines
+In the delivered layout (commit 8363618) ``clk_core`` skew is 62.0 ps at
+SS, 54.3 ps at TT and 49.2 ps at FF, and ``pclk`` has 33.8 ps at most. The grid's padded M6 lines
 are blocked only after global routing, since blocking them before took the
 trunks' capacity and sent trunk nets round the bank field or onto M4.
 
 The trunk nets are routed before any other signal net. After global routing
-a detailed-routing pass takes the trunk nets alone (535 in the delivered
+a detailed-routing pass takes the trunk nets alone (939 in the delivered
 layout), up to M6, with M2 to
 M4 blocked outside their pin access. Their wires are then held as fixed
 wiring while the other nets route, in the detailed route and in the ECO. A
@@ -503,7 +502,8 @@ double spacing holds. The rules report measures that spacing on the wires.
 The router checks no corner or end-of-line spacing between a wire and fixed
 wiring, so after the ECO a last route with every wire ordinary mends those
 markers. In the delivered layout it moved one trunk net's M3 out of its
-access cells.
+access cells. When the router stops on a pin without access point, the pin's
+net is routed again from scratch in a new try.
 A clock ECO stage after the last route, which swapped late clock buffers to
 SLVT, is not part of the flow. Its scripts run at commit 24b99e5.
 
@@ -605,10 +605,12 @@ and repair about 5,000, which gives about 50,000 instances. The first
 synthesis counts the cells at each COLUMNS, the first placement gives the
 growth, and COLUMNS is set within 1 to 4 to come nearest 50,000 instances.
 
-The rule chose COLUMNS = 1. In the delivered layout (commit 24b99e5)
-synthesis gave 47,699 cells and the routed database holds 52,534 instances.
-The ECO on the routed wires added 12 cells, nine of them hold buffers,
-and the clock ECO stage swapped 14 clock buffers to SLVT.
+The rule chose COLUMNS = 1. In the delivered layout (commit 8363618)
+synthesis gave 47,699 cells, of which 13,076 are registers, and the routed
+database holds 51,737 instances. The clock tree stage added 18 buffers to
+split slow trunk nets and 573 balancing buffers, hold repair at global route
+added 643 buffers with its 10 ps margin, and the ECO on the routed wires
+three hold buffers and three buffers on one net over its slew limit.
 
 Release 1.3 ECO
 ---------------
