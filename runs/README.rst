@@ -290,11 +290,11 @@ slow corner unless a row says otherwise.
      - *Frame handling in the sequencer*
    * - Split of slow trunk nets in the clock tree stage, ``make signoff`` from an empty folder
      - 5e11efa, last route at 8363618
-     - last route, 0 violations in its third try after two DRT-1231 stops
-     - +19.7 (ECO final report)
+     - SIGNOFF PASS; own skew check passes (62.0/54.3/49.2 ps), one trunk piece open
+     - +19.7
      - 0
-     - not read
+     - +5.4 fast
      - 0
-     - 0 router violations
-     - not read
+     - 0 router violations, DRC clean
+     - 8,995.9
      - *Trunk nets split in the clock tree stage*

@@ -6,7 +6,7 @@ specification's 80 ps of ``clk_core`` skew: 89.2 ps at SS, 84.3 at TT and
 85.6 at FF after the last route. A clock ECO after the last route took it to
 72.2, 73.8 and 80.2 ps (record *Frame handling in the sequencer*). This record
 gives the cause, the change to the clock tree stage and the new run of the
-flow from the clock tree on.
+flow from an empty build folder.
 
 Cause
 -----
@@ -131,24 +131,43 @@ cleared the 22 markers in its third iteration and ended with 0 violations::
     [INFO DRT-0199]   Number of violations = 0.
     [INFO FLW-1008] Route with ordinary trunk wires took 107.8 minutes
 
-The sign-off run, the own checks and the views of this database have not
-been recorded, so the database of commit ``24b99e5`` stays the delivered
-one, with its skew row in ``signoff/pending``.
+``make signoff`` then ran the sign-off command and the own checks beside
+each other on the last route's database::
 
-==================================  ================  ===================
-``clk_core`` and trunk figures      Commit 24b99e5    Commit 5e11efa
-==================================  ================  ===================
-Trunk nets over 60 ps at SS, CTS    9                 0
-Split buffers                       0                 18
-Balancing buffers                   187               573
-Trunk nets                          535               939
-Skew at SS, TT and FF, ECO stage    89.2, 84.3, 85.6  62.0, 54.5, 49.4
-                                    (last route)      (before last route)
-Skew at SS, TT and FF, delivered    72.2, 73.8, 80.2  not recorded
-                                    (clock ECO)
-==================================  ================  ===================
+    SIGNOFF PASS spm: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    check: SS clk_core 12733 sinks, latency 328.0 to 409.5 ps, skew 62.0 ps late and 61.4 ps early (limit 80) pass
+    check: TT clk_core 12733 sinks, latency 243.7 to 309.1 ps, skew 54.3 ps late and 49.1 ps early (limit 80) pass
+    check: FF clk_core 12733 sinks, latency 195.1 to 253.9 ps, skew 49.2 ps late and 45.9 ps early (limit 80) pass
+    rules: trunk    FAIL 939 checked, 5 violations
+    signoff checks: 13 passed, 1 failed
+
+The sign-off run's clock slew is 50.6 ps at most at TT, against 60, without
+the clock ECO stage that moved two sinks in the layout of commit
+``24b99e5``. The rules report finds one M3 piece of 4.68 um with four small
+M3 and M4 pieces at its end on ``clknet_2_3_0_clk_core_regs`` outside pin
+access, which the last route made, as in each layout since release 1.2.
+``make views`` and ``make views-readback`` passed on the database.
+
+====================================  ==================  ==================
+Figure                                Commit 24b99e5      Commit 8363618
+====================================  ==================  ==================
+Trunk nets over 60 ps at SS, CTS      9                   0
+Split buffers                         0                   18
+Balancing buffers, ``clk_core``       187                 573
+Trunk nets                            535                 939
+``clk_core`` skew at SS, TT and FF,   89.2, 84.3, 85.6    62.0, 54.3, 49.2
+last route
+``clk_core`` skew after clock ECO     72.2, 73.8, 80.2    no clock ECO
+``pclk`` skew, at most                32.3                33.8
+Clock slew at TT, sign-off            62.8 before the     50.6
+                                      clock ECO, 49.3
+                                      after
+Setup at SS, sign-off                 +31.8 ps            +19.7 ps
+Hold at FF, sign-off                  +3.8 ps             +5.4 ps
+Instances                             52,534              51,737
+Trunk pieces, rules report            1                   1
+====================================  ==================  ==================
 
 The first row of commit ``24b99e5`` counts the nets that the split finds on
-its clock tree database. Its skew before the clock ECO was measured on the
-last route's database, that of commit ``5e11efa`` on the ECO's database
-with the trunk wires held, so the two are not measured on the same stage.
+its clock tree database. Setup at SS fell by 12.1 ps, to a path inside
+``sad_sum``, and its cause was not traced.
