@@ -61,7 +61,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +power_up=apb_first +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=traffic +seed=1 +power_up=core_first +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=traffic,searching +seed=1 +power_up=core_first +verilator+rand+reset+2 +verilator+seed+13",
       "+test=traffic,frame_size +seed=2 +power_up=same_cycle +verilator+rand+reset+2 +verilator+seed+3",
       "+test=lists +power_up=overlap +verilator+rand+reset+2 +verilator+seed+4",
       "+test=edges,window_end +power_up=core_first +verilator+rand+reset+2 +verilator+seed+22",

@@ -3014,6 +3014,124 @@ module spm_tb;
       size_during_frame(48, 32, 64, 48, items);
     endtask
 
+    // Wait until the port has passed the given number of results since a count
+    static task automatic wait_results_passed(input int results_before, input int number,
+                                              input int timeout_cycles);
+      longint limit = next_edge() + timeout_cycles;
+      while (count_results - results_before < number && next_edge() < limit) @(negedge clk_core);
+      if (count_results - results_before < number)
+        fail($sformatf("%0d of %0d results passed in time", count_results - results_before, number));
+    endtask
+
+    // STATUS.SEARCHING during a band's search, while the next entry waits for its window, and
+    // while a full result queue stalls the search
+    static task automatic test_searching();
+      localparam int WIDTH = 64;
+      localparam int HEIGHT = 32;
+      localparam int BAND = 16;
+      localparam int HELD = 24;
+      command_item_t items[$];
+      frame_plan_t plan;
+      logic [31:0] value;
+      longint limit;
+      int results_before;
+      int passed_at_setup;
+      int passed_at_end;
+      int reads_judged = 0;
+
+      configure(WIDTH, HEIGHT, RESET_POSITION, RESET_MISSING);
+      for (int t = 0; t < 8; t++) write_random_template(t);
+      ready_percent = 100;
+
+      // A band of 16 at y 8. The frame ends before the ring overwrites a window, so the
+      // searches follow each other with no wait.
+      note($sformatf("searching: band of %0d at y 8, STATUS read throughout", BAND));
+      items.delete();
+      for (int k = 0; k < BAND; k++) items.push_back(random_symbol(3 * k, 8, 8, 1, 0));
+      set_last(items);
+      push_list(items);
+      wait_commands_sent(5000);
+      results_before = count_results;
+      frame_queue.push_back(plain_frame(WIDTH, HEIGHT, 0, 10));
+      limit = next_edge() + 20000;
+      while (count_results - results_before < BAND && next_edge() < limit) begin
+        passed_at_setup = count_results - results_before;
+        apb_read(ADDRESS_STATUS, value);
+        passed_at_end = count_results - results_before;
+        // Result k leaves after the search of entry k + 1 has issued, and within two searches of
+        // its own, so a read between results 1 and BAND - 3 samples a search in progress
+        if (passed_at_setup >= 1 && passed_at_end <= BAND - 3) begin
+          reads_judged++;
+          if (value[STATUS_SEARCHING] !== 1'b1)
+            fail($sformatf("STATUS reads %03h between results %0d and %0d of a band, expected searching",
+                           value[9:0], passed_at_setup, passed_at_end));
+        end
+      end
+      note($sformatf("searching: %0d STATUS reads inside the band's searches", reads_judged));
+      if (reads_judged < 4)
+        fail($sformatf("only %0d STATUS reads fell inside the band's searches", reads_judged));
+      wait_results(20000);
+      check_core_registers(BAND);
+
+      // Four entries at y 8 and two at y 12, whose window needs frame line 31, with the frame
+      // held before its line 30
+      note("searching: entries at y 12 wait for their window in a frame held before line 30");
+      items.delete();
+      for (int k = 0; k < 4; k++) items.push_back(random_symbol(4 + 12 * k, 8, 8, 1, 0));
+      for (int k = 0; k < 2; k++) items.push_back(random_symbol(8 + 24 * k, 12, 8, 1, 0));
+      set_last(items);
+      push_list(items);
+      wait_commands_sent(5000);
+      results_before = count_results;
+      plan = plain_frame(WIDTH, HEIGHT, 0, 10);
+      plan.pause_line = 30;
+      line_pause = 1;
+      frame_queue.push_back(plan);
+      wait_pixel_paused(5000);
+      wait_results_passed(results_before, 4, 5000);
+      repeat (3) begin
+        apb_read(ADDRESS_STATUS, value);
+        if (value[STATUS_SEARCHING] !== 1'b0)
+          fail($sformatf("STATUS reads %03h while the next entry waits for its window, expected not searching",
+                         value[9:0]));
+      end
+      if (count_results - results_before != 4)
+        fail($sformatf("%0d results passed before the window of y 12 was written, expected 4",
+                       count_results - results_before));
+      line_pause = 0;
+      wait_frames_driven(5000);
+      wait_results(20000);
+      check_core_registers(6);
+
+      // 24 entries at y 8 with res_ready low. They take about 5,200 cycles to search, so by
+      // twice that time the search has stalled on the full result queue.
+      note($sformatf("searching: %0d entries at y 8 with res_ready low", HELD));
+      items.delete();
+      for (int k = 0; k < HELD; k++) items.push_back(random_symbol(2 * k, 8, 8, 1, 0));
+      set_last(items);
+      push_list(items);
+      wait_commands_sent(5000);
+      results_before = count_results;
+      ready_hold_low = 1;
+      frame_queue.push_back(plain_frame(WIDTH, HEIGHT, 0, 10));
+      wait_frames_driven(5000);
+      repeat (2 * HELD * (216 / COLUMNS + 30)) @(negedge clk_core);
+
+      // RESULT_COUNT counts results as they enter the queue, so it shows that entries still wait
+      apb_read(ADDRESS_RESULT_COUNT, value);
+      note($sformatf("searching: %0d results queued with res_ready low", value - results_before));
+      if (value - results_before >= HELD)
+        fail($sformatf("%0d results queued with res_ready low, so the search never stalled",
+                       value - results_before));
+      apb_read(ADDRESS_STATUS, value);
+      if (value[STATUS_SEARCHING] !== 1'b0)
+        fail($sformatf("STATUS reads %03h while a full result queue stalls the search, expected not searching",
+                       value[9:0]));
+      ready_hold_low = 0;
+      wait_results(20000);
+      check_core_registers(4);
+    endtask
+
     static function automatic void parse_pixels(input string line, input int row, input int width);
       int position = 0;
       int column = 0;
@@ -3522,6 +3640,7 @@ module spm_tb;
       "frame_order": bench::test_frame_order();
       "window_end": bench::test_window_end();
       "frame_size": bench::test_frame_size();
+      "searching": bench::test_searching();
       default: bench::fail($sformatf("unknown test %0s", name));
     endcase
   endtask
