@@ -55,7 +55,9 @@ Every row comes from `make signoff` at commit `8363618` from an empty build
 folder, with the sign-off run `signoff run signoff/spm.toml --record` and
 `tests/signoff_checks.sh` beside it, or from `scripts/half_cycle_slack.tcl`
 on the same database. The bench, coverage and mutants rows come from the
-same run.
+same run, and also from `make test` and the gate-level runs on the
+synthesized netlist at commit `8feb484`, whose bench adds the test
+`searching`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -74,9 +76,9 @@ same run.
 | Power | recorded | 116.7 mW at TT on the workload (estimate) | `signoff run` |
 | Manufacturability rules | clean rules report | padding, reserved tracks and the measured trunk spacing clean; **one M3 piece of 4.68 um of one trunk net outside pin access** | `checks/rules_report.tcl` |
 | Routing and DRC | clean | 0 router markers; DRC deck clean beyond the stock block's classes; LVS clean | `signoff run` |
-| Testbench | every run passes | 12 of 12 runs on the RTL and on the final netlist, with the tests `frame_order`, `window_end` and `frame_size` in them | `signoff run` |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | `signoff run`, in CI |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; both survivors proved equivalent | `signoff run`, in CI, and `make formal-mutants` |
+| Testbench | every run passes | 12 of 12 runs on the RTL and on the final netlist, with the tests `frame_order`, `window_end` and `frame_size` in them; at `8feb484`, with the test `searching`, 12 of 12 on the RTL and on the synthesized netlist, and the final netlist not run | `signoff run`, `make test`, `signoff run --only gatesim` |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches, the same at `8feb484` | `signoff run`, in CI |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, the same at `8feb484`; both survivors proved equivalent | `signoff run`, in CI, and `make formal-mutants` |
 
 ## What is closed and what is open
 
@@ -107,6 +109,12 @@ register pins inside `sad_slice[7]`, where the slice's word clock trunks take
 M2 to M4 beside them, and ended with 0 violations in its third try after
 routing both pins' nets again. Each try spends 34 minutes in two iterations
 that change no wire.
+
+The bench test `searching` reads `STATUS.SEARCHING` during a band's search
+and while the search waits for a window or for result queue space. It passes
+on the RTL and on the synthesized netlist at commit `8feb484`. It has not run
+on the final netlist, since the layout was not built again for a change of
+the bench alone. The RTL is the same as at commit `8363618`.
 
 Hold at FF is +5.4 ps at the thinnest, from the template stream into a
 slice. The margin is met but thin.
