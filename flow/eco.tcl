@@ -271,34 +271,39 @@ if { [llength $added] + [llength $resized] + [dict size $marked] > 0 } {
     spm_eco_guide $net
   }
 
-  # Trunk nets routed with the open nets
-  # The route holds every other trunk wire, as the routing stage does. A trunk
-  # net on an edited cell or in a marker is routed again with the open nets,
-  # under its spacing rule, and the rules report judges it.
-  set trunk_open {}
+  # Trunk nets to route again under the trunk rule
+  # A trunk net on an edited cell or in a marker is routed again before the
+  # other open nets, with its wires on M5 and M6 outside its access cells, and
+  # the ECO's route then holds it with every other trunk.
+  set trunk_again {}
   foreach net [spm_rules_trunk_nets] {
     if { [dict exists $touched [$net getName]] || [dict exists $marked [$net getName]] } {
-      lappend trunk_open [$net getName]
+      lappend trunk_again [$net getName]
     }
   }
-  if { [llength $trunk_open] > 0 } {
-    utl::warn FLW 992 "[llength $trunk_open] trunk nets are routed again with the edited nets: [lrange $trunk_open 0 9]"
+  if { [llength $trunk_again] > 0 } {
+    utl::warn FLW 992 "[llength $trunk_again] trunk nets are routed again under the trunk rule: [lrange $trunk_again 0 9]"
   }
-  set stream [open $::env(RESULTS_DIR)/6_0_eco_open_trunks.txt w]
-  puts $stream [join $trunk_open \n]
-  close $stream
+  source [file join $flow_dir trunk.tcl]
+  source [file join $flow_dir trunk_keep.tcl]
 
   # Route the open nets, each try in a session of its own
   # The detailed router can stop with DRT-1231 on a pin of a net that the edits
   # left alone (sad_slice[13]'s partial_sums[51] scan enable in release 1.2).
   # That net's wires are then destroyed too and the route runs again, in a new
   # session, since a second route in one session diverged in the trunk stage.
+  # A trunk net named so joins the trunk nets routed again.
   # The route session also fills, connects and writes the ECO's database.
   set routed 0
   for { set attempt 1 } { $attempt <= 4 && !$routed } { incr attempt } {
-    write_db $::env(RESULTS_DIR)/6_0_eco_edited.odb
+    set input $::env(RESULTS_DIR)/6_0_eco_edited.odb
+    write_db $input
+    if { [llength $trunk_again] > 0 } {
+      spm_trunk_route_again $trunk_again $input $::env(RESULTS_DIR)/6_0_eco_trunk.odb 6_0_eco_$attempt
+      set input $::env(RESULTS_DIR)/6_0_eco_trunk.odb
+    }
     set log $::env(LOG_DIR)/6_0_eco_route_$attempt.log
-    set failed [catch { exec env ECO_INPUT=$::env(RESULTS_DIR)/6_0_eco_edited.odb \
+    set failed [catch { exec env ECO_INPUT=$input \
       openroad -exit -no_init -threads $::env(NUM_CORES) [file join $flow_dir eco_route.tcl] > $log 2>@1 }]
     puts [exec tail -n 20 $log]
     if { !$failed } {
@@ -311,6 +316,7 @@ if { [llength $added] + [llength $resized] + [dict size $marked] > 0 } {
     if { [llength $pins] == 0 } {
       utl::error FLW 1004 "The ECO's route failed without a pin to free (attempt $attempt, $log)."
     }
+    set trunk_names [lmap net [spm_rules_trunk_nets] { $net getName }]
     foreach { match pin } $pins {
       set slash [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
@@ -319,6 +325,10 @@ if { [llength $added] + [llength $resized] + [dict size $marked] > 0 } {
       }
       set net [[$inst findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
       utl::info FLW 1006 "ECO route attempt $attempt: $pin has no access point, so [$net getName] is routed again too."
+      if { [$net getName] in $trunk_names } {
+        set trunk_again [lsort -unique [concat $trunk_again [list [$net getName]]]]
+        continue
+      }
       if { [$net getWire] != "NULL" } {
         odb::dbWire_destroy [$net getWire]
       }

@@ -8,18 +8,11 @@ check_load_liberty SS
 source [file join $flow_dir rules.tcl]
 source [file join $flow_dir checks.tcl]
 source [file join $flow_dir trunk.tcl]
+source [file join $flow_dir trunk_keep.tcl]
 
-# Hold every trunk wire but those routed with the open nets
-set stream [open $::env(RESULTS_DIR)/6_0_eco_open_trunks.txt]
-set open_names [split [string trim [read $stream]] \n]
-close $stream
-set trunk {}
-foreach net [spm_rules_trunk_nets] {
-  if { [$net getName] ni $open_names } {
-    lappend trunk $net
-  }
-}
-set hold [spm_trunk_hold $trunk]
+# Hold every trunk wire with its keep-outs
+# Trunk nets that the ECO opened were routed again under the trunk rule before this session.
+set hold [spm_trunk_hold_kept [spm_rules_trunk_nets]]
 
 # Route the open nets
 set_thread_count $::env(NUM_CORES)

@@ -47,8 +47,8 @@ GLOBAL_ROUTE_KEY := $(call spm_key,flow/route_start.tcl flow/route_checks.tcl fl
 TRUNK_KEY := $(call spm_key,flow/trunk_route.tcl flow/trunk_group.tcl flow/trunk.tcl checks/load.tcl,echo $(GLOBAL_ROUTE_KEY) $(ROUTE_CORES))
 ROUTE_KEY := $(call spm_key,flow/route.tcl flow/trunk.tcl flow/route_end.tcl,echo $(TRUNK_KEY); $(call spm_settings,final))
 FINAL_KEY := $(call spm_key,flow/final_start.tcl flow/config.mk,echo $(ROUTE_KEY))
-ECO_KEY := $(call spm_key,flow/eco.tcl flow/eco_guide.tcl flow/eco_route.tcl flow/eco_extract.tcl checks/load.tcl flow/net_names.tcl flow/trunk.tcl checks/clock_gate_enables.tcl,echo $(FINAL_KEY))
-CLEAN_KEY := $(call spm_key,flow/eco_clean.tcl flow/eco_clean_route.tcl flow/eco_guide.tcl checks/load.tcl flow/checks.tcl,echo $(ECO_KEY))
+ECO_KEY := $(call spm_key,flow/eco.tcl flow/eco_guide.tcl flow/eco_route.tcl flow/eco_extract.tcl checks/load.tcl flow/net_names.tcl flow/trunk.tcl flow/trunk_keep.tcl flow/trunk_again.tcl checks/clock_gate_enables.tcl,echo $(FINAL_KEY))
+CLEAN_KEY := $(call spm_key,flow/eco_clean.tcl flow/eco_clean_route.tcl flow/eco_guide.tcl checks/load.tcl flow/checks.tcl flow/rules.tcl flow/trunk.tcl flow/trunk_keep.tcl flow/trunk_again.tcl,echo $(ECO_KEY))
 
 SYNTH_STAMP = $(STAMPS)/synth-$(SYNTH_KEY)
 SDC_CHECK_STAMP = $(STAMPS)/sdc_check-$(SDC_CHECK_KEY)
@@ -192,7 +192,7 @@ $(ECO_STAMP): $(FINAL_STAMP)
 	ln -sf results/asap7/spm/eco/6_final.spef $(BUILD_DIR)/eco.spef
 	touch $@
 
-# Detailed route of the ECO's database with the trunks as ordinary wires, then
+# Last detailed route of the ECO's database around the held trunks, then
 # its final database, DEF, netlist and GDS under the same names
 CLEAN_RESULTS = $(BUILD_DIR)/results/asap7/spm/clean
 $(CLEAN_STAMP): $(ECO_STAMP)
