@@ -78,5 +78,5 @@ if { !$routed } {
   utl::error FLW 1018 "The last route failed in every attempt."
 }
 set markers [spm_trunk_marker_count $::env(REPORTS_DIR)/6_0_clean_drc.rpt]
-utl::info FLW 1008 [format "Last route with held trunks took %.1f minutes, %d markers left" \
+utl::info FLW 1008 [format "Last route with held trunks took %.1f minutes, markers left: %s" \
   [expr { ([clock seconds] - $started) / 60.0 }] $markers]

@@ -52,10 +52,11 @@ proc spm_trunk_hold_kept {nets} {
 # Trunk nets that a marker report names through their holding nets
 proc spm_trunk_marked {report} {
   set block [ord::get_db_block]
-  if {![file exists $report]} {
-    utl::error FLW 1020 "No marker report: $report"
-  }
   set marked [dict create]
+  if {![file exists $report]} {
+    utl::warn FLW 1020 "No marker report $report, so no held trunk is known to stand in a marker."
+    return $marked
+  }
   set stream [open $report]
   foreach {match id} [regexp -all -inline -- {net:spm_held_([0-9]+)} [read $stream]] {
     set net [odb::dbNet_getNet $block $id]
@@ -68,8 +69,11 @@ proc spm_trunk_marked {report} {
   return $marked
 }
 
-# Markers in a report of the router
+# Markers in a report of the router, or "no report"
 proc spm_trunk_marker_count {report} {
+  if {![file exists $report]} {
+    return "no report"
+  }
   set stream [open $report]
   set count [regexp -all -- {violation type:} [read $stream]]
   close $stream
