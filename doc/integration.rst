@@ -13,7 +13,10 @@ bars were not run.
 
 The delivered database is the layout of the mended sequencer that
 ``make signoff`` built at commit 8363618 from an empty build folder
-(``build/spm/eco.odb``). Every figure below comes from that run or from the
+(``build/spm/eco.odb``). The flow of later commits holds the clock trunks in
+the ECO and the last route, and its layout has not been built, so
+``make signoff`` at such a commit builds a different database. Every figure
+below comes from the run at commit 8363618 or from the
 views that ``make views`` wrote from its database. A mark after each table or
 paragraph names its source:
 

@@ -495,15 +495,19 @@ The trunk nets are routed before any other signal net. After global routing
 a detailed-routing pass takes the trunk nets alone (939 in the delivered
 layout), up to M6, with M2 to
 M4 blocked outside their pin access. Their wires are then held as fixed
-wiring while the other nets route, in the detailed route and in the ECO. A
-fixed wire gets only the layer's spacing from the router, so each held M5
-and M6 shape carries an obstruction one spacing wider on each side, and the
-double spacing holds. The rules report measures that spacing on the wires.
-The router checks no corner or end-of-line spacing between a wire and fixed
-wiring, so after the ECO a last route with every wire ordinary mends those
-markers. In the delivered layout it moved one trunk net's M3 out of its
-access cells. When the router stops on a pin without access point, the pin's
-net is routed again from scratch in a new try.
+wiring while the other nets route, in the detailed route, the ECO and the
+last route. A fixed wire gets only the layer's spacing from the router, so
+each held M5 and M6 shape carries an obstruction one spacing wider on each
+side, and the double spacing holds. The rules report measures that spacing on
+the wires. The router checks no corner or end-of-line spacing between a wire
+and fixed wiring, so in the ECO and the last route each held trunk box on M2
+to M4 carries an obstruction one track pitch wider on each side. The pitch
+covers those rules on these layers, and the router mends a marker beside a
+trunk by moving the other net. A trunk net that has to be routed again after
+the trunk pass, for an ECO edit, a marker or a pin without access point, is
+routed alone with M2 to M4 blocked outside its pin access, as in the trunk
+pass. When the router stops on a pin without access point, the pin's net is
+routed again from scratch in a new try.
 A clock ECO stage after the last route, which swapped late clock buffers to
 SLVT, is not part of the flow. Its scripts run at commit 24b99e5.
 

@@ -143,8 +143,8 @@ each other on the last route's database::
 
 The sign-off run's clock slew is 50.6 ps at most at TT, against 60, without
 the clock ECO stage that moved two sinks in the layout of commit
-``24b99e5``. The rules report finds one M3 piece of 4.68 um with four small
-M3 and M4 pieces at its end on ``clknet_2_3_0_clk_core_regs`` outside pin
+``24b99e5``. The rules report counts 5 violations, one M3 piece of 4.68 um with four
+small M3 and M4 pieces at its end on ``clknet_2_3_0_clk_core_regs`` outside pin
 access, which the last route made, as in each layout since release 1.2.
 ``make views`` and ``make views-readback`` passed on the database.
 
@@ -165,7 +165,7 @@ Clock slew at TT, sign-off            62.8 before the     50.6
 Setup at SS, sign-off                 +31.8 ps            +19.7 ps
 Hold at FF, sign-off                  +3.8 ps             +5.4 ps
 Instances                             52,534              51,737
-Trunk pieces, rules report            1                   1
+Trunk net below M5, rules report      one net             one net, 5 shapes
 ====================================  ==================  ==================
 
 The first row of commit ``24b99e5`` counts the nets that the split finds on

@@ -14,7 +14,7 @@ the slow corner (0.63 V, 100 C) with 20 SRAM macros.
 **Status: not signed off. The RTL on this branch mends three defects of
 release 1.2's sequencer. Its layout at commit `8363618` passes the sign-off
 command (`SIGNOFF PASS spm: 27 passed`) and every own check but the rules
-report, which finds one M3 piece of one clock trunk net outside pin
+report, which counts 5 violations on one clock trunk net outside pin
 access.**
 Release 1.2 gives wrong results for legal input in three cases, each now
 covered by a bench test that fails on release 1.2's RTL.
@@ -34,9 +34,20 @@ missed (record `runs/trunk_split.rst`). The skew is now 62.0 ps at SS, 54.3
 at TT and 49.2 at FF, without a clock ECO. The flow has no clock ECO stage.
 Its scripts, `flow/eco_clock.tcl` and `flow/eco_clock_lists.tcl`, stay in the
 tree outside the build and CI, and `make signoff` runs them at commit
-`24b99e5`. The rules report's one trunk piece stands in `signoff/pending`
+`24b99e5`. The rules report's trunk violations stand in `signoff/pending`
 with its cause. The release bars (`signoff run --release`) were not run,
 since an item is open.
+
+The routes after the trunk stage now hold every clock trunk (commit
+`f1a3236`). The ECO's route and each try of the last route keep the trunk
+wires as special wiring, with an obstruction one track pitch wide around each
+trunk box on M2 to M4, so the router mends corner and end-of-line markers
+beside a trunk by moving the other net. A trunk net that must be routed
+again, for an ECO edit, a marker or DRT-1231, is routed alone with M2 to M4
+blocked outside its pin access, as in the trunk stage (record
+`runs/trunk_keep_out.rst`). The layout of this flow has not been finished,
+so the rules report has not judged it. Every figure below stays the layout
+of commit `8363618`, which the earlier last route made.
 
 No release of the block has been signed off. Release 1.2 (commit `3d5d19d`)
 passed the sign-off command and its release bars, but its rules report found
@@ -74,7 +85,7 @@ synthesized netlist at commit `8feb484`, whose bench adds the test
 | SLVT share | at most 35% of cells | 5.37% (2,780 of 51,737) | `checks/slvt_share.tcl` |
 | Static IR drop | 3% per rail | 1.79% on VDD, 0.99% on VSS (estimate, SRAMs at the stated power) | `signoff run` |
 | Power | recorded | 116.7 mW at TT on the workload (estimate) | `signoff run` |
-| Manufacturability rules | clean rules report | padding, reserved tracks and the measured trunk spacing clean; **one M3 piece of 4.68 um of one trunk net outside pin access** | `checks/rules_report.tcl` |
+| Manufacturability rules | clean rules report | padding, reserved tracks and the measured trunk spacing clean; **5 violations on one trunk net outside pin access, an M3 wire of 4.68 um and four small M3 and M4 pieces at its end** | `checks/rules_report.tcl` |
 | Routing and DRC | clean | 0 router markers; DRC deck clean beyond the stock block's classes; LVS clean | `signoff run` |
 | Testbench | every run passes | 12 of 12 runs on the RTL and on the final netlist, with the tests `frame_order`, `window_end` and `frame_size` in them; at `8feb484`, with the test `searching`, 12 of 12 on the RTL and on the synthesized netlist, and the final netlist not run | `signoff run`, `make test`, `signoff run --only gatesim` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches, the same at `8feb484` | `signoff run`, in CI |
@@ -96,10 +107,12 @@ bench pass on the mended RTL's final netlist. The `clk_core` and `pclk` skew
 is within 80 ps at every corner. `make views` and `make views-readback` pass
 on the database, with the faulty copy failing as it should.
 
-Open, in `signoff/pending`: the rules report finds one M3 piece of 4.68 um
-on the trunk net `clknet_2_3_0_clk_core_regs` outside pin access. The trunk
-pre-route leaves none, and the last route with every wire ordinary moves it
-there, as it moved one piece in each layout since release 1.2.
+Open, in `signoff/pending`: the rules report counts 5 violations on the
+trunk net `clknet_2_3_0_clk_core_regs` outside pin access. The trunk
+pre-route leaves none, and the last route of that layout, with every wire
+ordinary, moved it there, as it moved one piece in each layout since release
+1.2. The present flow holds the trunks in that route, and its layout has not
+been built.
 
 Open outside sign-off: a top-level global router sees no capacity on the
 abstract's reserved M6 and M7 tracks, because it widens the block's
@@ -147,7 +160,7 @@ Verilog, KLayout and Python 3 with `venv`.
 | `make test` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the reference model's tests, the COLUMNS sweep and the own checks' failing cases |
 | `make place` | Synthesis, floorplan, placement and scan stitching into `build/spm` |
 | `make ci-flow` | The flow through detailed placement with its checks, `signoff --early` and the floorplan targets, as CI runs it |
-| `make eco` | The whole flow to the routed database, its ECO, the last route and the GDS (`build/spm/eco.odb`, `eco.gds`, `eco.def`, `eco.v`, `eco.spef`) |
+| `make eco` | The whole flow to the routed database, its ECO, the last route around the held trunks and the GDS (`build/spm/eco.odb`, `eco.gds`, `eco.def`, `eco.v`, `eco.spef`) |
 | `make signoff` | `make eco`, then the full sign-off run in both modes and, beside it, the own sign-off checks (`tests/signoff_checks.sh`); it fails unless both pass |
 | `make signoff-checks` | The own sign-off checks alone |
 | `make views` | The hand-off views in `build/spm/views`: GDS, abstract, netlist, and plain SDC of both modes, Liberty, SPEF and the earliest outputs at SS, TT and FF |
