@@ -298,3 +298,13 @@ slow corner unless a row says otherwise.
      - 0 router violations, DRC clean
      - 8,995.9
      - *Trunk nets split in the clock tree stage*
+   * - Trunks held with keep-outs in the ECO and the last route, ``make signoff`` from an empty folder
+     - f1a3236
+     - ECO route, stopped in its third try after DRT-1231 in two; no finished layout
+     - not read
+     - not read
+     - not read
+     - 0
+     - 1 router marker after the routing stage
+     - not read
+     - *Trunk wires held through the ECO and the last route*

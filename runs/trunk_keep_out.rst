@@ -73,21 +73,59 @@ rules report passed::
     [INFO FLW-0995] Trunk pass 6: every trunk net stays in its own access cells.
     [INFO FLW-0989] Trunk passes: 5 routed, rules report passed, 93.9 minutes.
 
-Not run
--------
+ECO of that build
+-----------------
 
-The ECO and the last route of this flow have not yet run to a finished
-layout, so the rules report, the sign-off command and the own checks have
-not judged it. The delivered database stays the layout of commit
-``8363618``, whose figures the README gives.
+The routing stage of the build ended with the same one marker that the ECO
+reads to route a trunk net again::
+
+    violation type: Short
+    	srcs: net:_41892_ net:spm_held_49974
+    	bbox = (38.0020, 34.2360) - (38.0390, 34.2540) on Layer M2
+    [INFO FLW-0990] Detailed route around the trunks took 52.0 minutes.
+
+The ECO added 6 cells and opened 10 nets, and routed the trunk net
+``clock_balance_net4803`` of that marker again under the trunk rule, which
+ended clean::
+
+    [WARNING FLW-0992] 1 trunk nets are routed again under the trunk rule: clock_balance_net4803
+    [INFO FLW-1027] Trunk nets routed again (6_0_eco_1_1): 1 nets, 0 below M5 outside access.
+
+Its route with every trunk held and kept out then began with about 15,000
+markers, the signal wires that the routing stage had left inside the
+keep-outs, and stopped in each of its first two tries with DRT-1231 on three
+register pins, in its third iteration after about 30 minutes::
+
+    [INFO DRT-0199]   Number of violations = 15041.
+    [INFO DRT-0199]   Number of violations = 14931.
+    [ERROR DRT-1231] Pin sad_sum.quad_sums\[55\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin sad_slice\[7\].sad_row.gen_word\[3\].word_register\[5\]$_DFF_P_/SE does not have access point
+
+Each try frees the named pins' nets, as before. The third try was still
+running when the build was stopped, so the ECO did not finish.
+
+Not run and open
+----------------
+
+The ECO and the last route of this flow have not run to a finished layout,
+so the rules report, the sign-off command and the own checks have not
+judged it. The delivered database stays the layout of commit ``8363618``,
+whose figures the README gives.
+
+The keep-outs turn every signal wire that the routing stage placed beside a
+trunk into a marker of the ECO's route, which makes that route long (about
+30 minutes a try) and gives DRT-1231 more pins to stop on. Keep-outs in the
+routing stage itself would route those wires clear from the start. That
+changes the routing stage and was not done or tried.
 
 ======================================  ==================  ==================
 Figure                                  Commit 8363618      Flow of f1a3236
 ======================================  ==================  ==================
 Trunk nets routed by the last route     every one, as       none, all held
                                         ordinary wires
-ECO trunk nets routed again             as ordinary wires   under the trunk
-                                                            rule
-Trunk pieces, rules report              5 shapes of one     not yet built
+ECO trunk nets routed again             1, as an ordinary   1, under the trunk
+                                        wire                rule, 0 below M5
+Markers at the start of the ECO route   not recorded        about 15,000
+Trunk pieces, rules report              5 shapes of one     not built
                                         net
 ======================================  ==================  ==================
